@@ -1,0 +1,834 @@
+=========================
+Pongola-KVC specification
+=========================
+
+1 Design
+========
+
+Pongola-KVC is the paged key-value cache that sits beside one attention cluster of the decode accelerator. The chip
+places 64 copies, one for each cluster. Each copy keeps the pages that its cluster is working on, in FP8 E4M3 with one
+E8M0 scale byte for every group of 32 elements, while the cluster's DMA moves pages between the cache and HBM.
+
+The block is one flat hard macro, ``pongola_kvc``, on ASAP7. The core clock runs at 1.125 GHz (889 ps). The design
+has about 50,000 cells and ten SRAM macros. It is not split into hardened partitions, because the macros take about
+40% of the core and both 512-bit streams pass all of them. A partition boundary would cut the widest buses and
+add budgets without shortening any wire.
+
+The storage is counted in physical pages of 16 tokens. A token holds eight groups of 32 elements. Groups 0 to 3 are
+the key head vector and groups 4 to 7 the value head vector, for a head dimension of 128. A stored group is 32 FP8
+bytes (256 bits) and one scale byte.
+
+Four interfaces reach the storage. They are listed below with the edge of the block that each uses.
+
+=============  ======  ============================================================================================
+Interface      Edge    Function
+=============  ======  ============================================================================================
+Write          west    takes one BF16 group per cycle from the projection unit, quantizes it and stores it
+Read           east    returns one rescaled BF16 group per cycle to attention, at a fixed latency of 8 cycles
+DMA            north   fills and spills whole physical pages with their scales, one 256-bit beat per transfer
+APB            north   programs the block table and reads status, on its own asynchronous clock
+=============  ======  ============================================================================================
+
+The ports and registers, and the outcome of conflicts seen at the ports, are given in the Pongola-KVC interface.
+
+The size parameter is ``NUM_BANKS`` (NB), which can be 6, 7 or 8. The default is 8. With NB data banks the cache holds
+2 x NB physical pages. NB is set after the first synthesis to the value whose cell count comes nearest to 50,000.
+
+
+2 Memories
+==========
+
+2.1 Macros
+----------
+
+All ten memories are single-port kit macros with one cycle of read latency and no write mask. Each sits behind one
+wrapper module of the project. The instances are listed below.
+
+=====================  ===================  ==================  =============  ==============================
+Instance               Macro                Wrapper             Size (um)      Contents
+=====================  ===================  ==================  =============  ==============================
+``u_bank[0..NB-1]``    fakeram7_256x256     kvc_sram_256x256    33.25 x 84.0   FP8 groups, 256 bits a word
+``u_scale_table``      fakeram_256x64       kvc_sram_256x64     16.72 x 42.0   scale bytes, eight a word
+``u_block_table``      fakeram7_256x32      kvc_sram_256x32     8.36 x 42.0    block table entries, four a word
+=====================  ===================  ==================  =============  ==============================
+
+The macros have only typical Liberty views. Every timing figure that depends on them is therefore an estimate, and
+timing analysis applies a 10% derate to them on top of the 5% on cells and nets.
+
+The kit's behavioural models merge each write into the old word and drive unknown data after a cycle without chip
+enable. The project keeps its own model of each macro under the macro's name, in which a write stores the data as
+given, a read updates the output at the clock edge, the output holds otherwise, and the memory starts at zero. No
+logic uses a macro's read data later than the cycle after the read, and the design does not depend on the output
+holding.
+
+In silicon the macros power up with unknown contents and no reset reaches them. Software writes every block table
+word before it enables traffic (interface, section 7).
+
+2.2 Addressing
+--------------
+
+A token slot is s = 16 x ppage + token, where ppage is the physical page and token the position within the page
+(0 to 15). The three memories are addressed from it as follows.
+
+===============  ========================================  ====================  ================================
+Memory           Word                                      Lane in the word      Lane contents
+===============  ========================================  ====================  ================================
+Data bank        given by the bank mapping (section 2.3)    whole word            32 FP8 bytes, byte i in bits 8i+7:8i
+Side table       {s[7:1], g[2]}                            byte {s[0], g[1:0]}   scale byte of group g of slot s
+Block table      {seq[5:0], lpage[3:2]}                    byte lpage[1:0]       {valid, 3'b000, ppage[3:0]}
+===============  ========================================  ====================  ================================
+
+Byte k of a side-table or block-table word is bits 8k+7:8k. A side-table word therefore holds the key scales (g[2] = 0)
+or the value scales (g[2] = 1) of two neighbouring token slots, 2m and 2m+1. The four groups of one half of a token
+arrive in consecutive cycles and merge into one word (section 7). Within a page the scale words are numbered
+w = {token[3:1], g[2]} (0 to 15), and the page's word w is side-table word 16 x ppage + w.
+
+2.3 Bank mapping
+----------------
+
+With eight banks, group g of slot s is stored in bank g at word s. With fewer banks, groups 0 to NB-1 keep that rule
+and occupy words 0 to 32 x NB - 1 of their banks. The remaining 8 - NB groups fill the top words of the banks as
+
+  bank = (ppage mod q) x (8 - NB) + (g - NB)
+
+  word = 32 x NB + 16 x (ppage div q) + token
+
+with q = NB / (8 - NB). The mapping for each allowed value of NB is listed below.
+
+====  ======  ====  ==================  ==============================  ======================================
+NB    Pages   q     Groups moved        Bank of a moved group           Words used by moved groups
+====  ======  ====  ==================  ==============================  ======================================
+8     16      none  none                none                            none
+7     14      7     7                   ppage mod 7                     224 to 255
+6     12      3     6 and 7             2 x (ppage mod 3) + (g - 6)     192 to 255
+====  ======  ====  ==================  ==============================  ======================================
+
+At NB = 7 bank b holds group 7 of page b in words 224 to 239 and of page b + 7 in words 240 to 255. At NB = 6 bank 2m
++ j holds group 6 + j of pages m, m + 3, m + 6 and m + 9, one 16-word block each. Each word of each bank is used once
+and no two groups share a word, as long as ppage is below 2 x NB.
+
+A block table entry whose ppage is 2 x NB or more cannot be written (section 10). If such a value is found in the
+macro all the same, for example after power-up, the entry is treated as unmapped wherever it is looked up. A DMA
+request for such a page makes no macro access (section 5).
+
+
+3 Write pipeline
+================
+
+The write pipeline takes one BF16 group per cycle, quantizes it and stores it. A two-entry skid buffer at the west
+edge takes the port's input, and ``wr_ready`` is a register output. A copy of both entries' tags (sequence, token and
+group) serves the read hazard compare. A group accepted at edge E0 is held in the skid buffer's output register and is
+loaded into W1 at E1 when the pipeline moves. The stages are listed below.
+
+=====  =======  ===================================================================================================
+Stage  Region   Work
+=====  =======  ===================================================================================================
+W1     west     input register (512-bit group and tags), translation register compare, block table driven on a miss
+W2     west     block table data on a miss, exponent maximum over the 32 elements
+W3     west     bank, bank word, side-table word and byte computed, FP8 group and scale byte formed
+W4     center   FP8 group and scale byte registered, bank arbitrated, bank channel register loaded at the end of W4
+W5     channel  the bank samples the write at the end of W5, scale byte merged into the merge register
+=====  =======  ===================================================================================================
+
+The group's data is committed at the end of W5. Its scale byte enters the merge register at the end of the first W5
+cycle in which the merge is not held. Without holds both happen at edge E6 for a group accepted at E0.
+
+Each port keeps its last translation (sequence, logical page, physical page) in a translation register. A write whose
+sequence and logical page match it needs no block table access. On a miss W1 drives the block table in the same cycle
+that it arbitrates for it, and the entry arrives in W2. A write whose entry is not valid, or whose ppage is 2 x NB or
+more, passes through W5 without any bank or side-table access. It is counted as dropped when it leaves W5.
+
+The write pipeline waits in three places, listed below. The bound of each follows from the 4-cycle rule of section 6.2
+and the merge unit of section 7.
+
+=============================================  ==================================================  ================
+Wait                                           Stages held                                         Bound (cycles)
+=============================================  ==================================================  ================
+W1 loses the block table on a miss             W1 and the skid buffer, W2 to W5 go on              4
+W4 loses its bank                              skid buffer and W1 to W4, W5 goes on                6
+W5 merge hold (no source word, or WB full)     skid buffer and W1 to W5                            11
+=============================================  ==================================================  ================
+
+A stage that goes on while an earlier one waits takes a bubble. A write in W4 that wins its bank while the pipeline
+is held keeps its grant and does not ask again. The holds act through the enables of the stages' clock gates.
+
+The write port sustains one group per cycle when no write waits.
+
+
+4 Read pipeline
+===============
+
+The read pipeline has eight registers and a fixed latency of 8 cycles. A request accepted at edge E0 is loaded into
+the request register of R1 at E0. The stages are listed below.
+
+=====  =======  ===================================================================================================
+Stage  Region   Work
+=====  =======  ===================================================================================================
+R1     east     request register, hazard compare, translation register compare, block table arbitrated and driven
+                on a miss (the macro samples at E1)
+R2     center   block table data on a miss, physical page, bank, word and side-table word computed
+R3     center   bank and side table arbitrated (the read has first priority), read scale register compare
+R4     channel  bank and side-table channel registers, the macros sample at the end of R4 (E4)
+R5     channel  bank data captured beside the bank, side-table data captured
+R6     spine    scale selected from the youngest copy, FP8 group and scale written into the response buffer
+R7     east     response buffer output, FP8 to BF16 rescale, response register loaded at E7
+=====  =======  ===================================================================================================
+
+``rd_rsp_valid`` is high from the cycle after E7. A response that is taken at once transfers at E8, 8 cycles after
+acceptance. The requirement allows at most 8.
+
+The block table is arbitrated and driven in R1, in the same cycle, because it is small and placed in the center.
+R2 then has a whole cycle for the block table data, which a translation miss needs before the bank and words are
+known. Every other macro is arbitrated one cycle before it samples, so that its address and data come from channel
+registers beside the macro.
+
+The read pipeline never stalls after R1. A read waits in R1 for the hazard of section 6.3, for a free entry of the
+response buffer, and for one cycle at each gap of the 4-cycle rule (section 6.2). A read held by the hazard makes at
+most one block table lookup, in its first cycle in R1, and no other request while it waits.
+
+4.1 Response buffer
+-------------------
+
+The response buffer holds FP8 groups with their scale byte and error flag, 265 bits an entry, and rescales at its
+output. Holding FP8 rather than BF16 keeps the buffer to about half the flops. ``rd_rsp_ready`` drives the load enable
+of the response register and the buffer's read pointer directly. A response can then be taken in every cycle.
+
+The depth follows from the credit loop. A credit is taken when a read leaves R1 (E1) and returned when its group
+leaves the buffer for the response register (E7). The free count is a register, so a returned credit serves a read
+that leaves R1 one edge later (E8). One credit therefore serves one read every 7 cycles, and 7 entries are the least
+that keeps one read per cycle. The buffer has 8 entries, and the rate also holds when a response waits one cycle for
+``rd_rsp_ready``. A read without a credit waits in R1, and ``rd_req_ready`` falls once the request skid buffer is full.
+
+4.2 Errors
+----------
+
+A read whose block table entry is not valid, or whose ppage is 2 x NB or more, makes no bank or side-table access.
+It returns zero data with ``rd_rsp_error`` set, at the normal latency and in order, and it is counted.
+
+
+5 DMA pipeline
+==============
+
+The DMA port moves one 256-bit beat per transfer. A request names a physical page and needs no block table. Beats
+0 to 127 carry the page's FP8 groups and beats 128 to 131 its scale words (interface, section 6). A fill writes the
+beat into the cache and a spill reads it out. Each request receives exactly one response, in request order. Requests
+enter through a two-entry skid buffer at the north edge, whose output register holds the request being served. The
+stages are listed below.
+
+=====  =======  ===================================================================================================
+Stage  Region   Work
+=====  =======  ===================================================================================================
+D1     north    request register, range check, ordering wait, response buffer credit, bank or side table
+                arbitrated (third priority), one side-table word a cycle for a scale beat
+D2     channel  channel registers drive the macro, which samples at the end of D2
+D3     channel  bank data captured beside the bank, or the side-table word placed in the spill register
+D4     north    spill data, or zero for a fill or an error, written into the DMA response buffer with the error flag
+=====  =======  ===================================================================================================
+
+A data beat needs one bank access. A scale beat needs four side-table accesses, one word each, and stays in D1 until
+its fourth word has won the side table. The spill register collects the four words of a scale beat before D4.
+
+A request whose page is 2 x NB or more, or whose beat is 132 or more, makes no macro access. It passes through the
+same stages with ``dma_rsp_error`` set and zero data, in order with the other responses.
+
+The DMA response buffer has 4 entries. A credit is taken when a request completes its last access in D1 and returned
+when its response leaves the buffer for the response register, and a request without a credit waits in D1. This loop
+takes 5 cycles, so a stream of DMA beats moves at most 4 beats in 5 cycles. ``dma_rsp_ready`` drives the load enable
+of the DMA response register and the buffer's read pointer directly. DMA latency is not fixed, and the DMA port has no
+throughput target.
+
+5.1 Ordering against the write port
+-----------------------------------
+
+The DMA port sees every write that the write port accepted before it or at the same edge. Two counters implement this.
+One counts the writes accepted on the write port and the other the writes whose data has been committed and whose
+scale byte has been merged, a dropped write included. When a DMA request is accepted it records the accepted count,
+including a write accepted at the same edge, and it is not arbitrated until the merged count has reached that value.
+The counters wrap. At most 7 writes can be between acceptance and merge (two skid entries and W1 to W5), and a flag
+kept for each waiting request records that the merged count has passed its value. A request that waits long is not
+confused by the wrap.
+
+A DMA scale access, fill or spill, to a side-table word that is dirty in MR or WB also waits until that word has been
+written back, and the write-back of that word is forced while the access waits. A DMA scale fill also waits while W5
+holds a mapped write to its word, so a DMA write and a merge never meet on one word in one cycle. A spill therefore
+reads the current word from the macro, and a fill is never overwritten later by an older copy. These waits are not
+counted as lost cycles of the 4-cycle rule.
+
+
+6 Shared resources and ordering
+===============================
+
+6.1 Priorities
+--------------
+
+Each memory is single port, and each has a fixed order of requesters. The read port always comes first, which keeps
+its latency fixed. The orders are listed below.
+
+=============  =============================  ===========================================  =====================
+Memory         First                          Second                                       Third
+=============  =============================  ===========================================  =====================
+Data bank      read (R3)                      write (W4)                                   DMA (D1)
+Side table     read scale fetch (R3)          merge unit (fetch and write-backs)           DMA scale word (D1)
+Block table    read translation (R1)          write translation (W1)                       APB access
+=============  =============================  ===========================================  =====================
+
+6.2 The 4-cycle rule
+--------------------
+
+Each requester other than the read counts the consecutive cycles in which it asked and was not granted. The counters
+are kept for W1 at the block table, the APB access, W4 at its bank, the DMA port and the merge unit. A count returns
+to zero in any cycle in which its requester is granted or does not ask. When a count reaches 4 in cycle c, the read in
+R1 does not advance in cycle c + 1 and makes no block table request. The block table is then free of reads in cycle
+c + 1, and the banks and the side table are free of reads in cycle c + 3, when the gap reaches R3. While the
+requester still waits, its count runs on to 7 and returns to 4, and the same happens again every 4 cycles.
+
+A requester that has waited 4 cycles or more is urgent. An urgent DMA access goes ahead of the write at a bank and of
+the merge unit at the side table, and an urgent APB access goes ahead of W1 at the block table, unless that requester
+is urgent too. The read is never passed.
+
+The worst waits follow. They are listed below in lost cycles, for a requester whose wait has no other cause.
+
+=====================  =============  =========================================================================
+Requester              Lost cycles    Reason
+=====================  =============  =========================================================================
+W1 lookup              4              the gap reaches the block table one cycle after the count reaches 4
+W4 bank                6              the gap reaches R3 three cycles after the count reaches 4
+merge unit request     6              as W4, at the side table
+APB access             8              an urgent W1 can take the first gap, the next comes 4 cycles later
+DMA access             10             an urgent write or merge request can take the first gap
+=====================  =============  =========================================================================
+
+The DMA port also waits for the ordering of section 5.1 and for dirty copies of a scale word, and these waits are not
+counted as lost cycles.
+
+The read in R1 at a gap, and each read behind it, is delayed by one cycle. The latency of 8 cycles therefore holds for
+reads that meet no gap, which is the case while no other requester waits 4 cycles.
+
+6.3 Read after write
+--------------------
+
+R1 compares each read's sequence, token and group with every write in the two skid entries and in W1 to W5. A read
+that matches is held in R1 until no matching write is left there, that is until the last one has committed its data
+and merged its scale byte. The compare is made in every cycle that the read spends in R1, so a write of the same group
+that is accepted while the read waits holds it as well. The following reads wait behind it, and responses stay in
+request order. A read therefore waits for as long as writes of its group keep arriving.
+
+The outcome for one group follows. A read accepted in the same cycle as a write of that group, or in any later cycle,
+returns the data and scale of that write or of a later one. A read accepted in an earlier cycle than the write returns
+the older data and scale. The earliest such write commits its data and merges its scale at E7 of the read, after the
+read has sampled the bank at E4 and chosen its scale copy in R6. The same margin holds for a read that leaves R1 after
+a hold, counted from the edge at which it leaves, so data and scale always come from the same write. The compare uses
+logical addresses, so the order of two requests that reach one physical group through two block table entries is free.
+
+6.4 Translations and remapping
+------------------------------
+
+The write port and the read port each keep one translation register. An APB write of a block table word clears both,
+and it also discards a block table read that is still on its way to a translation register. A request accepted after
+the APB write has completed at the APB port uses the new mapping. A request accepted before may use either mapping.
+Software therefore quiesces a sequence before it remaps it.
+
+
+7 Merge unit
+============
+
+7.1 Registers
+-------------
+
+A side-table word is 64 bits and the macro has no write mask. Each scale byte is therefore stored by a
+read-modify-write. The merge unit holds the registers listed below.
+
+=========================  ==========================================================================================
+Register                   Contents
+=========================  ==========================================================================================
+Merge register (MR)        one side-table word with its address, a dirty flag and the count of cycles since it became
+                           dirty
+Write-back buffer (WB)     one dirty word moved out of MR, with its address and the count of cycles it has waited
+Prefetch register (PF)     one word fetched for a write in W3 to W5, with its address and whether it is still in flight
+Read scale registers (2)   the last side-table word fetched by the read port for the key half and for the value half
+=========================  ==========================================================================================
+
+7.2 Merge
+---------
+
+In W5 the scale byte is merged as follows.
+
+* If MR holds the byte's word, the byte is written into MR. This is the one-cycle loop from MR through the address
+  compare, the hold and the byte insert back to MR.
+* Otherwise MR takes the word from WB if WB holds it, or else from PF, either captured or on the side table's output in
+  that cycle, with the new byte inserted. The old MR moves to WB if it is dirty and not being written back in that
+  cycle. When WB was the source, the two words swap.
+* The merge is held while no source holds the word, or while MR is dirty and WB holds another word. A write-back
+  granted in the same cycle lifts the hold from the next cycle.
+
+The hold is decided from register state alone, which keeps the merge loop within one cycle (section 13.1).
+
+7.3 Side-table requests of the merge unit
+-----------------------------------------
+
+The merge unit makes one side-table request at a time, chosen in the order listed below.
+
+=====  ===========================  ======================================================================
+Order  Request                      Condition
+=====  ===========================  ======================================================================
+1      MR forced write-back         MR dirty for 8 cycles, or a DMA access waits on its word
+2      WB forced write-back         WB has waited 8 cycles, a DMA access waits on its word, or W5 is held
+                                    because WB is full
+3      fetch                        the word of a write in W3 to W5 is in none of MR, WB and PF
+4      WB write-back                no write in W3 to W5 has its word
+5      MR write-back                MR dirty, no write in W3 to W5 has its word
+=====  ===========================  ======================================================================
+
+A fetch is made for the word of W5 if W5 misses MR, WB and PF, or else of W4, or else of W3, provided the word is not
+that of an older stage. A new fetch waits while the previous one is still in the channel, and while PF's word is
+still needed by W4 or W5. MR is written back once it has been dirty for 8 cycles even while bytes keep hitting it,
+which bounds the time that a scale byte can stay outside the macro (section 9.3).
+
+7.4 Youngest copy
+-----------------
+
+A consumer of a side-table word takes the youngest copy. The sources of each consumer are listed below, youngest
+first.
+
+===================================  ==================================================================================
+Consumer                             Sources, youngest first
+===================================  ==================================================================================
+Read in R3                           a side-table write issued in that cycle, the read scale register of its half, the
+                                     fetch of the read in R5, the fetch of the read in R4, a fetch of its own
+Read in R4 and R5                    a side-table write to its word replaces the byte
+Read in R6                           MR, then WB, when they hold the word, over the byte carried from R3 to R5
+Merge in W5                          MR, WB, PF
+DMA scale access                     the macro, after every dirty copy of the word has been written back
+===================================  ==================================================================================
+
+A fetched word loads the read scale register of its half in R5. If the word was written while the fetch was in the
+channel, the register is left invalid, unless the word is written again in that R5 cycle, when it takes the written
+word. Reads of a page in order need two side-table fetches for every 16 groups.
+
+7.5 Updates on a side-table write
+---------------------------------
+
+When a word is written to the side table, by a write-back of MR or WB or by a DMA scale write, each clean copy of that
+word in the block takes the written value. PF takes it whether it is captured or still in flight, and the fetch in
+flight is then ignored. Both read scale registers take it. MR takes a DMA scale write to its word, which is clean at
+that point, because the DMA access waits for a dirty MR. No copy is cleared by a side-table write, and no consumer that
+has already chosen a copy loses it.
+
+
+8 Numerics
+==========
+
+8.1 Quantizer
+-------------
+
+The quantizer works on one group of 32 BF16 elements, each with sign s, exponent field E (8 bits) and mantissa field M
+(7 bits). It needs no divider, because the scale is a power of two.
+
+* If any element has E = 255 (Inf or NaN), the scale byte is 0xFF and every FP8 byte is 0x7F.
+* Otherwise Emax is the largest E over the group. Zero and subnormal elements have E = 0. The scale byte is
+  X = Emax - 8, or 0 when Emax is below 8.
+* Each element's exact value is multiplied by 2^(127 - X) and rounded to E4M3 by round to nearest, ties to even.
+  E4M3 has bias 7, 3 mantissa bits and a subnormal step of 2^-9. A magnitude above 448 after rounding becomes 448.
+* The sign is kept in all cases, zero included. -0 gives 0x80.
+
+When Emax is 8 or more, the largest element of the group lands between 256 and 512 after scaling, and with a clamped
+scale it lands lower. Rounding and saturation then keep each magnitude at or below 448, and the quantizer never
+produces the E4M3 NaN codes 0x7F and 0xFF for a finite group. For finite groups X is at most 246.
+
+8.2 Rescale
+-----------
+
+The rescale works on one FP8 byte (sign s, exponent e of 4 bits, mantissa m of 3 bits) with its group's scale byte X.
+
+* If X = 0xFF, every element returns 0x7FC0.
+* If e = 15 and m = 7 (E4M3 NaN, which only DMA-filled data can hold), the element returns 0x7FC0.
+* Otherwise the value is (-1)^s x 0.m x 2^-6 for e = 0, or (-1)^s x 1.m x 2^(e - 7), times 2^(X - 127).
+* A value in the BF16 normal range is returned exactly.
+* A value whose unbiased exponent is above 127 returns signed Inf (0x7F80 or 0xFF80).
+* A value below the normal range is rounded to nearest even as a BF16 subnormal. It may round to zero or up to the
+  smallest normal. A zero result keeps the sign.
+
+A group written through the write port never overflows on its way back, since 448 x 2^(246 - 127) is 1.75 x 2^127.
+Overflow therefore arises only from DMA-filled pages. A subnormal result needs a scale below 10, since the smallest
+nonzero FP8 value is 2^-9. It arises from DMA-filled pages and from groups whose largest magnitude is below 2^-109.
+
+8.3 Examples
+------------
+
+The examples below follow the rules above. The first six are quantized in a group whose other elements are all 1.0
+(0x3F80), so X = 0x77.
+
+=======================================  ==========  ========  ================================================
+Input                                    Scale       FP8       Read back
+=======================================  ==========  ========  ================================================
+1.0 (0x3F80)                             0x77        0x78      0x3F80
+1.9921875 (0x3FFF), 510 after scaling    0x77        0x7E      0x3FE0 (1.75, saturated at 448)
+1.0625 (0x3F88), a tie at 272            0x77        0x78      0x3F80 (tie to even)
+1.1875 (0x3F98)                          0x77        0x7A      0x3FA0 (a tie at 304, to even 320)
+2^-16 (0x3780)                           0x77        0x02      0x3780 (E4M3 subnormal)
+-2^-20 (0xB580)                          0x77        0x80      0x8000 (rounds to -0)
+32 elements of 2^-122 (0x0280)           0x00        0x60      0x0280 (scale clamped)
+one +Inf (0x7F80) and 31 of 1.0          0xFF        0x7F      0x7FC0 for every element
+=======================================  ==========  ========  ================================================
+
+Rescale corners that only a DMA fill can produce are listed below.
+
+========  ==========  ==========  ==================================================
+FP8       Scale       BF16        Rule
+========  ==========  ==========  ==================================================
+0x7E      0xFE        0x7F80      448 x 2^127 is above the BF16 range
+0xFE      0xFE        0xFF80      the same, negative
+0x01      0x00        0x0000      2^-136 rounds to zero
+0x04      0x00        0x0000      2^-134 is a tie between 0 and 2^-133, even is 0
+0x08      0x00        0x0001      2^-133, the smallest BF16 subnormal
+0x0C      0x00        0x0002      1.5 x 2^-133 is a tie, even is 2 x 2^-133
+0x7F      0x10        0x7FC0      E4M3 NaN
+========  ==========  ==========  ==================================================
+
+
+9 Clocks, resets and modes
+==========================
+
+9.1 Clocks
+----------
+
+The block has two clocks, which are asynchronous to each other. They are listed below.
+
+=============  ===========  ===============  ===============  ===============
+Clock port     Domain       Mode ``func``    Mode ``shift``   Reset port
+=============  ===========  ===============  ===============  ===============
+``clk``        core         889 ps           10 ns            ``rst_n``
+``apb_clk``    APB slave    10 ns            10 ns            ``apb_rst_n``
+=============  ===========  ===============  ===============  ===============
+
+Both clocks carry 27 ps of setup and 8 ps of hold uncertainty in both modes. Setup is signed off at SS (0.63 V,
+100 C) and hold at SS and FF, with 5% OCV on cells and nets.
+
+The signals that cross between the domains are the APB request level, the core's acknowledge and its in-reset flag,
+each through a two-flop synchronizer of the receiving domain. The address, write data and read data are held stable
+while the request or acknowledge that guards them is up. The raw reset inputs are the remaining crossings. Every
+crossing path is bounded by one core period (889 ps), set as a maximum delay that ignores clock latency, with its hold
+check removed.
+
+9.2 Reset synchronizers
+-----------------------
+
+Each reset input feeds a chain of six plain flops in its own domain, without asynchronous reset and outside the scan
+chains. The chain gives two outputs. The port reset drives the synchronous reset of the domain's ready and valid output
+registers, and the logic reset drives every other reset in the domain. Both the assertion and the release of each
+reset are synchronous. The edges are listed below. A0 is the first edge of the domain's clock that samples the raw
+reset low, and B0 the first edge that samples it high again.
+
+==========================  ===============  ======================================================================
+Event                       Edge             Effect
+==========================  ===============  ======================================================================
+port reset asserted         after A2         ready and valid output registers are cleared at A3
+logic reset asserted        after A3         the logic behind the ports is cleared at A4 and at every later edge
+logic reset released        after B3         the logic runs from B4
+port reset released         after B5         ready and valid registers may rise at B6, first transfer at B7
+==========================  ===============  ======================================================================
+
+The last transfer that a port can complete is at A3, one edge before its logic is reset, and it is lost with the rest
+of the traffic in flight. The logic runs two edges before the readies can rise and has settled when the first transfer
+arrives. Every output changes only after a clock edge. A raw reset must stay low for at least 5 edges of its clock,
+which also clears the chain at power-up, and the clock must run during the reset.
+
+9.3 Core reset alone
+--------------------
+
+A core reset leaves the APB domain running. The skid buffers, the ready and valid registers and the configuration
+bridge take the port reset, and every other core register takes the logic reset. At A4 the reset discards the skid
+entries, W1 to W5, R1 to R7, both response buffers, the DMA requests and their tracking, MR, WB, PF, the read scale
+registers, the translation registers, the ordering counters, the flags and the counters. The channel registers are
+cleared too, so no macro access starts while the core is in reset. A macro access whose channel register was loaded
+before A4 still takes place at A4. The contents of every macro are kept, the block table included.
+
+A request whose handshake completes at A3 enters a skid buffer that is reset at the same edge, so it is lost. A
+response handshake at A3 is a normal transfer, because the response was on the port.
+
+While the core is in reset, the APB slave completes every access that needs the core with ``apb_pslverr``. The slave
+learns of the reset from a core flop that follows the port reset, through a synchronizer, so an access that was
+already with the core when the reset began may have taken effect before the slave reports the error.
+
+A committed group whose scale byte is still in MR or WB is lost with that byte, because the data in the bank then has
+no valid scale. The loss window is derived below from the waits of sections 3 and 7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 85 15
+
+   * - Step
+     - Cycles
+   * - 7 moves from the second skid entry through W1 to W5 to the merge, each after at most 11 cycles of hold (the
+       merge hold, the longest wait)
+     - 84
+   * - byte in MR until its forced write-back is granted (8 + 6)
+     - 14
+   * - byte in WB after an earlier eviction, until its forced write-back is granted (8 + 6)
+     - 14
+   * - channel register to the macro
+     - 1
+   * - total
+     - 113
+
+The merge hold of 11 cycles counts up to 2 forced write-backs ahead of the fetch, a previous fetch still in the
+channel, 6 lost cycles and 2 cycles until the data arrives. The count is deliberately loose. The specification
+therefore promises that a group accepted on the write port at least 120 cycles before A0, the first ``clk`` edge that
+samples ``rst_n`` low, is kept with its scale. A group accepted later may read back with undefined data or scale until
+it is written again. The four edges that the reset takes to reach the logic add further margin.
+
+A DMA fill beat whose response has been transferred is kept. DMA requests without a transferred response are lost and
+are issued again by the DMA after the reset.
+
+9.4 APB reset alone
+-------------------
+
+An APB reset leaves the core running. It abandons the APB access in flight. The core completes that access within its
+bound and drops its acknowledge once it sees the request low. The APB slave raises its next request only after the
+acknowledge has been low for 3 ``apb_clk`` cycles (section 10), so an access after the APB reset never picks up the
+acknowledge of the abandoned one. An abandoned write may or may not have taken effect. The APB reset edges follow
+section 9.2 in ``apb_clk``.
+
+9.5 Modes
+---------
+
+Mode ``func`` holds ``scan_en`` at 0 and runs ``clk`` at 889 ps. Mode ``shift`` holds ``scan_en`` at 1 and runs both
+clocks at 10 ns.
+
+
+10 Configuration path
+=====================
+
+The APB slave runs in the ``apb_clk`` domain. Every register except the identity register lives in the core domain and
+is reached by a four-phase handshake. The slave raises a request level, holding address, direction and data stable.
+The core synchronizes the level, latches the access, performs it and raises its acknowledge, which the slave
+synchronizes before it completes the APB transfer. The slave then lowers the request, and the core lowers its
+acknowledge in turn.
+
+The slave answers a read of the identity register, a write to it, an unmapped or unaligned address, and any access
+while it sees the core in reset, without a request to the core. After an APB reset, and after an access that ended
+without its acknowledge, it raises a new request only once the synchronized acknowledge has been low, and the core out
+of reset, for 3 ``apb_clk`` cycles. A request therefore never takes the acknowledge of an earlier one. An access whose
+acknowledge does not come, because a short core reset discarded it unseen, ends with ``apb_pslverr`` after 15
+``apb_clk`` cycles. After its own reset the bridge waits for the request to fall before it accepts another, so the
+core never performs one access twice.
+
+In the core, the bridge latches the access in the cycle after its synchronized request rises, and the register file
+decodes it in the next. A register access is done one cycle later. A block table access requests the block table
+under the 4-cycle rule, and a write is done in the cycle after the grant, a read two cycles after it. The core part of
+an access is listed below in ``clk`` cycles, from the request's arrival at the core to the acknowledge.
+
+===========================================  ============
+Step                                         Cycles
+===========================================  ============
+request synchronizer                         2 to 3
+bridge latch                                 1
+decode and first block table request         1
+lost block table cycles (section 6.2)        up to 8
+grant to done (read)                         2
+acknowledge register                         1
+total                                        up to 15
+===========================================  ============
+
+Fifteen core cycles are 13.3 ns, under 2 cycles of ``apb_clk``. With the acknowledge synchronizer and the response
+register in the slave, and the fall of the previous acknowledge when accesses follow each other directly, a core
+access has about 5 wait states and at most 8.
+
+An APB write of a block table word writes all four entries at once, with bits 6:4 of each entry stored as zero. It is
+refused when any valid entry names a page of 2 x NB or more. An accepted write clears both translation registers at
+its grant edge, and a lookup read in flight then loads nothing, so each request that reaches R1 or W1 after the write
+sees the new entry. The register map is given in the Pongola-KVC interface, section 7.
+
+
+11 Test
+=======
+
+The block has full scan with 16 chains. Chains 0 to 14 hold the core flops, balanced by count, and chain 15 holds the
+APB flops. No chain crosses a clock domain. With the planned 12,850 flops the core chains are about 850 flops long,
+which takes about 8.6 us to shift at 100 MHz. The flops of the two reset chains and of the two-flop synchronizers are
+plain flops outside the chains, and no chain ends on the first flop of a synchronizer. The chains are stitched by
+location, each over one column of the core, and since ASAP7's scan flop has only an inverting output, every chain
+inverts its data at each flop.
+
+``scan_en`` drives the scan enable of every scan flop and the test enable of every clock gate. The scan ports are
+declared in the RTL with ``scan_out`` tied low, and the chains are stitched by location in the layout after global
+placement.
+
+Every register bank wider than 32 bits is clocked through a ``kvc_clock_gate`` (the kit's ICG cell). The write
+pipeline's hold is applied through these gates' enables.
+
+
+12 Floorplan and clocking
+=========================
+
+12.1 Floorplan
+--------------
+
+The core is about 297 um wide and 199 um high, with the short edges west and east. The regions follow the data flow
+from west to east and are listed below.
+
+==================  ===============  ===============  ===========================================================
+Region              x (um)           y (um)           Contents
+==================  ===============  ===============  ===========================================================
+West                0 to 45          0 to 199         write skid buffer, W1 to W3, quantizer
+Bank column A       45 to 133.5      0 to 184         banks 0 to 3 as two facing pairs around channel A
+Center              133.5 to 163.5   0 to 184         side table (south), block table (north), W4, R2, R3, merge unit
+Bank column B       163.5 to 252     0 to 184         banks 4 to 7 as two facing pairs around channel B
+East                252 to 297       0 to 199         R1, R5 to R7, response buffer, read skid buffer
+Spine               45 to 252        84 to 100        east-west buses between the bank rows
+North strip         0 to 297         184 to 199       DMA and APB registers
+==================  ===============  ===============  ===========================================================
+
+A bank column is two banks of 33.25 um with a 22 um channel between them, which gives its 88.5 um. Two banks of 84 um
+and the 16 um spine give the 184 um of the bank rows. In each pair the west bank is mirrored (MY) and the east bank is
+not (R0). The kit's macros have all their pins on the M4 edge at x = 0, and both pin edges face the channel, which
+holds the bank's address, write data and read capture registers. The macros stand on the south edge and the pinless
+backs of neighbouring pairs abut.
+
+Pins are on M4 and M6 at the west and east edges and on M5 and M7 at the north and south edges. ``clk`` and ``rst_n``
+are at the middle of the north edge.
+
+12.2 Clock tree
+---------------
+
+The clock enters at the middle of the north edge. A trunk runs down the center column to the spine, where it branches
+west and east to channel A, channel B, the west region and the east region. The trunk uses M5 to M7 at double width and
+spacing. The macros' clock pins are connected to the register tree after it has been built, one buffer level above
+their channel registers, so that they are clocked about 20 ps earlier at FF. This covers the macros' 50 ps input hold
+without hold buffers on their 2,244 input pins. The read capture registers pay for it from their setup slack, which
+is over 500 ps.
+
+12.3 Power grid
+---------------
+
+Signals use M1 to M7. The grid has M1 and M2 rails, M5 and M6 straps and wide M8 and M9 straps, and the block's supply
+pins are on M9. M5 straps cross each macro to join its M4 supply pins.
+
+
+13 Budgets
+==========
+
+13.1 Merge loop
+---------------
+
+The merge loop runs from an MR flop through the address compare, the hold decision and the byte insert back to MR. The
+hold also fans out to the enables of the clock gates of the write stages, which need their enable before the clock
+rises. At SS the time left for logic and wire is
+
+  (889 - 27 - 52) / 1.05 - 94 = 677 ps
+
+after 27 ps of setup uncertainty, 52 ps of clock-gate enable setup, the 5% late derate and 94 ps of scan flop clock to
+output. It is split as listed below.
+
+===========================================  =======
+Part                                         ps
+===========================================  =======
+address compare, hold decision, byte insert  330
+hold fanout to the write-stage clock gates   270
+clock lead of the gates over their flops     77
+total                                        677
+===========================================  =======
+
+The gates of W1 to W3 stand on the east side of the west region, nearest the center, and each gates only a few flops,
+so the fanout fits its 270 ps.
+
+13.2 Macro reads
+----------------
+
+A macro's clock to output is 240 ps after the 10% derate of its typical-only view. The read capture register stands
+beside the bank in the channel. The read path leaves 889 - 27 - 240 = 622 ps for the wire and the register's setup.
+This figure is an estimate, because it rests on the typical-only SRAM view.
+
+13.3 Ports
+----------
+
+Every port is registered at the edge of the block. The external delays count from the mean clock arrival at the
+block's registers, so the clock insertion delay is not charged to the port paths. The time left inside the block is
+the period less the external delay and the setup uncertainty. It is listed below.
+
+=============  ===========  ================  ======================  ==================
+Interface      Period       External delay    Inside the block        Edge
+=============  ===========  ================  ======================  ==================
+Write          889 ps       355 ps            507 ps                  west
+Read           889 ps       320 ps            542 ps                  east
+DMA            889 ps       480 ps            382 ps                  north
+APB            10 ns        5 ns              4,973 ps                north
+Scan (shift)   10 ns        3 ns              6,973 ps                south
+=============  ===========  ================  ======================  ==================
+
+The DMA paths are the tightest. Their registers stand in the north strip, within 15 um of their pins, and 382 ps covers
+the input buffer, the wire and the register setup with margin. ``rd_rsp_ready`` and ``dma_rsp_ready`` are the only
+inputs that reach more than a register. Each drives the load enable of its response register through the clock gates
+and the read pointer of its buffer, which the 542 ps and 382 ps must cover.
+
+13.4 Insertion delay
+--------------------
+
+The core insertion delay must be at most 350 ps at SS, so that the block matches the attention cluster and the DMA on
+the same clock. The longest route runs about 107 um down the trunk from the north pin to the spine, 150 um along the
+spine and 90 um up or down a channel, about 350 um in all. An M5 clock tree of BUFx12 buffers over about 52,000 cells
+in LVT is expected to reach about 300 ps, which leaves 50 ps of margin. The figure is an estimate until the clock tree
+has been built. The measured insertion delay is planned to be reported from the routed database (Pongola-KVC
+integration notes, section 7).
+
+13.5 Area
+---------
+
+The macros take 23,400 um2 (eight banks of 2,793 um2, the side table of 702 um2 and the block table of 351 um2). The
+planned 50,000 cells take about 8,000 um2. At 53% utilization the core is (23,400 + 8,000) / 0.53 = 59,200 um2. At
+1.5:1 this gives 298 x 199 um, which is rounded to 297 x 199 um (1.49:1). The cell area is replaced by the synthesized
+area at RTL freeze, and the outline is set from it.
+
+The planned size by unit is listed below. The first synthesis replaces it.
+
+=================================================  ==========  ==========
+Unit                                               Cells       Flops
+=================================================  ==========  ==========
+write skid buffer, W1 to W3, quantizer             12,000      2,200
+W4, translation, block table control               2,500       600
+bank channels, 8 banks                             14,000      4,300
+merge unit and side table control                  2,500       350
+R1 to R7, rescale, response buffer                 12,000      3,600
+DMA port                                           5,000       1,400
+APB slave, bridge, counters                        2,000       400
+total                                              50,000      12,850
+=================================================  ==========  ==========
+
+13.6 Power and IR drop
+----------------------
+
+Each macro's Liberty view gives 1.345 pJ for each clock edge and 129 uW of leakage. At 1.125 GHz with both edges
+counted this is 2 x 1.345 pJ x 1.125 GHz + 0.129 mW = 3.16 mW for each of the ten macros, 31.6 mW in all. The
+requirement assumes 3 mW for a 256x256 macro and 1 mW for a smaller one (26 mW in all). The Liberty power is at least
+the required figure for each macro, and IR drop is analysed at the Liberty power with nothing added. The logic is
+estimated at 40 to 60 mW at TT, which gives 72 to 92 mW, or 1.2 to 1.55 W/mm2 over 59,200 um2.
+
+Static IR drop must be at most 3% on each rail. It is analysed with supply feed points every 50 um along each M9
+strap, as the chip's bump array provides, rather than along whole straps. The limit is the block's share of the chip's
+drop (integration notes, section 7). All power figures here are estimates. The measured drop is planned to come from
+the sign-off run on the routed block with the activity of the sustained workload.
+
+
+14 Verification
+===============
+
+The reference model in Python fixes the quantizer and rescale bit for bit, the block table, the bank and word mapping
+for 6, 7 and 8 banks, and the ordering rules of section 6. It generates the numeric corner vectors kept in the test
+cases.
+
+Two Murphi models check the protocol before the merge unit's RTL. The first covers the port messages on one token slot
+and one scale word (write, read, DMA fill and spill, APB remap and resets), and a message that a state does not expect
+is an error. The second follows the merge pipeline cycle by cycle with MR, WB, the prefetch register and the read
+scale registers, and with only the holds and forwarding paths of sections 3, 4, 6 and 7. Both check ownership, data,
+order and deadlock. Their findings, and what each model leaves out, are listed in the Pongola-KVC design review,
+section 6.
+
+The self-checking testbench is written from this specification and the interface specification. Its sustained run
+keeps both ports at one group per cycle without bank conflicts and prints ``FIGURE write_groups_per_cycle``,
+``FIGURE read_groups_per_cycle`` and ``FIGURE read_latency_cycles``. It also gives the activity for power. The planned
+values are 1.0, 1.0 and 8.
+
+Sign-off uses the level ``pongola_kvc``, the modes ``func`` and ``shift`` and the clocks ``clk`` and ``apb_clk``. The
+project's own scripts measure the insertion delay, the SLVT share (at most 25% of cells), the utilization, the scan
+shift through all 16 chains, a four-state reset simulation and the floorplan rules of section 12. The block is flat,
+and no flat-timing script across a hierarchy applies.
