@@ -41,6 +41,7 @@ module kvc_merge_unit
   input  logic                 dma_urgent,
   output logic                 dma_grant,
   output logic                 dma_wait,
+  output logic                 drain,
 
   // Side table
   output logic [63:0]          table_rdata,
@@ -134,6 +135,7 @@ module kvc_merge_unit
   logic                 mr_writing;
   logic                 wb_writing;
   logic                 fetch_issued;
+  logic [2:0]           dirty_wait;
   logic                 dma_write_grant;
   logic                 mr_follow;
 
@@ -423,6 +425,24 @@ module kvc_merge_unit
     .urgent     (merge_urgent),
     .block_read (block_read)
   );
+
+  // A DMA access that has waited four cycles for a dirty word stops new
+  // writes entering W4, so bytes stop hitting the word and its forced
+  // write-back frees it.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      dirty_wait <= 3'd0;
+      drain      <= 1'b0;
+    end else if (!dma_wait) begin
+      dirty_wait <= 3'd0;
+      drain      <= 1'b0;
+    end else begin
+      if (dirty_wait != 3'd4) begin
+        dirty_wait <= dirty_wait + 3'd1;
+      end
+      drain <= (dirty_wait >= 3'd3);
+    end
+  end
 
   // ==========================================================================
   // Side-table channel

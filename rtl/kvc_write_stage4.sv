@@ -12,6 +12,7 @@ module kvc_write_stage4
   input  logic                 rst_n,
   input  logic                 scan_en,
   input  logic                 hold,
+  input  logic                 drain,
 
   // W3 stage
   input  logic                 w3_valid,
@@ -65,13 +66,14 @@ module kvc_write_stage4
   // W4 register
   // ==========================================================================
 
-  assign w4_load = w3_valid & ~hold;
+  // While the merge unit drains, W3 stays and W4 takes a bubble
+  assign w4_load = w3_valid & ~hold & ~drain;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       w4_valid <= 1'b0;
     end else if (!hold) begin
-      w4_valid <= w3_valid;
+      w4_valid <= w3_valid & ~drain;
     end
   end
 

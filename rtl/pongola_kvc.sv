@@ -6,7 +6,7 @@
 module pongola_kvc
   import kvc_pkg::*;
 #(
-  parameter int NUM_BANKS = 8
+  parameter int NUM_BANKS = 6
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -97,6 +97,8 @@ module pongola_kvc
 
   // Write pipeline
   logic                     hold;
+  logic                     drain;
+  logic                     front_hold;
   logic                     write_accepted;
   logic                     skid_head_valid;
   logic [TAG_WIDTH-1:0]     skid_head_tag;
@@ -286,7 +288,7 @@ module pongola_kvc
     .dropped_write_event (dropped_write),
     .read_error_event    (r6_valid & r6_error),
     .dma_error_event     (dma_error),
-    .write_hold_event    (hold | w1_stuck)
+    .write_hold_event    (hold | w1_stuck | (drain & (w1_valid | w2_valid | w3_valid)))
   );
 
   // ==========================================================================
@@ -301,6 +303,7 @@ module pongola_kvc
     .w1_valid          (w1_valid),
     .w1_seq            (w1_tag[TAG_WIDTH-1 -: 6]),
     .w1_lpage          (w1_tag[GROUP_WIDTH+4 +: 4]),
+    .w1_late_in_page   (w1_tag[GROUP_WIDTH+3]),
     .w1_translated     (w1_translated),
     .w1_ppage          (w1_ppage),
     .w1_mapped         (w1_mapped),
@@ -326,8 +329,10 @@ module pongola_kvc
   // Write pipeline
   // ==========================================================================
 
-  // Any write that cannot move holds every stage through its clock enables
-  assign hold = w4_bank_lost | merge_hold;
+  // Any write that cannot move holds every stage through its clock enables.
+  // A drain for a waiting DMA access holds the stages in front of W4 only.
+  assign hold       = w4_bank_lost | merge_hold;
+  assign front_hold = hold | drain;
 
   kvc_write_input u_write_input (
     .clk             (clk),
@@ -340,7 +345,7 @@ module pongola_kvc
     .wr_seq          (wr_seq),
     .wr_token        (wr_token),
     .wr_group        (wr_group),
-    .hold            (hold),
+    .hold            (front_hold),
     .w1_translated   (w1_translated),
     .w1_lookup_grant (w1_lookup_grant),
     .w1_valid        (w1_valid),
@@ -361,7 +366,7 @@ module pongola_kvc
     .clk           (clk),
     .rst_n         (logic_rst_n),
     .scan_en       (scan_en),
-    .hold          (hold),
+    .hold          (front_hold),
     .w1_advance    (w1_advance),
     .w1_tag        (w1_tag),
     .w1_data       (w1_data),
@@ -390,6 +395,7 @@ module pongola_kvc
     .rst_n            (logic_rst_n),
     .scan_en          (scan_en),
     .hold             (hold),
+    .drain            (drain),
     .w3_valid         (w3_valid),
     .w3_tag           (w3_tag),
     .w3_mapped        (w3_mapped),
@@ -474,6 +480,7 @@ module pongola_kvc
     .dma_urgent           (dma_urgent),
     .dma_grant            (dma_table_grant),
     .dma_wait             (dma_table_wait),
+    .drain                (drain),
     .table_rdata          (table_rdata),
     .write_from_merge     (write_from_merge),
     .write_from_writeback (write_from_writeback),
