@@ -1,0 +1,25 @@
+# ============================================================================
+# pre_cts.tcl
+# SRAM clock pins taken off the tree builder's sinks
+# ============================================================================
+# The tree builder puts macros on a tree of their own and clocks them well
+# before the registers. The SRAM clock pins are disconnected here and hung on
+# the register tree after it is built (post_cts.tcl).
+
+set ::sram_clock_pins {}
+
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set lib_pin [get_lib_pins -quiet [$master getName]/[[$iterm getMTerm] getName]]
+        if {$lib_pin ne "" && [get_property $lib_pin is_clock]} {
+            lappend ::sram_clock_pins $iterm
+            $iterm disconnect
+        }
+    }
+}
+
+puts "Disconnected [llength $::sram_clock_pins] SRAM clock pins before CTS"
