@@ -1,0 +1,183 @@
+#!/usr/bin/env tclsh
+# ============================================================================
+# insertion_delay.tcl
+# Core clock insertion delay at SS from a database
+# ============================================================================
+#
+# Usage: tclsh scripts/insertion_delay.tcl -odb FILE -sdc FILE [-spef FILE]
+#                                         [-limit PS] [-report FILE] [-work FOLDER]
+
+# ----------------------------------------------------------------------------
+# Options, then OpenROAD
+# ----------------------------------------------------------------------------
+# Under tclsh the options go to OpenROAD through the environment, and this
+# file runs again inside it.
+if {[info commands read_db] eq ""} {
+  set options [dict create -odb "" -sdc "" -spef "" -limit 350 -report build/insertion_delay/insertion_delay.rpt -work build/insertion_delay]
+  foreach {name value} $argv {
+    if {![dict exists $options $name]} {
+      puts stderr "insertion_delay: unknown option $name"
+      exit 2
+    }
+    dict set options $name $value
+  }
+  foreach name {-odb -sdc} {
+    if {![file exists [dict get $options $name]]} {
+      puts stderr "insertion_delay: $name '[dict get $options $name]' not found"
+      exit 2
+    }
+  }
+  dict for {name value} $options {
+    set ::env(INSERTION_[string toupper [string range $name 1 end]]) $value
+  }
+  if {[catch {exec openroad -exit -no_init -no_splash [file normalize [info script]] >@ stdout 2>@ stderr}]} {
+    exit 1
+  }
+  exit 0
+}
+
+set platform  [file join $::env(FLOW_HOME) platforms asap7]
+set libraries [file join $platform lib NLDM]
+set clock     clk
+set limit     $::env(INSERTION_LIMIT)
+
+read_db $::env(INSERTION_ODB)
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Liberty at SS for the flavors and macros in the database
+# ----------------------------------------------------------------------------
+set flavors {}
+set macros  {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[regexp {_ASAP7_75t_(L|R|SL)$} $master -> flavor] && $flavor ni $flavors} {
+    lappend flavors $flavor
+  }
+  if {[$inst isBlock] && $master ni $macros} {
+    lappend macros $master
+  }
+}
+foreach flavor $flavors {
+  foreach liberty [glob -directory $libraries asap7sc7p5t_*_${flavor}VT_SS_nldm_*.lib*] {
+    read_liberty $liberty
+  }
+}
+foreach macro $macros {
+  read_liberty [file join $libraries $macro.lib]
+}
+
+# ----------------------------------------------------------------------------
+# Constraints and parasitics
+# ----------------------------------------------------------------------------
+# Derates come off, so the figures are the nominal SS latency that the
+# clock owner balances against.
+read_sdc $::env(INSERTION_SDC)
+unset_timing_derate
+set_propagated_clock [all_clocks]
+
+# Layer resistance and capacitance: the flow's own settings where they exist
+set layer_rc [file join [file dirname [file dirname [file normalize [info script]]]] flow scripts set_rc.tcl]
+if {![file exists $layer_rc]} {
+  set layer_rc [file join $platform setRC.tcl]
+}
+if {![info exists ::env(PLATFORM_DIR)]} {
+  set ::env(PLATFORM_DIR) $platform
+}
+source $layer_rc
+
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+if {$::env(INSERTION_SPEF) ne ""} {
+  read_spef $::env(INSERTION_SPEF)
+  set parasitics "read from [file tail $::env(INSERTION_SPEF)]"
+} elseif {$routed} {
+  # Timing reads extracted parasitics only through a SPEF
+  file mkdir $::env(INSERTION_WORK)
+  set spef [file join $::env(INSERTION_WORK) extracted.spef]
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file [file join $platform rcx_patterns.rules]
+  write_spef $spef
+  read_spef $spef
+  set parasitics "extracted from the routing (OpenRCX)"
+} else {
+  estimate_parasitics -placement
+  set parasitics "estimated from placement"
+}
+
+# ----------------------------------------------------------------------------
+# Latency to every register and macro clock pin
+# ----------------------------------------------------------------------------
+set groups [dict create registers {} macros {}]
+foreach pin [all_registers -clock $clock -clock_pins] {
+  if {![[sta::sta_to_db_inst [get_cells -of_objects $pin]] isBlock]} {
+    dict lappend groups registers [get_property $pin arrival_max_rise]
+  }
+}
+foreach cell [get_cells -quiet -filter "ref_name =~ fakeram*"] {
+  set pin [get_pins -of_objects $cell -filter "lib_pin_name == clk"]
+  if {[llength $pin] != 1 || ![get_property $pin is_clock]} {
+    puts "insertion_delay: the clock pin of [get_full_name $cell] is not reached by clock $clock"
+    exit 1
+  }
+  dict lappend groups macros [get_property $pin arrival_max_rise]
+}
+dict set groups all [concat [dict get $groups registers] [dict get $groups macros]]
+
+# OpenSTA passes no edge through a clock gate whose enable is held at 1, so
+# registers behind one go unclocked here and are counted apart
+set unclocked [expr {[llength [all_registers]] - [llength [all_registers -clock [all_clocks]]]}]
+if {[llength [dict get $groups registers]] == 0} {
+  puts "insertion_delay: no register on clock $clock"
+  exit 1
+}
+
+# ----------------------------------------------------------------------------
+# Report
+# ----------------------------------------------------------------------------
+set worst   [tcl::mathfunc::max {*}[dict get $groups all]]
+set verdict [expr {$worst <= $limit ? "PASS" : "FAIL"}]
+
+set lines {}
+lappend lines "Core clock insertion delay"
+lappend lines ""
+lappend lines [format "%-12s %s" Design      [$block getName]]
+lappend lines [format "%-12s %s" Database    $::env(INSERTION_ODB)]
+lappend lines [format "%-12s %s" Constraints $::env(INSERTION_SDC)]
+lappend lines [format "%-12s %s" Corner      "SS, 0.63 V, 100 C, [join [lmap flavor $flavors {string cat $flavor VT}] {, }] cells, macros from their typical-only view, no derate"]
+lappend lines [format "%-12s %s" Parasitics  $parasitics]
+lappend lines [format "%-12s %s" Clock       "$clock, rising edge, propagated, from port $clock"]
+lappend lines ""
+lappend lines [format "%-14s %8s %10s %10s %10s" Sinks Count "Min (ps)" "Mean (ps)" "Max (ps)"]
+foreach group {registers macros all} {
+  set values [dict get $groups $group]
+  if {[llength $values] == 0} {
+    lappend lines [format "%-14s %8d %10s %10s %10s" $group 0 - - -]
+    continue
+  }
+  set sum 0.0
+  foreach value $values {
+    set sum [expr {$sum + $value}]
+  }
+  lappend lines [format "%-14s %8d %10.1f %10.1f %10.1f" $group [llength $values] \
+    [tcl::mathfunc::min {*}$values] [expr {$sum / [llength $values]}] [tcl::mathfunc::max {*}$values]]
+}
+lappend lines ""
+lappend lines "Registers that no clock reaches in timing (not in the table): $unclocked"
+lappend lines [format "Limit %s ps, largest latency %.1f ps: %s" $limit $worst $verdict]
+
+file mkdir [file dirname $::env(INSERTION_REPORT)]
+set channel [open $::env(INSERTION_REPORT) w]
+puts $channel [join $lines \n]
+close $channel
+puts [join $lines \n]
+puts "insertion_delay: report written to $::env(INSERTION_REPORT)"
+
+if {$verdict ne "PASS"} {
+  exit 1
+}
