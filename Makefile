@@ -36,13 +36,13 @@ RTL_FILES        := $(shell python3 flow/scripts/rtl_files.py $(DESIGN_JSON) fil
 
 SYNTH_INPUTS     := $(DESIGN_JSON) $(RTL_FILES) flow/config.mk flow/scripts/rtl_files.py \
                     $(wildcard constraints/*.sdc)
-FLOORPLAN_INPUTS := flow/scripts/macro_place.tcl flow/scripts/pdn.tcl flow/scripts/fastroute.tcl \
+FLOORPLAN_INPUTS := flow/repair.mk flow/floorplan.mk flow/scripts/macro_place.tcl flow/scripts/pdn.tcl flow/scripts/fastroute.tcl \
                     flow/scripts/set_rc.tcl flow/hooks/post_floorplan.tcl \
-                    $(wildcard flow/scripts/scan_swap.tcl)
-PLACE_INPUTS     := flow/scripts/io_pins.tcl flow/hooks/post_global_place.tcl \
+                    $(wildcard flow/scripts/scan_swap.tcl flow/scripts/scan_nets.tcl)
+PLACE_INPUTS     := flow/place.mk flow/scripts/io_pins.tcl flow/hooks/post_global_place.tcl \
                     $(wildcard flow/scripts/scan_stitch.tcl)
-CTS_INPUTS       := flow/hooks/pre_cts.tcl flow/hooks/post_cts.tcl
-ROUTE_INPUTS     := flow/hooks/pre_global_route.tcl
+CTS_INPUTS       := flow/cts.mk flow/hooks/pre_cts.tcl flow/hooks/post_cts.tcl flow/scripts/clock_gate_split.tcl
+ROUTE_INPUTS     := flow/route.mk flow/hooks/pre_global_route.tcl
 FINISH_INPUTS    :=
 GDS_INPUTS       :=
 
@@ -102,54 +102,269 @@ gds: finish
 	$(call run_stage,gds,finish,$(GDS_INPUTS),do-gds,,6_final.gds,$(GDS_LINKS))
 
 # ============================================================================
+# Continuous integration
+# ============================================================================
+# The RTL checks run beside the flow, each part with its own log under
+# build/ci. Every part is run and listed, and any failure fails the whole.
+SIGNOFF_CONFIG   := signoff/pongola_kvc.toml
+CI_BUILD         := build/ci
+CI_PARTS         := $(CI_BUILD)/parts.txt
+CI_FLOW_CORES    := 9
+CI_SIGNOFF_CORES := 6
+CI_LAYOUT_PARTS  := ci-place ci-early floorplan-check layout-checks-test
+
+.PHONY: ci ci-function ci-layout ci-early
+
+# ci_part name, command: runs the command and records its result and time
+define ci_part
+	start=$$(date +%s); \
+	if $(2); then result=PASS; else result=FAIL; fi; \
+	echo "$(1) $$result $$(( $$(date +%s) - start ))" >> $(CI_PARTS)
+endef
+
+ci:
+	@rm -rf $(CI_BUILD) && mkdir -p $(CI_BUILD)
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory ci-function > $(CI_BUILD)/function.log 2>&1 & \
+	function_job=$$!; \
+	$(MAKE) --no-print-directory ci-layout NUM_CORES=$(CI_FLOW_CORES); \
+	wait $$function_job; \
+	echo; \
+	echo "==== RTL checks: signoff --only lock,design,bench,coverage,mutants"; \
+	cat $(CI_BUILD)/function.log; \
+	echo; \
+	echo "==== CI parts (seconds)"; \
+	while read name result seconds; do printf "%-20s %-5s %6d\n" $$name $$result $$seconds; done < $(CI_PARTS); \
+	passed=$$(grep -c " PASS " $(CI_PARTS)); \
+	failed=$$(grep -c " FAIL " $(CI_PARTS)); \
+	echo "CI took $$(( $$(date +%s) - start )) s"; \
+	echo "$$passed passed, $$failed failed"; \
+	[ "$$failed" -eq 0 ]
+
+CI_FUNCTION := signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants \
+               -j $(CI_SIGNOFF_CORES) --out $(CI_BUILD)/signoff
+
+ci-function:
+	@mkdir -p $(CI_BUILD)
+	@$(call ci_part,signoff-function,$(CI_FUNCTION))
+
+# The checks of the placed block run side by side, each into its own log.
+# Without a placed block none of them can run, and each is listed as failed.
+ci-layout:
+	@mkdir -p $(CI_BUILD)
+	@$(call ci_part,place,$(MAKE) --no-print-directory place)
+	@for part in $(CI_LAYOUT_PARTS); do \
+	    if grep -q "^place PASS" $(CI_PARTS); then \
+	        ( $(call ci_part,$$part,$(MAKE) --no-print-directory $$part > $(CI_BUILD)/$$part.log 2>&1) ) & \
+	    else \
+	        echo "$$part FAIL 0" >> $(CI_PARTS); \
+	    fi; \
+	done; \
+	wait; \
+	for part in $(CI_LAYOUT_PARTS); do \
+	    echo; \
+	    echo "==== $$part"; \
+	    cat $(CI_BUILD)/$$part.log 2>/dev/null || echo "not run, the block was not placed"; \
+	done
+
+ci-early:
+	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT)/3_place.odb -j $(NUM_CORES) --out $(CI_BUILD)/early
+
+# ============================================================================
 # Checks on the layout
 # ============================================================================
-.PHONY: ci-place floorplan-check layout-checks-test utilization slvt-share
+# Each check reads the database in ODB, the placed one unless make signoff
+# passes the final one. Reports and simulations go under CHECKS.
+export FLOW_HOME
 
-# Flow through placement, then the constraints, the macros and the supplies
-# checked on the placed block. A constraint that matches nothing is reported
-# by the reader as "not found" in the check's log. In shift mode OpenSTA
-# stops the clock at every clock gate whose test enable is held at 1, so the
-# gated registers read as unconstrained there although sign-off times them:
-# check_setup binds in func and in the flow's own constraints.
+ODB           ?= $(LAYOUT)/3_place.odb
+FLOORPLAN_ODB := $(LAYOUT)/2_floorplan.odb
+CHAINS        := $(RESULTS)/scan_chains.txt
+CHECKS        ?= build/checks
+LAYOUT_PYTHON := openroad -no_init -no_splash -exit -python
+OPENROAD      := openroad -no_init -no_splash -exit -threads $(NUM_CORES)
+
+.PHONY: ci-place floorplan-check utilization slvt-share insertion-delay layout-checks-test
+
+# The constraints, the macros and the supplies checked on the placed block,
+# one session for each constraint file. A constraint that matches nothing is
+# reported by the reader as "not found" in the session's log. In shift mode
+# OpenSTA stops the clock at every clock gate whose test enable is held at 1,
+# so the gated registers read as unconstrained there although sign-off times
+# them, and check_setup binds in func and in the flow's own constraints only.
 CI_CHECKS := func:1:0 shift:0:0 flow:1:1
 
-ci-place: place
-	@for check in $(CI_CHECKS); do \
+ci-place:
+	@jobs=""; \
+	for check in $(CI_CHECKS); do \
 	    IFS=: read mode setup layout <<< "$$check"; \
 	    CHECK_SDC=constraints/$$mode.sdc CHECK_SETUP=$$setup CHECK_LAYOUT=$$layout \
 	        $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/ci_place_check.tcl RUN_LOG_NAME_STEM=ci_place_$$mode \
-	        | grep -E "^(FAIL|Warning|  |check_setup|constraint check|layout check)|not found" \
-	        || exit 1; \
-	    if grep -q "not found" $(LOGS)/ci_place_$$mode.log; then \
-	        echo "FAIL: constraints/$$mode.sdc names objects that do not exist"; exit 1; \
+	        > /dev/null 2>&1 & \
+	    jobs="$$jobs $$mode:$$!"; \
+	done; \
+	status=0; \
+	for job in $$jobs; do \
+	    mode=$${job%%:*}; \
+	    log=$(LOGS)/ci_place_$$mode.log; \
+	    wait $${job#*:} || status=1; \
+	    echo "$$mode: $$log"; \
+	    grep -E "^(FAIL|Warning|check_setup|constraint check|layout check)|not found" $$log; \
+	    grep -m 20 "^  " $$log; \
+	    if grep -q "not found" $$log; then \
+	        echo "FAIL: constraints/$$mode.sdc names objects that do not exist"; \
+	        status=1; \
 	    fi; \
-	done
-	$(MAKE) --no-print-directory floorplan-check
-
-LAYOUT_PYTHON := openroad -no_init -no_splash -exit -python
+	done; \
+	exit $$status
 
 floorplan-check:
 	$(LAYOUT_PYTHON) scripts/floorplan_check.py --config flow/config.mk \
-	    --floorplan $(LAYOUT)/2_floorplan.odb --odb $(LAYOUT)/3_place.odb
-
-# Each script must reject its bad input from tests/cases, for the stated cause
-layout-checks-test:
-	@expect_failure() { \
-	    cause="$$1"; shift; \
-	    if output=$$($(LAYOUT_PYTHON) "$$@" 2>&1); then echo "FAIL: accepted $$*"; exit 1; fi; \
-	    if ! grep -q "$$cause" <<< "$$output"; then echo "FAIL: $$* failed, but not on $$cause"; exit 1; fi; \
-	    echo "rejected as expected ($$cause): $$*"; \
-	}; \
-	expect_failure "MAX_ROUTING_LAYER = M9" scripts/floorplan_check.py \
-	    --config tests/cases/floorplan_wrong_layers.mk --odb $(LAYOUT)/3_place.odb && \
-	expect_failure "off the 53% target" scripts/utilization.py tests/cases/layout_slvt_heavy.def && \
-	expect_failure "SLVT share over the limit" scripts/slvt_share.py tests/cases/layout_slvt_heavy.def
-
-ODB ?= $(LAYOUT)/3_place.odb
+	    --floorplan $(FLOORPLAN_ODB) --odb $(ODB)
 
 utilization:
-	$(LAYOUT_PYTHON) scripts/utilization.py $(LAYOUT)/2_floorplan.odb
+	$(LAYOUT_PYTHON) scripts/utilization.py $(FLOORPLAN_ODB)
 
 slvt-share:
 	$(LAYOUT_PYTHON) scripts/slvt_share.py $(ODB)
+
+insertion-delay:
+	tclsh scripts/insertion_delay.tcl -odb $(ODB) -sdc constraints/func.sdc \
+	    -report $(CHECKS)/insertion_delay.rpt -work $(CHECKS)/insertion_delay
+
+# expect_failure cause, command: the command must fail, and say why
+EXPECT_FAILURE = expect_failure() { \
+	    cause="$$1"; shift; \
+	    if output=$$("$$@" 2>&1); then echo "FAIL: accepted $$*"; return 1; fi; \
+	    if ! grep -q -- "$$cause" <<< "$$output"; then \
+	        tail -20 <<< "$$output"; echo "FAIL: $$* failed, but not on '$$cause'"; return 1; \
+	    fi; \
+	    echo "rejected as expected ($$cause): $$*"; \
+	}
+
+# Each layout script must reject its bad input from tests/cases, for the
+# stated cause. The inputs that need a database start from the placed one.
+layout-checks-test:
+	@mkdir -p $(CHECKS)/cases
+	@$(EXPECT_FAILURE); \
+	expect_failure "MAX_ROUTING_LAYER = M9" $(LAYOUT_PYTHON) scripts/floorplan_check.py \
+	    --config tests/cases/floorplan_wrong_layers.mk --odb $(LAYOUT)/3_place.odb && \
+	expect_failure "off the 53% target" $(LAYOUT_PYTHON) scripts/utilization.py tests/cases/layout_overfull.def && \
+	expect_failure "SLVT share over the limit" $(LAYOUT_PYTHON) scripts/slvt_share.py tests/cases/layout_slvt_heavy.def && \
+	DATABASE=$(LAYOUT)/3_place.odb OUTPUT=$(CHECKS)/cases/clock_delay_chain.odb \
+	    $(OPENROAD) tests/cases/clock_delay_chain.tcl > $(CHECKS)/cases/clock_delay_chain.log 2>&1 && \
+	expect_failure "over the limit" tclsh scripts/insertion_delay.tcl -odb $(CHECKS)/cases/clock_delay_chain.odb \
+	    -sdc constraints/func.sdc -report $(CHECKS)/cases/insertion_delay.rpt -work $(CHECKS)/cases/insertion_delay
+
+# ============================================================================
+# Scan and reset simulations
+# ============================================================================
+# Both simulate the netlist of ODB. The chain order is the one that the
+# stitch wrote after global placement.
+.PHONY: reset-sim scan-flush dft-checks-test dft-checks
+
+reset-sim:
+	tclsh scripts/reset_sim.tcl -netlist $(ODB) -work $(CHECKS)/reset_sim
+
+scan-flush:
+	tclsh scripts/scan_flush.tcl -netlist $(ODB) -chains $(CHAINS) -work $(CHECKS)/scan_flush
+
+# A netlist that has lost its core reset must show unknown outputs, and one
+# with two chain links swapped must fail the flush
+dft-checks-test:
+	@mkdir -p $(CHECKS)/cases
+	@$(EXPECT_FAILURE); \
+	netlist=$(CHECKS)/cases/netlist.v; \
+	echo "source scripts/gate_models.tcl; database_netlist $(ODB) $(CHECKS)/cases" | tclsh && \
+	tclsh tests/cases/reset_drop.tcl $$netlist $(CHECKS)/cases/reset_drop.v rst_n && \
+	expect_failure "wr_ready .*UNKNOWN" tclsh scripts/reset_sim.tcl -netlist $(CHECKS)/cases/reset_drop.v \
+	    -work $(CHECKS)/cases/reset_sim && \
+	tclsh tests/cases/scan_link_swap.tcl $$netlist $(CHAINS) $(CHECKS)/cases/scan_link_swap.v 0 && \
+	expect_failure "MISMATCH chain 0" tclsh scripts/scan_flush.tcl -netlist $(CHECKS)/cases/scan_link_swap.v \
+	    -chains $(CHAINS) -work $(CHECKS)/cases/scan_flush
+
+dft-checks:
+	@status=0; \
+	for check in reset-sim scan-flush dft-checks-test; do \
+	    $(MAKE) --no-print-directory $$check || status=1; \
+	done; \
+	exit $$status
+
+# ============================================================================
+# Sign-off
+# ============================================================================
+# Every stage is rebuilt as far as its inputs have changed, then the sign-off
+# command and the project's own checks run on the final database. A check
+# that fails while signoff/pending lists its target name is open; one that
+# passes while listed must lose its row.
+OWN_CHECKS := floorplan-check utilization slvt-share insertion-delay reset-sim scan-flush \
+              layout-checks-test dft-checks-test
+SIGNOFF_CHECKS := build/checks/final
+
+.PHONY: signoff
+
+signoff: gds
+	@mkdir -p $(SIGNOFF_CHECKS)
+	@signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) 2>&1 | tee $(SIGNOFF_CHECKS)/signoff.log; \
+	signoff_status=$$?; \
+	failed=0; \
+	open=0; \
+	passed=0; \
+	for check in $(OWN_CHECKS); do \
+	    if $(MAKE) --no-print-directory $$check ODB=$(LAYOUT)/6_final.odb CHECKS=$(SIGNOFF_CHECKS) \
+	           > $(SIGNOFF_CHECKS)/$$check.log 2>&1; then \
+	        result=PASS; \
+	    else \
+	        result=FAIL; \
+	    fi; \
+	    listed=$$(grep -s "^$$check[[:space:]]" signoff/pending || true); \
+	    case $$result:$${listed:+listed} in \
+	        PASS:) passed=$$((passed + 1)); line="PASS";; \
+	        PASS:listed) failed=$$((failed + 1)); line="FAIL  passes, so its row in signoff/pending must go";; \
+	        FAIL:listed) open=$$((open + 1)); line="OPEN  $${listed#$$check}";; \
+	        FAIL:) failed=$$((failed + 1)); line="FAIL  see $(SIGNOFF_CHECKS)/$$check.log";; \
+	    esac; \
+	    printf "%-20s %s\n" $$check "$$line"; \
+	done; \
+	echo "own checks: $$passed passed, $$open open, $$failed failed"; \
+	[ $$signoff_status -eq 0 ] && [ $$failed -eq 0 ]
+
+# ============================================================================
+# Hand-off views
+# ============================================================================
+# GDS, LEF, netlist and SPEF of the final database, a Liberty model at SS and
+# at FF each written in a session of its own, and the SDC of each mode.
+VIEWS       := build/views
+VIEWS_STEPS := layout:-:func liberty:SS:func liberty:FF:func sdc:SS:func sdc:SS:shift
+
+.PHONY: views
+
+views: gds
+	@mkdir -p $(VIEWS)
+	cp $(LAYOUT)/6_final.gds $(VIEWS)/pongola_kvc.gds
+	@for view in $(VIEWS_STEPS); do \
+	    IFS=: read step corner mode <<< "$$view"; \
+	    echo "views: $$step $$corner $$mode"; \
+	    VIEWS_ODB=$(LAYOUT)/6_final.odb VIEWS_DIR=$(VIEWS) VIEWS_STEP=$$step VIEWS_CORNER=$$corner VIEWS_MODE=$$mode \
+	        $(OPENROAD) scripts/write_views.tcl > $(VIEWS)/$$step.$$corner.$$mode.log 2>&1 \
+	        || { tail -20 $(VIEWS)/$$step.$$corner.$$mode.log; exit 1; }; \
+	done
+	@ls -l $(VIEWS)
+
+# ============================================================================
+# Model checks
+# ============================================================================
+# The Murphi models run outside CI. They need rumur (Debian package rumur).
+.PHONY: model
+
+model:
+	@command -v rumur > /dev/null || { echo "make model needs rumur: apt-get install rumur"; exit 1; }
+	$(MAKE) --no-print-directory -f murphi/murphi.mk model
+
+# Worst setup paths by class on a stage's database
+REPORT_STAGE ?= 3_place
+
+path-classes:
+	REPORT_STAGE=$(REPORT_STAGE) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/path_classes.tcl \
+	    RUN_LOG_NAME_STEM=path_classes_$(REPORT_STAGE) > /dev/null
+	@echo "report: $(LOGS)/path_classes_$(REPORT_STAGE).log"

@@ -47,11 +47,11 @@ proc clock_pin_of {inst} {
     return ""
 }
 
-# True when the net reaches a clock port through buffers only
+# True when the net reaches the core clock port through buffers only
 proc is_ungated {net} {
     while {1} {
-        if {[llength [$net getBTerms]] > 0} {
-            return 1
+        foreach bterm [$net getBTerms] {
+            return [expr {[$bterm getName] eq "clk"}]
         }
         set driver [driver_of $net]
         if {$driver eq "" || ![is_buffer_master [[$driver getInst] getMaster]]} {
@@ -113,6 +113,10 @@ set ::clock_tree_built 1
 source $::env(FLOW_SDC)
 
 estimate_parasitics -placement
+
+# The tree before repair, for path analysis while the repair runs
+write_db $::env(RESULTS_DIR)/4_1_cts_tree.odb
+write_sdc $::env(RESULTS_DIR)/4_1_cts_tree.sdc
 
 # ----------------------------------------------------------------------------
 # Timing repair at both corners

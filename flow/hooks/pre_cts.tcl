@@ -15,7 +15,7 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
     foreach iterm [$inst getITerms] {
         set lib_pin [get_lib_pins -quiet [$master getName]/[[$iterm getMTerm] getName]]
-        if {$lib_pin ne "" && [get_property $lib_pin is_clock]} {
+        if {$lib_pin ne "" && [get_property [lindex $lib_pin 0] is_clock]} {
             lappend ::sram_clock_pins $iterm
             $iterm disconnect
         }
@@ -23,3 +23,8 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 
 puts "Disconnected [llength $::sram_clock_pins] SRAM clock pins before CTS"
+
+# ----------------------------------------------------------------------------
+# Clock gates next to their registers
+# ----------------------------------------------------------------------------
+source [file join $::env(FLOW_DIR) scripts clock_gate_split.tcl]
