@@ -56,7 +56,7 @@ module kvc_dma_port
   output logic                     error_event
 );
 
-  localparam int REQUEST_WIDTH = 1 + 4 + 8 + 256;
+  localparam int REQUEST_WIDTH = 1 + 1 + 3 + 8 + 1 + 4 + 8 + 256;
   localparam int POINTER_WIDTH = $clog2(DEPTH);
   localparam int COUNT_WIDTH   = $clog2(DEPTH + 1);
 
@@ -67,6 +67,10 @@ module kvc_dma_port
   logic [3:0]               head_page;
   logic [7:0]               head_beat;
   logic [255:0]             head_data;
+  logic                     input_error;
+  logic                     input_scale;
+  logic [2:0]               input_bank;
+  logic [7:0]               input_word;
 
   logic [3:0]               writes_accepted;
   logic [3:0]               writes_merged;
@@ -126,7 +130,17 @@ module kvc_dma_port
   logic [DEPTH-1:0]         entry_error;
   logic [DEPTH-1:0]         entry_clk;
   logic                     pop;
-  logic                     response_clk;
+
+  // ==========================================================================
+  // Beat decode
+  // ==========================================================================
+
+  // The beat is decoded before the skid buffer, so bank arbitration starts
+  // from registers
+  assign input_error = ~page_in_range(NUM_BANKS, dma_req_page) | (dma_req_beat >= 8'd132);
+  assign input_scale = dma_req_beat[7];
+  assign input_bank  = bank_of(NUM_BANKS, dma_req_page, dma_req_beat[2:0]);
+  assign input_word  = word_of(NUM_BANKS, dma_req_page, dma_req_beat[6:3], dma_req_beat[2:0]);
 
   // ==========================================================================
   // Request skid buffer
@@ -141,14 +155,19 @@ module kvc_dma_port
     .scan_en   (scan_en),
     .in_valid  (dma_req_valid),
     .in_ready  (dma_req_ready),
-    .in_data   ({dma_req_write, dma_req_page, dma_req_beat, dma_req_data}),
+    .in_data   ({input_error, input_scale, input_bank, input_word,
+                  dma_req_write, dma_req_page, dma_req_beat, dma_req_data}),
     .out_valid (head_valid),
     .out_ready (head_ready),
     .out_data  (head_request)
   );
 
-  assign head_write = head_request[REQUEST_WIDTH-1];
-  assign head_page  = head_request[REQUEST_WIDTH-2 -: 4];
+  assign head_error = head_request[281];
+  assign head_scale = head_request[280];
+  assign bank       = head_request[277 +: 3];
+  assign bank_word  = head_request[269 +: 8];
+  assign head_write = head_request[268];
+  assign head_page  = head_request[264 +: 4];
   assign head_beat  = head_request[256 +: 8];
   assign head_data  = head_request[255:0];
 
@@ -209,14 +228,9 @@ module kvc_dma_port
   assign ordered = head_reached | (writes_merged == head_count);
 
   // ==========================================================================
-  // Beat decode
+  // Access fields
   // ==========================================================================
 
-  assign head_error = ~page_in_range(NUM_BANKS, head_page) | (head_beat >= 8'd132);
-  assign head_scale = head_beat[7];
-
-  assign bank        = bank_of(NUM_BANKS, head_page, head_beat[2:0]);
-  assign bank_word   = word_of(NUM_BANKS, head_page, head_beat[6:3], head_beat[2:0]);
   assign bank_write  = head_write;
   assign bank_wdata  = head_data;
   assign table_word  = {head_page, head_beat[1:0], scale_index};
@@ -397,16 +411,13 @@ module kvc_dma_port
   // Response register
   // ==========================================================================
 
-  kvc_clock_gate u_response_gate (
-    .clk         (clk),
-    .enable      (pop),
-    .test_enable (scan_en),
-    .gated_clk   (response_clk)
-  );
-
-  always_ff @(posedge response_clk) begin
-    dma_rsp_data  <= entry_data[read_pointer];
-    dma_rsp_error <= entry_error[read_pointer];
+  // dma_rsp_ready reaches this register as a load enable, not through a
+  // clock gate, whose early clock would take most of the port's budget
+  always_ff @(posedge clk) begin
+    if (pop) begin
+      dma_rsp_data  <= entry_data[read_pointer];
+      dma_rsp_error <= entry_error[read_pointer];
+    end
   end
 
   always_ff @(posedge clk) begin

@@ -51,11 +51,8 @@ module kvc_read_response #(
   logic [7:0]               head_scale;
   logic                     head_error;
   logic                     head_free;
-  logic                     head_load;
-  logic                     head_clk;
   logic                     bypass;
   logic                     pop;
-  logic                     response_clk;
   logic [511:0]             head_bf16;
 
   // ==========================================================================
@@ -69,7 +66,6 @@ module kvc_read_response #(
   assign bypass     = head_free & ring_empty & r6_valid;
   assign ring_read  = head_free & ~ring_empty;
   assign ring_write = r6_valid & ~bypass;
-  assign head_load  = ring_read | bypass;
 
   // ==========================================================================
   // Ring entries
@@ -126,19 +122,15 @@ module kvc_read_response #(
     end
   end
 
-  kvc_clock_gate u_head_gate (
-    .clk         (clk),
-    .enable      (head_load),
-    .test_enable (scan_en),
-    .gated_clk   (head_clk)
-  );
-
-  always_ff @(posedge head_clk) begin
+  // rd_rsp_ready reaches the head and response registers as load enables,
+  // not through clock gates, whose early clock would take most of the
+  // port's budget
+  always_ff @(posedge clk) begin
     if (bypass) begin
       head_fp8   <= r6_fp8;
       head_scale <= r6_scale;
       head_error <= r6_error;
-    end else begin
+    end else if (ring_read) begin
       head_fp8   <= entry_fp8[read_pointer];
       head_scale <= entry_scale[read_pointer];
       head_error <= entry_error[read_pointer];
@@ -173,16 +165,11 @@ module kvc_read_response #(
     .bf16  (head_bf16)
   );
 
-  kvc_clock_gate u_response_gate (
-    .clk         (clk),
-    .enable      (pop),
-    .test_enable (scan_en),
-    .gated_clk   (response_clk)
-  );
-
-  always_ff @(posedge response_clk) begin
-    rd_rsp_data  <= head_bf16;
-    rd_rsp_error <= head_error;
+  always_ff @(posedge clk) begin
+    if (pop) begin
+      rd_rsp_data  <= head_bf16;
+      rd_rsp_error <= head_error;
+    end
   end
 
   always_ff @(posedge clk) begin

@@ -35,8 +35,11 @@ module kvc_skid_buffer #(
   // Transfer conditions
   assign in_fire   = in_valid & ready_q;
   assign out_free  = ~out_valid_q | out_ready;
-  assign out_load  = out_free & (skid_valid_q | in_valid);
-  assign skid_load = in_fire;
+  // The entries load on registered conditions only, so no clock gate waits
+  // for a port in the same cycle. An entry loaded with nothing valid stays
+  // hidden behind its valid flag.
+  assign out_load  = out_free;
+  assign skid_load = ready_q;
 
   // Occupancy
   assign out_valid_next  = out_free ? (skid_valid_q | in_fire) : 1'b1;
