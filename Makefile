@@ -73,7 +73,7 @@ endef
 
 SYNTH_LINKS     := 1_synth.v:1_2_yosys.v 1_synth.odb:1_synth.odb 1_synth.sdc:1_synth.sdc
 FLOORPLAN_LINKS := 2_floorplan.odb:2_floorplan.odb 2_floorplan.sdc:2_floorplan.sdc
-PLACE_LINKS     := 3_place.odb:3_place.odb 3_place.sdc:3_place.sdc
+PLACE_LINKS     := 3_place.odb:3_place.odb 3_place.sdc:3_place.sdc scan_chains.txt:scan_chains.txt
 CTS_LINKS       := 4_cts.odb:4_cts.odb 4_cts.sdc:4_cts.sdc
 ROUTE_LINKS     := 5_route.odb:5_route.odb 5_route.sdc:5_route.sdc
 FINISH_LINKS    := 6_final.odb:6_final.odb 6_final.v:6_final.v 6_final.sdc:6_final.sdc
@@ -185,7 +185,7 @@ CHECKS        ?= build/checks
 LAYOUT_PYTHON := openroad -no_init -no_splash -exit -python
 OPENROAD      := openroad -no_init -no_splash -exit -threads $(NUM_CORES)
 
-.PHONY: ci-place floorplan-check utilization slvt-share insertion-delay layout-checks-test
+.PHONY: ci-place floorplan-check utilization slvt-share insertion-delay layout-checks-test insertion-delay-test
 
 # The constraints, the macros and the supplies checked on the placed block,
 # one session for each constraint file. A constraint that matches nothing is
@@ -244,7 +244,8 @@ EXPECT_FAILURE = expect_failure() { \
 	}
 
 # Each layout script must reject its bad input from tests/cases, for the
-# stated cause. The inputs that need a database start from the placed one.
+# stated cause. The placed database, which has no clock tree yet, is the bad
+# input of the insertion delay check.
 layout-checks-test:
 	@mkdir -p $(CHECKS)/cases
 	@$(EXPECT_FAILURE); \
@@ -252,10 +253,18 @@ layout-checks-test:
 	    --config tests/cases/floorplan_wrong_layers.mk --odb $(LAYOUT)/3_place.odb && \
 	expect_failure "off the 53% target" $(LAYOUT_PYTHON) scripts/utilization.py tests/cases/layout_overfull.def && \
 	expect_failure "SLVT share over the limit" $(LAYOUT_PYTHON) scripts/slvt_share.py tests/cases/layout_slvt_heavy.def && \
-	DATABASE=$(LAYOUT)/3_place.odb OUTPUT=$(CHECKS)/cases/clock_delay_chain.odb \
+	expect_failure "Clock tree not built" tclsh scripts/insertion_delay.tcl -odb $(LAYOUT)/3_place.odb \
+	    -sdc constraints/func.sdc -report $(CHECKS)/cases/insertion_delay_placed.rpt -work $(CHECKS)/cases/insertion_delay
+
+# The database in ODB with a delay chain ahead of its tree must miss the
+# limit. This tells a bad tree apart only while the database itself meets it.
+insertion-delay-test:
+	@mkdir -p $(CHECKS)/cases
+	@$(EXPECT_FAILURE); \
+	DATABASE=$(ODB) OUTPUT=$(CHECKS)/cases/clock_delay_chain.odb \
 	    $(OPENROAD) tests/cases/clock_delay_chain.tcl > $(CHECKS)/cases/clock_delay_chain.log 2>&1 && \
 	expect_failure "over the limit" tclsh scripts/insertion_delay.tcl -odb $(CHECKS)/cases/clock_delay_chain.odb \
-	    -sdc constraints/func.sdc -report $(CHECKS)/cases/insertion_delay.rpt -work $(CHECKS)/cases/insertion_delay
+	    -sdc constraints/func.sdc -report $(CHECKS)/cases/insertion_delay_chain.rpt -work $(CHECKS)/cases/insertion_delay
 
 # ============================================================================
 # Scan and reset simulations
@@ -299,7 +308,7 @@ dft-checks:
 # that fails while signoff/pending lists its target name is open; one that
 # passes while listed must lose its row.
 OWN_CHECKS := floorplan-check utilization slvt-share insertion-delay reset-sim scan-flush \
-              layout-checks-test dft-checks-test
+              layout-checks-test insertion-delay-test dft-checks-test
 SIGNOFF_CHECKS := build/checks/final
 
 .PHONY: signoff
@@ -369,3 +378,11 @@ path-classes:
 	REPORT_STAGE=$(REPORT_STAGE) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/path_classes.tcl \
 	    RUN_LOG_NAME_STEM=path_classes_$(REPORT_STAGE) > /dev/null
 	@echo "report: $(LOGS)/path_classes_$(REPORT_STAGE).log"
+
+# Cells by unit from a hierarchical synthesis of its own
+UNITS_HOME := $(CURDIR)/build/units
+
+unit-cells:
+	$(MAKE) --no-print-directory synth WORK_HOME=$(UNITS_HOME) LAYOUT=build/units/layout \
+	    SYNTH_HIERARCHICAL=1 SYNTH_MINIMUM_KEEP_SIZE=0
+	python3 scripts/unit_cells.py $(UNITS_HOME)/reports/asap7/pongola_kvc/base/synth_stat.txt

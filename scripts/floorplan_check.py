@@ -20,9 +20,10 @@ UTILIZATION_TOLERANCE = 3.0
 ASPECT_RANGE = (1.45, 1.55)
 HALO_MINIMUM = 1.0
 
+BANK_COUNTS = (6, 7, 8)
 CHANNEL_WIDTH = 22.0
-SPINE_HEIGHT = 16.0
-CENTER_WIDTH = 30.0
+SPINE_MINIMUM = 12.0
+REGION_MINIMUM = 40.0
 POSITION_TOLERANCE = 0.2
 
 SCAN_CHAINS = 16
@@ -41,8 +42,6 @@ EDGE_LAYERS = {"west": {"M4", "M6"}, "east": {"M4", "M6"}, "north": {"M5", "M7"}
 CLOCK_PIN_SPREAD = 10.0
 
 SETTINGS = {
-    "CORE_UTILIZATION": lambda value: float(value) == UTILIZATION_TARGET,
-    "CORE_ASPECT_RATIO": lambda value: ASPECT_RANGE[0] <= 1.0 / float(value) <= ASPECT_RANGE[1],
     "MIN_ROUTING_LAYER": lambda value: value in ("M1", "M2"),
     "MAX_ROUTING_LAYER": lambda value: value == "M7",
     "IO_PLACER_H": lambda value: value.split() == ["M4", "M6"],
@@ -67,9 +66,16 @@ def natural_key(name):
 # Flow settings
 # ----------------------------------------------------------------------------
 def read_settings(path):
+    """Assignments of a flow configuration and of the files it includes"""
     settings = {}
+    folder = os.path.dirname(os.path.abspath(path))
     with open(path) as config:
         for line in config:
+            included = re.match(r"\s*-?include\s+(.*?)\s*$", line)
+            if included:
+                for name in included.group(1).replace("$(FLOW_DIR)", folder).split():
+                    settings.update(read_settings(name))
+                continue
             match = re.match(r"\s*(?:export\s+)?([A-Z0-9_]+)\s*[:?]?=\s*(.*?)\s*$", line)
             if match:
                 settings[match.group(1)] = match.group(2)
@@ -83,6 +89,20 @@ def check_settings(path):
             fail(f"setting {name} missing from {path}")
         elif not accept(settings[name]):
             fail(f"setting {name} = {settings[name]} breaks the floorplan rules")
+
+    # The outline is given either as a core box or as utilization and aspect
+    if "CORE_AREA" in settings:
+        left, bottom, right, top = (float(value) for value in settings["CORE_AREA"].split())
+        aspect = (right - left) / (top - bottom)
+        if not ASPECT_RANGE[0] <= aspect <= ASPECT_RANGE[1]:
+            fail(f"setting CORE_AREA gives aspect {aspect:.2f}, not about 1.5 with west and east edges short")
+    elif "CORE_UTILIZATION" in settings and "CORE_ASPECT_RATIO" in settings:
+        if float(settings["CORE_UTILIZATION"]) != UTILIZATION_TARGET:
+            fail(f"setting CORE_UTILIZATION = {settings['CORE_UTILIZATION']} breaks the floorplan rules")
+        if not ASPECT_RANGE[0] <= 1.0 / float(settings["CORE_ASPECT_RATIO"]) <= ASPECT_RANGE[1]:
+            fail(f"setting CORE_ASPECT_RATIO = {settings['CORE_ASPECT_RATIO']} breaks the floorplan rules")
+    else:
+        fail(f"{path} sets neither CORE_AREA nor CORE_UTILIZATION with CORE_ASPECT_RATIO")
 
 
 # ----------------------------------------------------------------------------
@@ -118,47 +138,102 @@ def macros_of(block, master_name):
     return sorted(found, key=lambda inst: natural_key(inst.getName()))
 
 
-def check_macro(block, inst, x, y, orientation):
-    left, bottom, _, _ = box_um(block, inst.getBBox())
-    if inst.getOrient() != orientation:
-        fail(f"{inst.getName()} is {inst.getOrient()}, expected {orientation}")
-    if abs(left - x) > POSITION_TOLERANCE or abs(bottom - y) > POSITION_TOLERANCE:
-        fail(f"{inst.getName()} at ({left:.2f}, {bottom:.2f}), expected ({x:.2f}, {y:.2f})")
-    if inst.getPlacementStatus() not in ("FIRM", "LOCKED", "COVER"):
-        fail(f"{inst.getName()} is {inst.getPlacementStatus()}, not fixed")
+def pin_side(inst):
+    """Side of the placed macro that holds its pins: the kit puts every pin on the master's x = 0 edge"""
+    return {"R0": "west", "MX": "west", "MY": "east", "R180": "east"}.get(inst.getOrient())
+
+
+def facing_gap(boxes, name, side):
+    """Nearest macro in front of one side of a macro, over the same rows, and its distance"""
+    left, bottom, right, top = boxes[name]
+    nearest = (None, None)
+    for other, (other_left, other_bottom, other_right, other_top) in boxes.items():
+        if other == name or other_top <= bottom or top <= other_bottom:
+            continue
+        gap = other_left - right if side == "east" else left - other_right
+        if gap >= -POSITION_TOLERANCE and (nearest[1] is None or gap < nearest[1]):
+            nearest = (other, gap)
+    return nearest
 
 
 def check_macros(block):
-    core_left, core_bottom, core_right, _ = box_um(block, block.getCoreArea())
+    core_left, core_bottom, core_right, core_top = box_um(block, block.getCoreArea())
     banks = macros_of(block, "fakeram7_256x256")
     scale_tables = macros_of(block, "fakeram_256x64")
     block_tables = macros_of(block, "fakeram7_256x32")
-    if (len(banks), len(scale_tables), len(block_tables)) != (8, 1, 1):
-        fail(f"expected 8 banks, 1 side table and 1 block table, found "
+    if len(banks) not in BANK_COUNTS or len(scale_tables) != 1 or len(block_tables) != 1:
+        fail(f"expected 6 to 8 banks, 1 side table and 1 block table, found "
              f"{len(banks)}, {len(scale_tables)}, {len(block_tables)}")
         return
+    macros = {inst.getName(): inst for inst in banks + scale_tables + block_tables}
+    boxes = {name: box_um(block, inst.getBBox()) for name, inst in macros.items()}
 
-    bank_width = layout_db.microns(block, banks[0].getMaster().getWidth())
-    bank_height = layout_db.microns(block, banks[0].getMaster().getHeight())
-    column_width = 2 * bank_width + CHANNEL_WIDTH
-    west_width = (core_right - core_left - 2 * column_width - CENTER_WIDTH) / 2
-    column_a = core_left + west_width
-    center_left = column_a + column_width
-    column_b = center_left + CENTER_WIDTH
-    north_row = core_bottom + bank_height + SPINE_HEIGHT
-    notes.append(f"west and east regions {west_width:.1f} um")
+    for name, inst in macros.items():
+        left, bottom, right, top = boxes[name]
+        if inst.getPlacementStatus() not in ("FIRM", "LOCKED", "COVER"):
+            fail(f"{name} is {inst.getPlacementStatus()}, not fixed")
+        overhang = {"west": core_left - left, "south": core_bottom - bottom,
+                    "east": right - core_right, "north": top - core_top}
+        for edge, distance in overhang.items():
+            if distance > 0:
+                fail(f"{name} leaves the core by {distance:.3f} um at the {edge} edge")
 
-    slots = []
-    for column in (column_a, column_b):
-        for row in (core_bottom, north_row):
-            slots.append((column, row, "MY"))
-            slots.append((column + bank_width + CHANNEL_WIDTH, row, "R0"))
-    for inst, (x, y, orientation) in zip(banks, slots):
-        check_macro(block, inst, x, y, orientation)
+    # Two bank rows, flush with the south and the north edge, with the spine between
+    south = [name for name in boxes if abs(boxes[name][1] - core_bottom) <= POSITION_TOLERANCE]
+    north = [name for name in boxes if abs(boxes[name][3] - core_top) <= POSITION_TOLERANCE]
+    for inst in banks:
+        if inst.getName() not in south + north:
+            fail(f"{inst.getName()} is flush with neither the south nor the north edge")
+    south_banks = [inst.getName() for inst in banks if inst.getName() in south]
+    north_banks = [inst.getName() for inst in banks if inst.getName() in north]
+    if south_banks and north_banks:
+        spine = min(boxes[name][1] for name in north_banks) - max(boxes[name][3] for name in south_banks)
+        notes.append(f"{len(south_banks)} banks in the south row, {len(north_banks)} in the north row, "
+                     f"spine {spine:.2f} um")
+        if spine < SPINE_MINIMUM:
+            fail(f"the spine between the bank rows is {spine:.2f} um, less than {SPINE_MINIMUM:.0f} um")
+    else:
+        fail("the banks do not form a south and a north row")
 
-    check_macro(block, scale_tables[0], center_left, core_bottom, "MY")
-    block_table_width = layout_db.microns(block, block_tables[0].getMaster().getWidth())
-    check_macro(block, block_tables[0], column_b - block_table_width, north_row, "R0")
+    # Each bank's pin edge faces a 22 um channel: a bank facing back, or open logic
+    for inst in banks:
+        name = inst.getName()
+        side = pin_side(inst)
+        if inst.getOrient() not in ("MY", "R0"):
+            fail(f"{name} is {inst.getOrient()}, expected MY or R0")
+            continue
+        other, gap = facing_gap(boxes, name, side)
+        if other is None or gap >= CHANNEL_WIDTH + POSITION_TOLERANCE:
+            continue
+        facing_back = other in [bank.getName() for bank in banks] and pin_side(macros[other]) != side
+        if not facing_back or abs(gap - CHANNEL_WIDTH) > POSITION_TOLERANCE:
+            fail(f"{name} has its pins {gap:.2f} um from {other}, not across a {CHANNEL_WIDTH:.0f} um channel")
+
+    # The side table flush with the south edge, the block table north of the
+    # spine, both in the center column with their backs to a bank column
+    west_edge = min(boxes[inst.getName()][0] for inst in banks)
+    east_edge = max(boxes[inst.getName()][2] for inst in banks)
+    north_row = min(boxes[name][1] for name in north_banks) if north_banks else core_top
+    if scale_tables[0].getName() not in south:
+        fail(f"{scale_tables[0].getName()} is not flush with the south edge")
+    if boxes[block_tables[0].getName()][1] < north_row - POSITION_TOLERANCE:
+        fail(f"{block_tables[0].getName()} is south of the north bank row")
+    for inst in (scale_tables[0], block_tables[0]):
+        name = inst.getName()
+        back = "west" if pin_side(inst) == "east" else "east"
+        other, gap = facing_gap(boxes, name, back)
+        if other is None or gap > POSITION_TOLERANCE or other not in [bank.getName() for bank in banks]:
+            fail(f"{name} does not stand with its back to a bank column")
+        if not (west_edge < boxes[name][0] and boxes[name][2] < east_edge):
+            fail(f"{name} is outside the center column")
+
+    # West and east regions
+    west_width = west_edge - core_left
+    east_width = core_right - east_edge
+    notes.append(f"west region {west_width:.1f} um, east region {east_width:.1f} um")
+    for edge, width in (("west", west_width), ("east", east_width)):
+        if width < REGION_MINIMUM:
+            fail(f"the {edge} region is {width:.1f} um wide, less than {REGION_MINIMUM:.0f} um")
 
 
 # ----------------------------------------------------------------------------

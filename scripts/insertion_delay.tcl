@@ -113,7 +113,8 @@ if {$::env(INSERTION_SPEF) ne ""} {
 # ----------------------------------------------------------------------------
 # Latency to every register and macro clock pin
 # ----------------------------------------------------------------------------
-set groups [dict create registers {} macros {}]
+set groups      [dict create registers {} macros {}]
+set macro_lines {}
 foreach pin [all_registers -clock $clock -clock_pins] {
   if {![[sta::sta_to_db_inst [get_cells -of_objects $pin]] isBlock]} {
     dict lappend groups registers [get_property $pin arrival_max_rise]
@@ -126,6 +127,7 @@ foreach cell [get_cells -quiet -filter "ref_name =~ fakeram*"] {
     exit 1
   }
   dict lappend groups macros [get_property $pin arrival_max_rise]
+  lappend macro_lines [format "  %-44s %8.1f ps" [get_full_name $cell] [get_property $pin arrival_max_rise]]
 }
 dict set groups all [concat [dict get $groups registers] [dict get $groups macros]]
 
@@ -138,10 +140,33 @@ if {[llength [dict get $groups registers]] == 0} {
 }
 
 # ----------------------------------------------------------------------------
+# Built tree
+# ----------------------------------------------------------------------------
+# Before clock tree synthesis one net reaches thousands of clock pins, and its
+# latency says nothing about the tree, so such a database is refused.
+set largest_leaf 100
+set leaf_sinks   [dict create]
+foreach pin [all_registers -clock $clock -clock_pins] {
+  dict incr leaf_sinks [get_full_name [get_nets -of_objects $pin]]
+}
+set widest_net  ""
+set widest_size 0
+dict for {net count} $leaf_sinks {
+  if {$count > $widest_size} {
+    set widest_net  $net
+    set widest_size $count
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Report
 # ----------------------------------------------------------------------------
 set worst   [tcl::mathfunc::max {*}[dict get $groups all]]
 set verdict [expr {$worst <= $limit ? "PASS" : "FAIL"}]
+set tree    [expr {$widest_size <= $largest_leaf ? "built" : "not built"}]
+if {$tree ne "built"} {
+  set verdict FAIL
+}
 
 set lines {}
 lappend lines "Core clock insertion delay"
@@ -168,8 +193,14 @@ foreach group {registers macros all} {
     [tcl::mathfunc::min {*}$values] [expr {$sum / [llength $values]}] [tcl::mathfunc::max {*}$values]]
 }
 lappend lines ""
+lappend lines "Macro clock pins"
+lappend lines {*}[lsort $macro_lines]
+lappend lines ""
 lappend lines "Registers that no clock reaches in timing (not in the table): $unclocked"
-lappend lines [format "Limit %s ps, largest latency %.1f ps: %s" $limit $worst $verdict]
+lappend lines "Clock tree $tree: the widest leaf net $widest_net drives $widest_size register clock pins (at most $largest_leaf)"
+lappend lines [format "Limit %s ps, largest latency %.1f ps: %s" $limit $worst \
+  [expr {$worst <= $limit ? "within the limit" : "over the limit"}]]
+lappend lines "Verdict: $verdict"
 
 file mkdir [file dirname $::env(INSERTION_REPORT)]
 set channel [open $::env(INSERTION_REPORT) w]

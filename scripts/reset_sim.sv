@@ -129,8 +129,28 @@ module reset_sim;
   end
 
   // --------------------------------------------------------------------------
+  // One DMA request after the core reset
+  // --------------------------------------------------------------------------
+  // Page 15 is out of range at every bank count, so the request makes no
+  // macro access and its response carries dma_rsp_error, which then has to
+  // be known. Ready is a register output and is sampled between edges.
+  initial begin
+    wait (rst_n === 1'b1);
+    repeat (CORE_SETTLE) @(negedge clk);
+    dma_req_page  = 4'd15;
+    dma_req_valid = 1'b1;
+    while (dma_req_ready !== 1'b1)
+      @(negedge clk);
+    @(negedge clk);
+    dma_req_valid = 1'b0;
+  end
+
+  // --------------------------------------------------------------------------
   // Control outputs checked once each reset has acted, to the end
   // --------------------------------------------------------------------------
+  // The response error flags are undefined while their valid is low, as the
+  // interface states for the values during reset, so each is judged only in
+  // the samples where its valid is not low.
   localparam int CORE_OUTPUTS = 7;
   localparam int OUTPUTS      = 9;
 
@@ -138,6 +158,8 @@ module reset_sim;
                              "dma_req_ready", "dma_rsp_valid", "dma_rsp_error",
                              "apb_pready", "apb_pslverr"};
   logic  [OUTPUTS-1:0] controls;
+  logic  [OUTPUTS-1:0] judged;
+  int    judged_count  [OUTPUTS];
   int    unknown_count [OUTPUTS];
   time   first_unknown [OUTPUTS];
   int    core_edges = 0;
@@ -147,14 +169,20 @@ module reset_sim;
   assign controls = {apb_pslverr, apb_pready,
                      dma_rsp_error, dma_rsp_valid, dma_req_ready,
                      rd_rsp_error, rd_rsp_valid, rd_req_ready, wr_ready};
+  assign judged   = {1'b1, 1'b1,
+                     dma_rsp_valid, 1'b1, 1'b1,
+                     rd_rsp_valid, 1'b1, 1'b1, 1'b1};
 
   task automatic check(input int first, input int last);
     for (int index = first; index <= last; index++) begin
-      if ($isunknown(controls[index])) begin
-        if (unknown_count[index] == 0)
-          first_unknown[index] = $time;
-        unknown_count[index]++;
-        unknown++;
+      if (judged[index] !== 1'b0) begin
+        judged_count[index]++;
+        if ($isunknown(controls[index])) begin
+          if (unknown_count[index] == 0)
+            first_unknown[index] = $time;
+          unknown_count[index]++;
+          unknown++;
+        end
       end
     end
   endtask
@@ -174,10 +202,13 @@ module reset_sim;
   initial begin
     #(END_TIME);
     for (int index = 0; index < OUTPUTS; index++) begin
-      if (unknown_count[index] == 0)
-        $display("%-14s known in every sample", names[index]);
+      if (judged_count[index] == 0)
+        $display("%-14s not judged, its valid stayed low", names[index]);
+      else if (unknown_count[index] == 0)
+        $display("%-14s known in %0d samples", names[index], judged_count[index]);
       else
-        $display("%-14s UNKNOWN in %0d samples, first at %0t ps", names[index], unknown_count[index], first_unknown[index]);
+        $display("%-14s UNKNOWN in %0d of %0d samples, first at %0t ps", names[index],
+                 unknown_count[index], judged_count[index], first_unknown[index]);
     end
     $display("core edges %0d, apb edges %0d, unknown samples %0d", core_edges, apb_edges, unknown);
     if (unknown == 0)

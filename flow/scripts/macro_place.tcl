@@ -56,8 +56,10 @@ set column_b       [expr {$center_left + $center_width}]
 
 # The south row sits flush with the south edge and the north row with the
 # north edge. The spine between them carries the east-west buses.
+# place_macro snaps a macro to the 48 nm grid of its pins, so the north row
+# is taken down to that grid to stay inside the core.
 set south_row      $core_bottom
-set north_row      [expr {$core_bottom + $core_height - $bank_height}]
+set north_row      [expr {floor(($core_bottom + $core_height - $bank_height) / 0.048) * 0.048}]
 set spine_height   [expr {$north_row - $south_row - $bank_height}]
 
 if {$west_width < 20.0 || $spine_height < 12.0} {

@@ -2,13 +2,17 @@
 # sram_clocks.tcl
 # SRAM clock pins hung on the built register tree
 # ============================================================================
-# Each SRAM clock pin joins the ungated tree net, near the macro, whose clock
-# arrives one buffer delay (sram_clock_lead) before the registers that drive
-# the macro's inputs. Most of those registers sit behind clock gates, so the
-# nearest ungated leaf can be a whole branch away in time. The lead covers
-# the macro's 50 ps input hold at FF without hold buffers on every input.
+# Each SRAM clock pin gets a buffer of its own beside the macro, fed from the
+# ungated tree net, near the macro, whose clock arrives one buffer delay
+# before the registers that drive the macro's inputs, less the lead. Most of
+# those registers sit behind clock gates, so the nearest ungated leaf can be
+# a whole branch away in time, and a macro's clock pin (25 to 45 fF) on a
+# shared leaf net arrived 100 to 150 ps late. The lead covers the macro's
+# 50 ps input hold at FF without hold buffers on every input.
 
-set sram_clock_lead 25
+set sram_clock_lead   25
+set sram_buffer_delay 25
+set sram_buffer       BUFx12f_ASAP7_75t_L
 set block [ord::get_db_block]
 
 proc driver_of {net} {
@@ -112,14 +116,16 @@ proc input_register_arrival {macro} {
     return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 }
 
-set dbu [$block getDbUnitsPerMicron]
+set dbu           [$block getDbUnitsPerMicron]
+set buffer_master [[ord::get_db] findMaster $sram_buffer]
+set buffer_count  0
 foreach sram_pin $::sram_clock_pins {
     set macro [$sram_pin getInst]
     set target [input_register_arrival $macro]
     if {$target eq ""} {
         utl::error FLW 902 "[$macro getName]: no register drives the macro"
     }
-    set goal [expr {$target - $sram_clock_lead}]
+    set goal [expr {$target - $sram_clock_lead - $sram_buffer_delay}]
     lassign [$sram_pin getAvgXY] found pin_x pin_y
 
     # Timing first, distance second: 0.25 ps counts as much as 1 um
@@ -134,7 +140,19 @@ foreach sram_pin $::sram_clock_pins {
         }
     }
     lassign $best net arrival x y
-    $sram_pin connect $net
-    puts [format "%s clock on %s at %.1f ps, input registers at %.1f ps" \
-        [$macro getName] [$net getName] $arrival $target]
+
+    incr buffer_count
+    set buffer     [odb::dbInst_create $block $buffer_master "sram_clock_buffer_$buffer_count"]
+    set buffer_net [odb::dbNet_create $block "sram_clock_net_$buffer_count"]
+    $buffer_net setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $buffer_net
+    $sram_pin connect $buffer_net
+    $buffer setLocation $pin_x $pin_y
+    $buffer setPlacementStatus PLACED
+    puts [format "%s clock through %s from %s at %.1f ps, input registers at %.1f ps" \
+        [$macro getName] [$buffer getName] [$net getName] $arrival $target]
 }
+
+global_connect
+detailed_placement

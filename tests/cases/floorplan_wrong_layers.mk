@@ -3,8 +3,8 @@
 # Flow settings that break the routing and pin layer rules
 # ============================================================================
 
-export CORE_UTILIZATION  = 53
-export CORE_ASPECT_RATIO = 0.6667
+export CORE_AREA = 2.16 2.16 275.184 184.41
+export DIE_AREA  = 0 0 277.344 186.57
 
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08

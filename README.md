@@ -1,0 +1,78 @@
+# Pongola-KVC
+
+Pongola-KVC is the paged FP8 key-value cache that sits beside one attention cluster of a decode accelerator. It is a
+flat hard macro on ASAP7, clocked at 1.125 GHz, with about 54,000 cells and ten SRAM macros (six data banks of 256 x
+256 bits, a 256 x 64 side table for the scales and a 256 x 32 block table). The write port quantizes one BF16 group of
+32 elements per cycle to FP8 E4M3 with a shared E8M0 scale, the read port returns one rescaled BF16 group per cycle at
+a fixed latency of 8 cycles, a DMA port fills and spills whole pages, and an APB slave on its own clock programs the
+block table. The block is specified in doc/specification.rst and its ports and registers in doc/interface.rst.
+
+The block is not signed off.
+
+## 1 Targets
+
+The targets of the specification are listed below with the measured figure, the run and the commit that gave it.
+
+| Target                              | Limit              | Measured        | Run |
+|-------------------------------------|--------------------|-----------------|-----|
+| Core clock at SS, setup with OCV    | 889 ps, WNS >= 0   | not yet measured |     |
+| Hold at SS and FF                   | WNS >= 0           | not yet measured |     |
+| Core insertion delay at SS          | <= 350 ps          | not yet measured |     |
+| SLVT share                          | <= 25% of cells    | not yet measured |     |
+| Starting utilization                | 53%                | not yet measured |     |
+| Static IR drop per rail             | <= 3%              | not yet measured |     |
+| Write throughput, sustained         | 1 group per cycle  | not yet measured |     |
+| Read throughput, sustained          | 1 group per cycle  | not yet measured |     |
+| Read latency                        | <= 8 cycles        | not yet measured |     |
+| Scan chains                         | 16, full scan      | not yet measured |     |
+
+## 2 Tools
+
+The flow needs the tools installed on the build machine and nothing from outside the repository.
+
+| Tool                          | Use                                                                 |
+|-------------------------------|---------------------------------------------------------------------|
+| `signoff`                     | the sign-off checks, an installed command that the project needs    |
+| OpenROAD-flow-scripts         | synthesis to GDS, in `$FLOW_HOME` (default /opt/orfs/flow)            |
+| OpenROAD, Yosys, KLayout      | the flow's tools and the project's layout scripts                    |
+| Verilator, Icarus Verilog     | the scan shift and reset simulations of the netlist                 |
+| rumur (Debian package)        | the Murphi model checks of `make model`                              |
+
+## 3 Building
+
+Each stage of the flow is a make target, and each saves its database under build/pongola_kvc. A stage runs again only
+when the hash of its inputs changes, and it then cleans every later stage.
+
+```
+make synth floorplan place cts route finish gds NUM_CORES=8
+make views      # GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC in build/views
+make signoff    # every stage to GDS, then signoff run and the project's own checks
+make model      # Murphi models of the port messages and the merge pipeline
+```
+
+The project's own checks can also run alone on any database from placement on, given as `ODB=...`. They are listed
+below.
+
+| Target              | Check                                                                   |
+|---------------------|-------------------------------------------------------------------------|
+| `floorplan-check`   | outline, macros, keep-outs, pin edges and layers, routing layers, chains |
+| `utilization`       | starting utilization of the floorplan, 53%                              |
+| `slvt-share`        | SLVT cells at most 25% of the logic cells                               |
+| `insertion-delay`   | core clock insertion delay at SS, at most 350 ps, from a built tree      |
+| `reset-sim`         | four-state Icarus simulation, no control output unknown after reset     |
+| `scan-flush`        | shift through every scan chain of the netlist, in the stitched order    |
+| `layout-checks-test`, `insertion-delay-test`, `dft-checks-test` | each check above rejects its bad input |
+
+`make dft-checks` runs `reset-sim`, `scan-flush` and `dft-checks-test` together.
+
+## 4 Testing
+
+The test command, which CI runs through .ci/run, is
+
+```
+make ci
+```
+
+It runs `signoff run signoff/pongola_kvc.toml --only lock,design,bench,coverage,mutants` beside the flow through
+global placement, then the constraint, macro and supply checks of the placed block, `signoff run --early` on it, the
+floorplan check, and the layout scripts on their bad inputs. Its last line gives the parts passed and failed.
