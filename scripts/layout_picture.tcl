@@ -4,7 +4,8 @@
 # ============================================================================
 # Usage: xvfb-run -a openroad -no_init -exit scripts/layout_picture.tcl
 # with PICTURE_ODB, PICTURE_OUT (file stem) and optionally PICTURE_HEATMAP
-# (a heat map name such as Routing or Placement) in the environment.
+# (a heat map such as "Routing Congestion" or "Estimated Congestion
+# (RUDY)") in the environment.
 
 read_db $::env(PICTURE_ODB)
 
@@ -33,8 +34,9 @@ proc draw_pictures {} {
     if {[info exists ::env(PICTURE_HEATMAP)]} {
         gui::set_display_controls "Shape Types/Routing/*" visible false
         gui::set_display_controls "Heat Maps/$::env(PICTURE_HEATMAP)" visible true
-    save_image -width 1400 $::env(PICTURE_OUT)_[string tolower $::env(PICTURE_HEATMAP)].png
-}
+        set stem [string tolower [lindex $::env(PICTURE_HEATMAP) 0]]
+        save_image -width 1400 $::env(PICTURE_OUT)_$stem.png
+    }
 }
 
 gui::show draw_pictures false

@@ -21,6 +21,7 @@ module kvc_tb;
   localparam int  FIRST_READY_EDGE  = 12;
   localparam int  APB_WAIT_LIMIT    = 8;
   localparam int  APB_RESET_LIMIT   = 12;
+  localparam int  APB_CUT_LIMIT     = 24;
   localparam int  READ_TIMEOUT      = 400;
   localparam int  DMA_TIMEOUT       = 1500;
   localparam int  IDLE_TIMEOUT      = 6000;
@@ -133,7 +134,6 @@ module kvc_tb;
   int unsigned seed;
   int          max_errors;
   bit          trace;
-  bit          relaxed_order;
   int          error_count;
   int unsigned cycle;
   int unsigned apb_cycle;
@@ -241,6 +241,11 @@ module kvc_tb;
   bit          read_fired;
   bit          dma_fired;
 
+  // Banks and scale words of the writes accepted at the last eight edges
+  int          write_bank_seen [8];
+  int          write_word_seen [8];
+  int          write_edge_seen [8];
+
   // Statistics of the sustained run
   bit          stats_armed;
   int unsigned stats_first;
@@ -299,6 +304,7 @@ module kvc_tb;
       read_item.seq   = rd_req_seq;
       read_item.token = rd_req_token;
       read_item.group = rd_req_group;
+      read_item.pick  = 1'b0;
       read_queue.push_front(read_item);
       rd_req_valid   = 1'b0;
       read_withdrawn = 1'b1;
@@ -336,6 +342,9 @@ module kvc_tb;
       rd_req_valid = 1'b0;
       if (read_queue.size() > 0 && !read_withdrawn && !percent(read_gap_percent)) begin
         read_item    = read_queue.pop_front();
+        if (read_item.pick) begin
+          pick_read(read_item.seq, read_item.token, read_item.group, cycle + 1);
+        end
         rd_req_valid = 1'b1;
         rd_req_seq   = read_item.seq;
         rd_req_token = read_item.token;
@@ -392,6 +401,8 @@ module kvc_tb;
     bit            known;
     logic [255:0]  fp8;
     logic [7:0]    scale;
+    logic [7:0]    scale_beat;
+    int            scale_lane;
     write_record_t record;
     translate(wr_seq, wr_token[7:4], page, mapped, known);
     if (!known) begin
@@ -408,18 +419,42 @@ module kvc_tb;
     end
     quantize_group(wr_data, fp8, scale);
 
-    // A read held for an earlier write of the group may return this one
+    // A read accepted before this write may return it as well, the order is
+    // free. The newest write takes the last slot once the list is full.
     foreach (read_expect[index]) begin
-      if ((read_expect[index].hazard || relaxed_order) && read_expect[index].seq == wr_seq && read_expect[index].token == wr_token
-          && read_expect[index].group == wr_group && read_expect[index].other_count < 4) begin
-        read_expect[index].other_data[read_expect[index].other_count] = rescale_group(fp8, scale);
-        read_expect[index].other_count++;
+      if (read_expect[index].seq == wr_seq && read_expect[index].token == wr_token
+          && read_expect[index].group == wr_group) begin
+        if (read_expect[index].other_count < 8) begin
+          read_expect[index].other_count++;
+        end
+        read_expect[index].other_data[read_expect[index].other_count - 1] = rescale_group(fp8, scale);
       end
     end
     cache_data[page][wr_token[3:0]][wr_group]  = fp8;
     data_known[page][wr_token[3:0]][wr_group]  = 1'b1;
     cache_scale[page][wr_token[3:0]][wr_group] = scale;
     scale_known[page][wr_token[3:0]][wr_group] = 1'b1;
+
+    // A DMA request still outstanding meets this write in either order. A
+    // spill may or may not return it, and a fill may land before or after it.
+    scale_beat = 8'(128 + wr_token[3:2]);
+    scale_lane = 64 * {wr_token[1], wr_group[2]} + 8 * {wr_token[0], wr_group[1:0]};
+    foreach (dma_expect[index]) begin
+      if (!dma_expect[index].error && dma_expect[index].page == page) begin
+        if (dma_expect[index].beat == {1'b0, wr_token[3:0], wr_group}) begin
+          dma_expect[index].mask = '0;
+          if (dma_expect[index].write) begin
+            data_known[page][wr_token[3:0]][wr_group] = 1'b0;
+          end
+        end
+        if (dma_expect[index].beat == scale_beat) begin
+          dma_expect[index].mask[scale_lane +: 8] = 8'h00;
+          if (dma_expect[index].write) begin
+            scale_known[page][wr_token[3:0]][wr_group] = 1'b0;
+          end
+        end
+      end
+    end
     record.edge_index = at_edge;
     record.page       = page;
     record.token      = wr_token[3:0];
@@ -437,6 +472,7 @@ module kvc_tb;
     read_expect_t item;
     int unsigned  written;
     bit           tainted;
+    bit           first_after_reset;
     translate(rd_req_seq, rd_req_token[7:4], page, mapped, known);
     if (!known) begin
       fail($sformatf("bench drove a read through unwritten block table word of seq %0d", rd_req_seq));
@@ -464,13 +500,13 @@ module kvc_tb;
     // Reads that may wait for a matching write, and reads behind them, keep only a lower bound
     written = last_write_edge[{rd_req_seq, rd_req_token, rd_req_group}];
     tainted = (written != 0) && (at_edge - written <= HAZARD_WINDOW) && (written > settled_edge);
-    item.hazard = tainted;
     foreach (read_expect[index]) begin
       if (!read_expect[index].exact_latency) begin
         tainted = 1'b1;
       end
     end
-    item.exact_latency = exact_latency_enable && !tainted;
+    first_after_reset  = core_reset_seen && core_high_edges == PORT_RELEASE_EDGE + 2;
+    item.exact_latency = (exact_latency_enable || first_after_reset) && !tainted;
     read_expect.push_back(item);
   endfunction
 
@@ -737,12 +773,45 @@ module kvc_tb;
   endfunction
 
   // ==========================================================================
+  // Outputs change only at an edge of their own clock
+  // ==========================================================================
+
+  // A reset that falls between edges must not reach an output before the
+  // next edge, and no input may reach an output through logic alone.
+  realtime clk_rise_time;
+  realtime apb_rise_time;
+
+  always @(posedge clk) begin
+    clk_rise_time = $realtime;
+  end
+
+  always @(posedge apb_clk) begin
+    apb_rise_time = $realtime;
+  end
+
+  always @(wr_ready or rd_req_ready or rd_rsp_valid or rd_rsp_data or rd_rsp_error
+           or dma_req_ready or dma_rsp_valid or dma_rsp_data or dma_rsp_error) begin
+    if (judging && $realtime != clk_rise_time) begin
+      fail($sformatf("core port output changed %0.3f ns after the clk edge: ready %b%b%b valid %b%b",
+                     $realtime - clk_rise_time, wr_ready, rd_req_ready, dma_req_ready, rd_rsp_valid, dma_rsp_valid));
+    end
+  end
+
+  always @(apb_pready or apb_pslverr or apb_prdata) begin
+    if (judging && $realtime != apb_rise_time) begin
+      fail($sformatf("APB output changed %0.3f ns after the apb_clk edge: pready %b pslverr %b",
+                     $realtime - apb_rise_time, apb_pready, apb_pslverr));
+    end
+  end
+
+  // ==========================================================================
   // Cycle sampling, just before each clk edge
   // ==========================================================================
 
   function automatic void sample_ports();
     int unsigned at_edge;
     bit          outputs_quiet;
+    int          write_page;
     at_edge = cycle + 1;
 
     // Core reset edges, A0 is the first edge that samples rst_n low
@@ -782,14 +851,16 @@ module kvc_tb;
     read_fired  = rd_req_valid && rd_req_ready;
     dma_fired   = dma_req_valid && dma_req_ready;
 
-    // Requests held through a core reset are taken soon after B6
+    // Requests held through a core reset are taken at B7, the first edge allowed
     if (judging && core_high_edges == 1) begin
       release_waiting = {dma_req_valid, rd_req_valid, wr_valid};
     end
-    release_waiting = release_waiting & ~{dma_fired, read_fired, write_fired};
-    if (judging && release_waiting != 3'b000 && core_high_edges == PORT_RELEASE_EDGE + FIRST_READY_EDGE) begin
-      fail($sformatf("requests held through the core reset not taken by B%0d: dma, read, write %b",
-                     core_high_edges - 1, release_waiting));
+    if (judging && core_high_edges == PORT_RELEASE_EDGE + 2 && release_waiting != 3'b000) begin
+      if ((release_waiting & ~{dma_fired, read_fired, write_fired}) != 3'b000) begin
+        fail($sformatf("requests held through the core reset not taken at B%0d: dma, read, write %b, taken %b",
+                       core_high_edges - 1, release_waiting, {dma_fired, read_fired, write_fired}));
+      end
+      release_waiting = 3'b000;
     end
     if (!judging) begin
       return;
@@ -817,6 +888,10 @@ module kvc_tb;
       end
     end
     if (write_fired) begin
+      write_page = int'(table_word[{wr_seq, wr_token[7:6]}][8*wr_token[5:4] +: 4]);
+      write_bank_seen[at_edge % 8] = bank_of(write_page, int'(wr_group));
+      write_word_seen[at_edge % 8] = scale_word_of(write_page, int'(wr_token[3:0]), int'(wr_group));
+      write_edge_seen[at_edge % 8] = at_edge;
       accept_write(at_edge);
     end
     if (read_fired) begin
@@ -982,6 +1057,62 @@ module kvc_tb;
     end
   endtask
 
+  // Block table reads and rewrites back to back, each setup phase in the
+  // cycle after the previous completion, under the same wait bound
+  task automatic apb_burst(input int word_a, input int word_b, input int count, input bit cut);
+    int word;
+    int waited;
+    int limit;
+    limit = cut ? APB_CUT_LIMIT : APB_WAIT_LIMIT;
+    while (apb_busy) begin
+      @(posedge apb_clk);
+    end
+    apb_busy = 1'b1;
+    @(posedge apb_clk);
+    #1;
+    for (int access = 0; access < count; access++) begin
+      word        = (access % 2 == 0) ? word_a : word_b;
+      apb_psel    = 1'b1;
+      apb_penable = 1'b0;
+      apb_pwrite  = (access % 3 == 1);
+      apb_paddr   = 12'(4 * word);
+      apb_pwdata  = table_word[word];
+      @(posedge apb_clk);
+      #1;
+      apb_penable = 1'b1;
+      waited      = 0;
+      forever begin
+        #(2.0 * APB_HALF_NS - 2.0);
+        if (apb_pready) begin
+          break;
+        end
+        @(posedge apb_clk);
+        #1;
+        waited++;
+        if (waited > limit) begin
+          fail($sformatf("back-to-back APB access %0d to %03h not complete after %0d cycles",
+                         access, apb_paddr, waited));
+          break;
+        end
+      end
+
+      // A core reset may cut an access, which then ends with pslverr
+      if (cut && apb_pslverr) begin
+        if (apb_prdata !== 32'h0) begin
+          fail($sformatf("APB error response across a core reset with prdata %08h", apb_prdata));
+        end
+      end else if (apb_pslverr || (!apb_pwrite && apb_prdata !== table_word[word])) begin
+        fail($sformatf("back-to-back APB access %0d to %03h: pslverr %b prdata %08h, expected %08h",
+                       access, apb_paddr, apb_pslverr, apb_prdata, table_word[word]));
+      end
+      @(posedge apb_clk);
+      #1;
+    end
+    apb_psel    = 1'b0;
+    apb_penable = 1'b0;
+    apb_busy    = 1'b0;
+  endtask
+
   task automatic apb_check(input logic [11:0] address, input logic [31:0] expected);
     logic [31:0] value;
     apb_read(address, value, 1'b0);
@@ -1129,6 +1260,7 @@ module kvc_tb;
     item.seq   = 6'(seq);
     item.token = 8'(token);
     item.group = 3'(group);
+    item.pick  = 1'b0;
     read_queue.push_back(item);
   endfunction
 
@@ -1284,101 +1416,161 @@ module kvc_tb;
     return (page % pages_per_bank) * (8 - num_banks) + (group - num_banks);
   endfunction
 
-  // Order of one read token's groups so that no read meets a write at a bank
-  function automatic void plan_reads(input int read_page, input int write_bank [10], output int order [8]);
-    int  trial [8];
-    int  swap;
-    int  pick;
-    int  bank;
-    bit  strict_ok;
-    bit  loose_ok;
-    bit  loose_found;
-    loose_found = 1'b0;
-    for (int group = 0; group < 8; group++) begin
-      order[group] = (group + 4) % 8;
+
+  // Groups of the current and the next read token pair still to be read, and
+  // the scale word that the read port last fetched for each half
+  int        pick_pair;
+  bit [15:0] pick_left [2];
+  int        read_word_held [2];
+  int        read_fetch_edge;
+
+  // Side-table word of a group, page-wide numbering
+  function automatic int scale_word_of(input int page, input int token, input int group);
+    return 16 * page + 2 * (token / 2) + group / 4;
+  endfunction
+
+  // Token and group of a workload read on seq, chosen as it is driven for
+  // edge E. A read arbitrates for its bank two edges after its acceptance and
+  // a write four edges after, so the read meets the write accepted at E - 2,
+  // or an older one after a hold. Those banks are avoided first. A read that
+  // needs a new scale word fetches it in the cycle in which a write accepted
+  // at E - 1 or E - 2 that starts a new word fetches its own, from W3 or W4.
+  // The next token pair's half is opened early, at a cycle without such a
+  // write, once the current pair's groups of that half have been read.
+  function automatic void pick_read(input logic [5:0] seq, output logic [7:0] token, output logic [2:0] group,
+                                    input int unsigned at_edge);
+    logic [3:0] page [2];
+    bit         mapped;
+    bit         known;
+    int         avoid [3];
+    bit         write_fetch;
+    bit         half_open [2];
+    int         held [$];
+    int         fetching [$];
+    bit         safe_fetch;
+    int         chosen;
+    int         pair;
+    int         slot;
+    int         chosen_group;
+    int         chosen_token;
+    int         previous;
+    for (int which = 0; which < 2; which++) begin
+      translate(seq, 4'(((2 * ((pick_pair + which) % 32)) / 16)), page[which], mapped, known);
     end
-    for (int attempt = 0; attempt < 400; attempt++) begin
-      for (int group = 0; group < 8; group++) begin
-        trial[group] = (group + 4) % 8;
+    for (int back = 2; back <= 4; back++) begin
+      previous        = at_edge - back;
+      avoid[back - 2] = (write_edge_seen[previous % 8] == previous) ? write_bank_seen[previous % 8] : -1;
+    end
+    write_fetch = 1'b0;
+    for (int back = 1; back <= 2; back++) begin
+      previous = at_edge - back;
+      if (write_edge_seen[previous % 8] == previous
+          && (write_edge_seen[(previous - 1) % 8] != previous - 1
+              || write_word_seen[(previous - 1) % 8] != write_word_seen[previous % 8])) begin
+        write_fetch = 1'b1;
       end
-      if (attempt > 0) begin
-        for (int index = 7; index > 0; index--) begin
-          pick         = int'($urandom_range(index, 0));
-          swap         = trial[index];
-          trial[index] = trial[pick];
-          trial[pick]  = swap;
+    end
+    half_open[0] = (pick_left[0] & 16'h0F0F) == 16'h0000;
+    half_open[1] = (pick_left[0] & 16'hF0F0) == 16'h0000;
+    for (int candidate = 0; candidate < 32; candidate++) begin
+      pair         = candidate / 16;
+      slot         = candidate % 16;
+      chosen_group = slot % 8;
+      chosen_token = 2 * ((pick_pair + pair) % 32) + slot / 8;
+      if (pick_left[pair][slot] && (pair == 0 || half_open[chosen_group / 4])
+          && !(bank_of(page[pair], chosen_group) inside {avoid[0], avoid[1], avoid[2]})) begin
+        if (scale_word_of(page[pair], chosen_token % 16, chosen_group) == read_word_held[chosen_group / 4]) begin
+          held.push_back(candidate);
+        end else begin
+          fetching.push_back(candidate);
         end
       end
-      strict_ok = 1'b1;
-      loose_ok  = 1'b1;
-      for (int index = 0; index < 8; index++) begin
-        bank = bank_of(read_page, trial[index]);
-        if (bank == write_bank[index + 1]) begin
-          loose_ok = 1'b0;
-        end
-        if (bank == write_bank[index + 1] || bank == write_bank[index + 2] || bank == write_bank[index]) begin
-          strict_ok = 1'b0;
-        end
+    end
+
+    // A new word is opened early at a safe cycle, and only when it must be
+    // at any other
+    safe_fetch = !write_fetch && (at_edge - read_fetch_edge >= 4);
+    if (fetching.size() > 0 && (held.size() == 0 || (safe_fetch && held.size() <= 4))) begin
+      chosen = fetching[$urandom_range(fetching.size() - 1, 0)];
+    end else if (held.size() > 0) begin
+      chosen = held[$urandom_range(held.size() - 1, 0)];
+    end else begin
+      chosen = 0;
+      while (!pick_left[0][chosen]) begin
+        chosen++;
       end
-      if (strict_ok || (loose_ok && !loose_found)) begin
-        order       = trial;
-        loose_found = 1'b1;
-      end
-      if (strict_ok) begin
-        break;
-      end
+    end
+    pair         = chosen / 16;
+    slot         = chosen % 16;
+    chosen_group = slot % 8;
+    chosen_token = 2 * ((pick_pair + pair) % 32) + slot / 8;
+    pick_left[pair][slot] = 1'b0;
+    if (scale_word_of(page[pair], chosen_token % 16, chosen_group) != read_word_held[chosen_group / 4]) begin
+      read_fetch_edge = at_edge;
+    end
+    read_word_held[chosen_group / 4] = scale_word_of(page[pair], chosen_token % 16, chosen_group);
+    token = 8'(chosen_token);
+    group = 3'(chosen_group);
+    if (pick_left[0] == 16'h0000) begin
+      pick_pair    = (pick_pair + 1) % 32;
+      pick_left[0] = pick_left[1];
+      pick_left[1] = 16'hFFFF;
     end
   endfunction
 
   task automatic test_workload();
-    int write_index;
-    int write_token;
-    int write_bank [10];
-    int read_order [8];
-    int dma_page;
-    int dma_step;
-    real write_rate;
-    real read_rate;
+    logic [31:0] holds;
+    int         write_index;
+    read_item_t read_item;
+    int         dma_page;
+    int         dma_step;
+    real        write_rate;
+    real        read_rate;
 
     // Read set on seq 1, write set on seq 2, DMA on pages 8 to 11
     for (int lpage = 0; lpage < 4; lpage++) begin
       map_page(1, lpage, lpage, 1'b1);
       map_page(2, lpage, 4 + lpage, 1'b1);
     end
+
+    // The write port alone in token order never holds
+    clear_registers();
     write_tokens(1, 0, 64);
     wait_idle(20);
+    apb_read(ADDR_HOLDS, holds, 1'b0);
+    if (holds != 0) begin
+      fail($sformatf("write pipeline held %0d cycles with the write port alone", holds));
+    end
     for (int page = 8; page < 12; page++) begin
       fill_page(page, 5);
     end
     wait_idle(4);
 
-    // Both ports at one group per cycle, banks offset by four
-    write_index = 0;
-    for (int index = 0; index < 10; index++) begin
-      write_bank[index] = -1;
-    end
-    dma_page    = 8;
-    dma_step    = 0;
-    stats_armed = 1'b1;
-    feeding     = 1'b1;
+    // Both ports at one group per cycle, reads kept off the writes' banks
+    // and scale fetches
+    write_index          = 0;
+    pick_pair            = 0;
+    pick_left            = '{16'hFFFF, 16'hFFFF};
+    read_word_held       = '{-1, -1};
+    read_fetch_edge      = 0;
+    dma_page             = 8;
+    dma_step             = 0;
+    stats_armed          = 1'b1;
+    feeding              = 1'b1;
     exact_latency_enable = 1'b1;
     fork
       begin
         while (feeding) begin
-          while (write_queue.size() < 2 && read_queue.size() < 2) begin
-            // Each read meets the write accepted one edge before it at the banks
-            write_token = (write_index / 8) % 64;
-            if (write_index % 8 == 0) begin
-              write_bank[0] = write_bank[8];
-              write_bank[1] = write_bank[9];
-              for (int group = 0; group < 8; group++) begin
-                write_bank[group + 2] = bank_of(4 + write_token / 16, group);
-              end
-              plan_reads(write_token / 16, write_bank, read_order);
-            end
-            push_write(2, write_token, write_index % 8, mixed_group());
-            push_read(1, write_token, read_order[write_index % 8]);
+          while (write_queue.size() < 2) begin
+            push_write(2, (write_index / 8) % 64, write_index % 8, mixed_group());
             write_index++;
+          end
+          while (read_queue.size() < 2) begin
+            read_item.seq   = 6'd1;
+            read_item.token = 8'd0;
+            read_item.group = 3'd0;
+            read_item.pick  = 1'b1;
+            read_queue.push_back(read_item);
           end
           while (dma_queue.size() < 2) begin
             if (dma_step < 132) begin
@@ -1514,6 +1706,7 @@ module kvc_tb;
     slot.seq   = 6'(entry.seq);
     slot.token = {4'(entry.lpage), 4'($urandom)};
     slot.group = 3'($urandom);
+    slot.pick  = 1'b0;
 
     // Runs of groups in token order
     if (percent(60)) begin
@@ -1787,6 +1980,37 @@ module kvc_tb;
     end
     wait_idle(10);
 
+    // Prefetched word replaced by a write-back before a merge uses it. Word Y
+    // is fetched and evicted by word X, then Y comes back from WB, so X moves
+    // to WB while the prefetch register still holds the X fetched before its
+    // first byte. X is written back, and its next byte finds X only in the
+    // prefetch register. Reads on other sequences keep the side table busy
+    // in some rounds, so the write-backs wait for the 4-cycle rule.
+    for (int round = 0; round < 24; round++) begin
+      int half;
+      int busy;
+      token = 4 * int'($urandom_range(6, 0));
+      half  = 4 * int'($urandom_range(1, 0));
+      busy  = round % 3;
+      lag   = int'($urandom_range(3, 0));
+      push_write(12, token + 2, half + lag, mixed_group());
+      push_write(12, token, half + lag, mixed_group());
+      push_write(12, token + 2, half + (lag + 1) % 4, mixed_group());
+      wait_writes_accepted();
+      for (int index = 0; index < 16 * busy; index++) begin
+        push_read(10 + index % 2, int'($urandom_range(15, 0)), int'($urandom_range(7, 0)));
+      end
+      wait_idle(int'($urandom_range(30, 12)));
+      push_write(12, token, half + (lag + 2) % 4, mixed_group());
+      wait_idle(20);
+      for (int index = 0; index < 4; index++) begin
+        push_read(12, token, half + index);
+        push_read(12, token + 2, half + index);
+      end
+      wait_idle(0);
+    end
+    wait_idle(10);
+
     // Reads and writes on one bank in alternate cycles
     for (int round = 0; round < 96; round++) begin
       token = int'($urandom_range(31, 0));
@@ -1815,6 +2039,19 @@ module kvc_tb;
     end
     exact_reads_begin();
     read_tokens(12, 0, 32);
+    exact_reads_end();
+
+    // Each read on another sequence or page than the one before, so every
+    // read looks up the block table, still at the latency of 8
+    exact_reads_begin();
+    for (int index = 0; index < 128; index++) begin
+      case (index % 4)
+        0:       push_read(10, int'($urandom_range(15, 0)), int'($urandom_range(7, 0)));
+        1:       push_read(12, int'($urandom_range(15, 0)), int'($urandom_range(7, 0)));
+        2:       push_read(11, int'($urandom_range(15, 0)), int'($urandom_range(7, 0)));
+        default: push_read(12, 16 + int'($urandom_range(15, 0)), int'($urandom_range(7, 0)));
+      endcase
+    end
     exact_reads_end();
     check_registers();
   endtask
@@ -1875,6 +2112,31 @@ module kvc_tb;
       wait_idle(0);
       for (int index = 0; index < 4; index++) begin
         push_read(20, token, index);
+      end
+      wait_idle(0);
+    end
+    // Scale spill or fill of a word that the write port keeps dirty, with
+    // reads of another page taking the side table. The DMA access waits for
+    // the word, and the write stream stops at W4 until MR has let it go.
+    for (int round = 0; round < 6; round++) begin
+      token = 2 * int'($urandom_range(7, 0));
+      fork
+        begin
+          for (int index = 0; index < 48; index++) begin
+            push_write(20, token + (index % 8) / 4, index % 4, mixed_group());
+            push_read(20, 16 + int'($urandom_range(15, 0)), int'($urandom_range(7, 0)));
+            @(posedge clk);
+          end
+        end
+        begin
+          wait_cycles(int'($urandom_range(24, 8)));
+          push_dma(1'(round % 2), 2, 128 + token / 4, random_scale_beat(0));
+        end
+      join
+      wait_idle(0);
+      for (int index = 0; index < 4; index++) begin
+        push_read(20, token, index);
+        push_read(20, token + 1, index);
       end
       wait_idle(0);
     end
@@ -2064,6 +2326,10 @@ module kvc_tb;
     wait_idle(20);
     note($sformatf("slowest APB access under read traffic waited %0d cycles", slowest));
 
+    // Accesses back to back, so each starts before the last acknowledge falls
+    apb_burst(4 * 30, 4 * 31, 12, 1'b0);
+    wait_idle(20);
+
     // Writes that miss their translation against block table traffic
     feeding = 1'b1;
     fork
@@ -2091,6 +2357,69 @@ module kvc_tb;
     read_tokens(30, 0, 4);
     read_tokens(31, 0, 4);
     exact_reads_end();
+
+    // Token-order writes across page changes, while reads of four logical
+    // pages in turn (three unmapped) miss their translation in every cycle
+    // and block table accesses run back to back. The block table is free
+    // only in the gaps that the APB accesses win, so the next page's entry
+    // must not be read ahead in those.
+    map_page(31, 1, 2, 1'b1);
+    feeding = 1'b1;
+    fork
+      begin
+        int index;
+        int read_index;
+        index      = 0;
+        read_index = 0;
+        while (feeding) begin
+          if (write_queue.size() < 2) begin
+            push_write(31, (index / 8) % 32, index % 8, mixed_group());
+            index++;
+          end
+          while (read_queue.size() < 2) begin
+            push_read(30, 16 * (read_index % 4) + int'($urandom_range(15, 0)), int'($urandom_range(7, 0)));
+            read_index++;
+          end
+          @(posedge clk);
+        end
+      end
+      begin
+        apb_burst(4 * 30, 4 * 31, 60, 1'b0);
+        feeding = 1'b0;
+      end
+    join
+    exact_reads_begin();
+    read_tokens(31, 0, 32);
+    exact_reads_end();
+
+    // An access that the master abandons before its acknowledge, then
+    // another, which must get its own data
+    for (int round = 0; round < 4; round++) begin
+      logic [31:0] value;
+      logic        slave_error;
+      while (apb_busy) begin
+        @(posedge apb_clk);
+      end
+      apb_busy = 1'b1;
+      @(posedge apb_clk);
+      #1;
+      apb_psel    = 1'b1;
+      apb_penable = 1'b0;
+      apb_pwrite  = 1'b0;
+      apb_paddr   = 12'(16 * 30);
+      @(posedge apb_clk);
+      #1;
+      apb_penable = 1'b1;
+      repeat (round) @(posedge apb_clk);
+      apb_psel    = 1'b0;
+      apb_penable = 1'b0;
+      apb_busy    = 1'b0;
+      apb_access(1'b0, 12'(16 * 31), 32'h0, value, slave_error, APB_CUT_LIMIT);
+      if (slave_error || value !== table_word[4 * 31]) begin
+        fail($sformatf("APB read after an abandoned access gave %08h error %0b, expected %08h",
+                       value, slave_error, table_word[4 * 31]));
+      end
+    end
     check_registers();
   endtask
 
@@ -2098,7 +2427,54 @@ module kvc_tb;
   // Test: core reset alone in mid-traffic
   // ==========================================================================
 
+  // One request of each kind for the core reset traffic
+  function automatic void reset_write(input int round, input int hot_token, input int index);
+    case (round)
+      0:       push_write(7, (index / 8) % 32, index % 8, mixed_group());
+      1:       push_write(7, (index / 8) % 32, 0, mixed_group());
+      default: push_write(7, hot_token + (index % 7 + 1) / 4, (index % 7 + 1) % 4, mixed_group());
+    endcase
+  endfunction
+
+  function automatic void reset_read(input int round);
+    push_read(8, int'($urandom_range(31, 0)), (round == 1) ? 0 : int'($urandom_range(7, 0)));
+  endfunction
+
+  function automatic void reset_dma();
+    push_dma(1'($urandom), 6, int'($urandom_range(131, 0)), random_fp8_group(5));
+  endfunction
+
+  // An APB block table access that a core reset meets. It completes with
+  // pslverr, or normally if it was done before the reset, and a write may or
+  // may not have taken effect.
+  task automatic apb_across_reset(input bit write, input int word, input logic [31:0] value);
+    logic [31:0] read_data;
+    logic        slave_error;
+    logic [31:0] old_value;
+    old_value = table_word[word];
+    apb_access(write, 12'(4 * word), value, read_data, slave_error, APB_CUT_LIMIT);
+    if (slave_error && read_data !== 32'h0) begin
+      fail($sformatf("APB error response across a core reset with prdata %08h", read_data));
+    end
+    if (!slave_error && !write && read_data !== old_value) begin
+      fail($sformatf("APB read of block table word %0d across a core reset gave %08h, expected %08h",
+                     word, read_data, old_value));
+    end
+    if (write) begin
+      repeat (4) @(posedge apb_clk);
+      apb_read(12'(4 * word), read_data, 1'b0);
+      if (read_data !== old_value && read_data !== value) begin
+        fail($sformatf("block table word %0d is %08h after a write cut by a core reset, expected %08h or %08h",
+                       word, read_data, old_value, value));
+      end
+      table_word[word] = read_data;
+    end
+  endtask
+
   task automatic test_core_reset();
+    int hot_token;
+    int index;
+
     map_page(7, 0, 0, 1'b1);
     map_page(7, 1, 1, 1'b1);
     map_page(8, 0, 2, 1'b1);
@@ -2108,26 +2484,35 @@ module kvc_tb;
     wait_idle(20);
     fill_page(6, 5);
     wait_idle(4);
+    table_write(4 * 28, 32'h0000_8180);
     clear_registers();
 
     for (int round = 0; round < 3; round++) begin
+      // Round 2 writes one key scale byte once, then keeps the other seven
+      // bytes of its word merging into MR until the reset. Only the forced
+      // write-back of MR can then store that byte before the reset.
+      hot_token = 2 * int'($urandom_range(15, 0));
+      if (round == 2) begin
+        push_write(7, hot_token, 0, mixed_group());
+        wait_writes_accepted();
+      end
+
       // Traffic on every port, round 1 with reads and writes all on bank 0
       rsp_ready_percent = 80;
       dma_ready_percent = 80;
       feeding = 1'b1;
+      index = 0;
       fork
         begin
-          int index;
-          index = 0;
           while (feeding) begin
             if (write_queue.size() < 2) begin
-              push_write(7, (index / 8) % 32, (round == 1) ? 0 : index % 8, mixed_group());
+              reset_write(round, hot_token, index);
             end
             if (read_queue.size() < 2) begin
-              push_read(8, int'($urandom_range(31, 0)), (round == 1) ? 0 : (index + 4) % 8);
+              reset_read(round);
             end
             if (dma_queue.size() < 2) begin
-              push_dma(1'($urandom), 6, int'($urandom_range(131, 0)), random_fp8_group(5));
+              reset_dma();
             end
             if (index % 37 == 5) begin
               push_write(8, 48 + int'($urandom_range(3, 0)), 0, mixed_group());
@@ -2139,14 +2524,38 @@ module kvc_tb;
         begin
           wait_cycles(300 + int'($urandom_range(40, 0)));
 
-          // Reset between edges with every valid held
-          #(period_ns * (0.3 + 0.05 * round));
+          // Block table accesses with the core as the reset begins, back to
+          // back in round 2
+          fork
+            if (round == 2) begin
+              apb_burst(4 * 7, 4 * 8, 8, 1'b1);
+            end else begin
+              apb_across_reset(1'b0, 4 * (7 + round % 2), 32'h0);
+            end
+          join_none
+          wait_cycles((round == 2) ? int'($urandom_range(200, 60)) : int'($urandom_range(40, 15)));
+
+          // Reset between edges, in a cycle with every valid high
+          do begin
+            @(posedge clk);
+            #(period_ns * (0.3 + 0.05 * round));
+          end while (!wr_valid || !rd_req_valid || !dma_req_valid);
           rst_n   = 1'b0;
           feeding = 1'b0;
         end
       join
-      if (!wr_valid || !rd_req_valid || !dma_req_valid) begin
-        note($sformatf("valids at the reset %b%b%b", wr_valid, rd_req_valid, dma_req_valid));
+
+      // Requests wait on every port until after the release, beyond the
+      // transfers that may still take place up to A3
+      while (write_queue.size() < 6) begin
+        index++;
+        reset_write(round, hot_token, index);
+      end
+      while (read_queue.size() < 6) begin
+        reset_read(round);
+      end
+      while (dma_queue.size() < 6) begin
+        reset_dma();
       end
 
       // APB during the core reset
@@ -2160,15 +2569,10 @@ module kvc_tb;
       apb_local(1'b0, ADDR_ID, 1'b0);
       wait_cycles(10);
 
-      // Release with an access waiting on every port
-      if (!wr_valid && write_queue.size() == 0) begin
-        push_write(7, 40, 0, mixed_group());
-      end
-      if (!rd_req_valid && read_queue.size() == 0) begin
-        push_read(8, 0, 0);
-      end
-      if (!dma_req_valid && dma_queue.size() == 0) begin
-        push_dma(1'b0, 6, 0, '0);
+      // Release with the requests held since the reset began
+      if (!wr_valid || !rd_req_valid || !dma_req_valid) begin
+        fail($sformatf("requests not held through the core reset: valid %b%b%b",
+                       wr_valid, rd_req_valid, dma_req_valid));
       end
       wait_cycles(2);
       #(period_ns * 0.6);
@@ -2188,6 +2592,50 @@ module kvc_tb;
       table_check(4 * 7);
       table_check(4 * 8);
     end
+
+    // The shortest core reset, five edges, during a block table write that
+    // the APB side may not see in reset. The access then ends by its timeout.
+    for (int round = 0; round < 2; round++) begin
+      fork
+        apb_across_reset(1'b1, 4 * 28, round ? 32'h0000_8281 : 32'h0083_0082);
+        begin
+          wait_cycles(int'($urandom_range(40, 12)) + 20 * round);
+          #(period_ns * 0.4);
+          rst_n = 1'b0;
+          wait_cycles(5);
+          #(period_ns * 0.4);
+          rst_n = 1'b1;
+        end
+      join
+      wait_idle(20);
+      exact_reads_begin();
+      read_tokens(7, 0, 2);
+      read_tokens(8, 0, 2);
+      exact_reads_end();
+      check_registers();
+    end
+
+    // A core reset that the APB side sees while a back-to-back access still
+    // waits for the acknowledge of the one before to fall. The first access
+    // completes at the edge after apb_pready rises and the second starts in
+    // the next cycle. The reset falls 2 ns after apb_pready rises, so its
+    // synchronized state reaches the APB side in the second access's wait.
+    fork
+      apb_burst(4 * 7, 4 * 8, 2, 1'b1);
+      begin
+        @(posedge apb_pready);
+        #2.0;
+        rst_n = 1'b0;
+        wait_cycles(20);
+        #(period_ns * 0.4);
+        rst_n = 1'b1;
+      end
+    join
+    wait_idle(20);
+    exact_reads_begin();
+    read_tokens(7, 0, 2);
+    exact_reads_end();
+    check_registers();
   endtask
 
   // ==========================================================================
@@ -2307,6 +2755,88 @@ module kvc_tb;
   endtask
 
   // ==========================================================================
+  // Reference model vectors
+  // ==========================================================================
+
+  logic [1287:0] quantizer_vectors [200];
+  logic [255:0]  fill_vectors      [132];
+  logic [519:0]  fill_read_vectors [128];
+  logic [23:0]   bank_map_vectors  [2048];
+
+  // A vector file that is missing or short leaves unknown lines
+  task automatic load_vectors();
+    string bank_map_file;
+    bank_map_file = $sformatf("tests/cases/bank_map_nb%0d.hex", num_banks);
+    foreach (quantizer_vectors[index]) begin
+      quantizer_vectors[index] = 'x;
+    end
+    foreach (fill_vectors[index]) begin
+      fill_vectors[index] = 'x;
+    end
+    foreach (fill_read_vectors[index]) begin
+      fill_read_vectors[index] = 'x;
+    end
+    foreach (bank_map_vectors[index]) begin
+      bank_map_vectors[index] = 'x;
+    end
+    $readmemh("tests/cases/quantizer.hex", quantizer_vectors);
+    $readmemh("tests/cases/dma_fill_page.hex", fill_vectors);
+    $readmemh("tests/cases/dma_fill_reads.hex", fill_read_vectors);
+    $readmemh(bank_map_file, bank_map_vectors, 0, 128 * num_pages - 1);
+    if ($isunknown(quantizer_vectors[0]) || $isunknown(quantizer_vectors[199])) begin
+      fail("tests/cases/quantizer.hex not read");
+    end
+    if ($isunknown(fill_vectors[0]) || $isunknown(fill_vectors[131])) begin
+      fail("tests/cases/dma_fill_page.hex not read");
+    end
+    if ($isunknown(fill_read_vectors[0]) || $isunknown(fill_read_vectors[127])) begin
+      fail("tests/cases/dma_fill_reads.hex not read");
+    end
+    if ($isunknown(bank_map_vectors[0]) || $isunknown(bank_map_vectors[128 * num_pages - 1])) begin
+      fail($sformatf("%s not read", bank_map_file));
+    end
+  endtask
+
+  // The bench's numerics and mapping against the reference model
+  function automatic void check_vectors();
+    logic [255:0] fp8;
+    logic [7:0]   scale;
+    logic [511:0] back;
+    logic [23:0]  location;
+    int           token;
+    int           group;
+    int           word;
+    foreach (quantizer_vectors[index]) begin
+      quantize_group(quantizer_vectors[index][1287:776], fp8, scale);
+      back = rescale_group(fp8, scale);
+      if (scale !== quantizer_vectors[index][775:768] || fp8 !== quantizer_vectors[index][767:512]
+          || back !== quantizer_vectors[index][511:0]) begin
+        fail($sformatf("bench numerics differ from quantizer vector %0d", index));
+      end
+    end
+    for (int beat = 0; beat < 128; beat++) begin
+      token = beat / 8;
+      group = beat % 8;
+      word  = 2 * (token / 2) + group / 4;
+      scale = fill_vectors[128 + word / 4][64 * (word % 4) + 8 * (4 * (token % 2) + group % 4) +: 8];
+      if (scale !== fill_read_vectors[beat][519:512]
+          || rescale_group(fill_vectors[beat], scale) !== fill_read_vectors[beat][511:0]) begin
+        fail($sformatf("bench rescale or scale layout differs from DMA read vector %0d", beat));
+      end
+    end
+    for (int line = 0; line < 128 * num_pages; line++) begin
+      location = bank_map_vectors[line];
+      token    = (line / 8) % 16;
+      group    = line % 8;
+      if (int'(location[21:19]) != bank_of(line / 128, group)
+          || int'(location[10:3]) != 16 * (line / 128) + 2 * (token / 2) + group / 4
+          || int'(location[2:0]) != 4 * (token % 2) + group % 4) begin
+        fail($sformatf("bench bank or scale mapping differs from bank map vector %0d", line));
+      end
+    end
+  endfunction
+
+  // ==========================================================================
   // Test: numeric corners
   // ==========================================================================
 
@@ -2384,7 +2914,52 @@ module kvc_tb;
     exact_reads_begin();
     read_tokens(61, 0, 16);
     exact_reads_end();
-    check_pages_by_spill(0, 3);
+
+    // Exponent maximum on every lane and every level of both exponent
+    // nibbles. Group k has its one largest element on lane k mod 32, with
+    // the low nibble k div 32 and a high nibble that runs through all 16
+    // values for each lane. The other lanes hold smaller exponents.
+    map_page(59, 0, 6, 1'b1);
+    map_page(59, 1, 7, 1'b1);
+    map_page(59, 2, 8, 1'b1);
+    map_page(59, 3, 9, 1'b1);
+    for (int index = 0; index < 512; index++) begin
+      int top_lane;
+      int top_exponent;
+      int other;
+      top_lane     = index % 32;
+      top_exponent = 16 * ((index / 32 + 7 * top_lane) % 16) + index / 32;
+      if (top_exponent == 255) begin
+        top_exponent = 254;
+      end
+      for (int lane = 0; lane < 32; lane++) begin
+        other = top_exponent - 1 - int'($urandom_range(12, 0));
+        group[16*lane +: 16] = {1'($urandom), 8'((other < 0) ? 0 : other), 7'($urandom)};
+      end
+      group[16*top_lane +: 16] = {1'($urandom), 8'(top_exponent), 7'($urandom)};
+      push_write(59, index / 8, index % 8, group);
+    end
+    exact_reads_begin();
+    read_tokens(59, 0, 64);
+    exact_reads_end();
+
+    // The model's corner vectors through both ports and the DMA
+    load_vectors();
+    check_vectors();
+    map_page(62, 0, 3, 1'b1);
+    map_page(62, 1, 4, 1'b1);
+    map_page(63, 0, 5, 1'b1);
+    foreach (quantizer_vectors[index]) begin
+      push_write(62, index / 8, index % 8, quantizer_vectors[index][1287:776]);
+    end
+    foreach (fill_vectors[beat]) begin
+      push_dma(1'b1, 5, beat, fill_vectors[beat]);
+    end
+    exact_reads_begin();
+    read_tokens(62, 0, 25);
+    read_tokens(63, 0, 16);
+    exact_reads_end();
+    check_pages_by_spill(0, 6);
     check_registers();
   endtask
 
@@ -2412,7 +2987,6 @@ module kvc_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("max_errors=%d", max_errors));
     trace         = $test$plusargs("trace");
-    relaxed_order = $test$plusargs("relaxed_order");
     void'($urandom(seed));
 
     // Inputs idle, both resets asserted

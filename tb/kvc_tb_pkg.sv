@@ -16,10 +16,12 @@ package kvc_tb_pkg;
     logic [2:0]   group;
   } write_item_t;
 
+  // A read with pick set takes its group when it is driven
   typedef struct {
     logic [5:0]   seq;
     logic [7:0]   token;
     logic [2:0]   group;
+    bit           pick;
   } read_item_t;
 
   typedef struct {
@@ -29,14 +31,13 @@ package kvc_tb_pkg;
     logic [255:0] data;
   } dma_item_t;
 
-  // Expected read response, with the outcomes of later writes that a held read may return
+  // Expected read response, with the outcomes of later writes of the group
   typedef struct {
     logic [511:0]       data;
     logic               error;
     bit                 check;
-    bit                 hazard;
     int                 other_count;
-    logic [3:0][511:0]  other_data;
+    logic [7:0][511:0]  other_data;
     int unsigned        accept_cycle;
     bit                 exact_latency;
     logic [5:0]   seq;
