@@ -6,13 +6,15 @@
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
-# Outline, from the first synthesis at six banks: 7,150 um2 of cells, about
-# 8,100 um2 once the flops are scan flops, and 17,811 um2 of macros. At 53%
-# that asks for 48,900 um2. The two bank rows (2 x 84 um) and a 14 um spine
-# fix the height at 182.25 um (675 rows), so 1.5:1 gives 273.0 um of width,
-# 49,760 um2 and 52% at the start.
-export CORE_AREA = 2.16 2.16 275.184 184.41
-export DIE_AREA  = 0 0 277.344 186.57
+# Outline, from the first synthesis at six banks: 7,150 um2 of cells, 8,450
+# um2 once the flops are scan flops, and 17,811 um2 of macros. The two bank
+# rows (2 x 84 um) and a 20 um spine fix the height at 188.19 um (697 rows),
+# and an aspect of 1.45 gives 272.97 um of width, 51,370 um2 and 51% at the
+# start. A 14 um spine overflowed global routing on M4 at its west mouth
+# (run r03), since the macros block M1 to M4 and leave only M6 to carry
+# horizontal wires across the bank rows.
+export CORE_AREA = 2.16 2.16 275.13 190.35
+export DIE_AREA  = 0 0 277.29 192.51
 
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/macro_place.tcl
 export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/hooks/post_floorplan.tcl
