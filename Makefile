@@ -386,3 +386,7 @@ unit-cells:
 	$(MAKE) --no-print-directory synth WORK_HOME=$(UNITS_HOME) LAYOUT=build/units/layout \
 	    SYNTH_HIERARCHICAL=1 SYNTH_MINIMUM_KEEP_SIZE=0
 	python3 scripts/unit_cells.py $(UNITS_HOME)/reports/asap7/pongola_kvc/base/synth_stat.txt
+
+# IR feed points from the grid of the floorplan, for signoff's [power]
+power-sources:
+	$(LAYOUT_PYTHON) scripts/power_sources.py $(LAYOUT)/2_floorplan.odb > signoff/power_sources.toml

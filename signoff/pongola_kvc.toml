@@ -3,7 +3,7 @@
 # Sign-off configuration of the flat block
 # ============================================================================
 
-include = "signoff/pongola_kvc.limits.toml"
+include = ["signoff/pongola_kvc.limits.toml", "signoff/power_sources.toml"]
 design  = "design.json"
 patience = 4
 
