@@ -369,7 +369,7 @@ views: gds
 
 model:
 	@command -v rumur > /dev/null || { echo "make model needs rumur: apt-get install rumur"; exit 1; }
-	$(MAKE) --no-print-directory -f murphi/murphi.mk model
+	$(MAKE) --no-print-directory -f model/model.mk model
 
 # Worst setup paths by class on a stage's database
 REPORT_STAGE ?= 3_place

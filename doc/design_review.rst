@@ -5,18 +5,19 @@ Pongola-KVC design review
 1 Scope
 =======
 
-The plan of Pongola-KVC was reviewed before any design work, against the requirements and the plan alone. The review
-worked concrete cases through the plan step by step and recomputed its budgets. It looked for three kinds of fault:
-in ordinary operation, at limits, errors and mode changes, and in the budgets. A second review of the plan on the same
-terms added six cases. Every fault listed here was shown with its failing case, and the plan was fixed before the
-design started. The specification states the fixed design.
+The plan of Pongola-KVC was reviewed before any design work, against the requirements and the plan alone. Concrete
+cases were worked through the plan step by step and its budgets were recomputed. The findings fall into three kinds:
+ordinary operation, limits with errors and mode changes, and budgets. Six further hazards of the plan were worked out
+later on the same terms, and the two Murphi models added their own counterexamples. Every fault listed here was shown
+with its failing case, and the specification states the design with its fixes.
 
 Each row names the test or run that covers the finding. Bench runs are named by the ``+test=NAME`` argument of the
-top-level testbench. No result of the bench, the Murphi models or the layout runs has been recorded yet. The last
-column therefore names what is planned to show each fix.
+top-level testbench, and Murphi runs by their ``make model`` target. Where no test covers a finding yet, the row says
+that a bench test is pending, and a layout figure that is not yet measured is marked so. The results of the Murphi
+runs are listed in the specification, section 14.2. No bench or layout result is recorded here.
 
-The read pipeline was lengthened from 7 to 8 stages to fix case 5 of the second review (section 5). That change of the
-architecture has not had a separate review.
+The read pipeline was lengthened from 7 to 8 stages to fix C5 (section 5). The number of data banks was set to six
+after the first synthesis. Neither change of the architecture has had a separate review.
 
 
 2 Ordinary operation
@@ -40,7 +41,8 @@ The findings on ordinary operation are listed below.
      - serious
      - The fetched word is captured in a prefetch register, which a held merge uses. A bank lost in W4 no longer stops
        W5, which merges and leaves a bubble.
-     - merge-pipeline Murphi model, bench run ``contention`` (reads on the bank of each write at every lag)
+     - Murphi ``merge_reads``, ``merge_other_reads``, bench run ``contention`` (reads on the bank of each write at
+       every lag)
    * - O2
      - The read-after-write compare ignored the write port's input buffer. A write entering the buffer at the edge
        that accepted a read of the same group was missed, and the read returned old data and scale.
@@ -52,7 +54,7 @@ The findings on ordinary operation are listed below.
        held read won every cycle, and both ports stopped.
      - serious
      - A read held in R1 makes no memory request after its first cycle there.
-     - message Murphi model (deadlock), bench run ``raw`` (decode order with reads of each newest token)
+     - Murphi ``messages_held_read`` (M1), bench run ``raw`` (decode order with reads of each newest token)
    * - O4
      - With registered response readies the response register learnt of a transfer one cycle late and could not keep
        one group per cycle. The credit loop also lacked an entry.
@@ -88,20 +90,23 @@ The findings on limits, errors and mode changes are listed below.
      - serious
      - APB accesses are under the 4-cycle rule, and the core latches each access and completes it within 15 cycles.
        After an APB reset the slave raises a request only once the synchronized acknowledge has been low for 3 cycles.
-     - bench runs ``apb`` (block table access against reads that miss) and ``apb_reset``
+     - Murphi ``messages_apb_bound`` (M6), bench runs ``apb`` (block table access against reads that miss) and
+       ``apb_reset``
    * - L2
      - A core reset separated committed groups from their scales without bound, because reads on the side table in
        every cycle kept dirty words from being written back.
      - serious
-     - Write-backs are under the 4-cycle rule and the loss window is bounded (see case 6 for the present bound).
-     - bench run ``core_reset``
+     - Write-backs are under the 4-cycle rule, MR and WB are forced out at a dirty age of 8, and the loss window is
+       derived (C6, M10).
+     - Murphi ``merge_byte_bound`` and ``merge_forced_write_back`` (M9), bench run ``core_reset``
    * - L3
      - A physical page of 2 x NB or more overwrote other pages at 6 or 7 banks. At 6 banks a fill of page 12 wrote
        over groups 6 and 7 of pages 0 to 2.
      - serious
      - Such DMA requests, and beats of 132 or more, make no access and get an error response. Such block table entries
        are refused at the APB write and unmapped at lookup.
-     - bench run ``dma`` (out-of-range pages and beats, unmapped pages), bench built once at NUM_BANKS 6 and 7
+     - bench run ``dma`` (out-of-range pages and beats, unmapped pages) at six banks, bench built once at NUM_BANKS 7
+       and 8, bank maps of the reference model for 6, 7 and 8 banks
    * - L4
      - Inf and NaN broke the exact rescale. One +Inf among 31 ones gave scale 247, and the Inf read back as 2^128.
      - minor
@@ -112,7 +117,7 @@ The findings on limits, errors and mode changes are listed below.
      - A transfer was accepted at the first edge after ``rst_n`` fell, because the ready registers have a synchronous
        reset.
      - minor
-     - Superseded by case 4. Ready and valid registers are cleared one edge before the logic behind them, and no
+     - Superseded by C4. Ready and valid registers are cleared one edge before the logic behind them, and no
        transfer completes while that logic is in reset.
      - bench run ``core_reset`` (valid held high on every port as the reset is asserted)
 
@@ -137,20 +142,21 @@ The findings on budgets are listed below.
      - serious
      - The loop is split into 330 ps of logic and 270 ps of fanout within 677 ps, with the write-stage clock gates
        near the center, each gating few flops.
-     - placed timing of the merge loop at SS, in the trial netlist run record
+     - placed timing report of the merge loop at SS (to be measured)
    * - B2
      - A read and a write could need one bank at the same sampling edge, because reads arbitrated a cycle later in
        their pipeline than writes.
      - serious
-     - Every bank and the side table are arbitrated one cycle before they sample. Since case 5, reads arbitrate in R3
+     - Every bank and the side table are arbitrated one cycle before they sample. Since C5, reads arbitrate in R3
        against writes in W4.
      - bench run ``contention`` (reads and writes on one bank in alternate cycles), ``FIGURE read_latency_cycles`` of
        ``workload``
    * - B3
-     - Hold at the SRAM inputs failed at FF by about 13 ps on all 2,244 macro input pins, about 2,200 hold buffers.
+     - Hold at the SRAM inputs failed at FF by about 13 ps on every macro input pin, about 2,200 hold buffers at ten
+       macros.
      - minor
      - The macros' clock pins hang one buffer level above their channel registers, about 20 ps earlier at FF.
-     - hold report at FF after clock tree synthesis
+     - hold report at FF after clock tree synthesis (to be measured)
    * - B4
      - The read unit's flop budget was smaller than its own response buffer of eight BF16 groups (4,096 flops).
      - minor
@@ -161,13 +167,14 @@ The findings on budgets are listed below.
      - minor
      - IR drop is analysed at the Liberty power with nothing added, which is at least the required figure for every
        macro.
-     - ``signoff`` check ir
+     - ``signoff`` check ir (to be measured)
 
 
-5 Second review
-===============
+5 Further hazards
+=================
 
-The cases of the second review are listed below, in its order. Each held for the plan.
+The six hazards below were found in the fixed plan later, each with its failing case. Each held for the plan and is
+fixed in the specification.
 
 .. list-table::
    :header-rows: 1
@@ -178,52 +185,161 @@ The cases of the second review are listed below, in its order. Each held for the
      - Severity
      - Fix
      - Covered by
-   * - S1
-     - A held merge used a prefetched word that a write-back had replaced in the meantime. The even token's four new
-       key scales were then written back over with the old word.
+   * - C1
+     - A held merge used a prefetched word that a write-back had replaced in the meantime. An even token's word was
+       evicted to WB, the next token's first group fetched it, WB then wrote it back, and the held merge took the
+       fetched copy. The even token's four new key scales were written back over with the old word.
      - serious
-     - Every side-table write also updates a matching prefetch, captured or still being read.
-     - merge-pipeline Murphi model, bench run ``contention`` (held merge after a write-back)
-   * - S2
+     - Every side-table write also loads a matching prefetch register, captured or still being read, and the read in
+       flight is then ignored.
+     - Murphi ``merge_prefetch_follow`` (M7) and ``merge_other_reads``, bench run ``contention`` (held merge after a
+       write-back)
+   * - C2
      - A DMA spill of a page overtook a write accepted one cycle before it, because the write reaches its bank only in
-       W4. HBM received old data with a new scale.
+       W4. HBM received old data with a new scale, and nothing at the ports told when a spill was safe.
      - serious
-     - Each DMA request waits until every write accepted before it has committed and merged its scale, by two
-       counters. The interface states the order.
-     - message Murphi model, bench run ``dma`` (spill right behind the writes of its groups)
-   * - S3
-     - A read that hit a read scale register in R2 lost that copy when a write-back cleared it before R4, and returned
-       its group with a stale scale and no error.
+     - Each DMA request waits until every write accepted before it, or at the same edge, has committed and merged its
+       scale, by two counters. The interface states the order.
+     - Murphi ``messages_dma_order`` (M3), bench run ``dma`` (spill right behind the writes of its groups)
+   * - C3
+     - A read that hit a read scale register in R2 lost that copy when a write-back cleared the register before R4,
+       and returned its group with a stale scale and no error.
      - serious
-     - A side-table write loads matching read scale registers instead of clearing them, and also replaces the byte of
-       each read in R3 to R5 that uses the word.
-     - merge-pipeline Murphi model, bench run ``contention`` (tail-page reads against write-backs)
-   * - S4
+     - A read copies its byte out of the register in R3, a side-table write replaces the byte of each read of the word
+       in R3 to R5, and side-table writes load the registers instead of clearing them.
+     - Murphi ``merge_read_forward`` (M8) and ``merge_reads``, bench run ``contention`` (tail-page reads against
+       write-backs)
+   * - C4
      - An asynchronous reset assertion reached synchronous flops and port outputs at any point in the cycle. Kept
        macro contents were at risk, and a running neighbour could see ready or valid change near its edge.
      - serious
      - Resets are synchronous in assertion and release. Ready and valid registers are cleared one edge before the
        logic, and the readies rise at least two edges after the logic runs.
      - bench runs ``core_reset`` and ``apb_reset``, four-state reset simulation, ``signoff`` check crossings
-   * - S5
+   * - C5
      - On a translation miss the read pipeline had no cycle for the block table data. Putting it into R2 left about
        196 ps for the page select, compares, arbitration and hold.
      - serious
      - Each read passes one more stage, and the latency of 8 cycles is within the limit. The response buffer depth was
        derived again (8 entries).
-     - ``FIGURE read_latency_cycles`` of ``workload``, placed timing of R1 and R2
-   * - S6
+     - ``FIGURE read_latency_cycles`` of ``workload``, placed timing of R1 and R2 (to be measured)
+   * - C6
      - The core reset loss window of 17 cycles left out holds. With reads and writes all on bank 0, a write needed at
        least 20 cycles to win the bank and was lost by a reset 18 cycles after acceptance.
      - serious
-     - MR is written back once it has been dirty for 8 cycles, and WB once it has waited 8 cycles. The window is
-       derived with holds, and groups accepted at least 120 cycles before the reset are kept (specification, section
-       9.3).
-     - bench run ``core_reset`` (groups older than the window read back), which does not yet hold the writes on one
-       bank before the reset
+     - MR and WB are forced out at a dirty age of 8, and the window of 220 cycles is derived from the longest holds
+       and the time to the macro (specification, section 9.3).
+     - Murphi ``merge_byte_bound`` and ``merge_hold_bound``, bench run ``core_reset`` (round 1 on bank 0, round 2
+       with one word kept merging until the reset)
 
 
 6 Model checking
 ================
 
-No finding of the two Murphi models of the specification, section 14, is listed, because they have not been run yet.
+The Murphi models of the specification, section 14.2, were run with ``make model``. Each run that switches a fix off
+must find a counterexample, and each counterexample is listed below with the failing case, whether the design
+handles it, and the test that is to show it at the ports. The results of every run are listed in the specification,
+section 14.2. M10, M12 and M13 are faults of the present design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, and whether the design has it
+     - Covered by
+   * - M1
+     - A read held by the hazard keeps asking for the block table. A write and a read of one group both miss their
+       translation, the held read takes the block table ahead of the write, and no step is left (deadlock).
+     - serious
+     - O3. The design asks for the block table at most once while a read is held.
+     - Murphi ``messages_held_read``, bench run ``raw``
+   * - M2
+     - A write dropped for an unmapped page is not counted as merged. A DMA request accepted after it waits for that
+       count for ever (deadlock).
+     - serious
+     - A dropped write counts as merged when it leaves W5. The design has it.
+     - Murphi ``messages_dropped_write``, bench test pending (DMA request right behind a write to an unmapped page)
+   * - M3
+     - A DMA request is served before a write accepted ahead of it has merged, and the spill misses that write.
+     - serious
+     - C2. The design has the two counters.
+     - Murphi ``messages_dma_order``, bench run ``dma``
+   * - M4
+     - A DMA scale spill reads the macro while MR holds the word dirty, and returns the old scale.
+     - serious
+     - A DMA scale access waits until every dirty copy of its word has been written back, and forces that
+       write-back. The design has it.
+     - Murphi ``messages_dma_dirty``, bench run ``dma`` (scale spill of a word that the write port keeps dirty)
+   * - M5
+     - A DMA scale fill leaves the old word in a clean MR. A later read takes MR as the youngest copy and returns the
+       old scale.
+     - serious
+     - A DMA scale write loads the clean MR copy. The design has it. Clearing the copy also passes the merge-pipeline
+       model.
+     - Murphi ``messages_dma_merge``, bench run ``dma`` (scale fill right behind writes to the same words)
+   * - M6
+     - After an APB reset the next access raises its request while the core still acknowledges the abandoned one,
+       and completes on that acknowledge.
+     - serious
+     - L1. The design has it.
+     - Murphi ``messages_apb_bound``, bench run ``apb_reset``
+   * - M7
+     - The prefetch register does not follow side-table writes. It keeps a word captured before a write-back, a later
+       merge of that word takes it, and the youngest copy loses merged bytes.
+     - serious
+     - C1. The design has it.
+     - Murphi ``merge_prefetch_follow``, bench run ``contention``
+   * - M8
+     - A side-table write issued while a read is in R3 to R5 does not replace the read's byte. The read's fetch or
+       register copy is older than the write, MR and WB no longer hold the word in R6, and the read returns the old
+       scale.
+     - serious
+     - The byte of each read of the word in R3 to R5 takes the written value. The design has it.
+     - Murphi ``merge_read_forward``, bench run ``contention`` (tail-page reads against write-backs)
+   * - M9
+     - Without forced write-backs, reads of other words on the side table in every cycle and writes that keep the word
+       pending keep a merged byte out of the macro beyond the 23 cycles of the design, and for as long as the writes
+       go on.
+     - serious
+     - L2 and C6. MR and WB are forced out at a dirty age of 8. The design has it.
+     - Murphi ``merge_forced_write_back``, bench run ``core_reset`` (round 2)
+   * - M10
+     - The dirty age restarts when a word moves between MR and WB. In the counterexample a word at age 8, waiting for
+       its forced write-back, is evicted and swapped back at age 0, and with reads of other words on the side table
+       its byte is still outside the macro after 24 cycles. Writes that alternate between the key and value words of a
+       token pair swap the two words at every merge, so neither age reaches 8 and the time has no bound. A core reset
+       then loses groups written long before the window.
+     - serious
+     - The dirty age moves with the word, one cycle older, at an eviction and when MR takes the word from WB
+       (specification, section 7.2). The RTL restarts both ages and needs this change.
+     - Murphi ``merge_carry_age`` and ``merge_byte_bound``, bench test pending (core reset after alternating key and
+       value writes of one token pair under reads of other pages)
+   * - M11
+     - A merge evicts a dirty MR into a WB that still holds another dirty word, and that word's bytes are lost. This
+       needs three words.
+     - serious
+     - The merge is held while MR is dirty and WB holds another dirty word, and WB's write-back is forced. The design
+       has it.
+     - Murphi ``merge_evict_hold``, bench test pending (writes to three scale words in a row while reads take the
+       side table)
+   * - M12
+     - A DMA scale access alternates between finding its word dirty and losing the side table to reads. Each dirty
+       cycle restarts both its wait count and its drain count, so after 8 waiting cycles it is neither urgent nor
+       draining, and writes that keep arriving for the word can hold it off without bound.
+     - serious
+     - The drain counts every waiting cycle after the ordering wait and lasts until the grant (specification, section
+       5.1). The RTL counts only consecutive dirty cycles and resets its wait count on them, and needs this change.
+     - Murphi ``merge_dma_rank``, bench test pending (DMA scale spill of a word that the write port rewrites while
+       reads of another page take the side table)
+   * - M13
+     - The merge hold of one write was bounded at 11 cycles. A forced write-back of the other word can take the first
+       gap of the 4-cycle rule ahead of the fetch, and the model holds one write in W5 for 15 cycles with two words in
+       play. With three words forced write-backs of MR and WB can both come first, 22 cycles. The core reset window of
+       120 cycles, derived from 11, was too short.
+     - minor
+     - The bound is 22 cycles and the loss window of 220 cycles is derived from it (specification, sections 3 and 9.3).
+       No change of the RTL is needed.
+     - Murphi ``merge_hold_bound`` (two words), bench test pending (core reset with the window of 220 cycles)

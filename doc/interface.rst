@@ -10,8 +10,9 @@ stream, returns rescaled BF16 groups on a read stream, moves whole physical page
 programmed over APB. The structure behind the ports is given in the Pongola-KVC specification.
 
 All ports except the APB and scan ports belong to the core clock ``clk``. ``NUM_BANKS`` (NB) is the block's parameter,
-6 to 8, and the cache holds 2 x NB physical pages of 16 tokens. Each token has eight groups of 32 elements. Groups 0
-to 3 hold the key head vector and groups 4 to 7 the value head vector.
+6 to 8, and the cache holds 2 x NB physical pages of 16 tokens. The block is built with NB = 6, so it holds 12 pages.
+Each token has eight groups of 32 elements. Groups 0 to 3 hold the key head vector and groups 4 to 7 the value head
+vector.
 
 
 2 Ports
@@ -109,7 +110,8 @@ when a write becomes visible to reads and to the DMA port.
 
 The port accepts one group in every cycle while no write loses an arbitration. A write that loses its bank or the
 block table, or whose scale byte must wait for its side-table word, is held with the writes behind it. A hold lasts at
-most 4 cycles in W1, 6 cycles in W4 and 11 cycles in W5 (specification, section 3). ``wr_ready`` falls once the
+most 4 cycles in W1, 6 cycles in W4 and 22 cycles in W5, and for as long as a waiting DMA scale access drains the
+pipeline (specification, sections 3 and 5.1). ``wr_ready`` falls once the
 two-entry input buffer is full and rises again when it has room. Each held cycle is counted in WRITE_HOLDS.
 
 4.3 Unmapped pages
@@ -149,7 +151,7 @@ The latency grows only in the cases listed below.
    * - ``rd_rsp_ready`` low, or the response buffer full
      - the cycles until the responses ahead have been taken
    * - read of a group still being written (section 8)
-     - until that write has committed, within 84 cycles of the write's acceptance, and longer while further writes of
+     - until that write has committed, within 189 cycles of the write's acceptance, and longer while further writes of
        the group arrive. The reads behind it wait as long.
    * - request accepted while an earlier request is held
      - the cycles of that hold
@@ -207,7 +209,7 @@ fill is therefore complete when its response has been transferred.
 
 A request whose page is 2 x NB or more, or whose beat is 132 or more, makes no memory access. Its response has
 ``dma_rsp_error`` = 1 and zero data, in order with the other responses. It increments DMA_ERRORS and sets ERROR_FLAGS
-bit 2. With NB = 8 every page number is in range.
+bit 2. At NB = 6 pages 12 to 15 are out of range.
 
 6.4 Latency and throughput
 --------------------------
@@ -215,7 +217,9 @@ bit 2. With NB = 8 every page number is in range.
 DMA latency is not fixed. A request waits for every write accepted on the write port before it or at the same edge
 (section 8), for the write-back of a dirty scale word that it touches, and for its bank or the side table, where the
 DMA port has the lowest priority. Once these are met a data beat wins its bank, and each word of a scale beat the side
-table, after at most 10 lost cycles under the 4-cycle rule. A data beat needs one memory access and a scale beat four.
+table, after at most 10 lost cycles under the 4-cycle rule. A scale access that has waited 4 cycles stops new writes
+from entering the write pipeline's fourth stage until it is granted (specification, section 5.1), so writes that keep
+arriving for its word cannot hold it off. A data beat needs one memory access and a scale beat four.
 The port moves at most 4 beats in 5 cycles, because its 4-entry response buffer is reserved for each request until its
 response is taken.
 
@@ -246,7 +250,7 @@ The registers are listed below. Addresses are byte addresses in ``apb_paddr``.
 Address           Name              Access  Function
 ================  ================  ======  ========================================================================
 0x000 to 0x3FC    BT[0..255]        RW      block table, four entries a word (section 7.3)
-0x400             ID                RO      identity, {16'h4B56, 8'h01, 4'h0, NUM_BANKS[3:0]}, 0x4B560108 at NB = 8
+0x400             ID                RO      identity, {16'h4B56, 8'h01, 4'h0, NUM_BANKS[3:0]}, 0x4B560106 at NB = 6
 0x404             ERROR_FLAGS       RW1C    sticky error flags (section 7.4)
 0x408             DROPPED_WRITES    RW      writes dropped for an unmapped page
 0x40C             READ_ERRORS       RW      reads answered with ``rd_rsp_error``
@@ -335,14 +339,16 @@ is free. A write, read or DMA request is said to be before another when it was a
    * - Read accepted after a write of the same group
      - The read returns the data and scale of that write or of a later one, wherever the write is on its way.
    * - Read accepted before a write of the same group
-     - The read returns the older data and scale.
+     - The order is free. The read returns the older group, or the group of that write or of a later one, with data
+       and scale always from one write. A read that leaves the request register before the write is accepted returns
+       the older group.
    * - Two writes of one group
      - They are performed in order. A read accepted after both returns the second.
    * - Reads of the tail page during appends
      - Each group follows the three rows above. A group not yet written returns the slot's older content without an
        error. The scale bytes of the other groups in the same scale word never disturb the group read.
    * - A read takes the bank or the side table that a write needs (merge hold)
-     - The read wins. The write pipeline holds for at most 6 cycles for a bank and 11 cycles for its merge, and no
+     - The read wins. The write pipeline holds for at most 6 cycles for a bank and 22 cycles for its merge, and no
        data or scale is lost. ``wr_ready`` can fall. After 4 held cycles the read port leaves a gap in its pipeline,
        and the write is served in that gap.
    * - Reads and writes on one bank in alternate or in every cycle
@@ -410,7 +416,7 @@ its domain.
 
 A core reset leaves the APB domain running. The core loses every request in flight, every response not yet
 transferred and the scale bytes that have not yet been written back. It keeps each stored group and scale whose
-write was accepted at least 120 cycles before A0, and each filled beat whose response was transferred before A0. A
+write was accepted at least 220 cycles before A0, and each filled beat whose response was transferred before A0. A
 group accepted later may read back with undefined data or scale until it is written again. The block table is kept.
 The error flags and counters are cleared.
 

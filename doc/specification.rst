@@ -9,10 +9,10 @@ Pongola-KVC is the paged key-value cache that sits beside one attention cluster 
 places 64 copies, one for each cluster. Each copy keeps the pages that its cluster is working on, in FP8 E4M3 with one
 E8M0 scale byte for every group of 32 elements, while the cluster's DMA moves pages between the cache and HBM.
 
-The block is one flat hard macro, ``pongola_kvc``, on ASAP7. The core clock runs at 1.125 GHz (889 ps). The design
-has about 50,000 cells and ten SRAM macros. It is not split into hardened partitions, because the macros take about
-40% of the core and both 512-bit streams pass all of them. A partition boundary would cut the widest buses and
-add budgets without shortening any wire.
+The block is one flat hard macro, ``pongola_kvc``, on ASAP7. The core clock runs at 1.125 GHz (889 ps). With the
+chosen six data banks the design has about 54,000 cells and eight SRAM macros. It is not split into hardened
+partitions, because the macros take over a third of the core and both 512-bit streams pass all of them. A partition
+boundary would cut the widest buses and add budgets without shortening any wire.
 
 The storage is counted in physical pages of 16 tokens. A token holds eight groups of 32 elements. Groups 0 to 3 are
 the key head vector and groups 4 to 7 the value head vector, for a head dimension of 128. A stored group is 32 FP8
@@ -31,8 +31,21 @@ APB            north   programs the block table and reads status, on its own asy
 
 The ports and registers, and the outcome of conflicts seen at the ports, are given in the Pongola-KVC interface.
 
-The size parameter is ``NUM_BANKS`` (NB), which can be 6, 7 or 8. The default is 8. With NB data banks the cache holds
-2 x NB physical pages. NB is set after the first synthesis to the value whose cell count comes nearest to 50,000.
+The size parameter is ``NUM_BANKS`` (NB), which can be 6, 7 or 8. With NB data banks the cache holds 2 x NB physical
+pages and NB + 2 macros. NB was set after the first synthesis to the value whose cell count comes nearest to the
+required 50,000 cells. The counts of that synthesis are listed below.
+
+====  ==========  ===============  ================
+NB    Cells       Physical pages   Macros
+====  ==========  ===============  ================
+6     54,320      12               8
+7     57,638      14               9
+8     58,328      16               10
+====  ==========  ===============  ================
+
+NB is therefore 6, the default of ``pongola_kvc``. The block holds 12 physical pages in six 256x256 banks, the
+256x64 side table and the 256x32 block table. Groups 6 and 7 of each token are stored in the top words of the banks
+(section 2.3).
 
 
 2 Memories
@@ -41,8 +54,8 @@ The size parameter is ``NUM_BANKS`` (NB), which can be 6, 7 or 8. The default is
 2.1 Macros
 ----------
 
-All ten memories are single-port kit macros with one cycle of read latency and no write mask. Each sits behind one
-wrapper module of the project. The instances are listed below.
+All NB + 2 memories are single-port kit macros with one cycle of read latency and no write mask. Each sits behind
+one wrapper module of the project. The instances are listed below.
 
 =====================  ===================  ==================  =============  ==============================
 Instance               Macro                Wrapper             Size (um)      Contents
@@ -138,16 +151,24 @@ sequence and logical page match it needs no block table access. On a miss W1 dri
 that it arbitrates for it, and the entry arrives in W2. A write whose entry is not valid, or whose ppage is 2 x NB or
 more, passes through W5 without any bank or side-table access. It is counted as dropped when it leaves W5.
 
-The write pipeline waits in three places, listed below. The bound of each follows from the 4-cycle rule of section 6.2
-and the merge unit of section 7.
+The write pipeline waits in four places, listed below. The bounds follow from the 4-cycle rule of section 6.2 and
+the merge unit of section 7.
 
 =============================================  ==================================================  ================
 Wait                                           Stages held                                         Bound (cycles)
 =============================================  ==================================================  ================
 W1 loses the block table on a miss             W1 and the skid buffer, W2 to W5 go on              4
 W4 loses its bank                              skid buffer and W1 to W4, W5 goes on                6
-W5 merge hold (no source word, or WB full)     skid buffer and W1 to W5                            11
+W5 merge hold (no source word, or WB full)     skid buffer and W1 to W5                            22
+drain for a waiting DMA scale access           skid buffer and W1 to W3, W4 takes a bubble         see section 5.1
 =============================================  ==================================================  ================
+
+The merge hold bound is set by the side table. A forced write-back of MR and one of WB both rank above the fetch, and
+each can take one gap of the 4-cycle rule. The first gap comes after at most 6 lost cycles. The merge unit's count
+then starts again, so each further gap reaches the side table 7 cycles after the one before. The fetched word is on
+the macro output 2 cycles after its grant, so the merge takes place after at most 6 + 7 + 7 + 2 = 22 held cycles. With
+two words in play only one forced write-back can come first, and the merge-pipeline model confirms 6 + 7 + 2 = 15. No
+write is held in one stage for more than 15 cycles there, and a limit of 14 fails (section 14.2).
 
 A stage that goes on while an earlier one waits takes a bubble. A write in W4 that wins its bank while the pipeline
 is held keeps its grant and does not ask again. The holds act through the enables of the stages' clock gates.
@@ -254,6 +275,15 @@ holds a mapped write to its word, so a DMA write and a merge never meet on one w
 reads the current word from the macro, and a fill is never overwritten later by an older copy. These waits are not
 counted as lost cycles of the 4-cycle rule.
 
+A DMA scale access that has waited 4 cycles after its ordering wait, for a dirty word or for the side table, drains the
+write pipeline until it is granted. W3 and the stages before it hold, and W4 takes a bubble, so no new byte reaches the
+word. The drain must last until the grant and must count every waiting cycle. Writes that keep arriving for the word
+can otherwise make it dirty again between two gaps of the 4-cycle rule, and a count that restarts whenever the word is
+found dirty never makes the access urgent. The merge-pipeline model finds such an access after 8 waiting cycles with
+neither urgency nor drain when the drain counts only consecutive cycles on a dirty word (section 14.2). The drain costs
+write throughput only under side-table contention, because an access that wins the side table within 4 cycles never
+drains.
+
 
 6 Shared resources and ordering
 ===============================
@@ -313,12 +343,22 @@ and merged its scale byte. The compare is made in every cycle that the read spen
 that is accepted while the read waits holds it as well. The following reads wait behind it, and responses stay in
 request order. A read therefore waits for as long as writes of its group keep arriving.
 
-The outcome for one group follows. A read accepted in the same cycle as a write of that group, or in any later cycle,
-returns the data and scale of that write or of a later one. A read accepted in an earlier cycle than the write returns
-the older data and scale. The earliest such write commits its data and merges its scale at E7 of the read, after the
-read has sampled the bank at E4 and chosen its scale copy in R6. The same margin holds for a read that leaves R1 after
-a hold, counted from the edge at which it leaves, so data and scale always come from the same write. The compare uses
-logical addresses, so the order of two requests that reach one physical group through two block table entries is free.
+The outcome for one group is listed below. An edge is the ``clk`` edge that accepted the request.
+
+==================================================  ==============================================================
+Read accepted                                       Group returned
+==================================================  ==============================================================
+at the same edge as a write of the group or later   that write or a later one
+at an earlier edge than the write                   the older group or the write, and the order is free
+==================================================  ==============================================================
+
+A read accepted at an earlier edge returns the older group when it leaves R1 before the write is accepted. The write
+then commits its data and merges its scale at E7 of the read at the earliest, after the read has sampled the bank at E4
+and chosen its scale copy in R6. A read that still waits in R1 when the write is accepted, for a credit, a gap of the
+4-cycle rule or an older write of its group, sees the write in the skid buffer and waits for it. In either case the
+data and the scale come from one write, because a read never leaves R1 while a write of its group is in flight. The
+compare uses logical addresses, so the order of two requests that reach one physical group through two block table
+entries is free.
 
 6.4 Translations and remapping
 ------------------------------
@@ -341,9 +381,8 @@ read-modify-write. The merge unit holds the registers listed below.
 =========================  ==========================================================================================
 Register                   Contents
 =========================  ==========================================================================================
-Merge register (MR)        one side-table word with its address, a dirty flag and the count of cycles since it became
-                           dirty
-Write-back buffer (WB)     one dirty word moved out of MR, with its address and the count of cycles it has waited
+Merge register (MR)        one side-table word with its address, a dirty flag and the word's dirty age
+Write-back buffer (WB)     one dirty word moved out of MR, with its address and the word's dirty age
 Prefetch register (PF)     one word fetched for a write in W3 to W5, with its address and whether it is still in flight
 Read scale registers (2)   the last side-table word fetched by the read port for the key half and for the value half
 =========================  ==========================================================================================
@@ -363,6 +402,13 @@ In W5 the scale byte is merged as follows.
 
 The hold is decided from register state alone, which keeps the merge loop within one cycle (section 13.1).
 
+The dirty age of a word counts the cycles since its oldest byte that is not yet in the macro was merged. It returns
+to zero when a write-back of the word is granted, and it moves with the word. At an eviction WB takes MR's age plus
+one, and when MR takes its word from WB it takes WB's age plus one, unless WB is written back in that cycle. Restarting
+the age at a move is not allowed. Writes in token order alternate between the key word and the value word of a token
+pair, which then swap between MR and WB in every cycle, and a restarted age would never force either word out. With a
+restarted age the merge-pipeline model finds a byte still outside the macro after 24 cycles (section 14.2).
+
 7.3 Side-table requests of the merge unit
 -----------------------------------------
 
@@ -371,8 +417,8 @@ The merge unit makes one side-table request at a time, chosen in the order liste
 =====  ===========================  ======================================================================
 Order  Request                      Condition
 =====  ===========================  ======================================================================
-1      MR forced write-back         MR dirty for 8 cycles, or a DMA access waits on its word
-2      WB forced write-back         WB has waited 8 cycles, a DMA access waits on its word, or W5 is held
+1      MR forced write-back         MR's dirty age reaches 8, or a DMA access waits on its word
+2      WB forced write-back         WB's dirty age reaches 8, a DMA access waits on its word, or W5 is held
                                     because WB is full
 3      fetch                        the word of a write in W3 to W5 is in none of MR, WB and PF
 4      WB write-back                no write in W3 to W5 has its word
@@ -381,8 +427,11 @@ Order  Request                      Condition
 
 A fetch is made for the word of W5 if W5 misses MR, WB and PF, or else of W4, or else of W3, provided the word is not
 that of an older stage. A new fetch waits while the previous one is still in the channel, and while PF's word is
-still needed by W4 or W5. MR is written back once it has been dirty for 8 cycles even while bytes keep hitting it,
-which bounds the time that a scale byte can stay outside the macro (section 9.3).
+still needed by W4 or W5. MR is written back once its dirty age reaches 8 even while bytes keep hitting it, and WB once
+its own age reaches 8. This bounds the time that a scale byte stays outside the macro. A byte merged at edge M is in
+the macro by edge M + 23 at the latest, which the merge-pipeline model confirms with reads of other words on the side
+table in every cycle (section 14.2). The bound is 8 cycles of age, up to 6 lost cycles until the first gap, which a
+forced write-back of the other word can take, 7 more cycles until the next gap and 2 cycles through the channel.
 
 7.4 Youngest copy
 -----------------
@@ -413,6 +462,11 @@ word in the block takes the written value. PF takes it whether it is captured or
 flight is then ignored. Both read scale registers take it. MR takes a DMA scale write to its word, which is clean at
 that point, because the DMA access waits for a dirty MR. No copy is cleared by a side-table write, and no consumer that
 has already chosen a copy loses it.
+
+A read copies its byte out of the read scale register in R3, so a later change of the register cannot take its scale
+away. The replacement of the byte of reads in R3 to R5 is what keeps them right, and the merge-pipeline model finds a
+stale scale returned without it. Loading the read scale registers and MR, rather than clearing them, saves fetches. The
+model finds no error with either choice (section 14.2).
 
 
 8 Numerics
@@ -559,23 +613,19 @@ no valid scale. The loss window is derived below from the waits of sections 3 an
 
    * - Step
      - Cycles
-   * - 7 moves from the second skid entry through W1 to W5 to the merge, each after at most 11 cycles of hold (the
-       merge hold, the longest wait)
-     - 84
-   * - byte in MR until its forced write-back is granted (8 + 6)
-     - 14
-   * - byte in WB after an earlier eviction, until its forced write-back is granted (8 + 6)
-     - 14
-   * - channel register to the macro
-     - 1
+   * - 7 moves from the second skid entry through W1 to W5 to the merge, each after at most 26 cycles of waiting (4
+       for the block table in W1 and 22 for the merge hold, the longest hold)
+     - 189
+   * - merged byte until it is in the macro, with the dirty age moving with its word (section 7.3)
+     - 23
    * - total
-     - 113
+     - 212
 
-The merge hold of 11 cycles counts up to 2 forced write-backs ahead of the fetch, a previous fetch still in the
-channel, 6 lost cycles and 2 cycles until the data arrives. The count is deliberately loose. The specification
-therefore promises that a group accepted on the write port at least 120 cycles before A0, the first ``clk`` edge that
-samples ``rst_n`` low, is kept with its scale. A group accepted later may read back with undefined data or scale until
-it is written again. The four edges that the reset takes to reach the logic add further margin.
+The count is loose, because no write waits for the block table and for the longest hold in every stage. The
+specification therefore promises that a group accepted on the write port at least 220 cycles before A0, the first
+``clk`` edge that samples ``rst_n`` low, is kept with its scale. A group accepted later may read back with undefined
+data or scale until it is written again. The four edges that the reset takes to reach the logic add further margin.
+A DMA scale access that drains the write pipeline (section 5.1) extends the window by its drain.
 
 A DMA fill beat whose response has been transferred is kept. DMA requests without a transferred response are lost and
 are issued again by the DMA after the reset.
@@ -664,29 +714,32 @@ pipeline's hold is applied through these gates' enables.
 12.1 Floorplan
 --------------
 
-The core is about 297 um wide and 199 um high, with the short edges west and east. The regions follow the data flow
-from west to east and are listed below.
+The core is 273.0 um wide and 182.25 um high at six banks, with the short edges west and east (section 13.5). The
+regions follow the data flow from west to east and are listed below, with x and y from the lower left corner of the
+core.
 
 ==================  ===============  ===============  ===========================================================
 Region              x (um)           y (um)           Contents
 ==================  ===============  ===============  ===========================================================
-West                0 to 45          0 to 199         write skid buffer, W1 to W3, quantizer
-Bank column A       45 to 133.5      0 to 184         banks 0 to 3 as two facing pairs around channel A
-Center              133.5 to 163.5   0 to 184         side table (south), block table (north), W4, R2, R3, merge unit
-Bank column B       163.5 to 252     0 to 184         banks 4 to 7 as two facing pairs around channel B
-East                252 to 297       0 to 199         R1, R5 to R7, response buffer, read skid buffer
-Spine               45 to 252        84 to 100        east-west buses between the bank rows
-North strip         0 to 297         184 to 199       DMA and APB registers
+West                0 to 47.6        0 to 182.25      write skid buffer, W1 to W3, quantizer
+Bank column A       47.6 to 136.1    0 to 182.25      banks 0 to 3 as two facing pairs around channel A
+Center              136.1 to 170.1   0 to 182.25      side table (south), block table (north), W4, R2, R3, merge unit
+Bank column B       170.1 to 225.4   0 to 182.25      banks 4 and 5, facing east across channel B
+East                225.4 to 273.0   0 to 182.25      R1, R5 to R7, response buffer, read skid buffer
+Spine               47.6 to 225.4    84 to 98.25      east-west buses between the bank rows
 ==================  ===============  ===============  ===========================================================
 
-A bank column is two banks of 33.25 um with a 22 um channel between them, which gives its 88.5 um. Two banks of 84 um
-and the 16 um spine give the 184 um of the bank rows. In each pair the west bank is mirrored (MY) and the east bank is
-not (R0). The kit's macros have all their pins on the M4 edge at x = 0, and both pin edges face the channel, which
-holds the bank's address, write data and read capture registers. The macros stand on the south edge and the pinless
-backs of neighbouring pairs abut.
+Column A is two banks of 33.25 um with a 22 um channel between them, 88.5 um in all. Column B holds one bank in each
+row with its 22 um channel on the east side, 55.25 um in all, and the channel opens into the east region. The west and
+east regions share the width that the columns and the 34 um center leave. Two banks of 84 um and the 14.25 um spine
+give the height. In each pair of column A the west bank is mirrored (MY) and the east bank is not (R0), and the banks
+of column B are mirrored. The kit's macros have all their pins on the M4 edge at x = 0, so every pin edge faces a
+channel, which holds the bank's address, write data and read capture registers. The macros stand on the south and
+north edges of the core, and the pinless backs of neighbouring macros abut. With seven or eight banks column B
+becomes a second pair of facing banks and the core widens by 33.25 um.
 
 Pins are on M4 and M6 at the west and east edges and on M5 and M7 at the north and south edges. ``clk`` and ``rst_n``
-are at the middle of the north edge.
+are at the middle of the north edge. The DMA and APB registers stand near their pins at the north edge.
 
 12.2 Clock tree
 ---------------
@@ -695,8 +748,8 @@ The clock enters at the middle of the north edge. A trunk runs down the center c
 west and east to channel A, channel B, the west region and the east region. The trunk uses M5 to M7 at double width and
 spacing. The macros' clock pins are connected to the register tree after it has been built, one buffer level above
 their channel registers, so that they are clocked about 20 ps earlier at FF. This covers the macros' 50 ps input hold
-without hold buffers on their 2,244 input pins. The read capture registers pay for it from their setup slack, which
-is over 500 ps.
+without hold buffers on their 1,712 input pins (266 on each bank, 74 on the side table and 42 on the block table). The
+read capture registers pay for it from their setup slack, which is over 500 ps.
 
 12.3 Power grid
 ---------------
@@ -707,6 +760,9 @@ pins are on M9. M5 straps cross each macro to join its M4 supply pins.
 
 13 Budgets
 ==========
+
+The budgets below are derived from the architecture and from the limits of the specification. A figure that only a
+layout run can give is marked as to be measured, and it is entered with the name of the run that measured it.
 
 13.1 Merge loop
 ---------------
@@ -730,7 +786,7 @@ total                                        677
 ===========================================  =======
 
 The gates of W1 to W3 stand on the east side of the west region, nearest the center, and each gates only a few flops,
-so the fanout fits its 270 ps.
+so the fanout fits its 270 ps. The placed slack of the loop at SS is to be measured.
 
 13.2 Macro reads
 ----------------
@@ -742,44 +798,62 @@ This figure is an estimate, because it rests on the typical-only SRAM view.
 13.3 Ports
 ----------
 
-Every port is registered at the edge of the block. The external delays count from the mean clock arrival at the
-block's registers, so the clock insertion delay is not charged to the port paths. The time left inside the block is
-the period less the external delay and the setup uncertainty. It is listed below.
+Every port is registered at the edge of the block. The external delays of the specification count from the mean
+clock arrival at the block's registers, so the clock insertion delay is not charged to the port paths. Every input is
+driven by a BUFx4_ASAP7_75t_L and every output drives 10 fF. The time left inside the block is the period less the
+external delay and the setup uncertainty, and after the 5% late derate it is the delay that the cells and wires may
+have. Both are listed below for mode ``func``.
 
-=============  ===========  ================  ======================  ==================
-Interface      Period       External delay    Inside the block        Edge
-=============  ===========  ================  ======================  ==================
-Write          889 ps       355 ps            507 ps                  west
-Read           889 ps       320 ps            542 ps                  east
-DMA            889 ps       480 ps            382 ps                  north
-APB            10 ns        5 ns              4,973 ps                north
-Scan (shift)   10 ns        3 ns              6,973 ps                south
-=============  ===========  ================  ======================  ==================
+=============  ===========  ================  ==================  ==================  ==========
+Interface      Period       External delay    Inside the block    After 5% derate     Edge
+=============  ===========  ================  ==================  ==================  ==========
+Write          889 ps       355 ps            507 ps              483 ps              west
+Read           889 ps       320 ps            542 ps              516 ps              east
+DMA            889 ps       480 ps            382 ps              364 ps              north
+APB            10 ns        5 ns              4,973 ps            4,736 ps            north
+=============  ===========  ================  ==================  ==================  ==========
 
-The DMA paths are the tightest. Their registers stand in the north strip, within 15 um of their pins, and 382 ps covers
-the input buffer, the wire and the register setup with margin. ``rd_rsp_ready`` and ``dma_rsp_ready`` are the only
-inputs that reach more than a register. Each drives the load enable of its response register through the clock gates
-and the read pointer of its buffer, which the 542 ps and 382 ps must cover.
+In mode ``shift`` the core ports keep their external delays at a period of 10 ns, and the scan ports have 3 ns, which
+leaves 6,973 ps. The minimum external delay is zero on every port, so the hold check at a port register sees the
+input buffer and the wire against 8 ps of hold uncertainty.
+
+The DMA paths are the tightest. Their registers stand next to their pins, and 364 ps covers the input
+buffer, the wire and the register setup with margin. ``rd_rsp_ready`` and ``dma_rsp_ready`` are the only inputs that
+reach more than a register. Each drives the load enable of its response register through the clock gates and the read
+pointer of its buffer, which the 516 ps and 364 ps must cover. The placed port slacks are to be measured.
 
 13.4 Insertion delay
 --------------------
 
 The core insertion delay must be at most 350 ps at SS, so that the block matches the attention cluster and the DMA on
-the same clock. The longest route runs about 107 um down the trunk from the north pin to the spine, 150 um along the
-spine and 90 um up or down a channel, about 350 um in all. An M5 clock tree of BUFx12 buffers over about 52,000 cells
-in LVT is expected to reach about 300 ps, which leaves 50 ps of margin. The figure is an estimate until the clock tree
-has been built. The measured insertion delay is planned to be reported from the routed database (Pongola-KVC
-integration notes, section 7).
+the same clock. The longest clock route runs from the north pin down the center column to the spine (about 84 um),
+along the spine to the west edge (about 153 um) and up or down the far end of the region (about 84 um), about 321 um in
+all. The budget is split as listed below, for a tree of BUFx12f_ASAP7_75t_L buffers on M5 to M7.
+
+=========================================  ===========
+Part                                       ps
+=========================================  ===========
+trunk, spine and branches, 321 um          about 230
+leaf level to the registers                about 50
+clock gate                                 about 20
+margin                                     50
+limit                                      350
+=========================================  ===========
+
+The SRAM clock pins hang one level above their channel registers, so they are not on the longest path. The figure rests
+on an estimate of about 0.7 ps per um of buffered wire at SS and is to be measured from the routed database, where the
+project's insertion delay report gives it to the clock owner of the chip.
 
 13.5 Area
 ---------
 
-The macros take 23,400 um2 (eight banks of 2,793 um2, the side table of 702 um2 and the block table of 351 um2). The
-planned 50,000 cells take about 8,000 um2. At 53% utilization the core is (23,400 + 8,000) / 0.53 = 59,200 um2. At
-1.5:1 this gives 298 x 199 um, which is rounded to 297 x 199 um (1.49:1). The cell area is replaced by the synthesized
-area at RTL freeze, and the outline is set from it.
+At six banks the macros take 17,811 um2 (six banks of 2,793 um2, the side table of 702 um2 and the block table of
+351 um2). The cells are estimated at 8,690 um2, the planned 0.16 um2 a cell at the 54,320 cells of the first synthesis.
+At 53% utilization the core needs (17,811 + 8,690) / 0.53 = 50,000 um2. The height is set by two bank rows and the
+spine, 2 x 84 + 14.25 = 182.25 um, and 1.5:1 then gives 273.4 um of width. The core is 273.0 x 182.25 um, 49,760 um2,
+which puts the start at 53.3%. The outline is set again from the synthesized cell area at RTL freeze.
 
-The planned size by unit is listed below. The first synthesis replaces it.
+The planned size by unit is listed below for eight banks. The first synthesis replaces it.
 
 =================================================  ==========  ==========
 Unit                                               Cells       Flops
@@ -798,35 +872,122 @@ total                                              50,000      12,850
 ----------------------
 
 Each macro's Liberty view gives 1.345 pJ for each clock edge and 129 uW of leakage. At 1.125 GHz with both edges
-counted this is 2 x 1.345 pJ x 1.125 GHz + 0.129 mW = 3.16 mW for each of the ten macros, 31.6 mW in all. The
-requirement assumes 3 mW for a 256x256 macro and 1 mW for a smaller one (26 mW in all). The Liberty power is at least
-the required figure for each macro, and IR drop is analysed at the Liberty power with nothing added. The logic is
-estimated at 40 to 60 mW at TT, which gives 72 to 92 mW, or 1.2 to 1.55 W/mm2 over 59,200 um2.
+counted this is 2 x 1.345 pJ x 1.125 GHz + 0.129 mW = 3.16 mW for each of the eight macros, 25.3 mW in all. The
+requirement assumes 3 mW for a 256x256 macro and 1 mW for a smaller one, 20 mW in all at six banks. The Liberty power
+is at least the required figure for each macro, and IR drop is analysed at the Liberty power with nothing added. The
+logic is estimated at 40 to 60 mW at TT, which gives 65 to 85 mW, or 1.3 to 1.7 W/mm2 over 49,760 um2.
 
-Static IR drop must be at most 3% on each rail. It is analysed with supply feed points every 50 um along each M9
-strap, as the chip's bump array provides, rather than along whole straps. The limit is the block's share of the chip's
-drop (integration notes, section 7). All power figures here are estimates. The measured drop is planned to come from
-the sign-off run on the routed block with the activity of the sustained workload.
+Static IR drop must be at most 3% on each rail, 21 mV of the 0.7 V typical supply at which the drop is analysed. At
+85 mW the block draws about 120 mA. The grid from the M9 feed points to the farthest cell must therefore stay below
+about 0.17 ohm of effective resistance on each rail. The drop is analysed with supply feed points every 50 um along each
+M9 strap, as the chip's bump array provides, rather than along whole straps. The limit is the block's share of the
+chip's drop, and the block is flat, so it is not shared further. All power figures here are estimates. The measured
+drop is to be measured by the sign-off run on the routed block with the activity of the sustained workload.
 
 
 14 Verification
 ===============
 
-The reference model in Python fixes the quantizer and rescale bit for bit, the block table, the bank and word mapping
-for 6, 7 and 8 banks, and the ordering rules of section 6. It generates the numeric corner vectors kept in the test
-cases.
+14.1 Reference model
+--------------------
 
-Two Murphi models check the protocol before the merge unit's RTL. The first covers the port messages on one token slot
-and one scale word (write, read, DMA fill and spill, APB remap and resets), and a message that a state does not expect
-is an error. The second follows the merge pipeline cycle by cycle with MR, WB, the prefetch register and the read
-scale registers, and with only the holds and forwarding paths of sections 3, 4, 6 and 7. Both check ownership, data,
-order and deadlock. Their findings, and what each model leaves out, are listed in the Pongola-KVC design review,
-section 6.
+The reference model in Python fixes the quantizer and rescale bit for bit, the block table and the register map, and
+the bank and word mapping for 6, 7 and 8 banks. It applies requests whole, in the order in which the ports accepted
+them, which is one legal order. Beside it the model states the ordering rules as sets of legal outcomes: the writes
+that a read or a DMA spill may return (section 6.3 and 5.1), the mixes that a DMA fill and a later write may leave, the
+mappings seen across a block table write (section 6.4) and the core reset loss window (section 9.3). It generates the
+numeric corner vectors and the bank maps kept in the test cases, and its self-test checks known answers and an
+independent nearest-value search.
+
+14.2 Protocol models
+--------------------
+
+Two Murphi models check the protocol. The first follows the port messages on one token slot, which is one group, its
+scale byte in one side-table word and the block table entry of its page. Up to two writes, two reads, two DMA requests
+(fill or spill of data or scale), two APB block table writes, one core reset and one APB reset are taken in any order
+that the rules allow, and a message that a state does not expect is an error. It checks that a read returns the newest
+committed data with the scale of the same write, that responses keep request order, that a DMA request sees every write
+accepted before it, that an APB access completes on its own acknowledge, and that no state with work left is stuck. It
+leaves out cycle timing, the 4-cycle rule (every enabled step is taken eventually) and other groups.
+
+The second follows the merge unit cycle by cycle, with W3 to W5, R3 to R6, MR, WB, the prefetch register, a read
+scale register, the side-table channel and output register, DMA scale requests with their ordering wait, the wait
+counters of the 4-cycle rule with their gaps, and the drain. Two side-table words of two bytes stand for the words
+that a token pair moves between, and one byte of one bit carries a value. Reads of other words take the side table to
+stand for attention reading elsewhere. Each firing is one cycle with the stalls and forwarding paths of sections 3, 4,
+5.1 and 7 and no others. It checks that the youngest copy of every word holds every merged byte, that every read
+returns the scale of the group that it reads, that a DMA spill returns the current word, that no clean copy differs
+from the macro, and the time bounds of sections 3, 5.1 and 7.3.
+
+To finish each run within five minutes, the merge-pipeline model leaves out the following.
+
+* Writes enter at W3 and reads at R3. W1, W2, R1, R2 and the block table are not modelled, and the read-after-write
+  hazard is a rule on which reads may be in R3.
+* Bank conflicts come only from a read in R3, not from DMA data beats. The DMA makes one side-table access for each
+  request, not four for a beat.
+* One read scale register serves both words, as the two words of one half would.
+* The data runs with reads of other words or with DMA use a forced write-back age of 3 or 2 instead of 8, which keeps
+  the forced and the free write-backs but not every cycle between them. The run with reads of both modelled bytes uses
+  8.
+* A third word appears only in one data run and in the eviction run. The time bounds are checked in runs of their own,
+  each without the traffic that does not bear on it, and the hold bound with two words only.
+* The time bound of a DMA scale access after its ordering wait is not checked, because that run does not finish in five
+  minutes. The model checks instead that an access that has waited 8 cycles is urgent or drains.
+
+Where a fix of the design is switched off, a run of its own must find the counterexample that the fix removes. The
+findings are listed in the Pongola-KVC design review, section 6. The runs without error check the following: reads
+of both bytes of one word (``merge_reads``), reads of other words taking the side table (``merge_other_reads``), three
+words in MR, WB and the fetch (``merge_three_words``), DMA scale spills and fills (``merge_dma``), a merged byte in the
+macro within 23 cycles (``merge_byte_bound``), no write held in one stage for more than 15 cycles
+(``merge_hold_bound``), a waiting DMA access urgent or draining after 8 cycles (``merge_dma_ranked``), and the
+clearing of the read scale register and of MR that the plan had instead of loading them (``merge_scale_register_clear``
+and ``merge_dma_clear``). The results of ``make model`` are listed below, each run on four threads of a development
+machine shared with other work. A run that finds a counterexample stops at the first one, so its state count varies
+from run to run with the timing of the threads.
+
+==========================  ==============  =======  =========  ===========  ========
+Run                         Result          Finding  States     Rules fired  Time (s)
+==========================  ==============  =======  =========  ===========  ========
+messages_traffic            no error                 3,768,960  19,958,236   12
+messages_apb                no error                 5,647,688  28,122,906   14
+messages_held_read          counterexample  M1       73,030     221,944      under 1
+messages_dropped_write      counterexample  M2       908,464    3,692,369    2
+messages_dma_order          counterexample  M3       77         105          under 1
+messages_dma_dirty          counterexample  M4       1,288      2,877        under 1
+messages_dma_merge          counterexample  M5       7,064      17,859       under 1
+messages_apb_bound          counterexample  M6       3,774      10,248       under 1
+merge_reads                 no error                 1,532,492  11,595,400   131
+merge_other_reads           no error                 1,478,492  12,405,298   115
+merge_three_words           no error                 2,181,650  15,100,188   147
+merge_dma                   no error                 1,714,898  11,323,676   127
+merge_byte_bound            no error                 1,871,158  10,228,316   113
+merge_hold_bound            no error                 2,272,668  16,573,450   163
+merge_dma_ranked            no error                 2,181,360  11,760,090   134
+merge_scale_register_clear  no error                 1,671,100  12,575,436   138
+merge_dma_clear             no error                 1,723,206  11,371,536   146
+merge_prefetch_follow       counterexample  M7       738,701    4,153,659    39
+merge_read_forward          counterexample  M8       8,192      27,305       under 1
+merge_forced_write_back     counterexample  M9       778,674    3,960,025    54
+merge_carry_age             counterexample  M10      397,579    1,876,967    25
+merge_evict_hold            counterexample  M11      144,371    466,858      5
+merge_dma_rank              counterexample  M12      93,759     258,302      4
+==========================  ==============  =======  =========  ===========  ========
+
+The writer of the models had to settle the following. A read and a write of one byte meet only by the hazard rule of
+section 6.3, so a write of the read's byte never merges between the read's bank sample and its scale select. The dirty
+age follows the word (section 7.2). A DMA request stands behind the writes accepted before it and not behind later
+ones. A DMA scale write loads the clean copies, although clearing them passes as well.
+
+14.3 Testbench
+--------------
 
 The self-checking testbench is written from this specification and the interface specification. Its sustained run
 keeps both ports at one group per cycle without bank conflicts and prints ``FIGURE write_groups_per_cycle``,
-``FIGURE read_groups_per_cycle`` and ``FIGURE read_latency_cycles``. It also gives the activity for power. The planned
-values are 1.0, 1.0 and 8.
+``FIGURE read_groups_per_cycle`` and ``FIGURE read_latency_cycles``. It also gives the activity for power. The required
+values are 1.0, 1.0 and at most 8.
+
+14.4 Sign-off
+-------------
 
 Sign-off uses the level ``pongola_kvc``, the modes ``func`` and ``shift`` and the clocks ``clk`` and ``apb_clk``. The
 project's own scripts measure the insertion delay, the SLVT share (at most 25% of cells), the utilization, the scan

@@ -210,11 +210,13 @@ class Cache:
 
     Every ordering the specification fixes is met by applying each request
     whole, in the order the ports accepted it. Where the specification leaves
-    the order free (requests in flight across a block table write, a DMA
-    request and a later write of the same page), this is one legal outcome.
+    the order free (a read accepted before a write of its group, requests in
+    flight across a block table write, a DMA request and a later write of the
+    same page), this is one legal outcome, and the ordering rules below give
+    all of them.
     """
 
-    def __init__(self, num_banks=8):
+    def __init__(self, num_banks=6):
         assert 6 <= num_banks <= 8
         self.num_banks   = num_banks
         self.banks       = [[[0] * GROUP_ELEMENTS for _ in range(MACRO_WORDS)] for _ in range(8)]
@@ -351,6 +353,63 @@ class Cache:
         entries = list(self.block_table[word])
         entries[byte] = 0x80 | ppage
         return self.apb_write(word << 2, pack(entries, 8))
+
+
+# ============================================================================
+# Ordering rules
+# ============================================================================
+
+# A group accepted on the write port at least this many clk cycles before
+# A0 of a core reset keeps its data and scale
+RESET_KEEP_CYCLES = 220
+
+OLD_CONTENT = -1
+
+
+def visible_writes(write_edges, request_edge):
+    """Writes of one group that a read or a DMA spill may return.
+
+    write_edges holds the acceptance edge of each write of the group, in
+    acceptance order, and request_edge the edge that accepted the request.
+    The newest write accepted at or before request_edge must be seen. A
+    write accepted later may or may not be, so every later write is a legal
+    outcome too. OLD_CONTENT stands for the group before the first write.
+    Data and scale always come from one write.
+    """
+    floor = OLD_CONTENT
+    for index, edge in enumerate(write_edges):
+        if edge <= request_edge:
+            floor = index
+    return list(range(floor, len(write_edges)))
+
+
+def fill_outcomes(write_edges, fill_edge):
+    """(data source, scale source) pairs of a group after a DMA fill.
+
+    A write accepted at or before the fill's edge is overwritten. A later
+    write may be performed before or after the fill, and the group can then
+    hold the data of one and the scale of the other. "fill" names the
+    filled content, an integer the write of that index.
+    """
+    later = [index for index, edge in enumerate(write_edges) if edge > fill_edge]
+    if not later:
+        return [("fill", "fill")]
+    newest = later[-1]
+    sources = ["fill", newest]
+    return [(data, scale) for data in sources for scale in sources]
+
+
+def mappings_seen(accepted_after_table_write):
+    """Block table entries that a request may use across an APB remap."""
+    if accepted_after_table_write:
+        return ["new"]
+    return ["old", "new"]
+
+
+def kept_after_core_reset(accept_edge, reset_edge):
+    """True when a group accepted at accept_edge survives a core reset whose
+    first clk edge sampling rst_n low is reset_edge."""
+    return reset_edge - accept_edge >= RESET_KEEP_CYCLES
 
 
 # ============================================================================
@@ -703,6 +762,33 @@ def self_test(expected_overrides=None):
     check("unknown register", cache.apb_read(0x418), (0, True))
     check("unaligned", cache.apb_write(0x002, 0), True)
 
+    # read and spill ordering against writes of the same group
+    check("write and read on one edge", visible_writes([5], 5), [0])
+    check("read after the write", visible_writes([5], 9), [0])
+    check("read before the write", visible_writes([5], 4), [OLD_CONTENT, 0])
+    check("read between two writes", visible_writes([2, 7], 5), [0, 1])
+    check("read before any write", visible_writes([], 3), [OLD_CONTENT])
+    check("fill after the write", fill_outcomes([3], 3), [("fill", "fill")])
+    check("fill before the write", fill_outcomes([4], 3),
+          [("fill", "fill"), ("fill", 0), (0, "fill"), (0, 0)])
+    check("remap before", mappings_seen(False), ["old", "new"])
+    check("remap after", mappings_seen(True), ["new"])
+    check("kept at the window", kept_after_core_reset(10, 10 + RESET_KEEP_CYCLES), True)
+    check("lost inside the window", kept_after_core_reset(11, 10 + RESET_KEEP_CYCLES), False)
+
+    # the transaction model is one legal order: a read applied after a write
+    # of its group returns that write
+    cache = Cache()
+    cache.map_page(9, 2, 4)
+    first  = [0x3F80] * 32
+    second = [0xC000] * 32
+    cache.write(9, 0x21, 5, first)
+    before = cache.read(9, 0x21, 5)
+    cache.write(9, 0x21, 5, second)
+    after  = cache.read(9, 0x21, 5)
+    check("model order, first write", before, (first, False))
+    check("model order, second write", after, (second, False))
+
     for line in failures:
         print("FAIL", line)
     return len(failures)
@@ -716,6 +802,7 @@ def main(argv=None):
     parser = argparse.ArgumentParser(description="Pongola-KVC reference model")
     parser.add_argument("--vectors", metavar="DIRECTORY", help="write the corner vectors")
     parser.add_argument("--self-test", action="store_true", help="check the model against known answers")
+    parser.add_argument("--break-check", metavar="NAME", help="give check NAME a wrong answer, so the self-test must fail")
     arguments = parser.parse_args(argv)
 
     if not arguments.vectors and not arguments.self_test:
@@ -724,7 +811,10 @@ def main(argv=None):
 
     status = 0
     if arguments.self_test:
-        failed = self_test()
+        overrides = None
+        if arguments.break_check:
+            overrides = {arguments.break_check: "a deliberately wrong answer"}
+        failed = self_test(overrides)
         print(f"self-test: {failed} failed")
         status = 1 if failed else 0
     if arguments.vectors:

@@ -19,7 +19,8 @@ expect=$4
 shift 4
 
 limit=${MURPHI_LIMIT:-300}
-options=(--threads 2 --pack-state off --colour off)
+threads=${MURPHI_THREADS:-4}
+options=(--threads "$threads" --pack-state off --colour off)
 edits=()
 checks=()
 

@@ -4,322 +4,239 @@
 -- ============================================================================
 
 -- One rule firing is one clock cycle. The state holds the registers after a
--- clock edge. Each firing reads the old registers, chooses the inputs of the
--- cycle (the byte leaving W2, the read leaving R2, a new DMA scale request,
--- a bank lost by W4) and writes the registers after the next edge.
+-- clock edge. A firing chooses the inputs of the cycle (the write entering
+-- W3, the read in R3, a new DMA scale request, a bank lost by W4), forms the
+-- cycle's decisions from the registers and the read in R3, and writes the
+-- registers of the next edge. R6 is checked at the edge that loads it,
+-- against the registers it will select from.
 
--- Two side-table words of two bytes each stand for the two scale words of
--- one token half that the write and read ports alternate between. No control
--- decision depends on a scale value, so only byte 0 of word 0 carries one
--- (one bit, enough to tell a byte from its previous version). The words are
--- symmetric and every copy moves whole words, so a byte lost anywhere has a
--- twin trace that loses the tracked byte.
+-- Two side-table words of two bytes each stand for the words of one token
+-- half that writes and reads move between. No control decision depends on a
+-- scale value, so only byte 0 of word 0 carries one, of one bit. Every copy
+-- moves whole words, so a byte lost anywhere has a twin trace that loses the
+-- tracked byte. Reads of other words stand for the rest of the side table.
 
 const
-  FOLLOW_PREFETCH  : true;   -- side-table writes update the prefetch register
-  LOAD_SCALE_REG   : true;   -- side-table writes load the read scale register
-  FORCE_WRITE_BACK : true;   -- MR written back after FORCE_AGE dirty cycles
-  EVICT_HOLD       : true;   -- eviction into a busy WB holds the pipeline
-  DMA_LOADS_MR     : true;   -- DMA scale write loads a clean MR copy
-  DMA_DRAIN        : true;   -- waiting DMA stops bytes entering W3
-  FRONT_HOLD       : true;   -- prefetch miss holds W3 and earlier only
-  CARRY_AGE        : true;   -- dirty age follows a word from WB into MR
-  AGED_WB_FIRST    : true;   -- aged write-backs go before an aged prefetch
-  WB_FIRST         : true;   -- WB write-back goes before the prefetch
-  URGENT_AGE       : true;   -- a word dirty FORCE_AGE cycles claims a bubble
+  FOLLOW_PREFETCH  : true;   -- a side-table write loads a matching prefetch register
+  LOAD_SCALE_REG   : true;   -- a side-table write loads a matching read scale register
+  READ_FORWARD     : true;   -- a side-table write replaces the byte of reads in R3 to R5
+  FORCE_WRITE_BACK : true;   -- MR and WB are forced out after FORCE_AGE dirty cycles
+  CARRY_AGE        : true;   -- the dirty age moves with a word between MR and WB
+  EVICT_HOLD       : true;   -- eviction into an occupied WB holds the merge
+  DMA_LOADS_MR     : true;   -- a DMA scale write loads a clean MR copy
+  DMA_DRAIN        : true;   -- a DMA access waiting on a dirty word stops writes entering W4
+  STICKY_DRAIN     : true;   -- the drain counts every waiting cycle and lasts until the grant
 
-  CHECK_BOUNDS     : true;   -- ghost counters of the time bounds
-  READ_KINDS       : 3;      -- read inputs in use, 0 to 3
+  CHECK_BYTE       : true;   -- bound from a byte's merge to the macro
+  CHECK_STAGES     : true;   -- bound on the hold of one write in W3, W4 or W5
+  CHECK_DMA        : false;  -- bound from an ordered DMA request to its side-table access
+  CHECK_DMA_RANK   : false;  -- a DMA access waiting RANK_AGE cycles is urgent or drains
+  READ_KINDS       : 3;      -- reads of modelled bytes in use, 0 to 3
+  READ_OTHER       : false;  -- reads of other side-table words
+  WRITE_KINDS      : 4;      -- write inputs in use, 0 to 5
+  WORDS            : 2;      -- side-table words modelled, 2 or 3
+  BANK_LOSS        : true;   -- a read in R3 can take the bank of the write in W4
   DMA_KINDS        : 5;      -- DMA inputs in use, 0 to 5
-  TOGGLE_TRACKED   : false;  -- tracked byte written as the inverse of its value
-  READ_STEAL       : false;  -- reads only take side-table slots and banks
+  TOGGLE_TRACKED   : false;  -- a tracked write always changes the byte
+  SINGLE_TRACKED   : false;  -- a tracked write only while no tracked byte is out
 
   FORCE_AGE        : 8;
-  AGED             : 4;
-  BYTE_LIMIT       : 16;
+  URGENT           : 4;
+  BYTE_LIMIT       : 23;
+  STAGE_LIMIT      : 15;
   DMA_LIMIT        : 24;
-  HOLD_LIMIT       : 15;
+  RANK_AGE         : 8;
 
 type
-  word_t    : 0..1;
-  index_t   : 0..1;
-  bit_t     : 0..1;
-  data_t    : bit_t;
-  wait_t    : 0..AGED;
-  age_t     : 0..FORCE_AGE;
-  byte_age_t: 0..BYTE_LIMIT + 1;
-  dma_age_t : 0..DMA_LIMIT + 1;
-  hold_age_t: 0..HOLD_LIMIT + 1;
+  word_t        : 0..WORDS - 1;
+  index_t       : 0..1;
+  bit_t         : 0..1;
+  wait_t        : 0..7;
+  dirty_wait_t  : 0..4;
+  age_t         : 0..FORCE_AGE;
+  byte_age_t    : 0..BYTE_LIMIT + 1;
+  stage_age_t   : 0..STAGE_LIMIT + 1;
+  dma_age_t     : 0..DMA_LIMIT + RANK_AGE + 1;
 
-  write_input_t : 0..4;
-  read_input_t  : 0..READ_KINDS;
-  dma_input_t   : 0..DMA_KINDS;
+  write_input_t : 0..5;
+  read_input_t  : 0..4;
+  dma_input_t   : 0..5;
 
-  grant_t   : enum { GRANT_NONE, GRANT_READ, GRANT_PREFETCH, GRANT_WB, GRANT_MR, GRANT_DMA };
-  op_t      : enum { OP_IDLE, OP_READ, OP_WRITE };
-  pf_state_t: enum { PF_IDLE, PF_ISSUED, PF_SAMPLED, PF_CAPTURED };
-  source_t  : enum { FROM_MR, FROM_WB, FROM_PF };
+  op_t    : enum { OP_IDLE, OP_READ, OP_WRITE };
+  owner_t : enum { BY_READ, BY_FETCH, BY_MR, BY_WB, BY_DMA };
 
   write_stage_t : record
-    valid      : boolean;
-    word       : word_t;
-    index      : index_t;
-    value      : bit_t;
-    prefetched : boolean;
+    valid : boolean;
+    word  : word_t;
+    index : index_t;
+    value : bit_t;
+    ahead : boolean;
   end;
 
   read_stage_t : record
-    valid       : boolean;
-    word        : word_t;
-    index       : index_t;
-    fetch       : boolean;
-    fetched     : data_t;
-    expect      : bit_t;
-    dma_touched : boolean;
+    valid : boolean;
+    other : boolean;
+    word  : word_t;
+    index : index_t;
+    fetch : boolean;
+    known : boolean;
+    ride  : boolean;
+    stale : boolean;
+    value : bit_t;
   end;
 
   merge_register_t : record
-    valid   : boolean;
-    word    : word_t;
-    data    : data_t;
-    dirty   : boolean;
-    writing : boolean;
+    valid : boolean;
+    word  : word_t;
+    data  : bit_t;
+    dirty : boolean;
+    age   : age_t;
   end;
 
   write_back_t : record
-    valid   : boolean;
-    word    : word_t;
-    data    : data_t;
-    writing : boolean;
+    valid : boolean;
+    word  : word_t;
+    data  : bit_t;
+    age   : age_t;
+  end;
+
+  prefetch_t : record
+    valid    : boolean;
+    word     : word_t;
+    data     : bit_t;
+    have     : boolean;
+    issued   : boolean;
+    arriving : boolean;
   end;
 
   channel_t : record
     op     : op_t;
+    owner  : owner_t;
+    other  : boolean;
     word   : word_t;
-    data   : data_t;
-    grant  : grant_t;
+    data   : bit_t;
+    expect : bit_t;
   end;
 
-  prefetch_t : record
-    state : pf_state_t;
+  output_t : record
+    valid : boolean;
+    other : boolean;
     word  : word_t;
-    data  : data_t;
+    data  : bit_t;
   end;
 
   scale_register_t : record
     valid : boolean;
+    other : boolean;
     word  : word_t;
-    data  : data_t;
+    data  : bit_t;
   end;
 
   dma_t : record
-    valid  : boolean;
-    write  : boolean;
-    word   : word_t;
-    data   : data_t;
-    issued : boolean;
+    valid : boolean;
+    write : boolean;
+    word  : word_t;
+    data  : bit_t;
   end;
 
   state_t : record
     w3, w4, w5     : write_stage_t;
-    r3, r4, r5     : read_stage_t;
+    w4_done        : boolean;
+    r4, r5         : read_stage_t;
     mr             : merge_register_t;
     wb             : write_back_t;
-    channel        : channel_t;
     pf             : prefetch_t;
+    channel        : channel_t;
+    output         : output_t;
     rsr            : scale_register_t;
     dma            : dma_t;
-    macro          : array [word_t] of data_t;
-    mr_age         : age_t;
-    wb_age         : age_t;
-    pf_wait        : wait_t;
-    wb_wait        : wait_t;
-    mr_wait        : wait_t;
+    macro          : array [word_t] of bit_t;
+    merge_wait     : wait_t;
     dma_wait       : wait_t;
-    hold_wait      : wait_t;
-    bubble_r1      : boolean;
-    bubble_r2      : boolean;
-    arch           : array [word_t] of data_t;
+    bank_wait      : wait_t;
+    dirty_wait     : dirty_wait_t;
+    drain          : boolean;
+    block          : boolean;
+    gap            : boolean;
+    late_gap       : boolean;
+    arch           : array [word_t] of bit_t;
     byte_age       : byte_age_t;
+    w3_age         : stage_age_t;
+    w4_age         : stage_age_t;
+    w5_age         : stage_age_t;
     dma_age        : dma_age_t;
-    hold_age       : hold_age_t;
-    grant          : grant_t;
-    needed         : boolean;
-    missed         : boolean;
-    open           : array [boolean] of boolean;
+    w3_open        : array [boolean] of boolean;
     read_open      : array [read_input_t] of boolean;
+  end;
+
+  -- combinational values of one cycle
+  decision_t : record
+    bank_lost      : boolean;
+    hold           : boolean;
+    front_hold     : boolean;
+    w5_active      : boolean;
+    hit            : boolean;
+    wb_match       : boolean;
+    pf_match       : boolean;
+    evict_blocked  : boolean;
+    merge_hold     : boolean;
+    merge_now      : boolean;
+    miss_merge     : boolean;
+    evict          : boolean;
+    fetch_word     : word_t;
+    sel_mr_forced  : boolean;
+    sel_wb_forced  : boolean;
+    sel_fetch      : boolean;
+    sel_wb         : boolean;
+    sel_mr         : boolean;
+    merge_request  : boolean;
+    dma_request    : boolean;
+    dma_blocked    : boolean;
+    dma_waiting    : boolean;
+    r3_valid       : boolean;
+    r3_other       : boolean;
+    r3_word        : word_t;
+    r3_index       : index_t;
+    r3_fetch       : boolean;
+    r3_forward     : boolean;
+    r3_hit         : boolean;
+    r3_take        : boolean;
+    r3_ride        : boolean;
+    merge_grant    : boolean;
+    dma_grant      : boolean;
+    merge_lost     : boolean;
+    dma_lost       : boolean;
+    mr_writing     : boolean;
+    wb_writing     : boolean;
+    fetch_issued   : boolean;
+    dma_write      : boolean;
+    write_valid    : boolean;
+    write_word     : word_t;
+    write_data     : bit_t;
   end;
 
 var
   st : state_t;
 
 -- ============================================================================
--- Combinational decisions of one cycle
+-- Inputs
 -- ============================================================================
 
-function Up(count : wait_t) : wait_t;
-begin
-  if count < AGED then
-    return count + 1;
-  endif;
-  return AGED;
-end;
+-- Writes 1 and 2 carry values 0 and 1 to the tracked byte, 3 writes byte 1
+-- of word 0, 4 byte 0 of word 1 and 5 byte 0 of word 2. Reads 1 to 3 ask for byte 0 of word 0,
+-- byte 1 of word 0 and byte 1 of word 1, and read 4 for another word. DMA
+-- input 1 spills word 0, 2 and 3 fill it with 0 and 1, 4 spills word 1 and
+-- 5 fills it. With TOGGLE_TRACKED, writes 2 and DMA fills 2 invert the
+-- tracked byte, and inputs 1 and 3 are not used.
 
--- read scale register content when the read in R3 reaches R6
-function ScaleRegisterWillHold(word : word_t) : boolean;
-begin
-  if st.r4.valid & st.r4.fetch then
-    return st.r4.word = word;
-  elsif st.r5.valid & st.r5.fetch then
-    return st.r5.word = word;
-  endif;
-  return st.rsr.valid & st.rsr.word = word;
-end;
-
--- MR word when the byte in W3 reaches W5
-function MergeWillHold(word : word_t) : boolean;
-begin
-  if st.w4.valid then
-    return st.w4.word = word;
-  elsif st.w5.valid then
-    return st.w5.word = word;
-  endif;
-  return st.mr.valid & st.mr.word = word;
-end;
-
-function ReadFetch() : boolean;
-begin
-  if READ_STEAL then
-    return st.r3.valid;
-  endif;
-  return st.r3.valid & !ScaleRegisterWillHold(st.r3.word);
-end;
-
-function PrefetchNeeded() : boolean;
-begin
-  return st.w3.valid & !st.w3.prefetched & !MergeWillHold(st.w3.word);
-end;
-
-function PrefetchRequest() : boolean;
-begin
-  return PrefetchNeeded() & st.pf.state = PF_IDLE;
-end;
-
-function WriteBackRequest() : boolean;
-begin
-  return st.wb.valid & !st.wb.writing;
-end;
-
-function HitPending(word : word_t) : boolean;
-begin
-  return (st.w3.valid & st.w3.word = word)
-       | (st.w4.valid & st.w4.word = word)
-       | (st.w5.valid & st.w5.word = word);
-end;
-
-function MergeWriteBackRequest() : boolean;
-begin
-  if !(st.mr.valid & st.mr.dirty & !st.mr.writing) then
-    return false;
-  endif;
-  if st.w5.valid & st.w5.word != st.mr.word then
-    return false;
-  endif;
-  return (FORCE_WRITE_BACK & st.mr_age >= FORCE_AGE) | !HitPending(st.mr.word);
-end;
-
--- DMA scale access waits for dirty copies and bytes still to merge
-function DmaWordBusy(word : word_t) : boolean;
-begin
-  return (st.mr.valid & st.mr.dirty & st.mr.word = word)
-       | (st.wb.valid & st.wb.word = word)
-       | HitPending(word);
-end;
-
-function DmaRequest() : boolean;
-begin
-  return st.dma.valid & !st.dma.issued & !DmaWordBusy(st.dma.word);
-end;
-
--- side-table arbitration for the access at the next edge
-function Grant() : grant_t;
-begin
-  if ReadFetch() then
-    return GRANT_READ;
-  endif;
-
-  -- requesters that have waited AGED cycles own the bubble
-  if AGED_WB_FIRST then
-    if WriteBackRequest() & (st.wb_wait >= AGED | (URGENT_AGE & st.wb_age >= FORCE_AGE)) then
-      return GRANT_WB;
-    elsif MergeWriteBackRequest() & (st.mr_wait >= AGED | (URGENT_AGE & st.mr_age >= FORCE_AGE)) then
-      return GRANT_MR;
-    endif;
-  endif;
-  if PrefetchRequest() & st.pf_wait >= AGED then
-    return GRANT_PREFETCH;
-  elsif WriteBackRequest() & st.wb_wait >= AGED then
-    return GRANT_WB;
-  elsif MergeWriteBackRequest() & st.mr_wait >= AGED then
-    return GRANT_MR;
-  elsif DmaRequest() & st.dma_wait >= AGED then
-    return GRANT_DMA;
-  endif;
-
-  if WB_FIRST & WriteBackRequest() then
-    return GRANT_WB;
-  elsif PrefetchRequest() then
-    return GRANT_PREFETCH;
-  elsif WriteBackRequest() then
-    return GRANT_WB;
-  elsif MergeWriteBackRequest() then
-    return GRANT_MR;
-  elsif DmaRequest() then
-    return GRANT_DMA;
-  endif;
-  return GRANT_NONE;
-end;
-
--- dirty MR evicted into a WB that holds another word
-function EvictBlocked() : boolean;
-begin
-  return st.w5.valid & st.mr.valid & st.mr.dirty & st.mr.word != st.w5.word
-       & st.wb.valid & st.wb.word != st.w5.word & !st.wb.writing;
-end;
-
-function PrefetchMissed() : boolean;
-begin
-  return st.needed & st.grant != GRANT_PREFETCH;
-end;
-
-function HoldAll(bank_lost : boolean) : boolean;
-begin
-  return (st.w4.valid & bank_lost)
-       | (EVICT_HOLD & EvictBlocked())
-       | (!FRONT_HOLD & PrefetchMissed());
-end;
-
-function HoldFront(bank_lost : boolean) : boolean;
-begin
-  return HoldAll(bank_lost) | PrefetchMissed();
-end;
-
-function Drain() : boolean;
-begin
-  return DMA_DRAIN & st.dma.valid & st.dma_wait >= AGED;
-end;
-
--- Write inputs 1 and 2 carry values 0 and 1 to the tracked byte, 3 and 4
--- write byte 1 of word 0 and byte 0 of word 1. Reads 1 to 3 ask for byte 0
--- of word 0, byte 1 of word 1 and byte 1 of word 0, so word 1 sees reads and
--- writes of different bytes in flight together, as word 0 does through its
--- byte 1.
 function WriteWord(n : write_input_t) : word_t;
 begin
-  if n <= 3 then
-    return 0;
+  if n = 4 then
+    return 1;
+  elsif n = 5 then
+    return WORDS - 1;
   endif;
-  return 1;
+  return 0;
 end;
 
 function WriteIndex(n : write_input_t) : index_t;
@@ -330,14 +247,9 @@ begin
   return 0;
 end;
 
-function Tracked(word : word_t; index : index_t) : boolean;
-begin
-  return word = 0 & index = 0;
-end;
-
 function ReadWord(n : read_input_t) : word_t;
 begin
-  if n = 2 then
+  if n = 3 then
     return 1;
   endif;
   return 0;
@@ -351,48 +263,274 @@ begin
   return 1;
 end;
 
+function Tracked(word : word_t; index : index_t) : boolean;
+begin
+  return word = 0 & index = 0;
+end;
+
+function StageTracked(stage : write_stage_t) : boolean;
+begin
+  return stage.valid & Tracked(stage.word, stage.index);
+end;
+
+function ReadTracked(stage : read_stage_t) : boolean;
+begin
+  return stage.valid & !stage.other & Tracked(stage.word, stage.index);
+end;
+
 function SameByte(stage : write_stage_t; word : word_t; index : index_t) : boolean;
 begin
   return stage.valid & stage.word = word & stage.index = index;
 end;
 
--- a read reaches R3 only when R1 found no write of its group in flight
-function ReadLegal(read_in : read_input_t; write_in : write_input_t) : boolean;
+-- ============================================================================
+-- Decisions of one cycle, from the registers alone
+-- ============================================================================
+
+function MrHas(word : word_t) : boolean;
+begin
+  return st.mr.valid & st.mr.word = word;
+end;
+
+function WbHas(word : word_t) : boolean;
+begin
+  return st.wb.valid & st.wb.word = word;
+end;
+
+function PfHas(word : word_t) : boolean;
+begin
+  return st.pf.valid & st.pf.word = word;
+end;
+
+procedure Decide(bank_lost_in : boolean; read_in : read_input_t; var d : decision_t);
+var
+  mr_soon      : boolean;
+  wb_soon      : boolean;
+  mr_forced    : boolean;
+  wb_forced    : boolean;
+  need_w5      : boolean;
+  need_w4      : boolean;
+  need_w3      : boolean;
+  pf_needed    : boolean;
+  fetch_req    : boolean;
+  dma_urgent   : boolean;
+  merge_urgent : boolean;
+  dma_first    : boolean;
+  dma_allowed  : boolean;
+  ordered      : boolean;
+begin
+  -- W5 merge step
+  d.w5_active     := st.w5.valid;
+  d.hit           := d.w5_active & MrHas(st.w5.word);
+  d.wb_match      := d.w5_active & WbHas(st.w5.word);
+  d.pf_match      := d.w5_active & PfHas(st.w5.word);
+  d.evict_blocked := EVICT_HOLD & st.mr.valid & st.mr.dirty & st.wb.valid & !d.wb_match;
+  d.merge_hold    := d.w5_active & !d.hit
+                   & (!(d.wb_match | (d.pf_match & (st.pf.have | st.pf.arriving))) | d.evict_blocked);
+  d.merge_now     := d.w5_active & !d.merge_hold;
+  d.miss_merge    := d.merge_now & !d.hit;
+
+  -- write pipeline holds
+  d.bank_lost  := bank_lost_in & st.w4.valid & !st.w4_done;
+  d.hold       := d.bank_lost | d.merge_hold;
+  d.front_hold := d.hold | st.drain;
+
+  -- merge unit requests in their fixed order
+  mr_soon := (st.w5.valid & MrHas(st.w5.word))
+           | (st.w4.valid & MrHas(st.w4.word))
+           | (st.w3.valid & MrHas(st.w3.word));
+  wb_soon := (st.w5.valid & WbHas(st.w5.word))
+           | (st.w4.valid & WbHas(st.w4.word))
+           | (st.w3.valid & WbHas(st.w3.word));
+
+  ordered := !(st.w3.ahead | st.w4.ahead | st.w5.ahead);
+  d.dma_request := st.dma.valid & ordered;
+
+  mr_forced := st.mr.valid & st.mr.dirty
+             & ((FORCE_WRITE_BACK & st.mr.age >= FORCE_AGE)
+                | (d.dma_request & st.dma.word = st.mr.word));
+  wb_forced := st.wb.valid
+             & ((FORCE_WRITE_BACK & st.wb.age >= FORCE_AGE)
+                | (d.dma_request & st.dma.word = st.wb.word)
+                | (d.w5_active & !d.hit & d.evict_blocked));
+
+  need_w5 := d.w5_active & !d.hit & !d.wb_match & !d.pf_match;
+  need_w4 := st.w4.valid
+           & !MrHas(st.w4.word)
+           & !WbHas(st.w4.word)
+           & !PfHas(st.w4.word)
+           & !(st.w5.valid & st.w5.word = st.w4.word);
+  need_w3 := st.w3.valid
+           & !MrHas(st.w3.word)
+           & !WbHas(st.w3.word)
+           & !PfHas(st.w3.word)
+           & !(st.w5.valid & st.w5.word = st.w3.word)
+           & !(st.w4.valid & st.w4.word = st.w3.word);
+
+  -- the prefetched word stays while W4 or W5 still needs it, but W5 may
+  -- always replace it
+  pf_needed := st.pf.valid
+             & ((st.w5.valid & st.w5.word = st.pf.word & !d.hit)
+                | (st.w4.valid & st.w4.word = st.pf.word & !MrHas(st.pf.word)));
+  fetch_req := !st.pf.issued & (need_w5 | ((need_w4 | need_w3) & !pf_needed));
+
+  if need_w5 then
+    d.fetch_word := st.w5.word;
+  elsif need_w4 then
+    d.fetch_word := st.w4.word;
+  elsif need_w3 then
+    d.fetch_word := st.w3.word;
+  else
+    undefine d.fetch_word;
+  endif;
+
+  d.sel_mr_forced := mr_forced;
+  d.sel_wb_forced := !d.sel_mr_forced & wb_forced;
+  d.sel_fetch     := !d.sel_mr_forced & !d.sel_wb_forced & fetch_req;
+  d.sel_wb        := !d.sel_mr_forced & !d.sel_wb_forced & !d.sel_fetch & st.wb.valid & !wb_soon;
+  d.sel_mr        := !d.sel_mr_forced & !d.sel_wb_forced & !d.sel_fetch & !d.sel_wb
+                   & st.mr.valid & st.mr.dirty & !mr_soon;
+  d.merge_request := d.sel_mr_forced | d.sel_wb_forced | d.sel_fetch | d.sel_wb | d.sel_mr;
+
+  -- read scale source in R3, youngest first
+  d.r3_valid := read_in != 0;
+  d.r3_other := read_in = 4;
+  d.r3_hit   := false;
+  d.r3_take  := false;
+  d.r3_ride  := false;
+  if d.r3_valid & !d.r3_other then
+    d.r3_word  := ReadWord(read_in);
+    d.r3_index := ReadIndex(read_in);
+    d.r3_hit   := st.rsr.valid & !st.rsr.other & st.rsr.word = d.r3_word;
+    d.r3_take  := st.r5.valid & !st.r5.other & st.r5.fetch & !st.r5.stale & st.r5.word = d.r3_word;
+    d.r3_ride  := st.r4.valid & !st.r4.other & st.r4.fetch & st.r4.word = d.r3_word;
+  else
+    undefine d.r3_word;
+    undefine d.r3_index;
+  endif;
+  d.r3_fetch := d.r3_valid & !d.r3_hit & !d.r3_take & !d.r3_ride;
+
+  -- side-table arbitration, read fetch first
+  dma_urgent   := st.dma_wait >= URGENT;
+  merge_urgent := st.merge_wait >= URGENT;
+  dma_first    := dma_urgent & !merge_urgent;
+  d.dma_blocked := st.dma.valid
+                 & ((st.mr.valid & st.mr.dirty & st.dma.word = st.mr.word)
+                    | (st.wb.valid & st.dma.word = st.wb.word)
+                    | (st.dma.write & d.w5_active & st.w5.word = st.dma.word));
+  dma_allowed   := d.dma_request & !d.dma_blocked;
+  d.dma_waiting := d.dma_request & d.dma_blocked;
+
+  d.merge_grant := d.merge_request & !d.r3_fetch & !(dma_allowed & dma_first);
+  d.dma_grant   := dma_allowed & !d.r3_fetch & (dma_first | !d.merge_request);
+  d.merge_lost  := d.merge_request & !d.merge_grant;
+  d.dma_lost    := dma_allowed & !d.dma_grant;
+
+  d.mr_writing   := d.merge_grant & (d.sel_mr_forced | d.sel_mr);
+  d.wb_writing   := d.merge_grant & (d.sel_wb_forced | d.sel_wb);
+  d.fetch_issued := d.merge_grant & d.sel_fetch;
+  d.dma_write    := d.dma_grant & st.dma.write;
+
+  d.evict := d.miss_merge & st.mr.valid & st.mr.dirty & !d.mr_writing;
+
+  -- side-table write issued in this cycle
+  d.write_valid := d.mr_writing | d.wb_writing | d.dma_write;
+  if d.mr_writing then
+    d.write_word := st.mr.word;
+    d.write_data := st.mr.data;
+  elsif d.wb_writing then
+    d.write_word := st.wb.word;
+    d.write_data := st.wb.data;
+  elsif d.dma_write then
+    d.write_word := st.dma.word;
+    d.write_data := st.dma.data;
+  else
+    undefine d.write_word;
+    undefine d.write_data;
+  endif;
+
+  d.r3_forward := d.r3_valid & !d.r3_other & d.write_valid & d.write_word = d.r3_word;
+end;
+
+function Written(d : decision_t; word : word_t) : boolean;
+begin
+  return d.write_valid & d.write_word = word;
+end;
+
+function NextWait(count : wait_t; lost : boolean) : wait_t;
+begin
+  if !lost then
+    return 0;
+  elsif count = 7 then
+    return URGENT;
+  endif;
+  return count + 1;
+end;
+
+function Older(age : age_t) : age_t;
+begin
+  if age < FORCE_AGE then
+    return age + 1;
+  endif;
+  return FORCE_AGE;
+end;
+
+-- ============================================================================
+-- Legal inputs
+-- ============================================================================
+
+-- A read is in R3 only when R1 found no write of its byte in flight. A write
+-- in W3 to W5 is older than it, and a younger write is at most in W2.
+function ReadOpen(read_in : read_input_t) : boolean;
 var
   word  : word_t;
   index : index_t;
 begin
+  if read_in = 0 | st.late_gap then
+    return false;
+  endif;
+  if read_in = 4 then
+    return READ_OTHER;
+  endif;
+  if read_in > READ_KINDS then
+    return false;
+  endif;
+  word  := ReadWord(read_in);
+  index := ReadIndex(read_in);
+  return !(SameByte(st.w3, word, index) | SameByte(st.w4, word, index) | SameByte(st.w5, word, index));
+end;
+
+-- W3 and R3 openings are functions of the registers, kept in the state so
+-- that each rule's guard is cheap
+function Legal(write_in : write_input_t; read_in : read_input_t; dma_in : dma_input_t; bank_lost : boolean) : boolean;
+begin
+  if write_in > WRITE_KINDS | dma_in > DMA_KINDS | (write_in = 5 & WORDS < 3) then
+    return false;
+  endif;
+  if bank_lost & !(BANK_LOSS & st.w4.valid & !st.w4_done & read_in != 0) then
+    return false;
+  endif;
+  if TOGGLE_TRACKED & (write_in = 1 | dma_in = 3) then
+    return false;
+  endif;
+  if dma_in != 0 & st.dma.valid then
+    return false;
+  endif;
+  if write_in != 0 & !st.w3_open[bank_lost] then
+    return false;
+  endif;
+  if SINGLE_TRACKED & write_in <= 2 & write_in != 0 then
+    if StageTracked(st.w3) | StageTracked(st.w4) | StageTracked(st.w5) | st.arch[0] != st.macro[0] then
+      return false;
+    endif;
+  endif;
   if read_in = 0 then
     return true;
   endif;
   if !st.read_open[read_in] then
     return false;
   endif;
-  word  := ReadWord(read_in);
-  index := ReadIndex(read_in);
-  if write_in != 0 & !READ_STEAL then
-    if WriteWord(write_in) = word & WriteIndex(write_in) = index then
-      return false;
-    endif;
-  endif;
   return true;
-end;
-
-function Legal(write_in : write_input_t; read_in : read_input_t; dma_in : dma_input_t; bank_lost : boolean) : boolean;
-begin
-  if bank_lost & !(st.r3.valid & st.w4.valid) then
-    return false;
-  endif;
-  if write_in != 0 & !st.open[bank_lost] then
-    return false;
-  endif;
-  if write_in = 1 & TOGGLE_TRACKED then
-    return false;
-  endif;
-  if dma_in != 0 & st.dma.valid then
-    return false;
-  endif;
-  return ReadLegal(read_in, write_in);
 end;
 
 -- ============================================================================
@@ -402,62 +540,121 @@ end;
 procedure ClearWriteStage(var stage : write_stage_t);
 begin
   stage.valid := false;
+  stage.ahead := false;
   undefine stage.word;
   undefine stage.index;
   undefine stage.value;
-  undefine stage.prefetched;
 end;
 
 procedure ClearReadStage(var stage : read_stage_t);
 begin
   stage.valid := false;
+  undefine stage.other;
   undefine stage.word;
   undefine stage.index;
   undefine stage.fetch;
-  undefine stage.fetched;
-  undefine stage.expect;
-  undefine stage.dma_touched;
+  undefine stage.known;
+  undefine stage.ride;
+  undefine stage.stale;
+  undefine stage.value;
+end;
+
+procedure TidyWriteStage(var stage : write_stage_t);
+begin
+  if !stage.valid then
+    ClearWriteStage(stage);
+  elsif !Tracked(stage.word, stage.index) then
+    undefine stage.value;
+  endif;
+end;
+
+procedure TidyReadStage(var stage : read_stage_t);
+begin
+  if !stage.valid then
+    ClearReadStage(stage);
+    return;
+  endif;
+  if stage.other then
+    undefine stage.word;
+    undefine stage.index;
+  endif;
+  if stage.other | !Tracked(stage.word, stage.index) then
+    undefine stage.known;
+    undefine stage.ride;
+    undefine stage.value;
+  elsif stage.known then
+    undefine stage.ride;
+  else
+    undefine stage.value;
+  endif;
 end;
 
 procedure Canonical();
+var
+  d : decision_t;
 begin
-  if !st.w3.valid then ClearWriteStage(st.w3); endif;
-  if !st.w4.valid then ClearWriteStage(st.w4); endif;
-  if !st.w5.valid then ClearWriteStage(st.w5); endif;
-  if !st.r3.valid then ClearReadStage(st.r3); endif;
-  if !st.r4.valid then ClearReadStage(st.r4); endif;
-  if !st.r5.valid then ClearReadStage(st.r5); endif;
-  if st.r5.valid & !st.r5.fetch then undefine st.r5.fetched; endif;
-  if st.r5.valid & !Tracked(st.r5.word, st.r5.index) then
-    undefine st.r5.expect;
-    undefine st.r5.dma_touched;
+  TidyWriteStage(st.w3);
+  TidyWriteStage(st.w4);
+  TidyWriteStage(st.w5);
+  if !st.w4.valid then
+    st.w4_done := false;
   endif;
+
+  TidyReadStage(st.r4);
+  TidyReadStage(st.r5);
+  undefine st.r4.stale;
+  if st.r5.valid & !st.r5.fetch then
+    undefine st.r5.stale;
+  endif;
+  if st.r5.valid then
+    undefine st.r5.ride;
+  endif;
+
   if !st.mr.valid then
     undefine st.mr.word;
     undefine st.mr.data;
-    st.mr.dirty   := false;
-    st.mr.writing := false;
+    st.mr.dirty := false;
+  endif;
+  if !st.mr.dirty then
+    st.mr.age := 0;
   endif;
   if !st.wb.valid then
     undefine st.wb.word;
     undefine st.wb.data;
-    st.wb.writing := false;
-    st.wb_age     := 0;
+    st.wb.age := 0;
+  endif;
+  if !st.pf.valid then
+    undefine st.pf.word;
+  endif;
+  if !st.pf.have then
+    undefine st.pf.data;
   endif;
   if st.channel.op = OP_IDLE then
+    undefine st.channel.owner;
+    undefine st.channel.other;
     undefine st.channel.word;
-    undefine st.channel.data;
-    undefine st.channel.grant;
-  elsif st.channel.op = OP_READ then
+  elsif st.channel.other then
+    undefine st.channel.word;
+  endif;
+  if st.channel.op != OP_WRITE then
     undefine st.channel.data;
   endif;
-  if st.pf.state = PF_IDLE then
-    undefine st.pf.word;
-    undefine st.pf.data;
-  elsif st.pf.state = PF_ISSUED then
-    undefine st.pf.data;
+  if !(st.channel.op = OP_READ & st.channel.owner = BY_DMA) then
+    undefine st.channel.expect;
+  endif;
+  if !st.output.valid then
+    undefine st.output.other;
+    undefine st.output.word;
+    undefine st.output.data;
+  elsif st.output.other then
+    undefine st.output.word;
+    undefine st.output.data;
   endif;
   if !st.rsr.valid then
+    undefine st.rsr.other;
+    undefine st.rsr.word;
+    undefine st.rsr.data;
+  elsif st.rsr.other then
     undefine st.rsr.word;
     undefine st.rsr.data;
   endif;
@@ -465,27 +662,15 @@ begin
     undefine st.dma.write;
     undefine st.dma.word;
     undefine st.dma.data;
-    undefine st.dma.issued;
   elsif !st.dma.write then
     undefine st.dma.data;
   endif;
-  if !(st.mr.valid & st.mr.dirty) then
-    st.mr_age := 0;
-  endif;
 
-  -- decisions of the next cycle, functions of the state kept for speed
-  st.needed := PrefetchNeeded();
-  st.grant  := Grant();
-  st.missed := PrefetchMissed();
-  for lost : boolean do
-    st.open[lost] := !HoldFront(lost) & !Drain();
-  endfor;
+  Decide(false, 0, d);
+  st.w3_open[false] := !d.front_hold;
+  st.w3_open[true]  := !d.front_hold & !(st.w4.valid & !st.w4_done);
   for n : read_input_t do
-    st.read_open[n] := n != 0 & !st.bubble_r2
-                     & (READ_STEAL
-                     | !SameByte(st.w3, ReadWord(n), ReadIndex(n))
-                     & !SameByte(st.w4, ReadWord(n), ReadIndex(n))
-                     & !SameByte(st.w5, ReadWord(n), ReadIndex(n)));
+    st.read_open[n] := ReadOpen(n);
   endfor;
 end;
 
@@ -495,326 +680,396 @@ end;
 
 procedure Cycle(write_in : write_input_t; read_in : read_input_t; dma_in : dma_input_t; bank_lost : boolean);
 var
-  o          : state_t;
-  grant      : grant_t;
-  hold_all   : boolean;
-  hold_front : boolean;
-  needed     : boolean;
-  merge      : boolean;
-  source     : source_t;
-  merged     : data_t;
-  word       : word_t;
-  index      : index_t;
+  d        : decision_t;
+  o        : state_t;
+  base     : bit_t;
+  merged     : bit_t;
   selected   : bit_t;
-  wb_loaded  : boolean;
-  aged       : boolean;
-  wb_request : boolean;
-  touched    : boolean;
-  mr_request : boolean;
+  word       : word_t;
+  tracked_r6 : boolean;
+  r6_value   : bit_t;
 begin
-  touched    := false;
-  needed     := st.needed;
-  wb_request := WriteBackRequest();
-  mr_request := MergeWriteBackRequest();
-  grant      := st.grant;
-  hold_all   := HoldAll(bank_lost);
-  hold_front := HoldFront(bank_lost);
-  o          := st;
+  Decide(bank_lost, read_in, d);
+  o := st;
 
-  -- read pipeline, never held
+  -- R5 to R6, the byte carried into R6
+  tracked_r6 := ReadTracked(o.r5);
+  if tracked_r6 then
+    if READ_FORWARD & Written(d, o.r5.word) then
+      r6_value := d.write_data;
+    elsif o.r5.fetch & !o.r5.known then
+      assert o.output.valid & !o.output.other & o.output.word = o.r5.word "read fetch missed the macro output";
+      r6_value := o.output.data;
+    else
+      r6_value := o.r5.value;
+    endif;
+  endif;
+
+  -- R4 to R5, a fetch still in the channel misses a write issued now
   st.r5 := o.r4;
   if o.r4.valid then
-    st.r5.expect      := o.arch[o.r4.word];
-    st.r5.dma_touched := false;
-    if o.r4.fetch then
-      assert o.channel.op = OP_READ & o.channel.grant = GRANT_READ & o.channel.word = o.r4.word
-        "read fetch lost its side-table slot";
-      st.r5.fetched := o.macro[o.r4.word];
-    endif;
+    st.r5.stale := o.r4.fetch & !o.r4.other & Written(d, o.r4.word);
   endif;
-  -- a read that neither fetches nor is tracked affects nothing after R3
-  st.r4 := o.r3;
-  if o.r3.valid then
-    st.r4.fetch := grant = GRANT_READ;
-    if READ_STEAL | (grant != GRANT_READ & !Tracked(o.r3.word, o.r3.index)) then
-      ClearReadStage(st.r4);
-    endif;
-  endif;
-  if read_in = 0 then
-    ClearReadStage(st.r3);
-  else
-    st.r3.valid := true;
-    st.r3.word  := ReadWord(read_in);
-    st.r3.index := ReadIndex(read_in);
-    undefine st.r3.fetch;
-  endif;
-
-  -- read scale register load from the fetch in R5
-  if o.r5.valid & o.r5.fetch then
-    st.rsr.valid := true;
-    st.rsr.word  := o.r5.word;
-    st.rsr.data  := o.r5.fetched;
-  endif;
-
-  -- prefetch register
-  if o.channel.op = OP_READ & o.channel.grant = GRANT_PREFETCH then
-    assert o.pf.state = PF_ISSUED & o.pf.word = o.channel.word "prefetch register lost its read";
-    st.pf.state := PF_SAMPLED;
-    st.pf.data  := o.macro[o.channel.word];
-  elsif o.pf.state = PF_SAMPLED then
-    st.pf.state := PF_CAPTURED;
-  endif;
-
-  -- W5 merge
-  merge     := o.w5.valid & !hold_all;
-  wb_loaded := false;
-  if merge then
-    word  := o.w5.word;
-    index := o.w5.index;
-    if o.mr.valid & o.mr.word = word then
-      source := FROM_MR;
-      merged := o.mr.data;
-    elsif o.wb.valid & o.wb.word = word then
-      source := FROM_WB;
-      merged := o.wb.data;
-    elsif (o.pf.state = PF_SAMPLED | o.pf.state = PF_CAPTURED) & o.pf.word = word then
-      source := FROM_PF;
-      merged := o.pf.data;
-    else
-      error "byte reached W5 with no copy of its scale word";
-    endif;
-    if Tracked(word, index) then
-      merged := o.w5.value;
-    endif;
-
-    if source != FROM_MR & o.mr.valid & o.mr.dirty then
-      if source != FROM_WB & o.wb.valid & !o.wb.writing then
-        assert EVICT_HOLD "eviction overwrote a dirty write-back buffer";
-      endif;
-      st.wb.valid   := true;
-      st.wb.word    := o.mr.word;
-      st.wb.data    := o.mr.data;
-      st.wb.writing := false;
-      st.wb_age     := o.mr_age;
-      wb_loaded     := true;
-    elsif source = FROM_WB then
-      st.wb.valid := false;
-      wb_loaded   := true;
-    endif;
-
-    st.mr.valid := true;
-    st.mr.word  := word;
-    st.mr.data  := merged;
-    st.mr.dirty := true;
-    if source = FROM_WB & CARRY_AGE then
-      st.mr_age := o.wb_age;
-    elsif source != FROM_MR then
-      st.mr_age := 0;
-    endif;
-
-    if o.w5.prefetched then
-      st.pf.state := PF_IDLE;
-    endif;
-
-    if Tracked(word, index) then
-      st.arch[word] := o.w5.value;
+  if ReadTracked(o.r4) then
+    if READ_FORWARD & Written(d, o.r4.word) then
+      st.r5.value := d.write_data;
+      st.r5.known := true;
+    elsif !o.r4.known & o.r4.ride then
+      assert o.output.valid & !o.output.other & o.output.word = o.r4.word "read rode a fetch that was not on the macro output";
+      st.r5.value := o.output.data;
+      st.r5.known := true;
     endif;
   endif;
 
-  -- side-table access granted last cycle
-  if o.channel.op = OP_WRITE then
-    word := o.channel.word;
-    st.macro[word] := o.channel.data;
-
-    if o.channel.grant = GRANT_WB & o.wb.writing & !wb_loaded then
-      st.wb.valid := false;
-    endif;
-
-    if (st.pf.state = PF_SAMPLED | st.pf.state = PF_CAPTURED) & st.pf.word = word & FOLLOW_PREFETCH then
-      st.pf.data := o.channel.data;
-    endif;
-
-    if st.rsr.valid & st.rsr.word = word then
-      if LOAD_SCALE_REG then
-        st.rsr.data := o.channel.data;
-      else
-        st.rsr.valid := false;
-      endif;
-    endif;
-
-    if o.channel.grant = GRANT_DMA then
-      st.arch[word] := o.channel.data;
-      if st.mr.valid & st.mr.word = word then
-        assert !st.mr.dirty "DMA scale write met a dirty merge register";
-        if DMA_LOADS_MR then
-          st.mr.data := o.channel.data;
+  -- R3 to R4
+  ClearReadStage(st.r4);
+  if d.r3_valid then
+    st.r4.valid := true;
+    st.r4.other := d.r3_other;
+    st.r4.fetch := d.r3_fetch;
+    st.r4.known := false;
+    st.r4.ride  := false;
+    if !d.r3_other then
+      st.r4.word  := d.r3_word;
+      st.r4.index := d.r3_index;
+      if Tracked(d.r3_word, d.r3_index) then
+        if READ_FORWARD & d.r3_forward then
+          st.r4.value := d.write_data;
+          st.r4.known := true;
+        elsif d.r3_hit then
+          st.r4.value := o.rsr.data;
+          st.r4.known := true;
+        elsif d.r3_take then
+          assert o.output.valid & !o.output.other & o.output.word = d.r3_word "read took a fetch that was not on the macro output";
+          st.r4.value := o.output.data;
+          st.r4.known := true;
         else
-          st.mr.valid := false;
+          st.r4.ride := d.r3_ride;
         endif;
       endif;
-      if st.r5.valid & st.r5.word = word then st.r5.dma_touched := true; endif;
-      if o.r5.valid & o.r5.word = word then touched := true; endif;
     endif;
-  elsif o.channel.op = OP_READ & o.channel.grant = GRANT_DMA then
-    assert o.macro[o.channel.word] = o.arch[o.channel.word] "DMA spill read a stale scale word";
-  endif;
-  if o.channel.op != OP_IDLE & o.channel.grant = GRANT_DMA then
-    st.dma.valid := false;
   endif;
 
-  -- MR write-back capture clears dirty unless a byte merges at the same edge
-  st.mr.writing := false;
-  if grant = GRANT_MR then
-    st.mr.writing := true;
-    st.mr.dirty   := merge;
-    st.mr_age     := 0;
-  elsif st.mr.valid & st.mr.dirty & st.mr_age < FORCE_AGE then
-    st.mr_age := st.mr_age + 1;
+  -- read scale register, loaded from the fetch in R5 and by every write
+  if o.r5.valid & o.r5.fetch then
+    st.rsr.other := o.r5.other;
+    if o.r5.other then
+      st.rsr.valid := true;
+    elsif Written(d, o.r5.word) then
+      st.rsr.valid := true;
+      st.rsr.word  := o.r5.word;
+      st.rsr.data  := d.write_data;
+    else
+      assert o.output.valid & !o.output.other & o.output.word = o.r5.word "read scale register load missed the macro output";
+      st.rsr.valid := !o.r5.stale;
+      st.rsr.word  := o.r5.word;
+      st.rsr.data  := o.output.data;
+    endif;
+  elsif o.rsr.valid & !o.rsr.other & Written(d, o.rsr.word) then
+    if LOAD_SCALE_REG then
+      st.rsr.data := d.write_data;
+    else
+      st.rsr.valid := false;
+    endif;
   endif;
 
-  -- WB write-back capture
-  if grant = GRANT_WB & !wb_loaded then
-    st.wb.writing := true;
-  endif;
-  if st.wb.valid & !wb_loaded & st.wb_age < FORCE_AGE then
-    st.wb_age := st.wb_age + 1;
+  -- side-table access issued last cycle takes place at this edge
+  st.output.valid := false;
+  if o.channel.op = OP_READ then
+    st.output.valid := !o.channel.other;
+    st.output.other := false;
+    if !o.channel.other then
+      st.output.word := o.channel.word;
+      st.output.data := o.macro[o.channel.word];
+    endif;
+    if o.channel.owner = BY_DMA then
+      assert o.macro[o.channel.word] = o.channel.expect "DMA spill read a stale scale word";
+    endif;
+  elsif o.channel.op = OP_WRITE then
+    st.macro[o.channel.word] := o.channel.data;
   endif;
 
-  -- channel register for the next edge
-  st.channel.grant := grant;
-  if grant = GRANT_NONE then
-    st.channel.op := OP_IDLE;
-  elsif grant = GRANT_READ then
-    st.channel.op   := OP_READ;
-    st.channel.word := o.r3.word;
-  elsif grant = GRANT_PREFETCH then
-    st.channel.op   := OP_READ;
-    st.channel.word := o.w3.word;
-    st.pf.state     := PF_ISSUED;
-    st.pf.word      := o.w3.word;
-  elsif grant = GRANT_WB then
-    st.channel.op   := OP_WRITE;
-    st.channel.word := o.wb.word;
-    st.channel.data := o.wb.data;
-  elsif grant = GRANT_MR then
-    st.channel.op   := OP_WRITE;
-    st.channel.word := o.mr.word;
-    st.channel.data := o.mr.data;
-  else
-    st.dma.issued := true;
-    st.channel.word := o.dma.word;
+  -- side-table access issued now
+  st.channel.op := OP_IDLE;
+  if d.r3_fetch then
+    st.channel.op    := OP_READ;
+    st.channel.owner := BY_READ;
+    st.channel.other := d.r3_other;
+    if !d.r3_other then
+      st.channel.word := d.r3_word;
+    endif;
+  elsif d.mr_writing then
+    st.channel.op    := OP_WRITE;
+    st.channel.owner := BY_MR;
+    st.channel.other := false;
+    st.channel.word  := o.mr.word;
+    st.channel.data  := o.mr.data;
+  elsif d.wb_writing then
+    st.channel.op    := OP_WRITE;
+    st.channel.owner := BY_WB;
+    st.channel.other := false;
+    st.channel.word  := o.wb.word;
+    st.channel.data  := o.wb.data;
+  elsif d.fetch_issued then
+    st.channel.op    := OP_READ;
+    st.channel.owner := BY_FETCH;
+    st.channel.other := false;
+    st.channel.word  := d.fetch_word;
+  elsif d.dma_grant then
+    st.channel.owner := BY_DMA;
+    st.channel.other := false;
+    st.channel.word  := o.dma.word;
     if o.dma.write then
       st.channel.op   := OP_WRITE;
       st.channel.data := o.dma.data;
     else
-      st.channel.op := OP_READ;
+      st.channel.op     := OP_READ;
+      st.channel.expect := o.arch[o.dma.word];
     endif;
   endif;
 
-  -- write pipeline
-  if !hold_all then
+  -- prefetch register: a side-table write to its word replaces it and
+  -- cancels a read still on its way
+  if d.fetch_issued then
+    st.pf.valid    := true;
+    st.pf.word     := d.fetch_word;
+    st.pf.have     := false;
+    st.pf.issued   := true;
+    st.pf.arriving := false;
+  elsif FOLLOW_PREFETCH & o.pf.valid & Written(d, o.pf.word) then
+    st.pf.have     := true;
+    st.pf.data     := d.write_data;
+    st.pf.issued   := false;
+    st.pf.arriving := false;
+  else
+    st.pf.issued   := false;
+    st.pf.arriving := o.pf.issued;
+    if o.pf.arriving then
+      assert o.output.valid & !o.output.other & o.output.word = o.pf.word "prefetch missed the macro output";
+      st.pf.have := true;
+      st.pf.data := o.output.data;
+    endif;
+  endif;
+
+  -- W5 merge into MR
+  if d.merge_now then
+    if d.hit then
+      base := o.mr.data;
+    elsif d.wb_match then
+      base := o.wb.data;
+    elsif o.pf.have then
+      base := o.pf.data;
+    else
+      assert o.output.valid & !o.output.other & o.output.word = o.w5.word "merge took a word that was not on the macro output";
+      base := o.output.data;
+    endif;
+    if StageTracked(o.w5) then
+      merged := o.w5.value;
+      st.arch[0] := o.w5.value;
+    else
+      merged := base;
+    endif;
+
+    st.mr.valid := true;
+    st.mr.word  := o.w5.word;
+    st.mr.data  := merged;
+    st.mr.dirty := true;
+    if d.miss_merge & d.wb_match & CARRY_AGE & !d.wb_writing then
+      st.mr.age := Older(o.wb.age);
+    elsif d.miss_merge | d.mr_writing | !o.mr.dirty then
+      st.mr.age := 0;
+    else
+      st.mr.age := Older(o.mr.age);
+    endif;
+  elsif d.mr_writing then
+    st.mr.dirty := false;
+    st.mr.age   := 0;
+  elsif o.mr.dirty then
+    st.mr.age := Older(o.mr.age);
+  endif;
+
+  -- a DMA scale write reaches a clean MR copy of its word
+  if d.dma_write & !d.merge_now & o.mr.valid & o.mr.word = o.dma.word then
+    assert !o.mr.dirty "DMA scale write met a dirty merge register";
+    if DMA_LOADS_MR then
+      st.mr.data := o.dma.data;
+    else
+      st.mr.valid := false;
+    endif;
+  endif;
+
+  -- write-back buffer
+  if d.evict then
+    if o.wb.valid & !d.wb_match & !d.wb_writing then
+      error "eviction overwrote a dirty write-back buffer";
+    endif;
+    st.wb.valid := true;
+    st.wb.word  := o.mr.word;
+    st.wb.data  := o.mr.data;
+    if CARRY_AGE then
+      st.wb.age := Older(o.mr.age);
+    else
+      st.wb.age := 0;
+    endif;
+  elsif (d.miss_merge & d.wb_match) | d.wb_writing then
+    st.wb.valid := false;
+  elsif o.wb.valid then
+    st.wb.age := Older(o.wb.age);
+  endif;
+
+  -- DMA request served or arriving
+  if d.dma_grant then
+    st.dma.valid := false;
+    if o.dma.write then
+      st.arch[o.dma.word] := o.dma.data;
+    endif;
+  endif;
+
+  -- write pipeline, held through the clock enables
+  if !d.hold then
     st.w5 := o.w4;
-    if hold_front then
+    if o.drain then
       ClearWriteStage(st.w4);
     else
       st.w4 := o.w3;
-      if o.w3.valid & grant = GRANT_PREFETCH then
-        st.w4.prefetched := true;
+    endif;
+    st.w4_done := false;
+  else
+    if d.merge_now then
+      ClearWriteStage(st.w5);
+    endif;
+    st.w4_done := o.w4_done | (o.w4.valid & !d.bank_lost);
+  endif;
+  if !d.front_hold then
+    ClearWriteStage(st.w3);
+    if write_in != 0 then
+      st.w3.valid := true;
+      st.w3.word  := WriteWord(write_in);
+      st.w3.index := WriteIndex(write_in);
+      st.w3.ahead := false;
+      if write_in <= 2 then
+        if TOGGLE_TRACKED then
+          st.w3.value := 1 - o.arch[0];
+        else
+          st.w3.value := write_in - 1;
+        endif;
       endif;
     endif;
   endif;
-  if hold_front then
-    if o.w3.valid & grant = GRANT_PREFETCH then
-      st.w3.prefetched := true;
-    endif;
-  elsif write_in = 0 then
-    ClearWriteStage(st.w3);
-  else
-    st.w3.valid      := true;
-    st.w3.word       := WriteWord(write_in);
-    st.w3.index      := WriteIndex(write_in);
-    st.w3.value      := (write_in - 1) % 2;
-    if write_in > 2 then
-      undefine st.w3.value;
-    elsif TOGGLE_TRACKED then
-      st.w3.value := 1 - o.arch[0];
-    endif;
-    st.w3.prefetched := false;
-  endif;
 
-  -- new DMA scale request
+  -- a new DMA request waits for every write ahead of it
   if dma_in != 0 then
-    st.dma.valid  := true;
-    st.dma.issued := false;
-    if dma_in <= 2 then
-      st.dma.write := false;
-      st.dma.word  := dma_in - 1;
-    elsif dma_in <= 4 then
-      st.dma.write := true;
-      st.dma.word  := 0;
-      st.dma.data  := dma_in - 3;
+    st.dma.valid := true;
+    st.dma.write := dma_in = 2 | dma_in = 3 | dma_in = 5;
+    if dma_in <= 3 then
+      st.dma.word := 0;
     else
-      st.dma.write := true;
-      st.dma.word  := 1;
-      st.dma.data  := 0;
+      st.dma.word := 1;
     endif;
+    if dma_in = 2 & TOGGLE_TRACKED then
+      st.dma.data := 1 - o.arch[0];
+    elsif dma_in = 2 | dma_in = 5 then
+      st.dma.data := 0;
+    elsif dma_in = 3 then
+      st.dma.data := 1;
+    endif;
+    st.w3.ahead := st.w3.valid;
+    st.w4.ahead := st.w4.valid;
+    st.w5.ahead := st.w5.valid;
   endif;
 
-  -- waiting counters of the fixed-priority rule
-  if needed & grant != GRANT_PREFETCH then st.pf_wait := Up(o.pf_wait); else st.pf_wait := 0; endif;
-  if wb_request & grant != GRANT_WB then st.wb_wait := Up(o.wb_wait); else st.wb_wait := 0; endif;
-  if mr_request & grant != GRANT_MR then st.mr_wait := Up(o.mr_wait); else st.mr_wait := 0; endif;
-  if o.dma.valid & !o.dma.issued & grant != GRANT_DMA then st.dma_wait := Up(o.dma_wait); else st.dma_wait := 0; endif;
-  if hold_all then st.hold_wait := Up(o.hold_wait); else st.hold_wait := 0; endif;
+  -- drain while a DMA access waits, so that its word stops changing
+  if STICKY_DRAIN then
+    if !d.dma_request | d.dma_grant then
+      st.dirty_wait := 0;
+      st.drain      := false;
+    else
+      if o.dirty_wait < 4 then
+        st.dirty_wait := o.dirty_wait + 1;
+      endif;
+      st.drain := DMA_DRAIN & (o.drain | o.dirty_wait >= 3);
+    endif;
+  elsif !d.dma_waiting then
+    st.dirty_wait := 0;
+    st.drain      := false;
+  else
+    if o.dirty_wait < 4 then
+      st.dirty_wait := o.dirty_wait + 1;
+    endif;
+    st.drain := DMA_DRAIN & o.dirty_wait >= 3;
+  endif;
 
-  -- a requester that has waited AGED cycles blocks one read acceptance
-  aged := st.pf_wait >= AGED | st.wb_wait >= AGED | st.mr_wait >= AGED
-        | st.dma_wait >= AGED | st.hold_wait >= AGED
-        | (URGENT_AGE & st.wb.valid & st.wb_age >= FORCE_AGE)
-        | (URGENT_AGE & st.mr.valid & st.mr.dirty & st.mr_age >= FORCE_AGE);
-  st.bubble_r2 := o.bubble_r1;
-  st.bubble_r1 := aged & !o.bubble_r1 & !o.bubble_r2;
+  -- four-cycle rule: a requester at its fourth lost cycle blocks R1 for one
+  -- cycle, which reaches R3 two cycles later
+  st.merge_wait := NextWait(o.merge_wait, d.merge_lost);
+  st.dma_wait   := NextWait(o.dma_wait, d.dma_lost);
+  st.bank_wait  := NextWait(o.bank_wait, d.bank_lost);
+  st.block := st.merge_wait = URGENT | st.dma_wait = URGENT | st.bank_wait = URGENT;
+  st.gap      := o.block;
+  st.late_gap := o.gap;
 
   -- bounds
-  if !CHECK_BOUNDS | st.arch[0] = st.macro[0] then
-    st.byte_age := 0;
-  elsif merge & Tracked(o.w5.word, o.w5.index) then
-    st.byte_age := 1;
-  else
-    st.byte_age := o.byte_age + 1;
-  endif;
-  assert st.byte_age <= BYTE_LIMIT "scale byte not written back in time";
-  if CHECK_BOUNDS & st.dma.valid then
-    st.dma_age := o.dma_age + 1;
-    assert st.dma_age <= DMA_LIMIT "DMA scale access not served in time";
-  else
-    st.dma_age := 0;
-  endif;
-  if CHECK_BOUNDS & (hold_all | (hold_front & o.w3.valid)) then
-    st.hold_age := o.hold_age + 1;
-    assert st.hold_age <= HOLD_LIMIT "write pipeline held too long";
-  else
-    st.hold_age := 0;
+  if CHECK_BYTE then
+    if st.arch[0] = st.macro[0] then
+      st.byte_age := 0;
+    elsif d.merge_now & StageTracked(o.w5) then
+      st.byte_age := 1;
+    else
+      st.byte_age := o.byte_age + 1;
+    endif;
+    assert st.byte_age <= BYTE_LIMIT "scale byte not written back in time";
   endif;
 
-  -- R6 sees the registers after this edge and takes the youngest copy
-  if o.r5.valid then
-    word  := o.r5.word;
-    index := o.r5.index;
+  if CHECK_STAGES then
+    if o.w5.valid & d.merge_hold then
+      st.w5_age := o.w5_age + 1;
+    else
+      st.w5_age := 0;
+    endif;
+    if o.w4.valid & d.hold then
+      st.w4_age := o.w4_age + 1;
+    else
+      st.w4_age := 0;
+    endif;
+    if o.w3.valid & d.front_hold then
+      st.w3_age := o.w3_age + 1;
+    else
+      st.w3_age := 0;
+    endif;
+    assert st.w5_age <= STAGE_LIMIT & st.w4_age <= STAGE_LIMIT & st.w3_age <= STAGE_LIMIT "write held too long in one stage";
+  endif;
+
+  if CHECK_DMA then
+    if d.dma_request & !d.dma_grant then
+      st.dma_age := o.dma_age + 1;
+    else
+      st.dma_age := 0;
+    endif;
+    assert st.dma_age <= DMA_LIMIT "DMA scale access not served in time";
+  endif;
+
+  if CHECK_DMA_RANK then
+    if d.dma_request & !d.dma_grant then
+      if o.dma_age < RANK_AGE then
+        st.dma_age := o.dma_age + 1;
+      endif;
+    else
+      st.dma_age := 0;
+    endif;
+    assert st.dma_age < RANK_AGE | st.drain | st.dma_wait >= URGENT "DMA access waited without urgency or drain";
+  endif;
+
+  -- R6 takes the youngest copy: MR, then WB, then the byte it carries
+  if tracked_r6 then
+    word := o.r5.word;
     if st.mr.valid & st.mr.word = word then
       selected := st.mr.data;
     elsif st.wb.valid & st.wb.word = word then
       selected := st.wb.data;
-    elsif st.rsr.valid & st.rsr.word = word then
-      selected := st.rsr.data;
-    elsif o.r5.fetch & !LOAD_SCALE_REG then
-      selected := o.r5.fetched;
     else
-      error "read reached R6 with no copy of its scale word";
+      selected := r6_value;
     endif;
-    if Tracked(word, index) & !o.r5.dma_touched & !touched then
-      assert selected = o.r5.expect "read returned a stale scale";
-    endif;
+    assert selected = st.arch[word] "read returned a stale scale";
   endif;
 
   Canonical();
@@ -837,31 +1092,39 @@ begin
   ClearWriteStage(st.w3);
   ClearWriteStage(st.w4);
   ClearWriteStage(st.w5);
-  ClearReadStage(st.r3);
+  st.w4_done := false;
   ClearReadStage(st.r4);
   ClearReadStage(st.r5);
-  st.mr.valid      := false;
-  st.wb.valid      := false;
-  st.channel.op    := OP_IDLE;
-  st.pf.state      := PF_IDLE;
-  st.rsr.valid     := false;
-  st.dma.valid     := false;
+  st.mr.valid       := false;
+  st.mr.dirty       := false;
+  st.mr.age         := 0;
+  st.wb.valid       := false;
+  st.wb.age         := 0;
+  st.pf.valid       := false;
+  st.pf.have        := false;
+  st.pf.issued      := false;
+  st.pf.arriving    := false;
+  st.channel.op     := OP_IDLE;
+  st.output.valid   := false;
+  st.rsr.valid      := false;
+  st.dma.valid      := false;
   for w : word_t do
     st.macro[w] := 0;
     st.arch[w]  := 0;
   endfor;
-  st.byte_age := 0;
-  st.mr_age    := 0;
-  st.wb_age    := 0;
-  st.pf_wait   := 0;
-  st.wb_wait   := 0;
-  st.mr_wait   := 0;
-  st.dma_wait  := 0;
-  st.hold_wait := 0;
-  st.bubble_r1 := false;
-  st.bubble_r2 := false;
-  st.dma_age   := 0;
-  st.hold_age  := 0;
+  st.merge_wait := 0;
+  st.dma_wait   := 0;
+  st.bank_wait  := 0;
+  st.dirty_wait := 0;
+  st.drain      := false;
+  st.block      := false;
+  st.gap        := false;
+  st.late_gap   := false;
+  st.byte_age   := 0;
+  st.w3_age     := 0;
+  st.w4_age     := 0;
+  st.w5_age     := 0;
+  st.dma_age    := 0;
   Canonical();
 end;
 
@@ -869,14 +1132,23 @@ end;
 -- Invariants
 -- ============================================================================
 
+-- the newest value a consumer finds once no dirty copy holds the word
+function Clean(word : word_t) : bit_t;
+begin
+  if st.channel.op = OP_WRITE & st.channel.word = word then
+    return st.channel.data;
+  endif;
+  return st.macro[word];
+end;
+
 function YoungestMatches(word : word_t) : boolean;
 begin
-  if st.mr.valid & st.mr.word = word then
+  if MrHas(word) then
     return st.mr.data = st.arch[word];
-  elsif st.wb.valid & st.wb.word = word then
+  elsif WbHas(word) then
     return st.wb.data = st.arch[word];
   endif;
-  return st.macro[word] = st.arch[word];
+  return Clean(word) = st.arch[word];
 end;
 
 invariant "youngest copy holds every merged byte"
@@ -885,12 +1157,11 @@ invariant "youngest copy holds every merged byte"
 invariant "MR and WB never hold one word"
   !(st.mr.valid & st.wb.valid & st.mr.word = st.wb.word);
 
-invariant "read scale register matches the macro"
-  !LOAD_SCALE_REG | !st.rsr.valid | st.rsr.data = st.macro[st.rsr.word];
+invariant "prefetch register matches the clean copy"
+  !FOLLOW_PREFETCH | !(st.pf.valid & st.pf.have) | st.pf.data = Clean(st.pf.word);
 
-invariant "prefetch register matches the macro"
-  !FOLLOW_PREFETCH | !(st.pf.state = PF_SAMPLED | st.pf.state = PF_CAPTURED)
-  | st.pf.data = st.macro[st.pf.word];
+invariant "read scale register matches the clean copy"
+  !LOAD_SCALE_REG | !(st.rsr.valid & !st.rsr.other) | st.rsr.data = Clean(st.rsr.word);
 
-invariant "clean MR matches the macro"
-  !(st.mr.valid & !st.mr.dirty & !st.mr.writing) | st.mr.data = st.macro[st.mr.word];
+invariant "clean MR matches the clean copy"
+  !(st.mr.valid & !st.mr.dirty) | st.mr.data = Clean(st.mr.word);

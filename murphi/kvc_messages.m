@@ -22,6 +22,7 @@ const
   DMA_WAITS_DIRTY : true;   -- DMA scale access waits for a dirty MR
   DMA_MR_UPDATE   : true;   -- DMA scale write loads or clears MR's copy
   CORE_BOUND      : true;   -- a latched APB access ends before the next request
+  DMA_ORDERED     : true;   -- a DMA request waits for the writes accepted before it
 
   FILL_VERSION    : 7;
 
@@ -60,6 +61,7 @@ type
     tag   : dma_tag_t;
     kind  : dma_kind_t;
     need  : count_t;
+    floor : version_t;
     done  : boolean;
     data  : version_t;
   end;
@@ -225,6 +227,7 @@ begin
   undefine dma_queue[i].tag;
   undefine dma_queue[i].kind;
   undefine dma_queue[i].need;
+  undefine dma_queue[i].floor;
   undefine dma_queue[i].done;
   undefine dma_queue[i].data;
 end;
@@ -470,7 +473,12 @@ ruleset kind : dma_kind_t do
     dma_queue[i].valid := true;
     dma_queue[i].tag   := dma_tag_sent;
     dma_queue[i].kind  := kind;
-    dma_queue[i].need  := accepted;
+    if DMA_ORDERED then
+      dma_queue[i].need := accepted;
+    else
+      dma_queue[i].need := 0;
+    endif;
+    dma_queue[i].floor := next_version - 1;
     dma_queue[i].done  := false;
     undefine dma_queue[i].data;
     dma_tag_sent := dma_tag_sent + 1;
@@ -485,6 +493,12 @@ rule "DMA request served"
       & (dma_queue[0].kind = FILL_SCALE | dma_queue[0].kind = SPILL_SCALE))
 ==>
 begin
+  for i : 0..1 do
+    if write_queue[i].valid then
+      assert write_queue[i].version > dma_queue[0].floor "DMA request overtook a write accepted before it";
+    endif;
+  endfor;
+
   switch dma_queue[0].kind
   case FILL_DATA:
     bank         := FILL_VERSION;
