@@ -14,7 +14,7 @@ module kvc_tb;
   // ==========================================================================
 
   localparam int  READ_LATENCY      = 8;
-  localparam int  LOSS_WINDOW       = 120;
+  localparam int  LOSS_WINDOW       = 220;
   localparam int  HAZARD_WINDOW     = 100;
   localparam int  PORT_RESET_EDGE   = 4;
   localparam int  PORT_RELEASE_EDGE = 6;
