@@ -7,8 +7,8 @@ Pongola-KVC integration notes
 
 ``pongola_kvc`` is a flat hard macro on ASAP7 that holds the paged FP8 key-value cache of one attention cluster. The
 chip places 64 copies, one beside each cluster. The core clock runs at 1.125 GHz (889 ps) and the APB clock at
-100 MHz, asynchronous to it. The planned core outline is about 297 x 199 um, with the short edges west and east, and
-it is fixed from the synthesized area at RTL freeze. The functions of the ports are given in the Pongola-KVC
+100 MHz, asynchronous to it. At the default of six banks the core outline is 272.97 x 188.19 um (die 277.29 x
+192.51 um), with the short edges west and east. The outline is fixed from the synthesized area at RTL freeze. The functions of the ports are given in the Pongola-KVC
 interface, and the structure in the Pongola-KVC specification.
 
 Every figure in these notes that comes from a run is planned until the run has been made. Figures that rest on the

@@ -1,30 +1,41 @@
 # Pongola-KVC
 
 Pongola-KVC is the paged FP8 key-value cache that sits beside one attention cluster of a decode accelerator. It is a
-flat hard macro on ASAP7, clocked at 1.125 GHz, with about 54,000 cells and ten SRAM macros (six data banks of 256 x
-256 bits, a 256 x 64 side table for the scales and a 256 x 32 block table). The write port quantizes one BF16 group of
-32 elements per cycle to FP8 E4M3 with a shared E8M0 scale, the read port returns one rescaled BF16 group per cycle at
-a fixed latency of 8 cycles, a DMA port fills and spills whole pages, and an APB slave on its own clock programs the
-block table. The block is specified in doc/specification.rst and its ports and registers in doc/interface.rst.
+flat hard macro on ASAP7, clocked at 1.125 GHz, with about 54,000 cells and eight SRAM macros at the default of six
+banks (six data banks of 256 x 256 bits, a 256 x 64 side table for the scales and a 256 x 32 block table). The write
+port quantizes one BF16 group of 32 elements per cycle to FP8 E4M3 with a shared E8M0 scale, the read port returns
+one rescaled BF16 group per cycle at a fixed latency of 8 cycles, a DMA port fills and spills whole pages, and an APB
+slave on its own clock programs the block table. The block is specified in doc/specification.rst, its ports and
+registers in doc/interface.rst, and the findings against the plan in doc/design_review.rst.
 
-The block is not signed off.
+![Placement of run r04](runs/r04-full/placement.png)
+
+The block is not signed off. The RTL is not frozen. The flow reaches placement and the clock tree on the full design;
+routing, GDS and the full sign-off run are in progress (runs/r04-full).
 
 ## 1 Targets
 
-The targets of the specification are listed below with the measured figure, the run and the commit that gave it.
+The targets of the specification are listed below with the measured figure and the run and commit that gave it. Each
+run has a record in runs/, and runs/runs.csv has one line a run.
 
-| Target                              | Limit              | Measured        | Run |
-|-------------------------------------|--------------------|-----------------|-----|
-| Core clock at SS, setup with OCV    | 889 ps, WNS >= 0   | not yet measured |     |
-| Hold at SS and FF                   | WNS >= 0           | not yet measured |     |
-| Core insertion delay at SS          | <= 350 ps          | not yet measured |     |
-| SLVT share                          | <= 25% of cells    | not yet measured |     |
-| Starting utilization                | 53%                | not yet measured |     |
-| Static IR drop per rail             | <= 3%              | not yet measured |     |
-| Write throughput, sustained         | 1 group per cycle  | not yet measured |     |
-| Read throughput, sustained          | 1 group per cycle  | not yet measured |     |
-| Read latency                        | <= 8 cycles        | not yet measured |     |
-| Scan chains                         | 16, full scan      | not yet measured |     |
+| Target                               | Limit                  | Measured                                   | Run, commit   |
+|--------------------------------------|------------------------|--------------------------------------------|---------------|
+| Cells, nearest 50,000 (NUM_BANKS 6)  | about 50,000           | 54,136 after synthesis                     | r00, 8ddbf78  |
+| Placed setup WNS at SS, ideal clocks | >= -45 ps              | -55.0 ps (20 um spine); +25.2 ps (14 um)   | r04, 7a15d70; r03, e1600ff |
+| Core clock at SS after the tree      | WNS >= 0 at 889 ps     | not yet measured after the RTL fixes; -135 ps in r02 | r02, 4046554 |
+| Hold at SS and FF                    | WNS >= 0               | not yet measured                           |               |
+| Core insertion delay at SS           | <= 350 ps              | about 390 ps (mean register arrival)       | r02, 4046554  |
+| SLVT share                           | <= 25% of cells        | 6.4%                                       | r04, 7a15d70  |
+| Starting utilization                 | 53%                    | 51.7%                                      | r04, 7a15d70  |
+| Outline                              | about 1.5:1            | 272.97 x 188.19 um core, 1.45:1            | r04, 7a15d70  |
+| Global routing overflow              | 0                      | 5,802 in a first pass on the 14 um spine   | r03           |
+| Static IR drop per rail              | <= 3%                  | not yet measured                           |               |
+| Write throughput, sustained          | 1 group per cycle      | 0.9918 (bench, workload run)               | tb/pending    |
+| Read throughput, sustained           | 1 group per cycle      | 0.9996 (bench, workload run)               | tb/pending    |
+| Read latency                         | <= 8 cycles            | 9 in the workload run, 8 in every other run | tb/pending   |
+| Scan chains                          | 16, full scan          | 16 chains, 11,978 flops, flushed clean     | r01, 8ddbf78  |
+
+What is open is listed in tb/pending and signoff/pending, and in the closing section of each run record.
 
 ## 2 Tools
 
