@@ -71,6 +71,9 @@ while {[llength $pending] > 0} {
             continue
         }
         set output [output_of $inst]
+        if {$output eq "" || [$output getNet] eq "NULL"} {
+            continue
+        }
         set arrival [pin_arrival $output]
         if {$arrival eq ""} {
             continue
@@ -96,6 +99,10 @@ proc input_register_arrival {macro} {
                 if {[$pin isInputSignal]} {
                     set input $pin
                 }
+            }
+            if {$input eq "" || [$input getNet] eq "NULL"} {
+                set driver ""
+                break
             }
             set driver [driver_of [$input getNet]]
         }
