@@ -11,7 +11,9 @@ module kvc_merge_unit
   input  logic                 scan_en,
   input  logic                 hold,
 
-  // W3 and W4 stages
+  // W2 to W4 stages
+  input  logic                 w2_known,
+  input  logic [7:0]           w2_scale_word,
   input  logic                 w3_valid,
   input  logic                 w3_mapped,
   input  logic [7:0]           w3_scale_word,
@@ -75,14 +77,19 @@ module kvc_merge_unit
   // Merge register
   logic                 mr_dirty;
   logic [3:0]           mr_age;
+  logic [3:0]           mr_age_older;
   logic                 mr_clk;
   logic                 mr_load;
   logic [63:0]          mr_next;
 
   // Write-back buffer
+  logic                 wb_dirty;
   logic [3:0]           wb_age;
+  logic [3:0]           wb_age_older;
   logic                 wb_clk;
   logic                 wb_load;
+  logic                 wb_free;
+  logic                 wb_drop;
 
   // Prefetch register
   logic                 pf_valid;
@@ -119,8 +126,12 @@ module kvc_merge_unit
   logic                 need_w5;
   logic                 need_w4;
   logic                 need_w3;
+  logic                 need_w2;
   logic                 pf_needed;
+  logic                 pf_kept;
   logic                 fetch_request;
+  logic                 early_fetch;
+  logic                 early_grant;
   logic [7:0]           fetch_word;
   logic                 select_mr_forced;
   logic                 select_wb_forced;
@@ -195,12 +206,18 @@ module kvc_merge_unit
   assign pf_match     = pf_valid & (pf_word == w5_word);
   assign source_ready = wb_match | (pf_match & (pf_have | pf_arriving));
 
-  assign evict_blocked = merge_valid & mr_dirty & writeback_valid & ~wb_match;
+  assign evict_blocked = merge_valid & mr_dirty & wb_dirty & ~wb_match;
   assign merge_hold    = w5_active & ~hit & (~source_ready | evict_blocked);
   assign merge_now     = w5_active & ~merge_hold;
   assign miss_merge    = merge_now & ~hit;
-  assign evict         = miss_merge & merge_valid & mr_dirty & ~mr_writing;
   assign w5_done       = w5_valid & ~merge_hold;
+
+  // The old MR word moves to WB, clean or dirty, unless WB still holds a
+  // dirty word. Writes in token order alternate between the key and value
+  // words of a token pair, so the other word is swapped back from WB rather
+  // than fetched again after a write-back.
+  assign wb_free = ~wb_dirty | wb_match | wb_writing;
+  assign evict   = miss_merge & merge_valid & wb_free;
 
   assign write_merged  = w5_done;
   assign dropped_write = w5_valid & ~w5_mapped;
@@ -236,6 +253,12 @@ module kvc_merge_unit
   assign mr_follow       = dma_write_grant & merge_valid & (dma_word == merge_word);
   assign mr_load         = merge_now | mr_follow;
 
+  // Dirty age, saturating
+  assign mr_age_older = (mr_age == 4'd15) ? mr_age : mr_age + 4'd1;
+
+  // The dirty age moves with the word between MR and WB. Restarting it at
+  // each swap would let a key and value word pair, swapped in turn by writes
+  // in token order, stay dirty for ever.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       merge_valid <= 1'b0;
@@ -244,16 +267,18 @@ module kvc_merge_unit
     end else if (merge_now) begin
       merge_valid <= 1'b1;
       mr_dirty    <= 1'b1;
-      if (miss_merge || mr_writing || !mr_dirty) begin
+      if (miss_merge) begin
+        mr_age <= (wb_match && wb_dirty && !wb_writing) ? wb_age_older : 4'd0;
+      end else if (mr_writing || !mr_dirty) begin
         mr_age <= 4'd0;
-      end else if (mr_age != 4'd15) begin
-        mr_age <= mr_age + 4'd1;
+      end else begin
+        mr_age <= mr_age_older;
       end
     end else if (mr_writing) begin
       mr_dirty <= 1'b0;
       mr_age   <= 4'd0;
-    end else if (mr_dirty && (mr_age != 4'd15)) begin
-      mr_age <= mr_age + 4'd1;
+    end else if (mr_dirty) begin
+      mr_age <= mr_age_older;
     end
   end
 
@@ -277,20 +302,31 @@ module kvc_merge_unit
   // Write-back buffer
   // ==========================================================================
 
-  assign wb_load = evict;
+  // A written-back word stays in WB as a clean copy. A DMA scale write to a
+  // clean copy drops it, including an MR copy that moves to WB in the same
+  // cycle.
+  assign wb_drop      = dma_write_grant & writeback_valid & (dma_word == writeback_word);
+  assign wb_load      = evict;
+  assign wb_age_older = (wb_age == 4'd15) ? wb_age : wb_age + 4'd1;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       writeback_valid <= 1'b0;
+      wb_dirty        <= 1'b0;
       wb_age          <= 4'd0;
     end else if (evict) begin
-      writeback_valid <= 1'b1;
-      wb_age          <= 4'd0;
-    end else if ((miss_merge && wb_match) || wb_writing) begin
+      writeback_valid <= ~mr_follow;
+      wb_dirty        <= mr_dirty & ~mr_writing;
+      wb_age          <= (mr_dirty && !mr_writing) ? mr_age_older : 4'd0;
+    end else if ((miss_merge && wb_match) || wb_drop) begin
       writeback_valid <= 1'b0;
+      wb_dirty        <= 1'b0;
       wb_age          <= 4'd0;
-    end else if (writeback_valid && (wb_age != 4'd15)) begin
-      wb_age <= wb_age + 4'd1;
+    end else if (wb_writing) begin
+      wb_dirty <= 1'b0;
+      wb_age   <= 4'd0;
+    end else if (wb_dirty) begin
+      wb_age <= wb_age_older;
     end
   end
 
@@ -364,11 +400,11 @@ module kvc_merge_unit
   assign mr_soon   = (w5_active & (w5_word == merge_word)) | (w4_valid & w4_mapped & (w4_scale_word == merge_word)) | (w3_valid & w3_mapped & (w3_scale_word == merge_word));
   assign wb_soon   = (w5_active & (w5_word == writeback_word)) | (w4_valid & w4_mapped & (w4_scale_word == writeback_word)) | (w3_valid & w3_mapped & (w3_scale_word == writeback_word));
   assign dma_on_mr = dma_request & merge_valid & mr_dirty & (dma_word == merge_word);
-  assign dma_on_wb = dma_request & writeback_valid & (dma_word == writeback_word);
+  assign dma_on_wb = dma_request & wb_dirty & (dma_word == writeback_word);
 
   // Dirty words leave within a bound so a core reset loses only recent bytes
   assign mr_forced = merge_valid & mr_dirty & (mr_age[3] | dma_on_mr);
-  assign wb_forced = writeback_valid & (wb_age[3] | dma_on_wb | (w5_active & ~hit & evict_blocked));
+  assign wb_forced = wb_dirty & (wb_age[3] | dma_on_wb | (w5_active & ~hit & evict_blocked));
 
   // A word is covered when it is, or will be, in MR, WB or the prefetch
   // register by the time its write reaches W5.
@@ -376,25 +412,35 @@ module kvc_merge_unit
   assign need_w4 = w4_valid & w4_mapped & ~(merge_valid & (merge_word == w4_scale_word)) & ~(writeback_valid & (writeback_word == w4_scale_word)) & ~(pf_valid & (pf_word == w4_scale_word)) & ~(w5_active & (w5_word == w4_scale_word));
   assign need_w3 = w3_valid & w3_mapped & ~(merge_valid & (merge_word == w3_scale_word)) & ~(writeback_valid & (writeback_word == w3_scale_word)) & ~(pf_valid & (pf_word == w3_scale_word)) & ~(w5_active & (w5_word == w3_scale_word)) & ~(w4_valid & w4_mapped & (w4_scale_word == w3_scale_word));
 
+  // W2 asks one cycle ahead of W3, so a fetch that loses the side table once
+  // still arrives before its write reaches W5. Only a page from a register is
+  // used, which keeps the block table output off this path.
+  assign need_w2 = w2_known & ~(merge_valid & (merge_word == w2_scale_word)) & ~(writeback_valid & (writeback_word == w2_scale_word)) & ~(pf_valid & (pf_word == w2_scale_word)) & ~(w5_active & (w5_word == w2_scale_word)) & ~(w4_valid & w4_mapped & (w4_scale_word == w2_scale_word)) & ~(w3_valid & w3_mapped & (w3_scale_word == w2_scale_word));
+
   // The prefetched word stays while W4 or W5 still needs it, except that W5
-  // may always replace it, since nothing behind W5 can move first.
+  // may always replace it, since nothing behind W5 can move first. A fetch
+  // for W2 also leaves it to W3.
   assign pf_needed     = pf_valid & (((w5_active & (w5_word == pf_word)) & ~hit) | (w4_valid & w4_mapped & (w4_scale_word == pf_word) & ~(merge_valid & (merge_word == pf_word))));
+  assign pf_kept       = pf_valid & w3_valid & w3_mapped & (w3_scale_word == pf_word) & ~(merge_valid & (merge_word == pf_word));
   assign fetch_request = ~pf_issued & (need_w5 | ((need_w4 | need_w3) & ~pf_needed));
+  assign early_fetch   = ~pf_issued & need_w2 & ~pf_needed & ~pf_kept;
 
   always_comb begin
     if (need_w5) begin
       fetch_word = w5_word;
     end else if (need_w4) begin
       fetch_word = w4_scale_word;
-    end else begin
+    end else if (need_w3) begin
       fetch_word = w3_scale_word;
+    end else begin
+      fetch_word = w2_scale_word;
     end
   end
 
   assign select_mr_forced = mr_forced;
   assign select_wb_forced = ~select_mr_forced & wb_forced;
   assign select_fetch     = ~select_mr_forced & ~select_wb_forced & fetch_request;
-  assign select_wb        = ~select_mr_forced & ~select_wb_forced & ~select_fetch & writeback_valid & ~wb_soon;
+  assign select_wb        = ~select_mr_forced & ~select_wb_forced & ~select_fetch & wb_dirty & ~wb_soon;
   assign select_mr        = ~select_mr_forced & ~select_wb_forced & ~select_fetch & ~select_wb & merge_valid & mr_dirty & ~mr_soon;
   assign merge_request    = select_mr_forced | select_wb_forced | select_fetch | select_wb | select_mr;
 
@@ -406,7 +452,7 @@ module kvc_merge_unit
   // has waited four cycles goes ahead of the merge unit unless the merge unit
   // has waited as long. DMA waits while its word is dirty in MR or WB, and a
   // DMA write also waits while W5 merges into its word.
-  assign dma_blocked = (merge_valid & mr_dirty & (dma_word == merge_word)) | (writeback_valid & (dma_word == writeback_word)) | (dma_write & w5_active & (w5_word == dma_word));
+  assign dma_blocked = (merge_valid & mr_dirty & (dma_word == merge_word)) | (wb_dirty & (dma_word == writeback_word)) | (dma_write & w5_active & (w5_word == dma_word));
   assign dma_allowed = dma_request & ~dma_blocked;
   assign dma_wait    = dma_request & dma_blocked;
   assign dma_first   = dma_urgent & ~merge_urgent;
@@ -416,7 +462,11 @@ module kvc_merge_unit
 
   assign mr_writing   = merge_grant & (select_mr_forced | select_mr);
   assign wb_writing   = merge_grant & (select_wb_forced | select_wb);
-  assign fetch_issued = merge_grant & select_fetch;
+
+  // An early fetch takes only a side-table cycle that every other requester
+  // leaves free. No other grant then depends on its compares.
+  assign early_grant  = early_fetch & ~merge_request & ~r3_fetch & ~dma_allowed;
+  assign fetch_issued = (merge_grant & select_fetch) | early_grant;
 
   kvc_wait_counter u_wait (
     .clk        (clk),
@@ -448,7 +498,7 @@ module kvc_merge_unit
   // Side-table channel
   // ==========================================================================
 
-  assign issue_ce = r3_fetch | merge_grant | dma_grant;
+  assign issue_ce = r3_fetch | merge_grant | dma_grant | early_grant;
   assign issue_we = mr_writing | wb_writing | (dma_grant & dma_write);
 
   always_comb begin

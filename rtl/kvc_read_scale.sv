@@ -201,7 +201,7 @@ module kvc_read_scale (
     end
   end
 
-  // Dirty copies in the merge unit are younger than any copy in the macro
+  // Copies in the merge unit are never older than the macro
   always_comb begin
     if (!r6_active) begin
       r6_scale = 8'd0;

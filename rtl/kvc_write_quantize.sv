@@ -28,6 +28,8 @@ module kvc_write_quantize
   // W2 stage
   output logic                 w2_valid,
   output logic [TAG_WIDTH-1:0] w2_tag,
+  output logic                 w2_known,
+  output logic [7:0]           w2_scale_word,
 
   // W3 stage
   output logic                 w3_valid,
@@ -90,6 +92,10 @@ module kvc_write_quantize
   assign w2_mapped_now = w2_pending ? lookup_mapped : w2_mapped;
   assign w2_token      = w2_tag[GROUP_WIDTH +: 4];
   assign w2_group      = w2_tag[GROUP_WIDTH-1:0];
+
+  // Scale word for an early fetch, from registers only
+  assign w2_known      = w2_valid & ~w2_pending & w2_mapped;
+  assign w2_scale_word = {w2_ppage, w2_token[3:1], w2_group[2]};
 
   // ==========================================================================
   // W3 stage

@@ -115,6 +115,8 @@ module pongola_kvc
   logic                     w1_lookup_grant;
   logic                     w2_valid;
   logic [TAG_WIDTH-1:0]     w2_tag;
+  logic                     w2_known;
+  logic [7:0]               w2_scale_word;
   logic                     w3_valid;
   logic [TAG_WIDTH-1:0]     w3_tag;
   logic                     w3_mapped;
@@ -377,6 +379,8 @@ module pongola_kvc
     .lookup_mapped (lookup_mapped),
     .w2_valid      (w2_valid),
     .w2_tag        (w2_tag),
+    .w2_known      (w2_known),
+    .w2_scale_word (w2_scale_word),
     .w3_valid      (w3_valid),
     .w3_tag        (w3_tag),
     .w3_mapped     (w3_mapped),
@@ -457,6 +461,8 @@ module pongola_kvc
     .rst_n                (logic_rst_n),
     .scan_en              (scan_en),
     .hold                 (hold),
+    .w2_known             (w2_known),
+    .w2_scale_word        (w2_scale_word),
     .w3_valid             (w3_valid),
     .w3_mapped            (w3_mapped),
     .w3_scale_word        (w3_scale_word),
