@@ -23,8 +23,8 @@ Worst merge-loop path                  +32.8 ps            -20.7 ps
 Overflowed tiles in global placement   n/a                 3.2%
 =====================================  ==================  ==================
 
-The wider spine moves the bank rows 6 um apart, which lengthens the merge
-loop's wires to the side table; placement lost 80 ps of WNS for it. The
+The outline is the only change from r03, and the placed WNS moved by 80 ps,
+with a merge-loop path among the worst. The cause was not analysed. The
 placed WNS misses the -45 ps target by 10 ps. ``placement.png`` and
 ``rudy_place.png`` show the placement and its congestion estimate, which
 is now highest in channel A rather than at the spine.
