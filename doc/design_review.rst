@@ -227,10 +227,10 @@ fixed in the specification.
      - The core reset loss window of 17 cycles left out holds. With reads and writes all on bank 0, a write needed at
        least 20 cycles to win the bank and was lost by a reset 18 cycles after acceptance.
      - serious
-     - MR and WB are forced out at a dirty age of 8, and the window of 220 cycles is derived from the longest holds
-       and the time to the macro (specification, section 9.3).
+     - MR and WB are forced out at a dirty age of 8, the age moves with the word between MR and WB (M10), and the
+       window of 220 cycles is derived from the longest holds and the time to the macro (specification, section 9.3).
      - Murphi ``merge_byte_bound`` and ``merge_hold_bound``, bench run ``core_reset`` (round 1 on bank 0, round 2
-       with one word kept merging until the reset)
+       with one word kept merging until the reset), bench test pending (as M10)
 
 
 6 Model checking
@@ -239,7 +239,7 @@ fixed in the specification.
 The Murphi models of the specification, section 14.2, were run with ``make model``. Each run that switches a fix off
 must find a counterexample, and each counterexample is listed below with the failing case, whether the design
 handles it, and the test that is to show it at the ports. The results of every run are listed in the specification,
-section 14.2. M10, M12 and M13 are faults of the present design.
+section 14.2. The design has the fixes of M10 and M12. M13 corrects a derived bound and needs no change of the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -313,8 +313,8 @@ section 14.2. M10, M12 and M13 are faults of the present design.
        token pair swap the two words at every merge, so neither age reaches 8 and the time has no bound. A core reset
        then loses groups written long before the window.
      - serious
-     - The dirty age moves with the word, one cycle older, at an eviction and when MR takes the word from WB
-       (specification, section 7.2). The RTL restarts both ages and needs this change.
+     - The dirty age moves with the word, one cycle older, at an eviction and when MR takes the word from WB, and
+       restarts only when a write-back of the word is granted (specification, section 7.2). The design has it.
      - Murphi ``merge_carry_age`` and ``merge_byte_bound``, bench test pending (core reset after alternating key and
        value writes of one token pair under reads of other pages)
    * - M11
@@ -330,8 +330,9 @@ section 14.2. M10, M12 and M13 are faults of the present design.
        cycle restarts both its wait count and its drain count, so after 8 waiting cycles it is neither urgent nor
        draining, and writes that keep arriving for the word can hold it off without bound.
      - serious
-     - The drain counts every waiting cycle after the ordering wait and lasts until the grant (specification, section
-       5.1). The RTL counts only consecutive dirty cycles and resets its wait count on them, and needs this change.
+     - The drain counts every cycle that the access waits after its ordering wait, for a dirty word or for the side
+       table, and lasts until the grant (specification, section 5.1). The design has it. The wait count of the 4-cycle
+       rule still counts only cycles lost in arbitration.
      - Murphi ``merge_dma_rank``, bench test pending (DMA scale spill of a word that the write port rewrites while
        reads of another page take the side table)
    * - M13

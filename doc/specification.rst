@@ -159,7 +159,7 @@ Wait                                           Stages held                      
 =============================================  ==================================================  ================
 W1 loses the block table on a miss             W1 and the skid buffer, W2 to W5 go on              4
 W4 loses its bank                              skid buffer and W1 to W4, W5 goes on                6
-W5 merge hold (no source word, or WB full)     skid buffer and W1 to W5                            22
+W5 merge hold (no source word, or WB dirty)    skid buffer and W1 to W5                            22
 drain for a waiting DMA scale access           skid buffer and W1 to W3, W4 takes a bubble         see section 5.1
 =============================================  ==================================================  ================
 
@@ -382,10 +382,12 @@ read-modify-write. The merge unit holds the registers listed below.
 Register                   Contents
 =========================  ==========================================================================================
 Merge register (MR)        one side-table word with its address, a dirty flag and the word's dirty age
-Write-back buffer (WB)     one dirty word moved out of MR, with its address and the word's dirty age
-Prefetch register (PF)     one word fetched for a write in W3 to W5, with its address and whether it is still in flight
+Write-back buffer (WB)     one word moved out of MR, clean or dirty, with its address, a dirty flag and the dirty age
+Prefetch register (PF)     one word fetched for a write in W2 to W5, with its address and whether it is still in flight
 Read scale registers (2)   the last side-table word fetched by the read port for the key half and for the value half
 =========================  ==========================================================================================
+
+A clean word in MR or WB equals the word in the macro. MR and WB never hold the same word.
 
 7.2 Merge
 ---------
@@ -395,43 +397,62 @@ In W5 the scale byte is merged as follows.
 * If MR holds the byte's word, the byte is written into MR. This is the one-cycle loop from MR through the address
   compare, the hold and the byte insert back to MR.
 * Otherwise MR takes the word from WB if WB holds it, or else from PF, either captured or on the side table's output in
-  that cycle, with the new byte inserted. The old MR moves to WB if it is dirty and not being written back in that
-  cycle. When WB was the source, the two words swap.
-* The merge is held while no source holds the word, or while MR is dirty and WB holds another word. A write-back
+  that cycle, with the new byte inserted. The old MR word moves to WB unless WB holds another dirty word that is not
+  written back in that cycle. It arrives dirty if it was dirty in MR and its write-back is not granted in that cycle,
+  and clean otherwise. When WB was the source, the two words swap. A clean MR word that cannot move is dropped.
+* The merge is held while no source holds the word, or while MR is dirty and WB holds another dirty word. A write-back
   granted in the same cycle lifts the hold from the next cycle.
 
 The hold is decided from register state alone, which keeps the merge loop within one cycle (section 13.1).
 
-The dirty age of a word counts the cycles since its oldest byte that is not yet in the macro was merged. It returns
-to zero when a write-back of the word is granted, and it moves with the word. At an eviction WB takes MR's age plus
-one, and when MR takes its word from WB it takes WB's age plus one, unless WB is written back in that cycle. Restarting
-the age at a move is not allowed. Writes in token order alternate between the key word and the value word of a token
-pair, which then swap between MR and WB in every cycle, and a restarted age would never force either word out. With a
-restarted age the merge-pipeline model finds a byte still outside the macro after 24 cycles (section 14.2).
+WB keeps its word after a write-back, as a clean copy. Writes in token order alternate between the key word and the
+value word of a token pair, so the word that left MR is taken back from WB rather than fetched again.
+
+The dirty age of a word counts the cycles since its oldest byte that is not yet in the macro was merged. It starts at
+zero when a byte is merged into a clean word, and it returns to zero when a write-back of the word is granted. In every
+other cycle the age of a dirty word grows by one, and it moves with the word. At an eviction WB takes MR's age plus
+one, and when MR takes a dirty word from WB it takes WB's age plus one, unless WB is written back in that cycle. A
+clean word has age zero. Restarting the age at a move is not allowed. The key word and the value word of a token pair
+then swap between MR and WB in every cycle, and a restarted age would never force either word out. With a restarted
+age the merge-pipeline model finds a byte still outside the macro after 24 cycles (section 14.2).
 
 7.3 Side-table requests of the merge unit
 -----------------------------------------
 
-The merge unit makes one side-table request at a time, chosen in the order listed below.
+The merge unit makes one side-table request at a time, chosen in the order listed below. A clean word in MR or WB
+makes no request.
 
 =====  ===========================  ======================================================================
 Order  Request                      Condition
 =====  ===========================  ======================================================================
 1      MR forced write-back         MR's dirty age reaches 8, or a DMA access waits on its word
 2      WB forced write-back         WB's dirty age reaches 8, a DMA access waits on its word, or W5 is held
-                                    because WB is full
+                                    because MR and WB both hold dirty words
 3      fetch                        the word of a write in W3 to W5 is in none of MR, WB and PF
-4      WB write-back                no write in W3 to W5 has its word
+4      WB write-back                WB dirty, no write in W3 to W5 has its word
 5      MR write-back                MR dirty, no write in W3 to W5 has its word
+6      early fetch                  the word of a write in W2 is in none of MR, WB, PF and W3 to W5
 =====  ===========================  ======================================================================
 
 A fetch is made for the word of W5 if W5 misses MR, WB and PF, or else of W4, or else of W3, provided the word is not
 that of an older stage. A new fetch waits while the previous one is still in the channel, and while PF's word is
-still needed by W4 or W5. MR is written back once its dirty age reaches 8 even while bytes keep hitting it, and WB once
-its own age reaches 8. This bounds the time that a scale byte stays outside the macro. A byte merged at edge M is in
-the macro by edge M + 23 at the latest, which the merge-pipeline model confirms with reads of other words on the side
-table in every cycle (section 14.2). The bound is 8 cycles of age, up to 6 lost cycles until the first gap, which a
-forced write-back of the other word can take, 7 more cycles until the next gap and 2 cycles through the channel.
+still needed by W4 or W5.
+
+The early fetch takes the side table only in a cycle that the read, requests 1 to 5 and a DMA access able to go all
+leave free, and a cycle in which it does not get the table is not a lost cycle of the 4-cycle rule. It is made only
+for a write whose physical page was found in the translation register in W1, which keeps the block table output off
+this path. It also waits while PF's word is still needed by W3. A fetch granted in W2 is one cycle ahead of one from
+W3, so its write reaches W5 without a hold, where a fetch from W3 that loses the side table once holds the merge.
+
+MR is written back once its dirty age reaches 8 even while bytes keep hitting it, and WB once its own age reaches 8.
+This bounds the time that a scale byte stays outside the macro. A byte merged at edge M is in the macro by edge M + 23
+at the latest, which the merge-pipeline model confirms with reads of other words on the side table in every cycle
+(section 14.2). The bound is 8 cycles of age, up to 6 lost cycles until the first gap, which a forced write-back of
+the other word can take, 7 more cycles until the next gap and 2 cycles through the channel.
+
+The merge-pipeline model keeps only dirty words in WB and makes no early fetch. Neither feature is model-checked, and
+the bounds of this section and of section 3 come from the model without them. A clean word makes no request and the
+early fetch takes only a free cycle, so neither takes a side-table cycle from another request.
 
 7.4 Youngest copy
 -----------------
@@ -445,7 +466,8 @@ Consumer                             Sources, youngest first
 Read in R3                           a side-table write issued in that cycle, the read scale register of its half, the
                                      fetch of the read in R5, the fetch of the read in R4, a fetch of its own
 Read in R4 and R5                    a side-table write to its word replaces the byte
-Read in R6                           MR, then WB, when they hold the word, over the byte carried from R3 to R5
+Read in R6                           MR, then WB, when they hold the word, clean or dirty, over the byte carried from
+                                     R3 to R5
 Merge in W5                          MR, WB, PF
 DMA scale access                     the macro, after every dirty copy of the word has been written back
 ===================================  ==================================================================================
@@ -457,11 +479,25 @@ word. Reads of a page in order need two side-table fetches for every 16 groups.
 7.5 Updates on a side-table write
 ---------------------------------
 
-When a word is written to the side table, by a write-back of MR or WB or by a DMA scale write, each clean copy of that
-word in the block takes the written value. PF takes it whether it is captured or still in flight, and the fetch in
-flight is then ignored. Both read scale registers take it. MR takes a DMA scale write to its word, which is clean at
-that point, because the DMA access waits for a dirty MR. No copy is cleared by a side-table write, and no consumer that
-has already chosen a copy loses it.
+A word is written to the side table by a write-back of MR or WB or by a DMA scale write. The copies of that word in
+the block then change as listed below.
+
+============================  ===============================  ========================================================
+Copy                          Write-back of MR or WB           DMA scale write
+============================  ===============================  ========================================================
+MR                            clean after its own write-back   takes the written word
+WB                            clean after its own write-back   dropped, and so is a clean MR word moving to WB
+PF                            takes the written word           takes the written word
+Read scale registers          take the written word            take the written word
+Byte of a read in R3 to R5    takes the written value          takes the written value
+============================  ===============================  ========================================================
+
+A byte merged into MR in the cycle of its write-back leaves MR dirty at age zero. MR and WB never hold the same word,
+so a write-back of one never meets a copy in the other. MR and WB are clean when a DMA scale write reaches their word,
+because the DMA access waits for dirty copies. WB is loaded only from MR, so a DMA scale write drops the WB copy
+instead of loading it. The next write of the word fetches it again. PF takes the written word whether it is captured
+or still in flight, and the fetch in flight is then ignored. Apart from WB, no copy is cleared by a side-table write,
+and no consumer that has already chosen a copy loses it.
 
 A read copies its byte out of the read scale register in R3, so a later change of the register cannot take its scale
 away. The replacement of the byte of reads in R3 to R5 is what keeps them right, and the merge-pipeline model finds a

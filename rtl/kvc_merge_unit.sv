@@ -146,7 +146,7 @@ module kvc_merge_unit
   logic                 mr_writing;
   logic                 wb_writing;
   logic                 fetch_issued;
-  logic [2:0]           dirty_wait;
+  logic [2:0]           dma_waited;
   logic                 dma_write_grant;
   logic                 mr_follow;
 
@@ -476,21 +476,21 @@ module kvc_merge_unit
     .block_read (block_read)
   );
 
-  // A DMA access that has waited four cycles for a dirty word stops new
-  // writes entering W4, so bytes stop hitting the word and its forced
-  // write-back frees it.
+  // A DMA access that has waited four cycles, for a dirty word or for the
+  // side table, stops new writes entering W4 until its grant. A count that
+  // restarts on each dirty cycle would let rewrites of the word hold it off.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      dirty_wait <= 3'd0;
+      dma_waited <= 3'd0;
       drain      <= 1'b0;
-    end else if (!dma_wait) begin
-      dirty_wait <= 3'd0;
+    end else if (!dma_request || dma_grant) begin
+      dma_waited <= 3'd0;
       drain      <= 1'b0;
     end else begin
-      if (dirty_wait != 3'd4) begin
-        dirty_wait <= dirty_wait + 3'd1;
+      if (dma_waited != 3'd4) begin
+        dma_waited <= dma_waited + 3'd1;
       end
-      drain <= (dirty_wait >= 3'd3);
+      drain <= (dma_waited >= 3'd3);
     end
   end
 
