@@ -59,3 +59,11 @@ the scan inputs instead of on shared functional nets, and delay cells that
 the platform's DONT_USE list bars today. Routing of this database was
 started with incremental repair off; its results, if any, are recorded in a
 later run.
+
+Insertion delay
+===============
+
+``scripts/insertion_delay.tcl`` on the clocked database (SS, placement
+parasitics, no derate) reads 306.6 to 393.1 ps at the registers (mean
+354.1 ps) and 321.3 to 373.0 ps at the SRAM clock pins, over the 350 ps
+limit (``insertion_delay.rpt``).

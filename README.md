@@ -10,8 +10,8 @@ registers in doc/interface.rst, and the findings against the plan in doc/design_
 
 ![Placement of run r04](runs/r04-full/placement.png)
 
-The block is not signed off. The RTL is not frozen. The flow reaches placement and the clock tree on the full design;
-routing, GDS and the full sign-off run are in progress (runs/r04-full).
+The block is not signed off and the RTL is not frozen. The full design has been placed and given its clock tree at
+the required clock (run r04); routing, GDS and the full sign-off run have not been completed yet.
 
 ## 1 Targets
 
@@ -22,8 +22,8 @@ run has a record in runs/, and runs/runs.csv has one line a run.
 |--------------------------------------|------------------------|--------------------------------------------|---------------|
 | Cells, nearest 50,000 (NUM_BANKS 6)  | about 50,000           | 54,136 after synthesis                     | r00, 8ddbf78  |
 | Placed setup WNS at SS, ideal clocks | >= -45 ps              | -55.0 ps (20 um spine); +25.2 ps (14 um)   | r04, 7a15d70; r03, e1600ff |
-| Core clock at SS after the tree      | WNS >= 0 at 889 ps     | not yet measured after the RTL fixes; -135 ps in r02 | r02, 4046554 |
-| Hold at SS and FF                    | WNS >= 0               | not yet measured                           |               |
+| Setup after the tree, SS and FF     | WNS >= 0 at 889 ps     | -8.1 ps, TNS -17.2 ps, 8 endpoints         | r04, 8b4ad43  |
+| Hold after the tree                  | WNS >= 0               | -69.5 ps on 5,003 endpoints, not repaired  | r04, 8b4ad43  |
 | Core insertion delay at SS           | <= 350 ps              | about 390 ps (mean register arrival)       | r02, 4046554  |
 | SLVT share                           | <= 25% of cells        | 6.4%                                       | r04, 7a15d70  |
 | Starting utilization                 | 53%                    | 51.7%                                      | r04, 7a15d70  |
