@@ -24,7 +24,7 @@ run has a record in runs/, and runs/runs.csv has one line a run.
 | Placed setup WNS at SS, ideal clocks | >= -45 ps              | -55.0 ps (20 um spine); +25.2 ps (14 um)   | r04, 7a15d70; r03, e1600ff |
 | Setup after the tree, SS and FF     | WNS >= 0 at 889 ps     | -8.1 ps, TNS -17.2 ps, 8 endpoints         | r04, 8b4ad43  |
 | Hold after the tree                  | WNS >= 0               | -69.5 ps on 5,003 endpoints, not repaired  | r04, 8b4ad43  |
-| Core insertion delay at SS           | <= 350 ps              | about 390 ps (mean register arrival)       | r02, 4046554  |
+| Core insertion delay at SS           | <= 350 ps              | 393.1 ps largest, 354.1 ps mean            | r04, 8b4ad43  |
 | SLVT share                           | <= 25% of cells        | 6.4%                                       | r04, 7a15d70  |
 | Starting utilization                 | 53%                    | 51.7%                                      | r04, 7a15d70  |
 | Outline                              | about 1.5:1            | 272.97 x 188.19 um core, 1.45:1            | r04, 7a15d70  |
