@@ -67,3 +67,12 @@ Insertion delay
 parasitics, no derate) reads 306.6 to 393.1 ps at the registers (mean
 354.1 ps) and 321.3 to 373.0 ps at the SRAM clock pins, over the 350 ps
 limit (``insertion_delay.rpt``).
+
+Global routing
+==============
+
+With the 20 um spine and the lower adjustments, global routing of the
+clocked database (incremental repair off) ended with no overflow after
+12 minutes of congestion iterations: 1.03 m of wire, usage 6% on M7 and
+18 to 35% on M2 to M6 (``congestion_grt.txt``). ``signoff run --early`` on
+the placed database passes its five groups (``signoff_early.txt``).

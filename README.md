@@ -28,7 +28,7 @@ run has a record in runs/, and runs/runs.csv has one line a run.
 | SLVT share                           | <= 25% of cells        | 6.4%                                       | r04, 7a15d70  |
 | Starting utilization                 | 53%                    | 51.7%                                      | r04, 7a15d70  |
 | Outline                              | about 1.5:1            | 272.97 x 188.19 um core, 1.45:1            | r04, 7a15d70  |
-| Global routing overflow              | 0                      | 5,802 in a first pass on the 14 um spine   | r03           |
+| Global routing overflow              | 0                      | 0 after 12 min of congestion iterations    | r04, 8b4ad43  |
 | Static IR drop per rail              | <= 3%                  | not yet measured                           |               |
 | Write throughput, sustained          | 1 group per cycle      | 0.9918 (bench, workload run)               | tb/pending    |
 | Read throughput, sustained           | 1 group per cycle      | 0.9996 (bench, workload run)               | tb/pending    |
