@@ -69,8 +69,3 @@ reason = "the handshake has three states; no input leads to the fourth encoding"
 module = "kvc_register_file"
 text   = ["default: begin"]
 reason = "the access machine has three states; no input leads to the fourth encoding"
-
-[[coverage.exclude]]
-module = "kvc_merge_unit"
-text   = ["end else if (mr_age != 4'd15) begin"]
-reason = "MR is forced to write back at age 8 and wins the side table within 6 more cycles, so its age never reaches 15"

@@ -245,6 +245,7 @@ module kvc_tb;
   int          write_bank_seen [8];
   int          write_word_seen [8];
   int          write_edge_seen [8];
+  int          write_lpage_seen [8];
 
   // Statistics of the sustained run
   bit          stats_armed;
@@ -892,6 +893,7 @@ module kvc_tb;
       write_bank_seen[at_edge % 8] = bank_of(write_page, int'(wr_group));
       write_word_seen[at_edge % 8] = scale_word_of(write_page, int'(wr_token[3:0]), int'(wr_group));
       write_edge_seen[at_edge % 8] = at_edge;
+      write_lpage_seen[at_edge % 8] = int'(wr_token[7:4]);
       accept_write(at_edge);
     end
     if (read_fired) begin
@@ -1417,12 +1419,13 @@ module kvc_tb;
   endfunction
 
 
-  // Groups of the current and the next read token pair still to be read, and
-  // the scale word that the read port last fetched for each half
+  // Groups of the current and the next two read token pairs still to be read,
+  // and the scale word that the read port last fetched for each half
   int        pick_pair;
-  bit [15:0] pick_left [2];
+  bit [15:0] pick_left [3];
   int        read_word_held [2];
   int        read_fetch_edge;
+  int        read_lpage_last;
 
   // Side-table word of a group, page-wide numbering
   function automatic int scale_word_of(input int page, input int token, input int group);
@@ -1432,21 +1435,69 @@ module kvc_tb;
   // Token and group of a workload read on seq, chosen as it is driven for
   // edge E. A read arbitrates for its bank two edges after its acceptance and
   // a write four edges after, so the read meets the write accepted at E - 2,
-  // or an older one after a hold. Those banks are avoided first. A read that
-  // needs a new scale word fetches it in the cycle in which a write accepted
-  // at E - 1 or E - 2 that starts a new word fetches its own, from W3 or W4.
-  // The next token pair's half is opened early, at a cycle without such a
-  // write, once the current pair's groups of that half have been read.
+  // or an older one after a hold. The bank of the write at E - 2 and of a DMA
+  // data beat in its arbitration cycle are taken only when nothing else is
+  // left, the older writes' banks are avoided next. A read looks up the block
+  // table in R1 and a write in W1, one edge after its acceptance, so a read
+  // accepted just after a write that changes page keeps the read port's page.
+  // A read that needs a new scale word fetches it away from the cycles in
+  // which the merge unit changes token pair. The next token pair's half is
+  // opened early once the current pair's groups of that half have been read,
+  // and otherwise, like the pair after it, only when nothing cheaper is left.
+  function automatic int pick_cost(input int bank, input int lpage, input int pair, input bit opened,
+                                   input bit fetch_late, input int avoid [3], input int dma_banks [$],
+                                   input int dma_near [$], input bit keep_lpage);
+    int cost;
+    cost = 0;
+    if (bank == avoid[0]) begin
+      cost += 2000;
+    end
+    foreach (dma_banks[index]) begin
+      if (bank == dma_banks[index]) begin
+        cost += 1000;
+      end
+    end
+    if (keep_lpage && read_lpage_last >= 0 && lpage != read_lpage_last) begin
+      cost += 1000;
+    end
+    if (pair == 1 && !opened) begin
+      cost += 50;
+    end
+    if (pair == 2) begin
+      cost += 60;
+    end
+    if (fetch_late) begin
+      cost += 100;
+    end
+    if (bank == avoid[1] || bank == avoid[2]) begin
+      cost += 10;
+    end
+    foreach (dma_near[index]) begin
+      if (bank == dma_near[index]) begin
+        cost += 10;
+      end
+    end
+    return cost;
+  endfunction
+
   function automatic void pick_read(input logic [5:0] seq, output logic [7:0] token, output logic [2:0] group,
                                     input int unsigned at_edge);
-    logic [3:0] page [2];
+    logic [3:0] page [3];
+    int         lpage [3];
     bit         mapped;
     bit         known;
     int         avoid [3];
+    int         dma_banks [$];
+    int         dma_near [$];
+    bit         keep_lpage;
+    int         upcoming_lpage [$];
+    int         lpage_before;
     bit         write_fetch;
     bit         half_open [2];
     int         held [$];
     int         fetching [$];
+    int         cost;
+    int         best_cost;
     bit         safe_fetch;
     int         chosen;
     int         pair;
@@ -1454,31 +1505,113 @@ module kvc_tb;
     int         chosen_group;
     int         chosen_token;
     int         previous;
-    for (int which = 0; which < 2; which++) begin
-      translate(seq, 4'(((2 * ((pick_pair + which) % 32)) / 16)), page[which], mapped, known);
+    for (int which = 0; which < 3; which++) begin
+      lpage[which] = (2 * ((pick_pair + which) % 32)) / 16;
+      translate(seq, 4'(lpage[which]), page[which], mapped, known);
     end
     for (int back = 2; back <= 4; back++) begin
       previous        = at_edge - back;
       avoid[back - 2] = (write_edge_seen[previous % 8] == previous) ? write_bank_seen[previous % 8] : -1;
     end
-    write_fetch = 1'b0;
-    for (int back = 1; back <= 2; back++) begin
+
+    // A DMA beat accepted at edge A waits for the writes accepted up to A,
+    // which have merged at A + 6, and then arbitrates. The reads accepted at
+    // A + 4 and A + 5 meet it in R3 and keep off its bank, their neighbours
+    // avoid it where they can.
+    foreach (dma_expect[index]) begin
+      if (!dma_expect[index].error && dma_expect[index].beat < 8'd128) begin
+        if (at_edge >= dma_expect[index].accept_cycle + 4 && at_edge <= dma_expect[index].accept_cycle + 5) begin
+          dma_banks.push_back(bank_of(int'(dma_expect[index].page), int'(dma_expect[index].beat[2:0])));
+        end else if (at_edge >= dma_expect[index].accept_cycle + 3
+                     && at_edge <= dma_expect[index].accept_cycle + 6) begin
+          dma_near.push_back(bank_of(int'(dma_expect[index].page), int'(dma_expect[index].beat[2:0])));
+        end
+      end
+    end
+
+    // Write page changes that look up the block table near this read, from
+    // two writes ahead to three behind. The next page in order comes from the
+    // block table's own early read.
+    keep_lpage = 1'b0;
+    for (int back = 1; back <= 3; back++) begin
       previous = at_edge - back;
       if (write_edge_seen[previous % 8] == previous
           && (write_edge_seen[(previous - 1) % 8] != previous - 1
-              || write_word_seen[(previous - 1) % 8] != write_word_seen[previous % 8])) begin
+              || (write_lpage_seen[(previous - 1) % 8] != write_lpage_seen[previous % 8]
+                  && write_lpage_seen[(previous - 1) % 8] + 1 != write_lpage_seen[previous % 8]))) begin
+        keep_lpage = 1'b1;
+      end
+    end
+    if (wr_valid) begin
+      upcoming_lpage.push_back(int'(wr_token[7:4]));
+    end
+    foreach (write_queue[index]) begin
+      if (index < 2) begin
+        upcoming_lpage.push_back(int'(write_queue[index].token[7:4]));
+      end
+    end
+    previous = at_edge - 1;
+    for (int index = 0; index < upcoming_lpage.size(); index++) begin
+      lpage_before = (index > 0) ? upcoming_lpage[index - 1]
+                   : (write_edge_seen[previous % 8] == previous) ? write_lpage_seen[previous % 8] : -1;
+      if (lpage_before >= 0 && upcoming_lpage[index] != lpage_before && upcoming_lpage[index] != lpage_before + 1) begin
+        keep_lpage = 1'b1;
+      end
+    end
+
+    // A write that opens a new token pair fetches two scale words from W2 to
+    // W5 and retires the two old ones in the cycles after. A read's R3 cycle
+    // is kept clear of this from the write driven for this edge back over
+    // the eight before it.
+    write_fetch = 1'b0;
+    if (wr_valid && wr_seq == 6'd2) begin
+      previous = at_edge - 1;
+      if (write_edge_seen[previous % 8] != previous
+          || write_word_seen[previous % 8] / 2
+             != scale_word_of(int'(table_word[{wr_seq, wr_token[7:6]}][8*wr_token[5:4] +: 4]),
+                              int'(wr_token[3:0]), int'(wr_group)) / 2) begin
         write_fetch = 1'b1;
       end
     end
+    for (int back = 1; back <= 7; back++) begin
+      previous = at_edge - back;
+      if (write_edge_seen[previous % 8] == previous
+          && (write_edge_seen[(previous - 1) % 8] != previous - 1
+              || write_word_seen[(previous - 1) % 8] / 2 != write_word_seen[previous % 8] / 2)) begin
+        write_fetch = 1'b1;
+      end
+    end
+    safe_fetch   = !write_fetch && (at_edge - read_fetch_edge >= 4);
     half_open[0] = (pick_left[0] & 16'h0F0F) == 16'h0000;
     half_open[1] = (pick_left[0] & 16'hF0F0) == 16'h0000;
-    for (int candidate = 0; candidate < 32; candidate++) begin
+
+    // Cheapest choices first
+    best_cost = -1;
+    for (int candidate = 0; candidate < 48; candidate++) begin
+      pair         = candidate / 16;
+      slot         = candidate % 16;
+      chosen_group = slot % 8;
+      if (pick_left[pair][slot]) begin
+        chosen_token = 2 * ((pick_pair + pair) % 32) + slot / 8;
+        cost = pick_cost(bank_of(page[pair], chosen_group), lpage[pair], pair, half_open[chosen_group / 4],
+                         !safe_fetch && scale_word_of(page[pair], chosen_token % 16, chosen_group)
+                                        != read_word_held[chosen_group / 4],
+                         avoid, dma_banks, dma_near, keep_lpage);
+        if (best_cost < 0 || cost < best_cost) begin
+          best_cost = cost;
+        end
+      end
+    end
+    for (int candidate = 0; candidate < 48; candidate++) begin
       pair         = candidate / 16;
       slot         = candidate % 16;
       chosen_group = slot % 8;
       chosen_token = 2 * ((pick_pair + pair) % 32) + slot / 8;
-      if (pick_left[pair][slot] && (pair == 0 || half_open[chosen_group / 4])
-          && !(bank_of(page[pair], chosen_group) inside {avoid[0], avoid[1], avoid[2]})) begin
+      if (pick_left[pair][slot]
+          && pick_cost(bank_of(page[pair], chosen_group), lpage[pair], pair, half_open[chosen_group / 4],
+                       !safe_fetch && scale_word_of(page[pair], chosen_token % 16, chosen_group)
+                                      != read_word_held[chosen_group / 4],
+                       avoid, dma_banks, dma_near, keep_lpage) == best_cost) begin
         if (scale_word_of(page[pair], chosen_token % 16, chosen_group) == read_word_held[chosen_group / 4]) begin
           held.push_back(candidate);
         end else begin
@@ -1489,16 +1622,10 @@ module kvc_tb;
 
     // A new word is opened early at a safe cycle, and only when it must be
     // at any other
-    safe_fetch = !write_fetch && (at_edge - read_fetch_edge >= 4);
     if (fetching.size() > 0 && (held.size() == 0 || (safe_fetch && held.size() <= 4))) begin
       chosen = fetching[$urandom_range(fetching.size() - 1, 0)];
-    end else if (held.size() > 0) begin
-      chosen = held[$urandom_range(held.size() - 1, 0)];
     end else begin
-      chosen = 0;
-      while (!pick_left[0][chosen]) begin
-        chosen++;
-      end
+      chosen = held[$urandom_range(held.size() - 1, 0)];
     end
     pair         = chosen / 16;
     slot         = chosen % 16;
@@ -1509,12 +1636,14 @@ module kvc_tb;
       read_fetch_edge = at_edge;
     end
     read_word_held[chosen_group / 4] = scale_word_of(page[pair], chosen_token % 16, chosen_group);
+    read_lpage_last = lpage[pair];
     token = 8'(chosen_token);
     group = 3'(chosen_group);
     if (pick_left[0] == 16'h0000) begin
       pick_pair    = (pick_pair + 1) % 32;
       pick_left[0] = pick_left[1];
-      pick_left[1] = 16'hFFFF;
+      pick_left[1] = pick_left[2];
+      pick_left[2] = 16'hFFFF;
     end
   endfunction
 
@@ -1546,13 +1675,14 @@ module kvc_tb;
     end
     wait_idle(4);
 
-    // Both ports at one group per cycle, reads kept off the writes' banks
-    // and scale fetches
+    // Both ports at one group per cycle, reads kept off the banks of the
+    // writes and DMA beats and off the merge unit's scale fetches
     write_index          = 0;
     pick_pair            = 0;
-    pick_left            = '{16'hFFFF, 16'hFFFF};
+    pick_left            = '{16'hFFFF, 16'hFFFF, 16'hFFFF};
     read_word_held       = '{-1, -1};
     read_fetch_edge      = 0;
+    read_lpage_last      = -1;
     dma_page             = 8;
     dma_step             = 0;
     stats_armed          = 1'b1;
@@ -1572,7 +1702,8 @@ module kvc_tb;
             read_item.pick  = 1'b1;
             read_queue.push_back(read_item);
           end
-          while (dma_queue.size() < 2) begin
+          // One DMA beat in flight, so that reads can keep off its bank
+          if (dma_queue.size() == 0 && !dma_req_valid && dma_expect.size() == 0) begin
             if (dma_step < 132) begin
               push_dma(1'b0, dma_page, dma_step, random_bits256());
             end else begin
