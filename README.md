@@ -30,12 +30,27 @@ run has a record in runs/, and runs/runs.csv has one line a run.
 | Outline                              | about 1.5:1            | 272.97 x 188.19 um core, 1.45:1            | r04, 7a15d70  |
 | Global routing overflow              | 0                      | 0 after 12 min of congestion iterations    | r04, 8b4ad43  |
 | Static IR drop per rail              | <= 3%                  | not yet measured                           |               |
-| Write throughput, sustained          | 1 group per cycle      | 0.9918 (bench, workload run)               | tb/pending    |
-| Read throughput, sustained           | 1 group per cycle      | 0.9996 (bench, workload run)               | tb/pending    |
-| Read latency                         | <= 8 cycles            | 9 in the workload run, 8 in every other run | tb/pending   |
+| Write throughput, sustained          | 1 group per cycle      | 1.0000 (bench, workload run)               | bench, 1ff9cfa |
+| Read throughput, sustained           | 1 group per cycle      | 1.0000 (bench, workload run)               | bench, 1ff9cfa |
+| Read latency                         | <= 8 cycles            | 8                                          | bench, 1ff9cfa |
 | Scan chains                          | 16, full scan          | 16 chains, 11,978 flops, flushed clean     | r01, 8ddbf78  |
 
-What is open is listed in tb/pending and signoff/pending, and in the closing section of each run record.
+Open at present:
+
+- Detailed routing, GDS and the full sign-off run in both modes have not been completed (run r04 reached global
+  routing with no overflow).
+- Hold after the tree is not repaired (-69.5 ps on 5,003 endpoints in r04): the flow's hold repair ran out of buffers.
+- The core insertion delay is 393.1 ps against 350 ps, and the placed WNS on the final outline is -55.0 ps against
+  -45 ps.
+- Three mutants survive although the mutants check passes (29 of 30, 18 of 20 in control logic): `r5_forward` in
+  kvc_read_scale with `r5_word[2]` stuck at 1, `need_w3` in kvc_merge_unit stuck at 1, and the APB slave's count
+  increment with one constant bit inverted. Each needs a better test.
+- Directed bench tests for the model findings M10, M12 and M11 and for a DMA request right behind a write to an
+  unmapped page (M2) are still to be written (doc/design_review.rst).
+- The Murphi merge model does not yet cover clean WB copies or the early fetch from W2.
+- The plan's clock trunk at double width is not built. ASAP7's width table admits 0.024 um and then 0.12 um on M5,
+  and the project's scripts apply no non-default rule to the clock.
+- CI (`make ci`) took 36.7 minutes on 3 CPUs against an aim of 20; placement dominates.
 
 ## 2 Tools
 
