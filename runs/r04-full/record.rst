@@ -76,3 +76,8 @@ clocked database (incremental repair off) ended with no overflow after
 12 minutes of congestion iterations: 1.03 m of wire, usage 6% on M7 and
 18 to 35% on M2 to M6 (``congestion_grt.txt``). ``signoff run --early`` on
 the placed database passes its five groups (``signoff_early.txt``).
+
+The project's floorplan check passes on this placement: aspect 1.45, three
+banks in each row, a 20.16 um spine, west and east regions of 47.6 and
+69.6 um, three partial blockages, chains 0 to 14 with 794 to 795 flops and
+chain 15 with 77.
