@@ -54,7 +54,14 @@ paths between neighbouring flops, which the flow's constraints time with
 Open
 ====
 
-Hold needs its own fix: a tighter register spread, hold buffers placed at
+The largest groups of hold misses are the write and DMA data inputs into
+their skid buffers (1,024 endpoints at up to -69.5 ps and 467 at -66.4 ps)
+and scan shift paths between neighbouring flops (``hold_classes.txt``). The
+input ports carry a hold budget of 0 from the mean register clock, while
+the skid registers, behind cloned clock gates, are clocked up to 40 ps
+after that mean.
+
+Hold needs its own fix: port registers clocked at the mean, a tighter register spread, hold buffers placed at
 the scan inputs instead of on shared functional nets, and delay cells that
 the platform's DONT_USE list bars today. Routing of this database was
 started with incremental repair off; its results, if any, are recorded in a
