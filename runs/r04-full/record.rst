@@ -46,7 +46,7 @@ Hold repair did not converge. It inserted 13,808 buffers (3.7% of area),
 stopped at the resizer's buffer limit (RSZ-0060) with -47.2 ps left at the
 bank write-data pins and 10,784 endpoints failing at the start, and the
 stage failed. The tree was therefore taken on with setup repair alone
-(``build/lead/setup_only.tcl`` on the database saved before repair), and
+(``flow/scripts/cts_setup_repair.tcl`` on the database saved before repair), and
 hold stays open at -69.5 ps on 5,003 endpoints. Most of them are scan shift
 paths between neighbouring flops, which the flow's constraints time with
 ``scan_en`` free; the register clocks spread over about 100 ps at SS.
