@@ -2036,7 +2036,48 @@ module kvc_tb;
     read_tokens(3, 0, 32);
     read_tokens(4, 0, 16);
     exact_reads_end();
+    scale_word_neighbours();
     check_registers();
+  endtask
+
+  // Group whose exponent sets its scale, one scale for each token and group
+  function automatic logic [511:0] power_group(input int exponent);
+    logic [511:0] group;
+    for (int element = 0; element < 32; element++) begin
+      group[16*element +: 16] = {1'b0, 8'(exponent), 7'(element % 3)};
+    end
+    return group;
+  endfunction
+
+  // Reads of tokens 0 to 3 in every cycle while the scale word of the slot
+  // four tokens on is merged and written back. The two side-table words
+  // differ only in bit 2, so a read must not take the byte of the other.
+  task automatic scale_word_neighbours();
+    int write_token;
+    int write_group;
+    int read_group;
+
+    map_page(5, 0, 4, 1'b1);
+    for (int token = 0; token < 8; token++) begin
+      for (int group = 0; group < 8; group++) begin
+        push_write(5, token, group, power_group(100 + 8 * token + group));
+      end
+    end
+    wait_idle(40);
+    write_gap_percent = 0;
+    read_gap_percent  = 0;
+    rsp_ready_percent = 100;
+
+    for (int round = 0; round < 8; round++) begin
+      write_token = 4 + (round % 4);
+      write_group = (round < 4) ? 2 : 6;
+      read_group  = (round < 4) ? 0 : 4;
+      push_write(5, write_token, write_group, power_group(180 + round));
+      for (int index = 0; index < 24; index++) begin
+        push_read(5, (write_token - 4) ^ (index % 2), read_group + (index / 2) % 2);
+      end
+      wait_idle(12);
+    end
   endtask
 
   // ==========================================================================
@@ -2578,12 +2619,17 @@ module kvc_tb;
   // An APB block table access that a core reset meets. It completes with
   // pslverr, or normally if it was done before the reset, and a write may or
   // may not have taken effect.
+  int cut_wait;
+  bit cut_error;
+
   task automatic apb_across_reset(input bit write, input int word, input logic [31:0] value);
     logic [31:0] read_data;
     logic        slave_error;
     logic [31:0] old_value;
     old_value = table_word[word];
     apb_access(write, 12'(4 * word), value, read_data, slave_error, APB_CUT_LIMIT);
+    cut_wait  = apb_last_wait;
+    cut_error = slave_error;
     if (slave_error && read_data !== 32'h0) begin
       fail($sformatf("APB error response across a core reset with prdata %08h", read_data));
     end
@@ -2726,18 +2772,38 @@ module kvc_tb;
 
     // The shortest core reset, five edges, during a block table write that
     // the APB side may not see in reset. The access then ends by its timeout.
-    for (int round = 0; round < 2; round++) begin
+    // In round 2 the reset falls 2.6 ns before the first access edge, so the
+    // core logic resets before it can answer, while the reset state of the
+    // core (A3 to B6) lies between two APB edges.
+    for (int round = 0; round < 3; round++) begin
       fork
-        apb_across_reset(1'b1, 4 * 28, round ? 32'h0000_8281 : 32'h0083_0082);
+        apb_across_reset(1'b1, 4 * 28, (round == 1) ? 32'h0000_8281 : 32'h0083_0082);
         begin
-          wait_cycles(int'($urandom_range(40, 12)) + 20 * round);
-          #(period_ns * 0.4);
+          if (round == 2) begin
+            @(posedge apb_psel);
+            #(2.0 * APB_HALF_NS - 3.6);
+          end else begin
+            wait_cycles(int'($urandom_range(40, 12)) + 20 * round);
+            #(period_ns * 0.4);
+          end
           rst_n = 1'b0;
           wait_cycles(5);
           #(period_ns * 0.4);
           rst_n = 1'b1;
         end
       join
+
+      // An access that lost its acknowledge ends only by the timeout of 15
+      // cycles. The APB side answers at once when it sees the reset.
+      note($sformatf("access cut by a short core reset: pslverr %0b after %0d wait states", cut_error, cut_wait));
+      if (cut_error && cut_wait > APB_WAIT_LIMIT && cut_wait < 15) begin
+        fail($sformatf("access that lost its acknowledge ended after %0d wait states, before the timeout of 15",
+                       cut_wait));
+      end
+      if (round == 2 && !(cut_error && cut_wait >= 15)) begin
+        fail($sformatf("access cut before the core answered: pslverr %0b after %0d wait states, expected the timeout",
+                       cut_error, cut_wait));
+      end
       wait_idle(20);
       exact_reads_begin();
       read_tokens(7, 0, 2);
