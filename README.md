@@ -42,9 +42,9 @@ Open at present:
 - Hold after the tree is not repaired (-69.5 ps on 5,003 endpoints in r04): the flow's hold repair ran out of buffers.
 - The core insertion delay is 393.1 ps against 350 ps, and the placed WNS on the final outline is -55.0 ps against
   -45 ps.
-- Three mutants survive although the mutants check passes (29 of 30, 18 of 20 in control logic): `r5_forward` in
-  kvc_read_scale with `r5_word[2]` stuck at 1, `need_w3` in kvc_merge_unit stuck at 1, and the APB slave's count
-  increment with one constant bit inverted. Each needs a better test.
+- One mutant survives although the mutants check passes (30 of 30, 19 of 20 in control logic): `need_w3` in
+  kvc_merge_unit stuck at 1, a repeated W3 fetch of a word that the prefetch register already holds. It costs one
+  side-table cycle that no port shows exactly, and needs a cycle-exact test.
 - Directed bench tests for the model findings M10, M12 and M11 and for a DMA request right behind a write to an
   unmapped page (M2) are still to be written (doc/design_review.rst).
 - The Murphi merge model does not yet cover clean WB copies or the early fetch from W2.
