@@ -34,6 +34,8 @@ run has a record in runs/, and runs/runs.csv has one line a run.
 | Read throughput, sustained           | 1 group per cycle      | 1.0000 (bench, workload run)               | bench, 1ff9cfa |
 | Read latency                         | <= 8 cycles            | 8                                          | bench, 1ff9cfa |
 | Scan chains                          | 16, full scan          | 16 chains, 11,978 flops, flushed clean     | r01, 8ddbf78  |
+| Coverage over all runs               | 90% lines and branches | 100% lines, 99.7% branches                 | r05           |
+| Mutants caught                       | 26 of 30, 14 of 20     | 30 of 30, 19 of 20                         | r05           |
 
 Open at present:
 
