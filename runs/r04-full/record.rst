@@ -88,3 +88,13 @@ The project's floorplan check passes on this placement: aspect 1.45, three
 banks in each row, a 20.16 um spine, west and east regions of 47.6 and
 69.6 um, three partial blockages, chains 0 to 14 with 794 to 795 flops and
 chain 15 with 77.
+
+Detailed routing
+================
+
+Detailed routing of the globally routed database (incremental repair off,
+14 threads) took 45 minutes for its first pass and ended it with 20,703
+violations, at up to 32 GB. The second pass stood at 23,536 violations at
+40% after 30 minutes, when the session ended; no routed database, GDS or
+sign-off result came from this run.
+
