@@ -95,6 +95,6 @@ Detailed routing
 Detailed routing of the globally routed database (incremental repair off,
 14 threads) took 45 minutes for its first pass and ended it with 20,703
 violations, at up to 32 GB. The second pass stood at 23,536 violations at
-40% after 30 minutes, when the session ended; no routed database, GDS or
+40% after 30 minutes when this record was written; no routed database, GDS or
 sign-off result came from this run.
 
