@@ -4,3 +4,4 @@ r02,2026-12-20,4046554,cts (stopped in repair),-135.2,-65028.5,n/a,n/a,n/a,58556
 r03,2026-12-20,e1600ff,place + global-route trial,+25.2,0.0,n/a,5802 first pass (lean),n/a,n/a,GRT trial on r02 tree; 14 um spine
 r04,2026-12-20,7a15d70/8b4ad43,detailed route (stopped),-8.1,-17.2,-69.5,0 at global route,20703 after first pass,n/a,20 um spine; placed WNS -55.0; hold repair stopped at RSZ-0060
 r05,2026-12-20,ed231e4,function checks,n/a,n/a,n/a,n/a,n/a,n/a,lock design bench coverage mutants pass
+r06,2026-12-21,8b4ad43,hold repair trial,n/a,n/a,-12.2,n/a,n/a,n/a,HB delay cells freed; hold TNS -115.9 ns to -28 ps
