@@ -41,7 +41,9 @@ Open at present:
 
 - Detailed routing, GDS and the full sign-off run in both modes have not been completed (run r04 reached global
   routing with no overflow).
-- Hold after the tree is not repaired (-69.5 ps on 5,003 endpoints in r04): the flow's hold repair ran out of buffers.
+- Hold after the tree is not repaired in the flow (-69.5 ps on 5,003 endpoints in r04): its hold repair ran out of
+  buffers. With the HB delay cells freed, a trial repair reached -12.2 ps on one endpoint (r06); the flow does not
+  use them yet.
 - The core insertion delay is 393.1 ps against 350 ps, and the placed WNS on the final outline is -55.0 ps against
   -45 ps.
 - One mutant survives although the mutants check passes (30 of 30, 19 of 20 in control logic): `need_w3` in
