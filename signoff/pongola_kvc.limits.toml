@@ -83,3 +83,9 @@ min = 1.0
 [[goal]]
 figure = "bench_read_latency_cycles"
 max = 8
+
+# Outline at RTL freeze: the frozen design's 26,786 um2 at 53% starting
+# utilization gives a core of 50,540 um2, and the die adds its core margin
+[[goal]]
+figure = "die_area_um2"
+max = 52600
