@@ -42,6 +42,7 @@ FLOORPLAN_INPUTS := flow/repair.mk flow/floorplan.mk flow/scripts/macro_place.tc
 PLACE_INPUTS     := flow/place.mk flow/scripts/io_pins.tcl flow/hooks/post_global_place.tcl \
                     $(wildcard flow/scripts/scan_stitch.tcl)
 CTS_INPUTS       := flow/cts.mk flow/hooks/pre_cts.tcl flow/hooks/post_cts.tcl flow/scripts/clock_gate_split.tcl \
+                    flow/scripts/port_clocks.tcl \
                     flow/scripts/sram_clocks.tcl
 ROUTE_INPUTS     := flow/route.mk flow/hooks/pre_global_route.tcl
 ECO_INPUTS       := flow/scripts/eco.tcl

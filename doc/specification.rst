@@ -750,32 +750,44 @@ pipeline's hold is applied through these gates' enables.
 12.1 Floorplan
 --------------
 
-The core is 273.0 um wide and 182.25 um high at six banks, with the short edges west and east (section 13.5). The
-regions follow the data flow from west to east and are listed below, with x and y from the lower left corner of the
-core.
+The core is 268.49 um wide and 188.19 um high at six banks, with the short edges west and east, and the die adds a
+2.16 um margin on every side (272.81 x 192.51 um, 52,518 um2). The regions follow the data flow from west to east and
+are listed below, with x and y from the lower left corner of the core.
 
 ==================  ===============  ===============  ===========================================================
 Region              x (um)           y (um)           Contents
 ==================  ===============  ===============  ===========================================================
-West                0 to 47.6        0 to 182.25      write skid buffer, W1 to W3, quantizer
-Bank column A       47.6 to 136.1    0 to 182.25      banks 0 to 3 as two facing pairs around channel A
-Center              136.1 to 170.1   0 to 182.25      side table (south), block table (north), W4, R2, R3, merge unit
-Bank column B       170.1 to 225.4   0 to 182.25      banks 4 and 5, facing east across channel B
-East                225.4 to 273.0   0 to 182.25      R1, R5 to R7, response buffer, read skid buffer
-Spine               47.6 to 225.4    84 to 98.25      east-west buses between the bank rows
+West                0 to 45.37       0 to 188.19      write skid buffer, W1 to W3, quantizer
+Bank column A       45.37 to 133.87  0 to 188.19      banks 0 to 3 as two facing pairs around channel A
+Center              133.87 to 167.87 0 to 188.19      side table (south), block table (north), W4, R2, R3, merge unit
+Bank column B       167.87 to 223.12 0 to 188.19      banks 4 and 5, facing east across channel B
+East                223.12 to 268.49 0 to 188.19      R1, R7, response buffer, read skid buffer
+Spine               45.37 to 223.12  84 to 104.16     R6, east-west buses between the bank rows
 ==================  ===============  ===============  ===========================================================
 
 Column A is two banks of 33.25 um with a 22 um channel between them, 88.5 um in all. Column B holds one bank in each
-row with its 22 um channel on the east side, 55.25 um in all, and the channel opens into the east region. The west and
-east regions share the width that the columns and the 34 um center leave. Two banks of 84 um and the 14.25 um spine
-give the height. In each pair of column A the west bank is mirrored (MY) and the east bank is not (R0), and the banks
-of column B are mirrored. The kit's macros have all their pins on the M4 edge at x = 0, so every pin edge faces a
-channel, which holds the bank's address, write data and read capture registers. The macros stand on the south and
-north edges of the core, and the pinless backs of neighbouring macros abut. With seven or eight banks column B
-becomes a second pair of facing banks and the core widens by 33.25 um.
+row with its 22 um channel on the east side, 55.25 um in all, and the channel opens into the east region. Each
+channel holds R4, R5, W5, D2 and D3 of its banks. The kit's macros have all their pins on the M4 edge at x = 0, so
+every pin edge faces a channel. In each pair of column A the west bank is mirrored (MY) and the east bank is not (R0),
+and the banks of column B are mirrored. The macros stand on the south and north edges of the core, and the pinless
+backs of neighbouring macros abut. With seven or eight banks column B becomes a second pair of facing banks and the
+core widens by 33.25 um.
 
-Pins are on M4 and M6 at the west and east edges and on M5 and M7 at the north and south edges. ``clk`` and ``rst_n``
-are at the middle of the north edge. The DMA and APB registers stand near their pins at the north edge.
+The outline is derived from the design at RTL freeze (section 13.5). The height is two bank rows of 84 um and a spine
+of 20.16 um, the north row being taken down to the macros' 48 nm pin grid. The spine carries both 512-bit streams and
+the DMA beat between the bank rows, where the macros leave only M5 to M7 for wires across them. A 14.25 um spine
+overflowed global routing on M4 at its west mouth (run r03), so it was widened to 20 um. The width is the 177.75 um of
+the two bank columns and the center plus the west and east regions. At the specified 53% starting utilization the
+26,786 um2 of the scan netlist needs a core of 50,540 um2, which at a height of 188.19 um is 268.56 um wide. The
+core is 268.49 um (4,972 sites), 50,527 um2 at 53.0%, and the west and east regions are 45.37 um each.
+
+Each interface takes its whole edge, in the order of its data. The write data enters the west edge and the response
+data leaves the east edge, each as 32 elements of 16 bits with element 0 at the south corner, and the handshakes and
+tags sit at the middle, where the spine turns east. The DMA beat's 32 elements of 8 bits, request and response bits of
+one element side by side, take the north edge west of the clock pin (elements 0 to 15) and east of the DMA handshake
+and APB pins (elements 16 to 31), which sit over the center column beside the block table. ``clk`` and ``rst_n`` are
+at the middle of the north edge, and the scan pins on the south edge. Pins are on M4 and M6 at the west and east edges
+and on M5 and M7 at the north and south edges.
 
 12.2 Clock tree
 ---------------
@@ -821,8 +833,12 @@ clock lead of the gates over their flops     77
 total                                        677
 ===========================================  =======
 
-The gates of W1 to W3 stand on the east side of the west region, nearest the center, and each gates only a few flops,
-so the fanout fits its 270 ps. The placed slack of the loop at SS is to be measured.
+The hold reaches the gates of W1 to W3, which stand on the east side of the west region, and also stops the write
+skid buffer, whose output register and ``wr_ready`` stand at the west edge. With the write pins spread along the whole
+edge (section 12.1) the farthest skid buffer register is about 45 um west of channel A and up to 94 um north or south
+of the spine, so the hold travels about 216 um from MR in the center column. At 0.7 ps/um of buffered wire that takes
+about 150 ps of the 270 ps, which leaves 120 ps for the buffers of its fanout.
+The routed slack of the skid buffer's enable paths at SS is reported with the closure run.
 
 13.2 Macro reads
 ----------------
@@ -900,9 +916,9 @@ which puts the start at 53.3%. The outline is set again from the synthesized cel
 
 At RTL freeze (the RTL of commit 36f44a1, run r07) synthesis gives 56,994 cells and 25,166.5 um2 with the macros,
 7,355.5 um2 of cells. The scan swap makes the cells 8,975 um2 and the design 26,786 um2. At 53% that needs a core of
-50,540 um2, 270.7 x 186.7 um at 1.45:1 with the west and east edges short. The core stays at 272.97 x 188.19 um
-(51,370 um2, 52.1% at the floorplan of r07): its height is two bank rows, a 20 um spine and the row grid, which global
-routing needed (run r04), and its width is the three bank columns with their channels and the west and east regions.
+50,540 um2. The height stays at 188.19 um, two bank rows, the 20 um spine and the row grid, which global routing
+needed (run r04), so the width is 268.49 um and the core 50,527 um2 (section 12.1). Runs up to r09 used a core of
+272.97 x 188.19 um (52.1%).
 
 The planned size by unit is listed below for eight banks. The first synthesis replaces it.
 

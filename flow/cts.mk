@@ -19,6 +19,9 @@ export CTS_BUF_LIST = BUFx12f_ASAP7_75t_SL
 # 168 um, which left 130 fF leaf nets and 230 ps wires. Gates are clustered
 # over 20 um and registers over 30 um instead.
 #
+# Every tree net above the leaves gets the builder's non-default rule of
+# double spacing. Global routing routes those nets ahead of the signals.
+#
 # The builder's own handling of the macros put the branch buffers of the west
 # region in channel A, up to 80 um from their gates, and clocked those gates
 # about 35 ps late. Without it the buffers go where the tree needs them, and
@@ -26,7 +29,8 @@ export CTS_BUF_LIST = BUFx12f_ASAP7_75t_SL
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
                   -buf_list $(CTS_BUF_LIST) \
                   -macro_clustering_size 4 -macro_clustering_max_diameter 20 \
-                  -sink_clustering_max_diameter 30 -no_obstruction_aware
+                  -sink_clustering_max_diameter 30 -no_obstruction_aware \
+                  -apply_ndr full
 
 # The port budgets follow the built tree, so the repair runs in
 # POST_CTS_TCL after the constraints are read again

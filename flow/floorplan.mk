@@ -6,15 +6,14 @@
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
-# Outline, from the first synthesis at six banks: 7,150 um2 of cells, 8,450
-# um2 once the flops are scan flops, and 17,811 um2 of macros. The two bank
-# rows (2 x 84 um) and a 20 um spine fix the height at 188.19 um (697 rows),
-# and an aspect of 1.45 gives 272.97 um of width, 51,370 um2 and 51% at the
-# start. A 14 um spine overflowed global routing on M4 at its west mouth
-# (run r03), since the macros block M1 to M4 and leave only M6 to carry
-# horizontal wires across the bank rows.
-export CORE_AREA = 2.16 2.16 275.13 190.35
-export DIE_AREA  = 0 0 277.29 192.51
+# Outline at RTL freeze (specification 12.1 and 13.5). The two bank rows
+# (2 x 84 um), the 20 um spine and the row grid fix the height at 188.19 um
+# (697 rows). The width is the three bank columns with their channels and
+# the 34 um center, 178.0 um, plus west and east regions of 45.2 um each:
+# 268.49 um (4,972 sites). The core is 50,527 um2, 53.0% for the 26,786 um2
+# of the scan netlist, and the die is 272.81 x 192.51 um, 52,518 um2.
+export CORE_AREA = 2.16 2.16 270.648 190.35
+export DIE_AREA  = 0 0 272.808 192.51
 
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/macro_place.tcl
 export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/hooks/post_floorplan.tcl

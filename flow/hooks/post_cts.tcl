@@ -19,6 +19,11 @@ source $::env(FLOW_SDC)
 
 estimate_parasitics -placement
 
+# ----------------------------------------------------------------------------
+# Port registers near the mean arrival
+# ----------------------------------------------------------------------------
+source [file join $::env(FLOW_DIR) scripts port_clocks.tcl]
+
 # The tree before repair, for path analysis while the repair runs
 write_db $::env(RESULTS_DIR)/4_1_cts_tree.odb
 write_sdc $::env(RESULTS_DIR)/4_1_cts_tree.sdc

@@ -39,6 +39,9 @@ source [file join $::env(FLOW_DIR) scripts clock_gate_split.tcl]
 # wire length before the tree is built.
 estimate_parasitics -placement
 repair_design_helper
+set_placement_padding -global \
+    -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 detailed_placement
 check_placement -verbose
 

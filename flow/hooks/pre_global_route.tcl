@@ -2,12 +2,16 @@
 # pre_global_route.tcl
 # Per-layer capacity for global routing
 # ============================================================================
-# M2 also carries the rails and most pin access, so it keeps the most spare
-# capacity. At 0.50, 0.35 and 0.20 the first pass overflowed 16,968 times,
-# 13,259 on M4 at the spine, against 5,802 at the values below (run r03).
-set_global_routing_layer_adjustment M2    0.30
-set_global_routing_layer_adjustment M3    0.20
-set_global_routing_layer_adjustment M4-M7 0.10
+# Capacity that the detailed router can use. M2 carries the rails and the
+# pin access of every cell, and M3 the access to M2, so both keep half and a
+# third of their tracks spare. M4 keeps a fifth for the macros' pin edges.
+# With 0.30 and 0.20 on M2 and M3 the guides of run r07 ran through capacity
+# that the detailed router could not use, and it left 28,943 violations
+# after its first iteration, most of them on M2 and M3.
+set_global_routing_layer_adjustment M2    0.50
+set_global_routing_layer_adjustment M3    0.35
+set_global_routing_layer_adjustment M4    0.20
+set_global_routing_layer_adjustment M5-M7 0.10
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -clock  $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)

@@ -65,6 +65,9 @@ foreach inst [$block getInsts] {
         lappend locked $inst
     }
 }
+set_placement_padding -global \
+    -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 detailed_placement
 foreach inst $locked {
     $inst setPlacementStatus PLACED
@@ -106,8 +109,7 @@ global_route -end_incremental
 # Detailed routing of the changed nets, with the stage's own settings
 # ----------------------------------------------------------------------------
 set_thread_count $::env(NUM_CORES)
-detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt \
-    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1
 
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 eco_report "after repair (routed parasitics)"

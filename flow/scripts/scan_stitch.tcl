@@ -194,6 +194,33 @@ for {set column 0} {$column < $core_chain_count} {incr column} {
 dict set members $apb_chain $apb_flops
 
 # ----------------------------------------------------------------------------
+# Scan input buffer
+# ----------------------------------------------------------------------------
+# The scan inputs have no load when the ports are buffered, so each gets its
+# buffer here, at its pin on the core's south edge.
+proc buffered_scan_input {block chain bterm} {
+  set port_net [$bterm getNet]
+  set loads    [$port_net getITerms]
+  if {[llength $loads] == 1 && [string match BUF* [[[lindex $loads 0] getInst] getMaster] getName]]} {
+    return [[[lindex $loads 0] getInst] getFirstOutput] getNet]
+  }
+  if {[llength $loads] > 0} {
+    error "scan_stitch: [$bterm getName] already drives logic"
+  }
+
+  set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+  set buffer [odb::dbInst_create $block $master scan_in_buffer_$chain]
+  set net    [odb::dbNet_create $block scan_in_buffered_$chain]
+  [$buffer findITerm A] connect $port_net
+  [$buffer findITerm Y] connect $net
+
+  set core [$block getCoreArea]
+  $buffer setLocation [lindex [port_center $bterm] 0] [$core yMin]
+  $buffer setPlacementStatus PLACED
+  return $net
+}
+
+# ----------------------------------------------------------------------------
 # Stitch
 # ----------------------------------------------------------------------------
 set chains    [dict create]
@@ -203,7 +230,7 @@ for {set chain 0} {$chain <= $apb_chain} {incr chain} {
   set scan_out [$block findBTerm scan_out\[$chain\]]
   set order    [serpentine_order [dict get $members $chain] [port_center $scan_in] $stripe_width]
 
-  set previous [$scan_in getNet]
+  set previous [buffered_scan_input $block $chain $scan_in]
   set last_xy  [port_center $scan_in]
   foreach inst $order {
     set si [$inst findITerm SI]
