@@ -13,16 +13,6 @@
 set port_clock_target 25.0
 set port_clock_buffer BUFx4_ASAP7_75t_L
 
-proc register_clock_pin {inst} {
-    foreach name {CLK CK} {
-        set pin [get_pins -quiet [get_full_name $inst]/$name]
-        if {$pin ne ""} {
-            return $pin
-        }
-    }
-    return ""
-}
-
 proc mean_register_arrival {} {
     set sum 0.0
     set count 0
@@ -39,31 +29,99 @@ proc mean_register_arrival {} {
 # ----------------------------------------------------------------------------
 # Registers on port paths of clk
 # ----------------------------------------------------------------------------
-set core_inputs  [get_ports -quiet {wr_valid wr_data* wr_seq* wr_token* wr_group* rd_req_valid rd_req_seq* rd_req_token*
-                                    rd_req_group* rd_rsp_ready dma_req_valid dma_req_write dma_req_page* dma_req_beat*
-                                    dma_req_data* dma_rsp_ready scan_in*}]
-set core_outputs [get_ports -quiet {wr_ready rd_req_ready rd_rsp_* dma_req_ready dma_rsp_* scan_out*}]
+# The logic between the ports and the first registers is walked in the
+# database: forward from each input, backward from each output, stopping at
+# every register, clock gate and macro.
+set ::register_names [dict create]
+foreach inst [all_registers -cells] {
+    dict set ::register_names [[sta::sta_to_db_inst $inst] getName] 1
+}
 
-set port_register_pins [dict create]
-foreach pin [all_fanout -from $core_inputs -endpoints_only -flat] {
-    set clock_pin [register_clock_pin [get_cells -of_objects $pin]]
-    if {$clock_pin ne ""} {
-        dict set port_register_pins [get_full_name $clock_pin] $clock_pin
+proc stops_walk {inst} {
+    return [expr {[dict exists $::register_names [$inst getName]] || [$inst isBlock] ||
+                  [string match ICG* [[$inst getMaster] getName]]}]
+}
+
+proc registers_after {net visited_name found_name} {
+    upvar 1 $visited_name visited $found_name found
+    set pending [list $net]
+    while {[llength $pending] > 0} {
+        set pending [lassign $pending net]
+        if {[dict exists $visited [$net getName]]} {
+            continue
+        }
+        dict set visited [$net getName] 1
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[stops_walk $inst]} {
+                dict set found [$inst getName] 1
+                continue
+            }
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend pending [$output getNet]
+                }
+            }
+        }
     }
 }
-foreach pin [all_fanin -to $core_outputs -startpoints_only -flat] {
-    set clock_pin [register_clock_pin [get_cells -of_objects $pin]]
-    if {$clock_pin ne ""} {
-        dict set port_register_pins [get_full_name $clock_pin] $clock_pin
+
+proc registers_before {net visited_name found_name} {
+    upvar 1 $visited_name visited $found_name found
+    set pending [list $net]
+    while {[llength $pending] > 0} {
+        set pending [lassign $pending net]
+        if {[dict exists $visited [$net getName]]} {
+            continue
+        }
+        dict set visited [$net getName] 1
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[stops_walk $inst]} {
+                dict set found [$inst getName] 1
+                continue
+            }
+            foreach input [$inst getITerms] {
+                if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+                    lappend pending [$input getNet]
+                }
+            }
+        }
     }
 }
+
+set block [ord::get_db_block]
+set input_names  {wr_valid wr_data* wr_seq* wr_token* wr_group* rd_req_valid rd_req_seq* rd_req_token* rd_req_group*
+                  rd_rsp_ready dma_req_valid dma_req_write dma_req_page* dma_req_beat* dma_req_data* dma_rsp_ready
+                  scan_in*}
+set output_names {wr_ready rd_req_ready rd_rsp_* dma_req_ready dma_rsp_* scan_out*}
+
+set found [dict create]
+set visited [dict create]
+foreach port [get_ports $input_names] {
+    set net [[$block findBTerm [get_full_name $port]] getNet]
+    registers_after $net visited found
+}
+set visited [dict create]
+foreach port [get_ports $output_names] {
+    set net [[$block findBTerm [get_full_name $port]] getNet]
+    registers_before $net visited found
+}
+
 set clk_pins [dict create]
 foreach pin [all_registers -clock clk -clock_pins] {
-    dict set clk_pins [get_full_name $pin] 1
+    dict set clk_pins [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getName] $pin
 }
-dict for {name pin} $port_register_pins {
-    if {![dict exists $clk_pins $name]} {
-        dict unset port_register_pins $name
+set port_register_pins [dict create]
+dict for {name value} $found {
+    if {[dict exists $clk_pins $name]} {
+        dict set port_register_pins $name [dict get $clk_pins $name]
     }
 }
 puts "port_clocks: [dict size $port_register_pins] port registers on clk"
@@ -71,8 +129,7 @@ puts "port_clocks: [dict size $port_register_pins] port registers on clk"
 # ----------------------------------------------------------------------------
 # Buffers in front of early groups
 # ----------------------------------------------------------------------------
-set block [ord::get_db_block]
-set dbu   [$block getDbUnitsPerMicron]
+set dbu [$block getDbUnitsPerMicron]
 set inserted 0
 
 for {set round 1} {$round <= 4} {incr round} {

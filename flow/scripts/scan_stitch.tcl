@@ -201,8 +201,11 @@ dict set members $apb_chain $apb_flops
 proc buffered_scan_input {block chain bterm} {
   set port_net [$bterm getNet]
   set loads    [$port_net getITerms]
-  if {[llength $loads] == 1 && [string match BUF* [[[lindex $loads 0] getInst] getMaster] getName]]} {
-    return [[[lindex $loads 0] getInst] getFirstOutput] getNet]
+  if {[llength $loads] == 1} {
+    set load_inst [[lindex $loads 0] getInst]
+    if {[string match BUF* [[$load_inst getMaster] getName]]} {
+      return [[$load_inst getFirstOutput] getNet]
+    }
   }
   if {[llength $loads] > 0} {
     error "scan_stitch: [$bterm getName] already drives logic"
