@@ -254,12 +254,6 @@ module kvc_tb;
   int          ready_offset;
   int unsigned armed_write_edge;
 
-  // Banks and scale words of the writes accepted at the last eight edges
-  int          write_bank_seen [8];
-  int          write_word_seen [8];
-  int          write_edge_seen [8];
-  int          write_lpage_seen [8];
-
   // Statistics of the sustained run
   bit          stats_armed;
   int unsigned stats_first;
@@ -318,7 +312,6 @@ module kvc_tb;
       read_item.seq   = rd_req_seq;
       read_item.token = rd_req_token;
       read_item.group = rd_req_group;
-      read_item.pick  = 1'b0;
       read_queue.push_front(read_item);
       rd_req_valid   = 1'b0;
       read_withdrawn = 1'b1;
@@ -356,9 +349,6 @@ module kvc_tb;
       rd_req_valid = 1'b0;
       if (read_queue.size() > 0 && !read_withdrawn && !percent(read_gap_percent)) begin
         read_item    = read_queue.pop_front();
-        if (read_item.pick) begin
-          pick_read(read_item.seq, read_item.token, read_item.group, cycle + 1);
-        end
         rd_req_valid = 1'b1;
         rd_req_seq   = read_item.seq;
         rd_req_token = read_item.token;
@@ -844,7 +834,6 @@ module kvc_tb;
   function automatic void sample_ports();
     int unsigned at_edge;
     bit          outputs_quiet;
-    int          write_page;
     at_edge = cycle + 1;
 
     // Core reset edges, A0 is the first edge that samples rst_n low
@@ -924,11 +913,6 @@ module kvc_tb;
       end
     end
     if (write_fired) begin
-      write_page = int'(table_word[{wr_seq, wr_token[7:6]}][8*wr_token[5:4] +: 4]);
-      write_bank_seen[at_edge % 8] = bank_of(write_page, int'(wr_group));
-      write_word_seen[at_edge % 8] = scale_word_of(write_page, int'(wr_token[3:0]), int'(wr_group));
-      write_edge_seen[at_edge % 8] = at_edge;
-      write_lpage_seen[at_edge % 8] = int'(wr_token[7:4]);
       accept_write(at_edge);
     end
     if (read_fired) begin
@@ -1297,7 +1281,6 @@ module kvc_tb;
     item.seq   = 6'(seq);
     item.token = 8'(token);
     item.group = 3'(group);
-    item.pick  = 1'b0;
     read_queue.push_back(item);
   endfunction
 
@@ -1476,239 +1459,10 @@ module kvc_tb;
     return (page % pages_per_bank) * (8 - num_banks) + (group - num_banks);
   endfunction
 
-
-  // Groups of the current and the next two read token pairs still to be read,
-  // and the scale word that the read port last fetched for each half
-  int        pick_pair;
-  bit [15:0] pick_left [3];
-  int        read_word_held [2];
-  int        read_fetch_edge;
-  int        read_lpage_last;
-
-  // Side-table word of a group, page-wide numbering
-  function automatic int scale_word_of(input int page, input int token, input int group);
-    return 16 * page + 2 * (token / 2) + group / 4;
-  endfunction
-
-  // Token and group of a workload read on seq, chosen as it is driven for
-  // edge E. A read arbitrates for its bank two edges after its acceptance and
-  // a write four edges after, so the read meets the write accepted at E - 2,
-  // or an older one after a hold. The bank of the write at E - 2 and of a DMA
-  // data beat in its arbitration cycle are taken only when nothing else is
-  // left, the older writes' banks are avoided next. A read looks up the block
-  // table in R1 and a write in W1, one edge after its acceptance, so a read
-  // accepted just after a write that changes page keeps the read port's page.
-  // A read that needs a new scale word fetches it away from the cycles in
-  // which the merge unit changes token pair. The next token pair's half is
-  // opened early once the current pair's groups of that half have been read,
-  // and otherwise, like the pair after it, only when nothing cheaper is left.
-  function automatic int pick_cost(input int bank, input int lpage, input int pair, input bit opened,
-                                   input bit fetch_late, input int avoid [3], input int dma_banks [$],
-                                   input int dma_near [$], input bit keep_lpage);
-    int cost;
-    cost = 0;
-    if (bank == avoid[0]) begin
-      cost += 2000;
-    end
-    foreach (dma_banks[index]) begin
-      if (bank == dma_banks[index]) begin
-        cost += 1000;
-      end
-    end
-    if (keep_lpage && read_lpage_last >= 0 && lpage != read_lpage_last) begin
-      cost += 1000;
-    end
-    if (pair == 1 && !opened) begin
-      cost += 50;
-    end
-    if (pair == 2) begin
-      cost += 60;
-    end
-    if (fetch_late) begin
-      cost += 100;
-    end
-    if (bank == avoid[1] || bank == avoid[2]) begin
-      cost += 10;
-    end
-    foreach (dma_near[index]) begin
-      if (bank == dma_near[index]) begin
-        cost += 10;
-      end
-    end
-    return cost;
-  endfunction
-
-  function automatic void pick_read(input logic [5:0] seq, output logic [7:0] token, output logic [2:0] group,
-                                    input int unsigned at_edge);
-    logic [3:0] page [3];
-    int         lpage [3];
-    bit         mapped;
-    bit         known;
-    int         avoid [3];
-    int         dma_banks [$];
-    int         dma_near [$];
-    bit         keep_lpage;
-    int         upcoming_lpage [$];
-    int         lpage_before;
-    bit         write_fetch;
-    bit         half_open [2];
-    int         held [$];
-    int         fetching [$];
-    int         cost;
-    int         best_cost;
-    bit         safe_fetch;
-    int         chosen;
-    int         pair;
-    int         slot;
-    int         chosen_group;
-    int         chosen_token;
-    int         previous;
-    for (int which = 0; which < 3; which++) begin
-      lpage[which] = (2 * ((pick_pair + which) % 32)) / 16;
-      translate(seq, 4'(lpage[which]), page[which], mapped, known);
-    end
-    for (int back = 2; back <= 4; back++) begin
-      previous        = at_edge - back;
-      avoid[back - 2] = (write_edge_seen[previous % 8] == previous) ? write_bank_seen[previous % 8] : -1;
-    end
-
-    // A DMA beat accepted at edge A waits for the writes accepted up to A,
-    // which have merged at A + 6, and then arbitrates. The reads accepted at
-    // A + 4 and A + 5 meet it in R3 and keep off its bank, their neighbours
-    // avoid it where they can.
-    foreach (dma_expect[index]) begin
-      if (!dma_expect[index].error && dma_expect[index].beat < 8'd128) begin
-        if (at_edge >= dma_expect[index].accept_cycle + 4 && at_edge <= dma_expect[index].accept_cycle + 5) begin
-          dma_banks.push_back(bank_of(int'(dma_expect[index].page), int'(dma_expect[index].beat[2:0])));
-        end else if (at_edge >= dma_expect[index].accept_cycle + 3
-                     && at_edge <= dma_expect[index].accept_cycle + 6) begin
-          dma_near.push_back(bank_of(int'(dma_expect[index].page), int'(dma_expect[index].beat[2:0])));
-        end
-      end
-    end
-
-    // Write page changes that look up the block table near this read, from
-    // two writes ahead to three behind. The next page in order comes from the
-    // block table's own early read.
-    keep_lpage = 1'b0;
-    for (int back = 1; back <= 3; back++) begin
-      previous = at_edge - back;
-      if (write_edge_seen[previous % 8] == previous
-          && (write_edge_seen[(previous - 1) % 8] != previous - 1
-              || (write_lpage_seen[(previous - 1) % 8] != write_lpage_seen[previous % 8]
-                  && write_lpage_seen[(previous - 1) % 8] + 1 != write_lpage_seen[previous % 8]))) begin
-        keep_lpage = 1'b1;
-      end
-    end
-    if (wr_valid) begin
-      upcoming_lpage.push_back(int'(wr_token[7:4]));
-    end
-    foreach (write_queue[index]) begin
-      if (index < 2) begin
-        upcoming_lpage.push_back(int'(write_queue[index].token[7:4]));
-      end
-    end
-    previous = at_edge - 1;
-    for (int index = 0; index < upcoming_lpage.size(); index++) begin
-      lpage_before = (index > 0) ? upcoming_lpage[index - 1]
-                   : (write_edge_seen[previous % 8] == previous) ? write_lpage_seen[previous % 8] : -1;
-      if (lpage_before >= 0 && upcoming_lpage[index] != lpage_before && upcoming_lpage[index] != lpage_before + 1) begin
-        keep_lpage = 1'b1;
-      end
-    end
-
-    // A write that opens a new token pair fetches two scale words from W2 to
-    // W5 and retires the two old ones in the cycles after. A read's R3 cycle
-    // is kept clear of this from the write driven for this edge back over
-    // the eight before it.
-    write_fetch = 1'b0;
-    if (wr_valid && wr_seq == 6'd2) begin
-      previous = at_edge - 1;
-      if (write_edge_seen[previous % 8] != previous
-          || write_word_seen[previous % 8] / 2
-             != scale_word_of(int'(table_word[{wr_seq, wr_token[7:6]}][8*wr_token[5:4] +: 4]),
-                              int'(wr_token[3:0]), int'(wr_group)) / 2) begin
-        write_fetch = 1'b1;
-      end
-    end
-    for (int back = 1; back <= 7; back++) begin
-      previous = at_edge - back;
-      if (write_edge_seen[previous % 8] == previous
-          && (write_edge_seen[(previous - 1) % 8] != previous - 1
-              || write_word_seen[(previous - 1) % 8] / 2 != write_word_seen[previous % 8] / 2)) begin
-        write_fetch = 1'b1;
-      end
-    end
-    safe_fetch   = !write_fetch && (at_edge - read_fetch_edge >= 4);
-    half_open[0] = (pick_left[0] & 16'h0F0F) == 16'h0000;
-    half_open[1] = (pick_left[0] & 16'hF0F0) == 16'h0000;
-
-    // Cheapest choices first
-    best_cost = -1;
-    for (int candidate = 0; candidate < 48; candidate++) begin
-      pair         = candidate / 16;
-      slot         = candidate % 16;
-      chosen_group = slot % 8;
-      if (pick_left[pair][slot]) begin
-        chosen_token = 2 * ((pick_pair + pair) % 32) + slot / 8;
-        cost = pick_cost(bank_of(page[pair], chosen_group), lpage[pair], pair, half_open[chosen_group / 4],
-                         !safe_fetch && scale_word_of(page[pair], chosen_token % 16, chosen_group)
-                                        != read_word_held[chosen_group / 4],
-                         avoid, dma_banks, dma_near, keep_lpage);
-        if (best_cost < 0 || cost < best_cost) begin
-          best_cost = cost;
-        end
-      end
-    end
-    for (int candidate = 0; candidate < 48; candidate++) begin
-      pair         = candidate / 16;
-      slot         = candidate % 16;
-      chosen_group = slot % 8;
-      chosen_token = 2 * ((pick_pair + pair) % 32) + slot / 8;
-      if (pick_left[pair][slot]
-          && pick_cost(bank_of(page[pair], chosen_group), lpage[pair], pair, half_open[chosen_group / 4],
-                       !safe_fetch && scale_word_of(page[pair], chosen_token % 16, chosen_group)
-                                      != read_word_held[chosen_group / 4],
-                       avoid, dma_banks, dma_near, keep_lpage) == best_cost) begin
-        if (scale_word_of(page[pair], chosen_token % 16, chosen_group) == read_word_held[chosen_group / 4]) begin
-          held.push_back(candidate);
-        end else begin
-          fetching.push_back(candidate);
-        end
-      end
-    end
-
-    // A new word is opened early at a safe cycle, and only when it must be
-    // at any other
-    if (fetching.size() > 0 && (held.size() == 0 || (safe_fetch && held.size() <= 4))) begin
-      chosen = fetching[$urandom_range(fetching.size() - 1, 0)];
-    end else begin
-      chosen = held[$urandom_range(held.size() - 1, 0)];
-    end
-    pair         = chosen / 16;
-    slot         = chosen % 16;
-    chosen_group = slot % 8;
-    chosen_token = 2 * ((pick_pair + pair) % 32) + slot / 8;
-    pick_left[pair][slot] = 1'b0;
-    if (scale_word_of(page[pair], chosen_token % 16, chosen_group) != read_word_held[chosen_group / 4]) begin
-      read_fetch_edge = at_edge;
-    end
-    read_word_held[chosen_group / 4] = scale_word_of(page[pair], chosen_token % 16, chosen_group);
-    read_lpage_last = lpage[pair];
-    token = 8'(chosen_token);
-    group = 3'(chosen_group);
-    if (pick_left[0] == 16'h0000) begin
-      pick_pair    = (pick_pair + 1) % 32;
-      pick_left[0] = pick_left[1];
-      pick_left[1] = pick_left[2];
-      pick_left[2] = 16'hFFFF;
-    end
-  endfunction
-
   task automatic test_workload();
     logic [31:0] holds;
     int         write_index;
-    read_item_t read_item;
+    int         read_index;
     int         dma_page;
     int         dma_step;
     real        write_rate;
@@ -1733,14 +1487,16 @@ module kvc_tb;
     end
     wait_idle(4);
 
-    // Both ports at one group per cycle, reads kept off the banks of the
-    // writes and DMA beats and off the merge unit's scale fetches
+    // Both ports in token order at one group per cycle, the read accepted at
+    // each edge a lead of 1 or 9 groups ahead of the write accepted with it.
+    // A read meets the write accepted two edges earlier at the banks, and bank
+    // parity follows group parity, so the lead is odd. The read's scale
+    // fetches (groups 0 and 4 of an even token) then miss the W2 and W3 cycles
+    // in which the merge unit fetches a new word, and a read's page change
+    // misses the write's block table lookup at the wrap from page 3 to 0. At
+    // seven banks these leads also keep group 7 off the other port's bank.
     write_index          = 0;
-    pick_pair            = 0;
-    pick_left            = '{16'hFFFF, 16'hFFFF, 16'hFFFF};
-    read_word_held       = '{-1, -1};
-    read_fetch_edge      = 0;
-    read_lpage_last      = -1;
+    read_index           = 1 + 8 * int'($urandom_range(1, 0));
     dma_page             = 8;
     dma_step             = 0;
     stats_armed          = 1'b1;
@@ -1754,13 +1510,12 @@ module kvc_tb;
             write_index++;
           end
           while (read_queue.size() < 2) begin
-            read_item.seq   = 6'd1;
-            read_item.token = 8'd0;
-            read_item.group = 3'd0;
-            read_item.pick  = 1'b1;
-            read_queue.push_back(read_item);
+            push_read(1, (read_index / 8) % 64, read_index % 8);
+            read_index++;
           end
-          // One DMA beat in flight, so that reads can keep off its bank
+
+          // One DMA beat in flight, in the bank and side-table cycles that
+          // the ports leave free
           if (dma_queue.size() == 0 && !dma_req_valid && dma_expect.size() == 0) begin
             if (dma_step < 132) begin
               push_dma(1'b0, dma_page, dma_step, random_bits256());
@@ -1895,7 +1650,6 @@ module kvc_tb;
     slot.seq   = 6'(entry.seq);
     slot.token = {4'(entry.lpage), 4'($urandom)};
     slot.group = 3'($urandom);
-    slot.pick  = 1'b0;
 
     // Runs of groups in token order
     if (percent(60)) begin
@@ -2177,6 +1931,73 @@ module kvc_tb;
     end
   endtask
 
+  // A read's scale fetch overtaken in the channel by a write-back of its
+  // word, with a second read of the word two cycles behind. Word K holds the
+  // key scales of tokens 4 and 5 and starts clean in MR, and the key half's
+  // read scale register holds another word. Write w1 (token 5, group 2) is
+  // accepted at edge M - 5, w2 (token 8, group 4) at M - 3, and w3 (token 12,
+  // group 0) with read A (token 4, group 0) at M - 1. Read C (token 5, group
+  // 2) is accepted at M and waits one cycle in R1 for w1. A fetches K in R3
+  // at M + 1, and the write-back of w1's byte is granted at M + 2, after the
+  // macro has sampled A's fetch. C reaches R3 at M + 3 with A's old word in
+  // R5 and must not take it. The response edges show that the sequence ran
+  // at these cycles.
+  task automatic overtaken_scale_fetch();
+    int unsigned write_edge;
+    int unsigned read_a_edge;
+    int unsigned read_c_edge;
+    int unsigned response_a_edge;
+    int unsigned response_c_edge;
+
+    wait_idle(30);
+    push_write(12, 14, 5, fresh_group(12, 14, 5));
+    push_write(12, 4, 1, fresh_group(12, 4, 1));
+    wait_idle(30);
+    push_read(12, 0, 0);
+    wait_idle(12);
+
+    fork
+      begin
+        push_write(12, 5, 2, fresh_group(12, 5, 2));
+        wait_cycles(2);
+        push_write(12, 8, 4, fresh_group(12, 8, 4));
+        wait_cycles(2);
+        push_write(12, 12, 0, fresh_group(12, 12, 0));
+      end
+      begin
+        wait_cycles(4);
+        push_read(12, 4, 0);
+        wait_cycles(1);
+        push_read(12, 5, 2);
+      end
+    join
+    wait_cycles(1);
+    if (read_expect.size() != 2) begin
+      fail($sformatf("overtaken scale fetch: %0d reads outstanding after read C, expected 2", read_expect.size()));
+      wait_idle(10);
+      return;
+    end
+    write_edge  = last_write_edge[{6'd12, 8'd5, 3'd2}];
+    read_a_edge = read_expect[0].accept_cycle;
+    read_c_edge = read_expect[1].accept_cycle;
+    while (read_expect.size() == 2) begin
+      @(posedge clk);
+    end
+    response_a_edge = read_last_pop;
+    while (read_expect.size() == 1) begin
+      @(posedge clk);
+    end
+    response_c_edge = read_last_pop;
+    if (last_write_edge[{6'd12, 8'd8, 3'd4}] != write_edge + 2 || last_write_edge[{6'd12, 8'd12, 3'd0}] != write_edge + 4
+        || read_a_edge != write_edge + 4 || read_c_edge != write_edge + 5
+        || response_a_edge != read_a_edge + READ_LATENCY || response_c_edge != read_c_edge + READ_LATENCY + 1) begin
+      fail($sformatf("overtaken scale fetch not reached: writes at %0d %0d %0d, reads at %0d %0d answered at %0d %0d",
+                     write_edge, last_write_edge[{6'd12, 8'd8, 3'd4}], last_write_edge[{6'd12, 8'd12, 3'd0}],
+                     read_a_edge, read_c_edge, response_a_edge, response_c_edge));
+    end
+    wait_idle(10);
+  endtask
+
   task automatic test_contention();
     int token;
     int lag;
@@ -2276,6 +2097,7 @@ module kvc_tb;
     end
     wait_idle(10);
     three_words_in_a_row();
+    overtaken_scale_fetch();
 
     // Reads and writes on one bank in alternate cycles
     for (int round = 0; round < 96; round++) begin

@@ -16,12 +16,10 @@ package kvc_tb_pkg;
     logic [2:0]   group;
   } write_item_t;
 
-  // A read with pick set takes its group when it is driven
   typedef struct {
     logic [5:0]   seq;
     logic [7:0]   token;
     logic [2:0]   group;
-    bit           pick;
   } read_item_t;
 
   typedef struct {
