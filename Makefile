@@ -355,21 +355,38 @@ signoff: gds
 # Hand-off views
 # ============================================================================
 # GDS, LEF, netlist and SPEF of the final database, a Liberty model at SS and
-# at FF each written in a session of its own, and the SDC of each mode.
+# at FF each written in a session of its own, the SDC of each mode, the scan
+# chain list, and the insertion delay report at SS and at FF. After the colon
+# comes the corner of a Liberty step or the mode of an SDC step. The report's
+# verdict against the limit belongs to make signoff, so here it is printed,
+# and only a report that was not written stops the target.
 VIEWS       := build/views
-VIEWS_STEPS := layout:-:func liberty:SS:func liberty:FF:func sdc:SS:func sdc:SS:shift
+VIEWS_ODB   := $(LAYOUT)/6_final.odb
+VIEWS_LOGS  := $(VIEWS)/logs
+VIEWS_STEPS := layout liberty:SS liberty:FF sdc:func sdc:shift
 
 .PHONY: views
 
 views: gds
-	@mkdir -p $(VIEWS)
+	@rm -rf $(VIEWS) && mkdir -p $(VIEWS_LOGS)
 	cp $(LAYOUT)/6_final.gds $(VIEWS)/pongola_kvc.gds
+	cp $(LAYOUT)/scan_chains.txt $(VIEWS)/pongola_kvc_scan_chains.txt
 	@for view in $(VIEWS_STEPS); do \
-	    IFS=: read step corner mode <<< "$$view"; \
-	    echo "views: $$step $$corner $$mode"; \
-	    VIEWS_ODB=$(LAYOUT)/6_final.odb VIEWS_DIR=$(VIEWS) VIEWS_STEP=$$step VIEWS_CORNER=$$corner VIEWS_MODE=$$mode \
-	        $(OPENROAD) scripts/write_views.tcl > $(VIEWS)/$$step.$$corner.$$mode.log 2>&1 \
-	        || { tail -20 $(VIEWS)/$$step.$$corner.$$mode.log; exit 1; }; \
+	    IFS=: read step value <<< "$$view"; \
+	    log=$(VIEWS_LOGS)/$$step$${value:+_$$value}.log; \
+	    echo "views: $$step $$value"; \
+	    VIEWS_ODB=$(VIEWS_ODB) VIEWS_DIR=$(VIEWS) VIEWS_STEP=$$step VIEWS_CORNER=$$value VIEWS_MODE=$$value \
+	        $(OPENROAD) scripts/write_views.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+	    grep "^write_views:" $$log || true; \
+	done
+	@for corner in SS FF; do \
+	    name=$${corner,,}; \
+	    report=$(VIEWS)/insertion_delay_$$name.rpt; \
+	    tclsh scripts/insertion_delay.tcl -odb $(VIEWS_ODB) -sdc constraints/func.sdc -corner $$corner \
+	        -spef $(VIEWS)/pongola_kvc_$$name.spef -report $$report -work $(VIEWS_LOGS) \
+	        > $(VIEWS_LOGS)/insertion_delay_$$name.log 2>&1; \
+	    grep -q "^Verdict" $$report 2>/dev/null || { tail -20 $(VIEWS_LOGS)/insertion_delay_$$name.log; exit 1; }; \
+	    echo "views: insertion delay at $$corner, $$(grep "^Limit" $$report)"; \
 	done
 	@ls -l $(VIEWS)
 

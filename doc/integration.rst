@@ -6,177 +6,374 @@ Pongola-KVC integration notes
 =======
 
 ``pongola_kvc`` is a flat hard macro on ASAP7 that holds the paged FP8 key-value cache of one attention cluster. The
-chip places 64 copies, one beside each cluster. The core clock runs at 1.125 GHz (889 ps) and the APB clock at
-100 MHz, asynchronous to it. At the default of six banks the core outline is 272.97 x 188.19 um (die 277.29 x
-192.51 um), with the short edges west and east. The outline is fixed from the synthesized area at RTL freeze. The functions of the ports are given in the Pongola-KVC
-interface, and the structure in the Pongola-KVC specification.
+chip places 64 copies, one beside each cluster. The core clock ``clk`` runs at 1.125 GHz (889 ps) and the APB clock
+``apb_clk`` at 100 MHz, asynchronous to it. The die is 272.81 x 192.51 um (52,518 um2), with the short edges west and
+east. The supply pins are VDD and VSS on M9. The functions of the ports are given in the Pongola-KVC interface.
 
-Every figure in these notes that comes from a run is planned until the run has been made. Figures that rest on the
-typical-only SRAM views are estimates.
+A figure in these notes that comes from a layout run names that run. The block's SRAMs have typical-only timing and
+power views, and every figure that rests on them is marked as an estimate (section 11).
 
 
-2 Pins and edges
-================
+2 Pins
+======
+
+2.1 Edges and layers
+--------------------
 
 Each interface has its pins on one edge, facing its neighbour on the chip. The interfaces are listed below.
 
-===========================  =========  =====  ==========  ==========================================================
-Interface                    Edge       Pins   Layers      Neighbour
-===========================  =========  =====  ==========  ==========================================================
-Write (``wr_``)              west       531    M4, M6      projection unit
-Read (``rd_``)               east       534    M4, M6      attention cluster
-DMA (``dma_``)               north      530    M5, M7      cluster DMA
-APB (``apb_``)               north      83     M5, M7      configuration bus
-``clk`` and ``rst_n``        north      2      M5, M7      chip clock tree and reset, at the middle of the edge
-Scan (``scan_``)             south      33     M5, M7      chip test controller
-===========================  =========  =====  ==========  ==========================================================
+===========================  =====  =====  ==========  ==========================================================
+Interface                    Edge   Pins   Layers      Neighbour
+===========================  =====  =====  ==========  ==========================================================
+Write (``wr_``)              west   531    M4, M6      projection unit
+Read (``rd_``)               east   534    M4, M6      attention cluster
+DMA (``dma_``)               north  530    M5, M7      cluster DMA
+APB (``apb_``)               north  83     M5, M7      configuration bus
+``clk`` and ``rst_n``        north  2      M5          chip clock tree and reset, at the middle of the edge
+Scan (``scan_``)             south  33     M5, M7      chip test controller
+===========================  =====  =====  ==========  ==========================================================
 
-The block has 1,713 signal pins. Signals use M1 to M7 inside the block. The supply pins are on M9.
+The block has 1,713 signal pins, 888 inputs and 825 outputs. Every pin is a rectangle that touches the die edge. Pins
+on M4 and M5 are 24 nm wide and 84 nm deep, and pins on M6 and M7 are 32 nm wide and 69 nm deep. The pins of one
+layer stand at least two tracks apart. The pins of each edge by layer, as the pin placer left them in run r10, are
+listed below.
+
+=====  ======  ======  ======  ======  =======
+Edge   M4      M5      M6      M7      Total
+=====  ======  ======  ======  ======  =======
+west   276             255             531
+east   351             183             534
+north          267             348     615
+south          29              4       33
+=====  ======  ======  ======  ======  =======
+
+The LEF abstract (section 10) gives the position of every pin.
+
+2.2 Order along the edges
+-------------------------
+
+Each interface takes its whole edge, in the order of its data, with the handshakes and tags at the middle. The
+stretches of each edge are listed below, measured along the edge from the die's south-west corner. Within a
+stretch the pin placer orders the pins.
+
+=====  ==================  ==========================================================================================
+Edge   Stretch (um)        Pins
+=====  ==================  ==========================================================================================
+west   1.00 to 90.26       ``wr_data`` elements 0 to 15, 16 bits each, element 0 at the south end (5.58 um each)
+west   90.26 to 102.26     ``wr_valid``, ``wr_ready``, ``wr_seq``, ``wr_token``, ``wr_group``
+west   102.26 to 191.51    ``wr_data`` elements 16 to 31 (5.58 um each)
+east   1.00 to 90.26       ``rd_rsp_data`` elements 0 to 15, element 0 at the south end (5.58 um each)
+east   90.26 to 102.26     ``rd_req_*``, ``rd_rsp_valid``, ``rd_rsp_ready``, ``rd_rsp_error``
+east   102.26 to 191.51    ``rd_rsp_data`` elements 16 to 31 (5.58 um each)
+north  1.00 to 131.40      DMA elements 0 to 15 from the west, each with its 8 bits of ``dma_req_data`` and of
+                           ``dma_rsp_data`` side by side (8.15 um each)
+north  131.40 to 141.40    ``clk`` and ``rst_n``
+north  141.40 to 175.40    DMA handshakes, ``dma_req_write``, ``dma_req_page``, ``dma_req_beat``, ``dma_rsp_error``,
+                           and every APB pin
+north  175.40 to 271.81    DMA elements 16 to 31 (6.03 um each)
+south  whole edge          ``scan_en``, ``scan_in``, ``scan_out`` (placed between 0.77 and 45.31 um in run r10)
+=====  ==================  ==========================================================================================
+
+An element of the write and read data is 16 bits (one BF16 value), and a DMA element is 8 bits (one FP8 value). The
+chip's neighbours can therefore bring each element to its own stretch without crossing other elements.
+
+
+3 Port timing
+=============
+
+3.1 Budgets
+-----------
+
+The external delays of every port are listed below. Each counts from the mean arrival of the port's clock at the
+block's registers, and the minimum external delay is 0 for every port. The written SDC of each mode names one
+register near that mean as the reference pin of every port delay (section 10).
+
+=============================  ============  =================  ==================  ===========================
+Ports                          Clock         Input delay (max)  Output delay (max)  Modes
+=============================  ============  =================  ==================  ===========================
+``wr_*``                       ``clk``       355 ps             355 ps              ``func``, ``shift``
+``rd_*``                       ``clk``       320 ps             320 ps              ``func``, ``shift``
+``dma_*``                      ``clk``       480 ps             480 ps              ``func``, ``shift``
+``apb_*``                      ``apb_clk``   5 ns               5 ns                ``func``, ``shift``
+scan chains 0 to 14            ``clk``       3 ns               3 ns                ``shift``
+scan chain 15                  ``apb_clk``   3 ns               3 ns                ``shift``
+``scan_en``                    none          held constant      none                0 in ``func``, 1 in ``shift``
+=============================  ============  =================  ==================  ===========================
+
+An input delay of 355 ps means that the chip's side may take 355 ps from the clock edge at the block's mean register
+arrival to the block's pin. An output delay of 355 ps is the time that the chip's side needs from the block's pin to
+its own capturing register, against the next edge at that mean arrival. The chip's clock tree therefore balances the
+block's ``clk`` pin so that the mean register arrival of section 5 lines up with the registers of the attention
+cluster and the DMA.
+
+Every input, the clocks included, is budgeted with a BUFx4_ASAP7_75t_L driving it, and every output with 10 fF of
+load. The raw resets ``rst_n`` and ``apb_rst_n`` are asynchronous and are bounded inside the block by one core period.
+The scan ports are held or false in mode ``func``.
+
+3.2 Port registers
+------------------
 
 Every output is driven by a register, and no input reaches an output through logic alone. ``rd_rsp_ready`` and
-``dma_rsp_ready`` drive the load enable of their response register and the read pointer of their buffer in the same
-cycle, and they are timed within the read and DMA budgets of section 5.
+``dma_rsp_ready`` are used in the same cycle and reach more than one register, within the read and DMA budgets above.
+Sign-off holds every register on a port path within 44.5 ps (5% of the core period) of the mean arrival at every
+corner, so that the chip can time its side against the mean. The report of section 5 gives the least and largest
+arrival at the port registers of each interface.
 
 
-3 Clocks
+4 Clocks
 ========
 
 The clocks are listed below.
 
-=============  ===============  ===============  ==================================================================
-Port           Mode ``func``    Mode ``shift``   Notes
-=============  ===============  ===============  ==================================================================
-``clk``        889 ps           10 ns            shared with the attention cluster and the DMA, insertion at most
-                                                 350 ps at SS (section 7)
+=============  ===============  ===============  ===================================================================
+Port           Mode ``func``    Mode ``shift``   Relation
+=============  ===============  ===============  ===================================================================
+``clk``        889 ps           10 ns            shared with the attention cluster and the DMA, balanced by the chip
+                                                 to the block's mean register arrival (section 5)
 ``apb_clk``    10 ns            10 ns            asynchronous to ``clk``, no phase relation needed
-=============  ===============  ===============  ==================================================================
+=============  ===============  ===============  ===================================================================
 
 Uncertainty is 27 ps for setup and 8 ps for hold on both clocks. The block has no generated, divided or forwarded
-clock, and no clock leaves it. Mode ``func`` holds ``scan_en`` at 0, and mode ``shift`` holds it at 1 with both clocks
-at 10 ns.
+clock, and no clock leaves it.
 
 The two domains meet only in the APB handshake and in the reset inputs. Each crossing inside the block is bounded by
-one core period, set as a maximum delay that ignores clock latency, and has no hold check. The chip needs no
-constraint between the two clocks beyond declaring them asynchronous.
+one core period and needs nothing from the chip beyond declaring the two clocks asynchronous.
+
+In mode ``shift`` both clocks run at 100 MHz with ``scan_en`` at 1. Chains 0 to 14 shift on ``clk`` and chain 15 on
+``apb_clk`` (section 8).
 
 
-4 Resets
-========
-
-``rst_n`` resets the core domain and ``apb_rst_n`` the APB domain. Both are active low and may be driven
-asynchronously. Each is synchronized inside the block for assertion and for release alike. A reset must stay low for
-at least 5 cycles of its own clock, and that clock must run during the reset. The two resets are independent. The chip
-may assert either alone, and neither needs the other to be released first.
-
-Each port's ready and valid outputs go low three edges after the first edge that samples its reset low. After the
-release they can rise no earlier than the sixth edge after the first edge that samples the reset high. The interface,
-section 9, gives the edges and the state that a reset of one domain keeps.
-
-The block table is held in an SRAM, which no reset clears. After power-up, software writes every block table word
-before it enables traffic.
-
-
-5 Port timing
-=============
-
-The external delays and the electrical conditions at the ports are listed below. Delays count from the mean clock
-arrival at the block's registers, so the block's insertion delay is not part of them. The minimum external delay is
-0 for every port.
-
-=============================  ==================  ==================  =============================================
-Ports                          Input delay (max)   Output delay (max)  Modes
-=============================  ==================  ==================  =============================================
-``wr_*``                       355 ps              355 ps              ``func``, ``shift``
-``rd_*``                       320 ps              320 ps              ``func``, ``shift``
-``dma_*``                      480 ps              480 ps              ``func``, ``shift``
-``apb_*``                      5 ns                5 ns                ``func``, ``shift``
-``scan_*``                     3 ns                3 ns                ``shift``
-=============================  ==================  ==================  =============================================
-
-Every input, the clocks included, is driven by a BUFx4_ASAP7_75t_L, and every output drives 10 fF. The scan ports are
-false paths in mode ``func``, where ``scan_en`` is held at 0.
-
-The time left inside the block for each interface is derived in the specification, section 13.3. The tightest is the
-DMA port, with 382 ps. The registers on port paths are held within the sign-off skew limit of the mean arrival, so
-that the chip can time its side against the mean.
-
-
-6 Hand-off views
-================
-
-The views are built by the project's Makefile from the routed database. They are listed below.
-
-============================  ===================================================================================
-View                          Contents and use
-============================  ===================================================================================
-GDS                           routed layout, merged with the macros' layouts
-LEF                           abstract with the outline, pins on M4 to M7, supply pins on M9, and obstructions
-                              over the area that the block routes
-Liberty at SS                 timing model at 0.63 V and 100 C, for setup at the chip level
-Liberty at FF                 timing model at the fast corner, for hold at the chip level
-Netlist                       routed Verilog netlist with scan flops, clock gates and the clock tree
-SPEF                          parasitics of the routed block, for flat timing at the chip level
-SDC                           one file for each mode, ``func`` and ``shift``
-============================  ===================================================================================
-
-Each Liberty view is written in a session that holds only its own corner, from an SDC without a driving cell on the
-ports. A view written with several corners loaded gets the slow clock to output at every corner and hides hold misses
-at the chip level. A driving cell on the clock port would add its delay, about 25 ps, to every arc.
-
-The Liberty views of the block rest on the typical-only views of its SRAMs. Each arc that passes a macro is therefore
-an estimate.
-
-
-7 Insertion delay
+5 Insertion delay
 =================
 
-The core clock enters at the middle of the north edge, runs down a trunk in the center column and branches along the
-spine between the bank rows. The longest route is about 350 um. The insertion delay at SS must be at most 350 ps,
-which matches the attention cluster and the DMA on the same clock. The estimate is about 300 ps.
+The insertion delay is the clock arrival at the block's sinks, counted from the block's clock pin. The core insertion
+delay at SS must be at most 350 ps, to match the attention cluster and the DMA on the same clock. ``make views``
+writes the report for the clock owner of the chip from the routed database, at SS (0.63 V, 100 C) for setup and at
+FF (0.77 V, 0 C) for hold, without derates and with the routed parasitics. It gives the count and the least, mean and
+largest arrival for the following sinks:
 
-The report for the top-level clock owner is written by the project's script ``scripts/insertion_delay.tcl`` from the
-routed database, with parasitics extracted from the routing, at SS (0.63 V, 100 C) without derates. It gives the count
-and the least, mean and largest clock arrival from the ``clk`` port, separately for the registers and for the SRAM
-clock pins, and checks the largest against 350 ps. The SRAM clock pins are clocked one buffer level early on purpose
-(specification, section 12.2), so their arrivals lie below those of the registers. The chip tree balances the block's
-``clk`` pin to the mean arrival at the registers. The report is planned to be kept with the run records, and its
-figures are planned to be entered here once the block has been routed.
+* the registers on ``clk``, the SRAM clock pins, and both together,
+* the port registers of the write, read and DMA ports and of scan chains 0 to 14,
+* the registers on ``apb_clk``, and the port registers of the APB port and of scan chain 15.
+
+The report also checks the largest arrival on ``clk`` against 350 ps. The SRAM clock pins are clocked ahead of the
+registers on purpose, so their arrivals lie below those of the registers, and the chip balances against the mean at
+the registers.
+
+The report counts from the block's clock pin with a BUFx4_ASAP7_75t_L driving it, as the budgets of section 3 do.
+The latest figures are listed below. They were measured by the project's report on the clocked database of run r10,
+before routing and with parasitics estimated from placement, and the routed figures of the same run replace them.
+
+==================================  ======  ========  ========  ========  ========  ========  ========
+Sinks                               Count   SS min    SS mean   SS max    FF min    FF mean   FF max
+                                            (ps)      (ps)      (ps)      (ps)      (ps)      (ps)
+==================================  ======  ========  ========  ========  ========  ========  ========
+``clk`` registers                   11,922  229.2     266.0     315.0     149.0     176.4     223.4
+SRAM clock pins (estimate)          8       230.4     257.2     269.6     151.5     172.2     183.7
+write port registers                1,075   249.7     271.2     280.7     164.7     179.0     189.7
+read port registers                 832     242.8     266.2     278.4     156.5     182.0     194.5
+DMA port registers                  832     247.4     269.0     315.0     161.9     181.0     223.4
+chain ends, scan chains 0 to 14     30      246.7     268.1     279.9     166.8     180.1     194.5
+``apb_clk`` registers               87      77.2      80.9      84.1      47.7      51.4      54.8
+APB port registers                  72      77.2      80.7      84.1      47.7      51.2      54.8
+chain ends, scan chain 15           2       78.0      81.1      84.1      48.6      51.7      54.8
+==================================  ======  ========  ========  ========  ========  ========  ========
+
+A port register is one that an input reaches, or that drives an output, through any logic. ``scan_en`` reaches
+every scan flop and is left out of the scan rows.
+
+The Liberty views carry the latency too (section 10). Each gives the least and largest arrival at the block's sinks
+from its clock pin as ``min_clock_tree_path`` and ``max_clock_tree_path``, and every arc of a port includes the
+latency of its register. The views leave out the driver, because the chip's own buffer drives the pin. On the same
+database of run r10 they give 187.0 to 281.4 ps on ``clk`` and 51.5 to 62.3 ps on ``apb_clk`` at SS, and 131.0 to
+210.7 ps and 36.4 to 45.6 ps at FF. A chip tree that times the block by its Liberty views therefore balances against
+these figures. The report's figures lie 34 to 42 ps above them at SS and 13 to 18 ps above them at FF, which is the
+driver's delay and the effect of its slower edge.
 
 
-8 Power and IR drop
-===================
+6 Resets
+========
 
-The power of one block is estimated below. The macro figure is the Liberty power at 1.125 GHz, and the logic figure is
-an estimate at TT.
+6.1 Timing
+----------
 
-=======================  ===============  ==========================================================
-Part                     Power            Basis
-=======================  ===============  ==========================================================
-Ten SRAM macros          31.6 mW          3.16 mW each by their Liberty views
-Logic                    40 to 60 mW      estimate at TT for 50,000 cells
-Block                    72 to 92 mW      1.2 to 1.55 W/mm2 over about 59,200 um2
-=======================  ===============  ==========================================================
+``rst_n`` resets the core domain and ``apb_rst_n`` the APB domain. Both are active low and may be asserted
+asynchronously. Each is synchronized inside the block for assertion and for release alike. A reset must stay low for
+at least 5 cycles of its own clock, and that clock must run during the reset. The two resets are independent, and the
+chip may assert either alone.
 
-The 64 copies therefore take about 4.6 to 5.9 W. The measured figure is planned from the sign-off power run with the
-activity of the sustained workload.
+The edges count in the domain's own clock, from A0, the first edge that samples the reset low, and B0, the first edge
+that samples it high again. The ports of the domain behave as listed below.
 
-The block's grid has M1 and M2 rails, M5 and M6 straps and wide M8 and M9 straps, and its supply pins are the M9
-straps. The chip feeds them from its bump array, which the block's analysis models as feed points every 50 um along
-each M9 strap.
+============================================  =====================================================================
+Edge                                          At the ports
+============================================  =====================================================================
+A3                                            last edge with a transfer. A request accepted there is lost, and a
+                                              response taken there is delivered
+after A3                                      ready and valid outputs of the domain low
+after B6                                      ready outputs may rise
+B7                                            first transfer, served normally
+============================================  =====================================================================
 
-IR drops of the chip and of the block add, so the limit is shared between the levels. The block's share is 3% of the
-supply on each rail, counted from the M9 feed points to every cell and macro. The chip's own drop, from the bumps and
-package to those feed points, comes on top and must fit the share that remains of the chip's limit. A bump pitch
-other than 50 um, or feed points that do not lie on the block's M9 straps, changes the block's drop and needs a new
-analysis. The measured block drop is planned to be entered here from the sign-off run.
+The outputs concerned are ``wr_ready``, ``rd_req_ready``, ``rd_rsp_valid``, ``dma_req_ready`` and ``dma_rsp_valid``
+for the core, and ``apb_pready`` for the APB domain. While a valid output is low, the data and error outputs of its
+port are undefined. ``scan_out`` shows the last flop of each chain at all times.
+
+6.2 Core reset alone
+--------------------
+
+The APB domain keeps running. Every request in flight and every response not yet taken is lost, so the DMA issues
+again each request whose response it has not taken. A group accepted less than 220 cycles before A0 may read back
+undefined until it is written again, and every older group is kept with its scale. The block table is kept, and the
+error flags and counters are cleared. While the core is in reset, every APB access to a core register ends with
+``apb_pslverr``, and an access that had already reached the core may have taken effect.
+
+6.3 APB reset alone
+-------------------
+
+The core ports go on undisturbed. The APB access in flight is abandoned, and an abandoned write may or may not take
+effect. ``apb_pready`` stays low during the reset, so an access that the master keeps up through the reset is served
+after the release. The first core access after the reset takes one cycle more than a later one.
+
+The block table is not reset and powers up undefined, so software writes every block table word before it enables
+traffic. The interface, section 9, gives every edge and output.
 
 
-9 Test
+7 Ordering rules
+================
+
+The write, read and DMA ports order their requests by the edge at which each is accepted. The block itself resolves
+a read of a group that a write accepted at the same or an earlier edge, so the chip needs no rule for it. The rules
+that the chip and its software must respect are listed below.
+
+* A read returns a write of the same group only if it is accepted at the same edge as the write or later. A read
+  accepted earlier may return the old or the new group.
+* A DMA spill returns every write accepted before the DMA request or at the same edge. To spill a page with its
+  latest writes, the DMA issues its request no earlier than the edge that accepts the last of them.
+* No write of a page is sent on the write port while a DMA fill of that page is outstanding. A fill is complete when
+  the response of its beat has been taken, and a read of a filled page returns the filled content only if it is
+  accepted after the last fill response of the page.
+* A sequence is quiesced on every port before an APB write changes its block table entries. Requests accepted
+  before the write completes may use the old or the new mapping.
+* After power-up every block table word is written before any traffic.
+
+Read responses and DMA responses each return in request order, one for each request, so the chip needs no tags.
+``rd_rsp_ready`` and ``dma_rsp_ready`` may change in every cycle. The interface, section 8, gives the outcome of every
+case in which requests meet.
+
+
+8 Test
 ======
 
-The block has 16 scan chains, with ``scan_in[n]`` and ``scan_out[n]`` for chain n. Chains 0 to 14 are clocked by
-``clk`` and chain 15 by ``apb_clk``. In mode ``shift`` both clocks run at 10 ns with ``scan_en`` at 1. The flops of
-the reset and clock-crossing synchronizers are not scanned, and the chip holds both resets released during shift and
-capture. Each chain inverts its data at every flop. The stitch step writes a chain list, with each chain's ports,
-domain, length and flop order, and it is planned to be handed over with the netlist for pattern generation. The
-interface, section 10, gives the chain assignment.
+The block has full scan with 16 chains. ``scan_in[n]`` feeds chain n and ``scan_out[n]`` ends it. Chains 0 to 14 are
+clocked by ``clk`` and chain 15 by ``apb_clk``, so no chain crosses a domain. ``scan_en`` at 1 selects the scan path
+of every scan flop and opens every clock gate. In mode ``shift`` both clocks run at 100 MHz, and the scan ports have
+3 ns of external delay. The chip holds both resets released during shift and capture, because the flops of the reset
+and crossing synchronizers are in no chain.
+
+The chain lengths of run r10 are listed below, with the time that a full shift takes at 100 MHz.
+
+================  ============  ==========  ==============  =====================================
+Chains            Clock         Flops       Shift time      Ports
+================  ============  ==========  ==============  =====================================
+0, 10 to 12       ``clk``       795 each    7.95 us         ``scan_in[n]``, ``scan_out[n]``
+1 to 9, 13, 14    ``clk``       794 each    7.94 us         ``scan_in[n]``, ``scan_out[n]``
+15                ``apb_clk``   77          0.77 us         ``scan_in[15]``, ``scan_out[15]``
+================  ============  ==========  ==============  =====================================
+
+The chains hold 11,991 flops in all.
+
+Every scan flop passes its data on inverted, so a value shifted through a chain of n flops leaves it inverted n
+times. ``make views`` hands over the stitch's chain list with the netlist, which gives each chain's ports, domain,
+length and flop order for pattern generation.
+
+
+9 Power and IR drop
+===================
+
+9.1 Power
+---------
+
+The block takes 59.85 mW at TT on the testbench's sustained workload, at 1.125 GHz with both ports moving one group
+per cycle (sign-off power run on the layout of run r07). This is an estimate, because the SRAMs' power comes from
+their typical-only views. The 64 copies therefore take about 3.8 W.
+
+9.2 IR drop
+-----------
+
+The block's grid has its supply pins on M9 straps, and the chip feeds them from its bump array. The block's analysis
+models the bumps as feed points every 50 um along each M9 strap, 52 on each net. A bump pitch other than 50 um, or
+feed points that do not lie on the block's M9 straps, changes the block's drop and needs a new analysis.
+
+The static drops of the chip and of the block add, and the chip's budget is 3% of the supply on each rail. The block's
+share is its drop from the M9 feed points to every cell and macro. The figures of run r07 are listed below, at the
+sustained workload's power and the 0.7 V supply of TT.
+
+=======  ===============  ===================  =====================================
+Rail     Block drop       Share of 3%          Left to the chip, bumps to M9
+=======  ===============  ===================  =====================================
+VDD      14.8 mV (2.11%)  70%                  6.2 mV (0.89%)
+VSS      16.1 mV (2.29%)  76%                  4.9 mV (0.71%)
+=======  ===============  ===================  =====================================
+
+These drops are estimates, because they rest on the SRAMs' typical-only power. The block draws about 85 mA on each
+rail, so the chip has about 58 mOhm for the bump, the package and its own grid on the worse rail.
+
+The block should keep a smaller share. The block's figure assumes ideal feed points, so all of the bump and package
+resistance comes out of the chip's 0.71%, and a chip with 64 copies feeds them all through one package. A share of
+2% or less on each rail would leave the chip 1%. The block's drop of the final layout is to be measured by its
+sign-off run, which replaces the figures above.
+
+
+10 Hand-off views
+=================
+
+``make views`` builds the views from the final database into build/views. No view is committed. The files are listed
+below.
+
+=============================  ======================================================================================
+File                           Contents and use
+=============================  ======================================================================================
+pongola_kvc.gds                routed and filled layout, merged with the macros' layouts
+pongola_kvc.v                  netlist of the final database, with scan flops, clock gates and the clock tree, without
+                               fill and tap cells
+pongola_kvc.lef                abstract with the outline, every signal pin on its edge and layer, VDD and VSS as their
+                               M9 straps, and obstructions over the whole outline on M1 to M8
+pongola_kvc_ss.lib             timing model at SS (0.63 V, 100 C), for setup at the chip level
+pongola_kvc_ff.lib             timing model at FF (0.77 V, 0 C), for hold at the chip level
+pongola_kvc_ss.spef            parasitics of the routed block
+pongola_kvc_ff.spef            the same extraction under the FF name, since the kit has one set of extraction rules
+pongola_kvc_func.sdc           constraints of mode ``func`` as sign-off reads them
+pongola_kvc_shift.sdc          constraints of mode ``shift`` as sign-off reads them
+insertion_delay_ss.rpt         insertion delay report at SS (section 5)
+insertion_delay_ff.rpt         insertion delay report at FF
+pongola_kvc_scan_chains.txt    chain list of the scan stitch (section 8)
+=============================  ======================================================================================
+
+The LEF abstract obstructs the whole outline on M1 to M7, where the block routes its signals, and on M8, which
+carries its supply straps. Only an opening of two track pitches around each signal pin is left free, so that the chip
+can reach every pin along its layer from outside the block and cannot route through it. M9 carries only the supply
+pins. In a trial, a small chip was routed on M2 to M7 around the abstract of run r10's clocked database. Its nets
+reached pins on all four edges, among them two neighbouring pins 96 nm apart on M4, without a routing violation, and
+two nets from edge to edge went around the outline.
+
+Each Liberty view is written in a session that holds only its own corner, from constraints that set no driving cell
+and no case analysis. A view written with several corners loaded gets the slow clock to output at every corner and
+hides hold misses at the chip level. A driving cell on the clock pin would add its delay to every arc, 34 to 42 ps
+at SS on the database of section 5. Every input has a setup and a hold arc against ``clk`` or ``apb_clk``, and every
+output a clock to output arc, the scan ports included. ``scan_en`` has arcs against both clocks, and the chip holds
+it constant when it times mode ``func``. The twelve reserved bits of ``apb_pwdata`` reach no cell and have no arc.
+The arcs are nominal, without derates or uncertainty, which the chip applies itself. The cell's area is the die's,
+and the supply pins are left to the LEF, as in the kit's macro views.
+
+
+11 Estimates
+============
+
+The SRAM macros have typical-only views, and the figures in these notes that rest on them are estimates. They are
+the following:
+
+* the block's power (section 9.1) and its IR drop (section 9.2), which take the SRAMs' power from those views,
+* the arrivals at the SRAM clock pins (section 5), which take the pins' capacitance from the typical view at SS and FF.
+
+No port path passes an SRAM, so the arcs of the Liberty views and the port budgets do not rest on the SRAMs' views.

@@ -474,7 +474,9 @@ DMA scale access                     the macro, after every dirty copy of the wo
 
 A fetched word loads the read scale register of its half in R5. If the word was written while the fetch was in the
 channel, the register is left invalid, unless the word is written again in that R5 cycle, when it takes the written
-word. Reads of a page in order need two side-table fetches for every 16 groups.
+word. The same written fetch is not forwarded from R5 to a read in R3, which then fetches the word itself, because the
+macro sampled the word before the write and the side-table write replaced only the byte of the read that fetched it.
+Reads of a page in order need two side-table fetches for every 16 groups.
 
 7.5 Updates on a side-table write
 ---------------------------------
