@@ -17,7 +17,8 @@ that a bench test is pending, and a layout figure that is not yet measured is ma
 runs are listed in the specification, section 14.2. No bench or layout result is recorded here.
 
 The read pipeline was lengthened from 7 to 8 stages to fix C5 (section 5). The number of data banks was set to six
-after the first synthesis. Neither change of the architecture has had a separate review.
+after the first synthesis. Both changes were later read against the requirements, the specification and the
+interface, on the same terms, and the findings are listed in section 7.
 
 
 2 Ordinary operation
@@ -346,3 +347,48 @@ section 14.2. The design has the fixes of M10 and M12. M13 corrects a derived bo
        No change of the RTL is needed.
      - Murphi ``merge_hold_bound`` (two words), bench run ``core_reset`` (every round checks the window of 220
        cycles)
+
+
+7 Review of the architecture changes
+====================================
+
+The read pipeline of 8 stages, the six banks with their mapping of the leftover groups, and the three bank columns
+were read against the requirements and the specification. The read latency, the credit loop, the read-after-write
+window, the bounds of the 4-cycle rule, the six-bank mapping, the DMA beat mapping, the bank-parity argument and the
+budgets were recomputed without a fault. The findings are listed below, each with the test or run that was added for
+it and run on the design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or why none is needed
+     - Covered by
+   * - R1
+     - A read in R3 takes the fetch of the read in R5, which the plan never disqualifies. Word K holds the key scales
+       of tokens 4 and 5 of one page. Write w1 (token 5, group 2) merges into MR and leaves K dirty. Read A (token 4,
+       group 0) fetches K, and the macro samples K before MR's write-back, which is granted while A's fetch is in the
+       channel and patches only A's byte. Read C (token 5, group 2), held in R1 by the hazard, reaches R3 two cycles
+       later and takes A's fetched word without w1's byte. K then leaves MR and WB before C reaches R6, and C returns
+       w1's data with the old scale.
+     - serious
+     - None needed. The design disqualifies the forward from R5 when a side-table write was granted while that fetch
+       was in the channel, and the read in R3 then fetches the word itself. The specification now states the rule
+       (section 7.4).
+     - bench run ``contention`` (the exact sequence, with acceptance and response edges checked; it fails on a copy
+       of the RTL without the disqualification)
+   * - R2
+     - The floorplan section of the specification gave a height of 182.25 um and a 14.25 um spine, where the built
+       block has 188.19 um and 20 um, and it put R5 in the east region instead of beside the banks.
+     - minor
+     - Section 12.1 describes the built floorplan and derives the outline at RTL freeze.
+     - run r10 (the layout of that floorplan), floorplan check
+   * - R3
+     - The merge hold also stops the write skid buffer at the west edge, about 216 um from MR, but the budget of the
+       hold's fanout counted only the gates of W1 to W3. At 0.7 ps/um that reach takes about 150 ps of its 270 ps.
+     - risk, not shown failing
+     - Section 13.1 takes the skid buffer into the budget. No change of the RTL.
+     - routed slack of the skid buffer's enable paths at SS, reported in the record of run r10
