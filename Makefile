@@ -266,7 +266,10 @@ layout-checks-test:
 	expect_failure "off the 53% target" $(LAYOUT_PYTHON) scripts/utilization.py tests/cases/layout_overfull.def && \
 	expect_failure "SLVT share over the limit" $(LAYOUT_PYTHON) scripts/slvt_share.py tests/cases/layout_slvt_heavy.def && \
 	expect_failure "Clock tree not built" tclsh scripts/insertion_delay.tcl -odb $(LAYOUT)/3_place.odb \
-	    -sdc constraints/func.sdc -report $(CHECKS)/cases/insertion_delay_placed.rpt -work $(CHECKS)/cases/insertion_delay
+	    -sdc constraints/func.sdc -report $(CHECKS)/cases/insertion_delay_placed.rpt -work $(CHECKS)/cases/insertion_delay && \
+	$(LAYOUT_PYTHON) tests/cases/signal_wire_m8.py $(LAYOUT)/3_place.odb $(CHECKS)/cases/signal_wire_m8.odb && \
+	expect_failure "signal net wr_valid is routed on \['M8'\]" $(LAYOUT_PYTHON) scripts/floorplan_check.py \
+	    --config flow/config.mk --odb $(CHECKS)/cases/signal_wire_m8.odb
 
 # The database in ODB with a delay chain ahead of its tree must miss the
 # limit. This tells a bad tree apart only while the database itself meets it.
