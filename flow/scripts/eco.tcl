@@ -25,7 +25,20 @@ proc eco_report { label } {
     report_tns -digits 1
 }
 
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+# Timing reads extracted parasitics only through a SPEF, and each corner
+# needs its own copy read, or the fast corner keeps the estimates
+define_process_corner -ext_model_index 0 X
+
+proc routed_parasitics {stem} {
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    set spef $::env(RESULTS_DIR)/$stem.spef
+    write_spef $spef
+    foreach corner {slow fast} {
+        read_spef -corner $corner $spef
+    }
+}
+
+routed_parasitics 5_2_eco_before
 eco_report "before repair (routed parasitics)"
 
 # ----------------------------------------------------------------------------
@@ -111,7 +124,7 @@ global_route -end_incremental
 set_thread_count $::env(NUM_CORES)
 detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1
 
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+routed_parasitics 5_2_eco_after
 eco_report "after repair (routed parasitics)"
 
 orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
