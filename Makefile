@@ -126,6 +126,11 @@ CI_FLOW_CORES    := 9
 CI_SIGNOFF_CORES := 6
 CI_LAYOUT_PARTS  := ci-place ci-early floorplan-check layout-checks-test
 
+# CI skips the flow's metric reports, which it never reads. They take about
+# a quarter of the time up to placement and change nothing in the placed
+# block.
+CI_PLACE_ARGS    := SKIP_REPORT_METRICS=1
+
 .PHONY: ci ci-function ci-layout ci-early
 
 # ci_part name, command: runs the command and records its result and time
@@ -165,7 +170,7 @@ ci-function:
 # Without a placed block none of them can run, and each is listed as failed.
 ci-layout:
 	@mkdir -p $(CI_BUILD)
-	@$(call ci_part,place,$(MAKE) --no-print-directory place)
+	@$(call ci_part,place,$(MAKE) --no-print-directory place $(CI_PLACE_ARGS))
 	@for part in $(CI_LAYOUT_PARTS); do \
 	    if grep -q "^place PASS" $(CI_PARTS); then \
 	        ( $(call ci_part,$$part,$(MAKE) --no-print-directory $$part > $(CI_BUILD)/$$part.log 2>&1) ) & \
