@@ -240,7 +240,8 @@ fixed in the specification.
 The Murphi models of the specification, section 14.2, were run with ``make model``. Each run that switches a fix off
 must find a counterexample, and each counterexample is listed below with the failing case, whether the design
 handles it, and the test that is to show it at the ports. The results of every run are listed in the specification,
-section 14.2. The design has the fixes of M10 and M12. M13 corrects a derived bound and needs no change of the RTL.
+section 14.2. The design has the fixes of M10, M12, M14, M15 and M16. M13 corrects a derived bound and needs no change of
+the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -289,15 +290,19 @@ section 14.2. The design has the fixes of M10 and M12. M13 corrects a derived bo
      - L1. The design has it.
      - Murphi ``messages_apb_bound``, bench run ``apb_reset``
    * - M7
-     - The prefetch register does not follow side-table writes. It keeps a word captured before a write-back, a later
-       merge of that word takes it, and the youngest copy loses merged bytes.
+     - The prefetch register does not follow side-table writes. A DMA scale fill of a word is granted while a fetch of
+       that word for a write in W4 is in the channel, the write merges into the old fetched word, and the youngest copy
+       loses the filled bytes. Since WB keeps clean copies, a write-back no longer leads to this case, because the
+       written word stays in MR or WB, which come before PF.
      - serious
-     - C1. The design has it.
-     - Murphi ``merge_prefetch_follow``, bench run ``contention``
+     - C1. The prefetch register takes every side-table write to its word, DMA scale writes included. The design has
+       it.
+     - Murphi ``merge_prefetch_follow``, bench run ``contention`` (a prefetched word written back before its merge).
+       A bench test of the DMA fill case is pending.
    * - M8
      - A side-table write issued while a read is in R3 to R5 does not replace the read's byte. The read's fetch or
        register copy is older than the write, MR and WB no longer hold the word in R6, and the read returns the old
-       scale.
+       scale. Since WB keeps clean copies, the counterexample needs three words.
      - serious
      - The byte of each read of the word in R3 to R5 takes the written value. The design has it.
      - Murphi ``merge_read_forward``, bench run ``contention`` (tail-page reads against write-backs)
@@ -338,15 +343,44 @@ section 14.2. The design has the fixes of M10 and M12. M13 corrects a derived bo
      - Murphi ``merge_dma_rank``, bench run ``dma`` (scale spill of a word that the write port rewrites in every cycle
        while reads of another page take the side table; answered within 320 cycles)
    * - M13
-     - The merge hold of one write was bounded at 11 cycles. A forced write-back of the other word can take the first
-       gap of the 4-cycle rule ahead of the fetch, and the model holds one write in W5 for 15 cycles with two words in
-       play. With three words forced write-backs of MR and WB can both come first, 22 cycles. The core reset window of
-       120 cycles, derived from 11, was too short.
+     - The merge hold of one write was bounded at 11 cycles. Forced write-backs of MR and WB both rank above the fetch,
+       and each can take a gap of the 4-cycle rule first. With three words in play the model holds one write in W5 for
+       22 cycles, with MR and WB holding the other two words dirty. The forced write-back of WB, the forced write-back
+       of MR and the fetch take the gaps at cycles 18, 25 and 32. With two words the model holds a write for 13
+       cycles. The core reset window of 120 cycles, derived from 11, was too short.
      - minor
      - The bound is 22 cycles and the loss window of 220 cycles is derived from it (specification, sections 3 and 9.3).
        No change of the RTL is needed.
-     - Murphi ``merge_hold_bound`` (two words), bench run ``core_reset`` (every round checks the window of 220
-       cycles)
+     - Murphi ``merge_hold_bound`` and ``merge_hold_reached`` (two words, 13 cycles), ``merge_hold_three`` and
+       ``merge_hold_three_reached`` (three words, 22 cycles), bench run ``core_reset`` (every round checks the window
+       of 220 cycles)
+   * - M14
+     - The read in R3 takes the fetch of the read in R5 although the word was written while that fetch was in the
+       channel. With three words, read A fetches word K while MR holds K dirty, and MR's write-back of K is granted
+       after the macro has sampled A's fetch, so it replaces only A's byte. Read C of another byte of K reaches R3 two
+       cycles later and takes A's fetched word. K then leaves MR and WB before C reaches R6, and C returns the data of
+       the earlier write with the previous scale. This is finding R1 (section 7) on the specification as written.
+     - serious
+     - The read in R3 skips the fetch of the read in R5 when its word was written while that fetch was in the channel,
+       and takes the next source (specification, section 7.4). The design has it.
+     - Murphi ``merge_stale_fetch`` and ``merge_three_word_reads``, bench run ``contention`` (the overtaken scale
+       fetch of R1)
+   * - M15
+     - An early fetch replaces a prefetched word that W3 still needs. Word 2 is in W2, word 1 in W3 with its fetch
+       arriving in PF, and word 0 in W4, held in MR. The early fetch of word 2 replaces PF. In the next cycle the write
+       of word 1 in W4 needs a fetch, which waits behind the early fetch in the channel, so the early fetch delays a
+       later write.
+     - minor
+     - The early fetch waits while PF's word is still needed by W3 (specification, section 7.3). The design has it,
+       since its early fetch is not made while PF holds the word of the write in W3 and MR does not.
+     - Murphi ``merge_early_wait`` and ``merge_early_delay``. A bench test is pending.
+   * - M16
+     - A DMA scale fill leaves the old word as a clean copy in WB. That copy is then the youngest copy of the word,
+       and it lacks the filled bytes.
+     - serious
+     - A DMA scale write drops the WB copy of its word, and so is a clean MR word moving to WB in that cycle
+       (specification, section 7.5). The design has it.
+     - Murphi ``merge_dma_drop`` and ``merge_dma``. A bench test is pending.
 
 
 7 Review of the architecture changes
@@ -376,10 +410,11 @@ it and run on the design.
        w1's data with the old scale.
      - serious
      - None needed. The design disqualifies the forward from R5 when a side-table write was granted while that fetch
-       was in the channel, and the read in R3 then fetches the word itself. The specification now states the rule
-       (section 7.4).
+       was in the channel, and the read in R3 then takes its next source, the fetch of the read in R4 or a fetch of its
+       own. The specification now states the rule (section 7.4).
      - bench run ``contention`` (the exact sequence, with acceptance and response edges checked; it fails on a copy
-       of the RTL without the disqualification)
+       of the RTL without the disqualification), Murphi ``merge_stale_fetch`` (a counterexample on the specification
+       as written) and ``merge_three_word_reads`` (passes with the skip)
    * - R2
      - The floorplan section of the specification gave a height of 182.25 um and a 14.25 um spine, where the built
        block has 188.19 um and 20 um, and it put R5 in the east region instead of beside the banks.
@@ -392,3 +427,12 @@ it and run on the design.
      - risk, not shown failing
      - Section 13.1 takes the skid buffer into the budget. No change of the RTL.
      - routed slack of the skid buffer's enable paths at SS, reported in the record of run r10
+   * - R4
+     - The specification made the early fetch only for a write whose page was found in the translation register in
+       W1. The design also makes it for a write whose translation missed, once W2 is held and has captured the block
+       table entry in its own register.
+     - minor
+     - The specification was brought to the design (section 7.3). The entry then comes from a register, so the block
+       table output stays off the path. No change of the RTL.
+     - Murphi ``merge_early_reads``, ``merge_early_other``, ``merge_hold_bound`` and ``merge_early_delay``, which
+       choose in every cycle whether the page of the write in W2 is known

@@ -166,9 +166,10 @@ drain for a waiting DMA scale access           skid buffer and W1 to W3, W4 take
 The merge hold bound is set by the side table. A forced write-back of MR and one of WB both rank above the fetch, and
 each can take one gap of the 4-cycle rule. The first gap comes after at most 6 lost cycles. The merge unit's count
 then starts again, so each further gap reaches the side table 7 cycles after the one before. The fetched word is on
-the macro output 2 cycles after its grant, so the merge takes place after at most 6 + 7 + 7 + 2 = 22 held cycles. With
-two words in play only one forced write-back can come first, and the merge-pipeline model confirms 6 + 7 + 2 = 15. No
-write is held in one stage for more than 15 cycles there, and a limit of 14 fails (section 14.2).
+the macro output 2 cycles after its grant, so the merge takes place after at most 6 + 7 + 7 + 2 = 22 held cycles. The
+merge-pipeline model reaches this bound with three words in play, and a limit of 21 fails (section 14.2). With two words
+a word that has been loaded is never dropped from MR and WB, so a write waits for a source word only before the first
+fetch of its word. The model finds at most 13 held cycles in one stage there, and a limit of 12 fails.
 
 A stage that goes on while an earlier one waits takes a bubble. A write in W4 that wins its bank while the pipeline
 is held keeps its grant and does not ask again. The holds act through the enables of the stages' clock gates.
@@ -436,13 +437,16 @@ Order  Request                      Condition
 
 A fetch is made for the word of W5 if W5 misses MR, WB and PF, or else of W4, or else of W3, provided the word is not
 that of an older stage. A new fetch waits while the previous one is still in the channel, and while PF's word is
-still needed by W4 or W5.
+still needed by W4 or W5. A fetch for the word of W5 does not wait for PF's word, because no write behind W5 can move
+before W5 merges.
 
 The early fetch takes the side table only in a cycle that the read, requests 1 to 5 and a DMA access able to go all
 leave free, and a cycle in which it does not get the table is not a lost cycle of the 4-cycle rule. It is made only
-for a write whose physical page was found in the translation register in W1, which keeps the block table output off
-this path. It also waits while PF's word is still needed by W3. A fetch granted in W2 is one cycle ahead of one from
-W3, so its write reaches W5 without a hold, where a fetch from W3 that loses the side table once holds the merge.
+for a write whose physical page is held in a register, which keeps the block table output off this path. The page was
+found in the translation register in W1, or after a miss a held W2 has captured the block table entry at the end of its
+first cycle. A write that is to be dropped makes no early fetch. The early fetch also waits while PF's word is still
+needed by W3. A fetch granted in W2 is one cycle ahead of one from W3, so its write reaches W5 without a hold, where a
+fetch from W3 that loses the side table once holds the merge.
 
 MR is written back once its dirty age reaches 8 even while bytes keep hitting it, and WB once its own age reaches 8.
 This bounds the time that a scale byte stays outside the macro. A byte merged at edge M is in the macro by edge M + 23
@@ -450,9 +454,13 @@ at the latest, which the merge-pipeline model confirms with reads of other words
 (section 14.2). The bound is 8 cycles of age, up to 6 lost cycles until the first gap, which a forced write-back of
 the other word can take, 7 more cycles until the next gap and 2 cycles through the channel.
 
-The merge-pipeline model keeps only dirty words in WB and makes no early fetch. Neither feature is model-checked, and
-the bounds of this section and of section 3 come from the model without them. A clean word makes no request and the
-early fetch takes only a free cycle, so neither takes a side-table cycle from another request.
+The early fetch never holds a later write. It is granted only when no write in W3 to W5 needs a fetch, and no copy of
+their words is lost in that cycle. A merge from PF keeps PF needed, so the early fetch is not made, and a merge from WB
+swaps the two words. No DMA access is granted in that cycle either. A fetch for W3 to W5 therefore never waits behind
+an early fetch in the channel. An early fetch can replace a PF word that a write in W1 will need, and that write then
+fetches its word like any other write, within the bounds of section 3. A clean word makes no request and the early
+fetch takes only a free cycle, so no write-back and no DMA access waits for either. The merge-pipeline model finds no
+fetch held behind an early fetch with three words (section 14.2).
 
 7.4 Youngest copy
 -----------------
@@ -464,7 +472,8 @@ first.
 Consumer                             Sources, youngest first
 ===================================  ==================================================================================
 Read in R3                           a side-table write issued in that cycle, the read scale register of its half, the
-                                     fetch of the read in R5, the fetch of the read in R4, a fetch of its own
+                                     fetch of the read in R5 unless its word was written while that fetch was in the
+                                     channel, the fetch of the read in R4, a fetch of its own
 Read in R4 and R5                    a side-table write to its word replaces the byte
 Read in R6                           MR, then WB, when they hold the word, clean or dirty, over the byte carried from
                                      R3 to R5
@@ -474,9 +483,12 @@ DMA scale access                     the macro, after every dirty copy of the wo
 
 A fetched word loads the read scale register of its half in R5. If the word was written while the fetch was in the
 channel, the register is left invalid, unless the word is written again in that R5 cycle, when it takes the written
-word. The same written fetch is not forwarded from R5 to a read in R3, which then fetches the word itself, because the
-macro sampled the word before the write and the side-table write replaced only the byte of the read that fetched it.
-Reads of a page in order need two side-table fetches for every 16 groups.
+word. For the same reason the read in R3 skips the fetch of the read in R5 when its word was written while that fetch
+was in the channel, and takes the next source. The fetched word lacks the written byte, and only the byte of the read in
+R5 was replaced (section 7.5). A stale fetch of the read in R4 cannot occur, because a write issued while that fetch is
+in the channel is the youngest source of the read in R3. Without the skip, the merge-pipeline model returns a stale
+scale with three words, once MR and WB have dropped the word before the read reaches R6 (section 14.2). Reads of a page
+in order need two side-table fetches for every 16 groups.
 
 7.5 Updates on a side-table write
 ---------------------------------
@@ -756,16 +768,16 @@ The core is 268.49 um wide and 188.19 um high at six banks, with the short edges
 2.16 um margin on every side (272.81 x 192.51 um, 52,518 um2). The regions follow the data flow from west to east and
 are listed below, with x and y from the lower left corner of the core.
 
-==================  ===============  ===============  ===========================================================
-Region              x (um)           y (um)           Contents
-==================  ===============  ===============  ===========================================================
-West                0 to 45.37       0 to 188.19      write skid buffer, W1 to W3, quantizer
-Bank column A       45.37 to 133.87  0 to 188.19      banks 0 to 3 as two facing pairs around channel A
-Center              133.87 to 167.87 0 to 188.19      side table (south), block table (north), W4, R2, R3, merge unit
-Bank column B       167.87 to 223.12 0 to 188.19      banks 4 and 5, facing east across channel B
-East                223.12 to 268.49 0 to 188.19      R1, R7, response buffer, read skid buffer
-Spine               45.37 to 223.12  84 to 104.16     R6, east-west buses between the bank rows
-==================  ===============  ===============  ===========================================================
+==================  ================  ===============  ===============================================================
+Region              x (um)            y (um)           Contents
+==================  ================  ===============  ===============================================================
+West                0 to 45.37        0 to 188.19      write skid buffer, W1 to W3, quantizer
+Bank column A       45.37 to 133.87   0 to 188.19      banks 0 to 3 as two facing pairs around channel A
+Center              133.87 to 167.87  0 to 188.19      side table (south), block table (north), W4, R2, R3, merge unit
+Bank column B       167.87 to 223.12  0 to 188.19      banks 4 and 5, facing east across channel B
+East                223.12 to 268.49  0 to 188.19      R1, R7, response buffer, read skid buffer
+Spine               45.37 to 223.12   84 to 104.16     R6, east-west buses between the bank rows
+==================  ================  ===============  ===============================================================
 
 Column A is two banks of 33.25 um with a 22 um channel between them, 88.5 um in all. Column B holds one bank in each
 row with its 22 um channel on the east side, 55.25 um in all, and the channel opens into the east region. Each
@@ -979,73 +991,102 @@ committed data with the scale of the same write, that responses keep request ord
 accepted before it, that an APB access completes on its own acknowledge, and that no state with work left is stuck. It
 leaves out cycle timing, the 4-cycle rule (every enabled step is taken eventually) and other groups.
 
-The second follows the merge unit cycle by cycle, with W3 to W5, R3 to R6, MR, WB, the prefetch register, a read
-scale register, the side-table channel and output register, DMA scale requests with their ordering wait, the wait
-counters of the 4-cycle rule with their gaps, and the drain. Two side-table words of two bytes stand for the words
-that a token pair moves between, and one byte of one bit carries a value. Reads of other words take the side table to
-stand for attention reading elsewhere. Each firing is one cycle with the stalls and forwarding paths of sections 3, 4,
-5.1 and 7 and no others. It checks that the youngest copy of every word holds every merged byte, that every read
-returns the scale of the group that it reads, that a DMA spill returns the current word, that no clean copy differs
-from the macro, and the time bounds of sections 3, 5.1 and 7.3.
+The second follows the merge unit cycle by cycle, with W2 to W5, R3 to R6, MR, WB with its clean copies, the prefetch
+register with the early fetch, a read scale register, the side-table channel and output register, DMA scale requests
+with their ordering wait, the wait counters of the 4-cycle rule with their gaps, and the drain. Two side-table words of
+two bytes stand for the words that a token pair moves between, and up to two more words for the next pairs. One byte
+of one bit carries a value. Reads of other words take the side table to stand for attention reading elsewhere. Each
+firing is one cycle with the stalls and forwarding paths of sections 3, 4, 5.1 and 7 and no others. It checks that the
+youngest copy of every word holds every merged byte, that every read returns the scale of the group that it reads, that
+a DMA spill returns the current word, that no clean copy in MR, WB, PF or the read scale register differs from the
+macro, that no fetch waits behind an early fetch, and the time bounds of sections 3, 5.1 and 7.3.
 
 To finish each run within five minutes, the merge-pipeline model leaves out the following.
 
-* Writes enter at W3 and reads at R3. W1, W2, R1, R2 and the block table are not modelled, and the read-after-write
-  hazard is a rule on which reads may be in R3.
+* Writes enter at W2 in the runs with the early fetch and at W3 in the others, and reads enter at R3. W1, R1, R2 and
+  the block table are not modelled, and the read-after-write hazard is a rule on which reads may be in R3. Whether the
+  page of the write in W2 is known is chosen in every cycle, which allows more than the design.
 * Bank conflicts come only from a read in R3, not from DMA data beats. The DMA makes one side-table access for each
   request, not four for a beat.
 * One read scale register serves both words, as the two words of one half would.
-* The data runs with reads of other words or with DMA use a forced write-back age of 3 or 2 instead of 8, which keeps
-  the forced and the free write-backs but not every cycle between them. The run with reads of both modelled bytes uses
-  8.
-* A third word appears only in one data run and in the eviction run. The time bounds are checked in runs of their own,
-  each without the traffic that does not bear on it, and the hold bound with two words only.
+* The data runs with reads of other words, with three words or with DMA use a forced write-back age of 3 or 2 instead
+  of 8, which keeps the forced and the free write-backs but not every cycle between them. The run with reads of both
+  bytes of two words uses 8.
+* W2 and the early fetch are left out of the data runs with three words, with DMA, of the byte bound, of the DMA
+  ranking and of the three-word hold bound. With them these runs did not finish in five minutes (about 19 million
+  states with reads of other words at an age of 3 and with DMA, and 29 million for the three-word hold bound, when
+  stopped). The byte bound with the early fetch passed once in 265 seconds and is left out to keep a margin. The early
+  fetch is checked with reads of both bytes at an age of 3, with reads of other words at an age of 2 without bank
+  conflicts, and in the two-word hold bound.
+* The time bounds are checked in runs of their own, each without the traffic that does not bear on it. The hold bounds
+  and the early-fetch check carry no scale value, since no control decision depends on one. The early-fetch check runs
+  with three words. A run with four words was stopped after 300 seconds (about 26 million states) without a result.
 * The time bound of a DMA scale access after its ordering wait is not checked, because that run does not finish in five
   minutes. The model checks instead that an access that has waited 8 cycles is urgent or drains.
 
 Where a fix of the design is switched off, a run of its own must find the counterexample that the fix removes. The
 findings are listed in the Pongola-KVC design review, section 6. The runs without error check the following: reads
-of both bytes of one word (``merge_reads``), reads of other words taking the side table (``merge_other_reads``), three
-words in MR, WB and the fetch (``merge_three_words``), DMA scale spills and fills (``merge_dma``), a merged byte in the
-macro within 23 cycles (``merge_byte_bound``), no write held in one stage for more than 15 cycles
-(``merge_hold_bound``), a waiting DMA access urgent or draining after 8 cycles (``merge_dma_ranked``), and the
-clearing of the read scale register and of MR that the plan had instead of loading them (``merge_scale_register_clear``
-and ``merge_dma_clear``). The results of ``make model`` are listed below, each run on four threads of a development
-machine shared with other work. A run that finds a counterexample stops at the first one, so its state count varies
-from run to run with the timing of the threads.
+of both bytes of one word without and with the early fetch (``merge_reads`` and ``merge_early_reads``), reads of other
+words taking the side table without and with it (``merge_other_reads`` and ``merge_early_other``), three words in MR,
+WB and the fetch (``merge_three_words``), reads of both bytes with three words (``merge_three_word_reads``), DMA scale
+spills and fills (``merge_dma``), a merged byte in the macro within 23 cycles (``merge_byte_bound``), no write held in
+one stage for more than 13 cycles with two words (``merge_hold_bound``) or 22 cycles with three (``merge_hold_three``),
+a waiting DMA access urgent or draining after 8 cycles (``merge_dma_ranked``), no fetch held behind an early fetch
+(``merge_early_delay``), and the clearing of the read scale register and of MR that the plan had instead of loading
+them (``merge_scale_register_clear`` and ``merge_dma_clear``). ``merge_hold_reached`` and ``merge_hold_three_reached``
+set the limit one cycle lower and find a write held that long.
+
+The results of one full run of the Murphi target of ``make model`` are listed below. Every run gave its expected
+result, and the whole run took 45 minutes 21 seconds. Each run used four threads of a development machine shared with
+an eight-thread layout run, and run times vary by up to about 40% with that load. The slowest run,
+``merge_dma_ranked``, stays 63 seconds under the limit of five minutes. A run that finds a counterexample stops at the
+first one, so its state count varies from run to run with the timing of the threads.
 
 ==========================  ==============  =======  =========  ===========  ========
 Run                         Result          Finding  States     Rules fired  Time (s)
 ==========================  ==============  =======  =========  ===========  ========
-messages_traffic            no error                 3,768,960  19,958,236   12
-messages_apb                no error                 5,647,688  28,122,906   14
-messages_held_read          counterexample  M1       73,030     221,944      under 1
-messages_dropped_write      counterexample  M2       908,464    3,692,369    2
+messages_traffic            no error                 3,768,960  19,958,236   9
+messages_apb                no error                 5,647,688  28,122,906   12
+messages_held_read          counterexample  M1       3,996      9,547        under 1
+messages_dropped_write      counterexample  M2       1,652,942  6,761,600    3
 messages_dma_order          counterexample  M3       77         105          under 1
-messages_dma_dirty          counterexample  M4       1,288      2,877        under 1
-messages_dma_merge          counterexample  M5       7,064      17,859       under 1
-messages_apb_bound          counterexample  M6       3,774      10,248       under 1
-merge_reads                 no error                 1,532,492  11,595,400   131
-merge_other_reads           no error                 1,478,492  12,405,298   115
-merge_three_words           no error                 2,181,650  15,100,188   147
-merge_dma                   no error                 1,714,898  11,323,676   127
-merge_byte_bound            no error                 1,871,158  10,228,316   113
-merge_hold_bound            no error                 2,272,668  16,573,450   163
-merge_dma_ranked            no error                 2,181,360  11,760,090   134
-merge_scale_register_clear  no error                 1,671,100  12,575,436   138
-merge_dma_clear             no error                 1,723,206  11,371,536   146
-merge_prefetch_follow       counterexample  M7       738,701    4,153,659    39
-merge_read_forward          counterexample  M8       8,192      27,305       under 1
-merge_forced_write_back     counterexample  M9       778,674    3,960,025    54
-merge_carry_age             counterexample  M10      397,579    1,876,967    25
-merge_evict_hold            counterexample  M11      144,371    466,858      5
-merge_dma_rank              counterexample  M12      93,759     258,302      4
+messages_dma_dirty          counterexample  M4       2,243      5,244        under 1
+messages_dma_merge          counterexample  M5       5,705      14,751       under 1
+messages_apb_bound          counterexample  M6       4,951      12,249       under 1
+merge_reads                 no error                 1,551,333  12,447,748   75
+merge_early_reads           no error                 1,277,929  10,003,935   59
+merge_other_reads           no error                 1,662,968  14,835,640   80
+merge_early_other           no error                 2,768,610  22,660,624   119
+merge_three_words           no error                 2,725,187  19,660,497   110
+merge_three_word_reads      no error                 2,424,304  23,093,974   194
+merge_dma                   no error                 2,114,934  15,599,208   212
+merge_byte_bound            no error                 2,005,442  11,266,567   67
+merge_hold_bound            no error                 637,758    3,626,122    21
+merge_hold_three            no error                 2,060,000  10,826,638   96
+merge_dma_ranked            no error                 2,673,176  15,953,036   237
+merge_early_delay           no error                 1,799,888  10,935,376   80
+merge_scale_register_clear  no error                 1,693,251  13,559,222   86
+merge_dma_clear             no error                 2,145,468  15,822,332   184
+merge_hold_reached          counterexample  M13      521,074    2,713,652    19
+merge_hold_three_reached    counterexample  M13      2,017,072  10,369,539   72
+merge_prefetch_follow       counterexample  M7       11,545     21,993       under 1
+merge_read_forward          counterexample  M8       468,984    2,212,633    16
+merge_forced_write_back     counterexample  M9       1,134,876  5,793,321    40
+merge_carry_age             counterexample  M10      395,236    1,891,323    13
+merge_evict_hold            counterexample  M11      176,532    581,942      3
+merge_dma_rank              counterexample  M12      151,199    432,244      5
+merge_stale_fetch           counterexample  M14      543,134    2,488,260    17
+merge_early_wait            counterexample  M15      105,865    329,553      3
+merge_dma_drop              counterexample  M16      183,606    623,331      7
 ==========================  ==============  =======  =========  ===========  ========
 
 The writer of the models had to settle the following. A read and a write of one byte meet only by the hazard rule of
 section 6.3, so a write of the read's byte never merges between the read's bank sample and its scale select. The dirty
 age follows the word (section 7.2). A DMA request stands behind the writes accepted before it and not behind later
-ones. A DMA scale write loads the clean copies, although clearing them passes as well.
+ones. A DMA scale write loads the clean copies in MR and PF and drops the copy in WB, although clearing MR and PF passes as well. A fetch for W5 may replace PF
+while W4 still needs its word. The page of the write in W2 is chosen in every cycle. The read in R3 skips a stale fetch
+of the read in R5, as the design does, and without it the model finds the stale scale of finding R1 of the design
+review.
 
 14.3 Testbench
 --------------

@@ -12,7 +12,7 @@ include murphi/murphi.mk
 
 .PHONY: model vectors vectors_check model_self_test model_self_test_fails
 
-# Run outside CI: the Murphi runs take about half an hour
+# Run outside CI: the Murphi runs take about 45 minutes
 model: model_self_test model_self_test_fails vectors_check
 	@$(MAKE) --no-print-directory -f model/model.mk MURPHI_BUILD=$(MODEL_BUILD)/murphi murphi
 

@@ -5,16 +5,23 @@
 
 -- One rule firing is one clock cycle. The state holds the registers after a
 -- clock edge. A firing chooses the inputs of the cycle (the write entering
--- W3, the read in R3, a new DMA scale request, a bank lost by W4), forms the
--- cycle's decisions from the registers and the read in R3, and writes the
--- registers of the next edge. R6 is checked at the edge that loads it,
--- against the registers it will select from.
+-- W2, the read in R3, a new DMA scale request, a bank lost by W4, whether the
+-- page of the write in W2 is known), forms the cycle's decisions from the
+-- registers and the read in R3, and writes the registers of the next edge. R6
+-- is checked at the edge that loads it, against the registers it will select
+-- from.
 
 -- Two side-table words of two bytes each stand for the words of one token
--- half that writes and reads move between. No control decision depends on a
--- scale value, so only byte 0 of word 0 carries one, of one bit. Every copy
--- moves whole words, so a byte lost anywhere has a twin trace that loses the
--- tracked byte. Reads of other words stand for the rest of the side table.
+-- half that writes and reads move between, and a third and fourth word for
+-- the next token pairs. No control decision depends on a scale value, so only
+-- byte 0 of word 0 carries one, of one bit. Every copy moves whole words, so a
+-- byte lost anywhere has a twin trace that loses the tracked byte. Reads of
+-- other words stand for the rest of the side table.
+
+-- Writes enter at W2 when the early fetch is modelled and at W3 otherwise.
+-- Whether the page of the write in W2 came from the translation register is
+-- chosen again in every cycle, which covers a page known from the first W2
+-- cycle and one known only after a held first cycle.
 
 const
   FOLLOW_PREFETCH  : true;   -- a side-table write loads a matching prefetch register
@@ -26,15 +33,22 @@ const
   DMA_LOADS_MR     : true;   -- a DMA scale write loads a clean MR copy
   DMA_DRAIN        : true;   -- a DMA access waiting on a dirty word stops writes entering W4
   STICKY_DRAIN     : true;   -- the drain counts every waiting cycle and lasts until the grant
+  SKIP_STALE_FETCH : true;   -- a fetch that a write overtook is not forwarded from R5 to R3
+  EARLY_FETCH      : true;   -- a write in W2 may fetch its word in a free side-table cycle
+  PAGE_MISS        : true;   -- the page of a write in W2 may be unknown, so it makes no early fetch
+  EARLY_LEAVES_W3  : true;   -- an early fetch waits while W3 still needs the prefetched word
+  DMA_DROPS_WB     : true;   -- a DMA scale write drops a clean WB copy of its word
 
   CHECK_BYTE       : true;   -- bound from a byte's merge to the macro
-  CHECK_STAGES     : true;   -- bound on the hold of one write in W3, W4 or W5
+  CHECK_STAGES     : true;   -- bound on the hold of one write in W2, W3, W4 or W5
   CHECK_DMA        : false;  -- bound from an ordered DMA request to its side-table access
   CHECK_DMA_RANK   : false;  -- a DMA access waiting RANK_AGE cycles is urgent or drains
+  CHECK_EARLY      : false;  -- an early fetch never delays the fetch of a write in W3 to W5
   READ_KINDS       : 3;      -- reads of modelled bytes in use, 0 to 3
   READ_OTHER       : false;  -- reads of other side-table words
-  WRITE_KINDS      : 4;      -- write inputs in use, 0 to 5
-  WORDS            : 2;      -- side-table words modelled, 2 or 3
+  WRITE_FIRST      : 1;      -- first write input in use, 1 to 6
+  WRITE_KINDS      : 4;      -- last write input in use, 0 to 6
+  WORDS            : 2;      -- side-table words modelled, 2 to 4
   BANK_LOSS        : true;   -- a read in R3 can take the bank of the write in W4
   DMA_KINDS        : 5;      -- DMA inputs in use, 0 to 5
   TOGGLE_TRACKED   : false;  -- a tracked write always changes the byte
@@ -58,9 +72,11 @@ type
   stage_age_t   : 0..STAGE_LIMIT + 1;
   dma_age_t     : 0..DMA_LIMIT + RANK_AGE + 1;
 
-  write_input_t : 0..5;
+  write_input_t : 0..6;
   read_input_t  : 0..4;
   dma_input_t   : 0..5;
+  write_rule_t  : 0..WRITE_KINDS;
+  dma_rule_t    : 0..DMA_KINDS;
 
   op_t    : enum { OP_IDLE, OP_READ, OP_WRITE };
   owner_t : enum { BY_READ, BY_FETCH, BY_MR, BY_WB, BY_DMA };
@@ -97,6 +113,7 @@ type
     valid : boolean;
     word  : word_t;
     data  : bit_t;
+    dirty : boolean;
     age   : age_t;
   end;
 
@@ -106,6 +123,7 @@ type
     data     : bit_t;
     have     : boolean;
     issued   : boolean;
+    early    : boolean;
     arriving : boolean;
   end;
 
@@ -140,7 +158,7 @@ type
   end;
 
   state_t : record
-    w3, w4, w5     : write_stage_t;
+    w2, w3, w4, w5 : write_stage_t;
     w4_done        : boolean;
     r4, r5         : read_stage_t;
     mr             : merge_register_t;
@@ -161,12 +179,13 @@ type
     late_gap       : boolean;
     arch           : array [word_t] of bit_t;
     byte_age       : byte_age_t;
-    w3_age         : stage_age_t;
+    front_age      : stage_age_t;
     w4_age         : stage_age_t;
     w5_age         : stage_age_t;
     dma_age        : dma_age_t;
-    w3_open        : array [boolean] of boolean;
+    entry_open     : array [boolean] of boolean;
     read_open      : array [read_input_t] of boolean;
+    early_open     : boolean;
   end;
 
   -- combinational values of one cycle
@@ -184,6 +203,8 @@ type
     miss_merge     : boolean;
     evict          : boolean;
     fetch_word     : word_t;
+    fetch_needed   : boolean;
+    early_grant    : boolean;
     sel_mr_forced  : boolean;
     sel_wb_forced  : boolean;
     sel_fetch      : boolean;
@@ -223,18 +244,16 @@ var
 -- ============================================================================
 
 -- Writes 1 and 2 carry values 0 and 1 to the tracked byte, 3 writes byte 1
--- of word 0, 4 byte 0 of word 1 and 5 byte 0 of word 2. Reads 1 to 3 ask for byte 0 of word 0,
--- byte 1 of word 0 and byte 1 of word 1, and read 4 for another word. DMA
--- input 1 spills word 0, 2 and 3 fill it with 0 and 1, 4 spills word 1 and
--- 5 fills it. With TOGGLE_TRACKED, writes 2 and DMA fills 2 invert the
--- tracked byte, and inputs 1 and 3 are not used.
+-- of word 0, and 4 to 6 write byte 0 of words 1 to 3. Reads 1 to 3 ask for
+-- byte 0 of word 0, byte 1 of word 0 and byte 1 of word 1, and read 4 for
+-- another word. DMA input 1 spills word 0, 2 and 3 fill it with 0 and 1, 4
+-- spills word 1 and 5 fills it. With TOGGLE_TRACKED, writes 2 and DMA fills 2
+-- invert the tracked byte, and inputs 1 and 3 are not used.
 
 function WriteWord(n : write_input_t) : word_t;
 begin
-  if n = 4 then
-    return 1;
-  elsif n = 5 then
-    return WORDS - 1;
+  if n >= 4 then
+    return n - 3;
   endif;
   return 0;
 end;
@@ -302,17 +321,30 @@ begin
   return st.pf.valid & st.pf.word = word;
 end;
 
-procedure Decide(bank_lost_in : boolean; read_in : read_input_t; var d : decision_t);
+-- W5 waits for a source word, or for WB to be written back before MR can
+-- move there
+function MergeHold() : boolean;
+begin
+  return st.w5.valid & !MrHas(st.w5.word)
+       & (!(WbHas(st.w5.word) | (PfHas(st.w5.word) & (st.pf.have | st.pf.arriving)))
+          | (EVICT_HOLD & st.mr.valid & st.mr.dirty & st.wb.dirty & !WbHas(st.w5.word)));
+end;
+
+procedure Decide(bank_lost_in : boolean; read_in : read_input_t; early_in : boolean; var d : decision_t);
 var
   mr_soon      : boolean;
   wb_soon      : boolean;
   mr_forced    : boolean;
   wb_forced    : boolean;
+  wb_free      : boolean;
   need_w5      : boolean;
   need_w4      : boolean;
   need_w3      : boolean;
+  need_w2      : boolean;
   pf_needed    : boolean;
+  pf_kept      : boolean;
   fetch_req    : boolean;
+  early_fetch  : boolean;
   dma_urgent   : boolean;
   merge_urgent : boolean;
   dma_first    : boolean;
@@ -324,9 +356,8 @@ begin
   d.hit           := d.w5_active & MrHas(st.w5.word);
   d.wb_match      := d.w5_active & WbHas(st.w5.word);
   d.pf_match      := d.w5_active & PfHas(st.w5.word);
-  d.evict_blocked := EVICT_HOLD & st.mr.valid & st.mr.dirty & st.wb.valid & !d.wb_match;
-  d.merge_hold    := d.w5_active & !d.hit
-                   & (!(d.wb_match | (d.pf_match & (st.pf.have | st.pf.arriving))) | d.evict_blocked);
+  d.evict_blocked := EVICT_HOLD & st.mr.valid & st.mr.dirty & st.wb.dirty & !d.wb_match;
+  d.merge_hold    := MergeHold();
   d.merge_now     := d.w5_active & !d.merge_hold;
   d.miss_merge    := d.merge_now & !d.hit;
 
@@ -343,13 +374,13 @@ begin
            | (st.w4.valid & WbHas(st.w4.word))
            | (st.w3.valid & WbHas(st.w3.word));
 
-  ordered := !(st.w3.ahead | st.w4.ahead | st.w5.ahead);
+  ordered := !(st.w2.ahead | st.w3.ahead | st.w4.ahead | st.w5.ahead);
   d.dma_request := st.dma.valid & ordered;
 
   mr_forced := st.mr.valid & st.mr.dirty
              & ((FORCE_WRITE_BACK & st.mr.age >= FORCE_AGE)
                 | (d.dma_request & st.dma.word = st.mr.word));
-  wb_forced := st.wb.valid
+  wb_forced := st.wb.dirty
              & ((FORCE_WRITE_BACK & st.wb.age >= FORCE_AGE)
                 | (d.dma_request & st.dma.word = st.wb.word)
                 | (d.w5_active & !d.hit & d.evict_blocked));
@@ -366,13 +397,24 @@ begin
            & !PfHas(st.w3.word)
            & !(st.w5.valid & st.w5.word = st.w3.word)
            & !(st.w4.valid & st.w4.word = st.w3.word);
+  need_w2 := EARLY_FETCH & early_in
+           & st.w2.valid
+           & !MrHas(st.w2.word)
+           & !WbHas(st.w2.word)
+           & !PfHas(st.w2.word)
+           & !(st.w5.valid & st.w5.word = st.w2.word)
+           & !(st.w4.valid & st.w4.word = st.w2.word)
+           & !(st.w3.valid & st.w3.word = st.w2.word);
+  d.fetch_needed := need_w5 | need_w4 | need_w3;
 
   -- the prefetched word stays while W4 or W5 still needs it, but W5 may
-  -- always replace it
+  -- always replace it, and an early fetch also leaves it to W3
   pf_needed := st.pf.valid
              & ((st.w5.valid & st.w5.word = st.pf.word & !d.hit)
                 | (st.w4.valid & st.w4.word = st.pf.word & !MrHas(st.pf.word)));
-  fetch_req := !st.pf.issued & (need_w5 | ((need_w4 | need_w3) & !pf_needed));
+  pf_kept   := st.pf.valid & st.w3.valid & st.w3.word = st.pf.word & !MrHas(st.pf.word);
+  fetch_req   := !st.pf.issued & (need_w5 | ((need_w4 | need_w3) & !pf_needed));
+  early_fetch := !st.pf.issued & need_w2 & !pf_needed & !(EARLY_LEAVES_W3 & pf_kept);
 
   if need_w5 then
     d.fetch_word := st.w5.word;
@@ -380,6 +422,8 @@ begin
     d.fetch_word := st.w4.word;
   elsif need_w3 then
     d.fetch_word := st.w3.word;
+  elsif need_w2 then
+    d.fetch_word := st.w2.word;
   else
     undefine d.fetch_word;
   endif;
@@ -387,7 +431,7 @@ begin
   d.sel_mr_forced := mr_forced;
   d.sel_wb_forced := !d.sel_mr_forced & wb_forced;
   d.sel_fetch     := !d.sel_mr_forced & !d.sel_wb_forced & fetch_req;
-  d.sel_wb        := !d.sel_mr_forced & !d.sel_wb_forced & !d.sel_fetch & st.wb.valid & !wb_soon;
+  d.sel_wb        := !d.sel_mr_forced & !d.sel_wb_forced & !d.sel_fetch & st.wb.dirty & !wb_soon;
   d.sel_mr        := !d.sel_mr_forced & !d.sel_wb_forced & !d.sel_fetch & !d.sel_wb
                    & st.mr.valid & st.mr.dirty & !mr_soon;
   d.merge_request := d.sel_mr_forced | d.sel_wb_forced | d.sel_fetch | d.sel_wb | d.sel_mr;
@@ -402,7 +446,8 @@ begin
     d.r3_word  := ReadWord(read_in);
     d.r3_index := ReadIndex(read_in);
     d.r3_hit   := st.rsr.valid & !st.rsr.other & st.rsr.word = d.r3_word;
-    d.r3_take  := st.r5.valid & !st.r5.other & st.r5.fetch & !st.r5.stale & st.r5.word = d.r3_word;
+    d.r3_take  := st.r5.valid & !st.r5.other & st.r5.fetch & st.r5.word = d.r3_word
+                & !(SKIP_STALE_FETCH & st.r5.stale);
     d.r3_ride  := st.r4.valid & !st.r4.other & st.r4.fetch & st.r4.word = d.r3_word;
   else
     undefine d.r3_word;
@@ -416,7 +461,7 @@ begin
   dma_first    := dma_urgent & !merge_urgent;
   d.dma_blocked := st.dma.valid
                  & ((st.mr.valid & st.mr.dirty & st.dma.word = st.mr.word)
-                    | (st.wb.valid & st.dma.word = st.wb.word)
+                    | (st.wb.dirty & st.dma.word = st.wb.word)
                     | (st.dma.write & d.w5_active & st.w5.word = st.dma.word));
   dma_allowed   := d.dma_request & !d.dma_blocked;
   d.dma_waiting := d.dma_request & d.dma_blocked;
@@ -426,12 +471,20 @@ begin
   d.merge_lost  := d.merge_request & !d.merge_grant;
   d.dma_lost    := dma_allowed & !d.dma_grant;
 
+  -- the early fetch takes only a cycle that every other requester leaves
+  -- free, and a cycle without it is not a lost cycle
+  d.early_grant := early_fetch & !d.merge_request & !d.r3_fetch & !dma_allowed;
+
   d.mr_writing   := d.merge_grant & (d.sel_mr_forced | d.sel_mr);
   d.wb_writing   := d.merge_grant & (d.sel_wb_forced | d.sel_wb);
-  d.fetch_issued := d.merge_grant & d.sel_fetch;
+  d.fetch_issued := (d.merge_grant & d.sel_fetch) | d.early_grant;
   d.dma_write    := d.dma_grant & st.dma.write;
 
-  d.evict := d.miss_merge & st.mr.valid & st.mr.dirty & !d.mr_writing;
+  -- the old MR word moves to WB unless WB keeps another dirty word, and a
+  -- clean word that cannot move is dropped
+  wb_free := !st.wb.dirty | d.wb_match | d.wb_writing;
+  d.evict := d.miss_merge & st.mr.valid
+           & (wb_free | (st.mr.dirty & !d.mr_writing));
 
   -- side-table write issued in this cycle
   d.write_valid := d.mr_writing | d.wb_writing | d.dma_write;
@@ -480,7 +533,9 @@ end;
 -- ============================================================================
 
 -- A read is in R3 only when R1 found no write of its byte in flight. A write
--- in W3 to W5 is older than it, and a younger write is at most in W2.
+-- in W2 to W5 is older than it, and a younger write enters the model's first
+-- write stage at the earliest, which is sooner than the design would have it
+-- there.
 function ReadOpen(read_in : read_input_t) : boolean;
 var
   word  : word_t;
@@ -497,17 +552,23 @@ begin
   endif;
   word  := ReadWord(read_in);
   index := ReadIndex(read_in);
-  return !(SameByte(st.w3, word, index) | SameByte(st.w4, word, index) | SameByte(st.w5, word, index));
+  return !(SameByte(st.w2, word, index) | SameByte(st.w3, word, index)
+           | SameByte(st.w4, word, index) | SameByte(st.w5, word, index));
 end;
 
--- W3 and R3 openings are functions of the registers, kept in the state so
--- that each rule's guard is cheap
-function Legal(write_in : write_input_t; read_in : read_input_t; dma_in : dma_input_t; bank_lost : boolean) : boolean;
+-- W2, R3 and early fetch openings are functions of the registers, kept in
+-- the state so that each rule's guard is cheap. An unknown page in W2 is
+-- chosen only where it changes the cycle.
+function Legal(write_in : write_input_t; read_in : read_input_t; dma_in : dma_input_t;
+               bank_lost : boolean; early : boolean) : boolean;
 begin
-  if write_in > WRITE_KINDS | dma_in > DMA_KINDS | (write_in = 5 & WORDS < 3) then
+  if !early & !st.early_open then
     return false;
   endif;
   if bank_lost & !(BANK_LOSS & st.w4.valid & !st.w4_done & read_in != 0) then
+    return false;
+  endif;
+  if (write_in != 0 & write_in < WRITE_FIRST) | (write_in >= 4 & write_in - 3 >= WORDS) then
     return false;
   endif;
   if TOGGLE_TRACKED & (write_in = 1 | dma_in = 3) then
@@ -516,11 +577,12 @@ begin
   if dma_in != 0 & st.dma.valid then
     return false;
   endif;
-  if write_in != 0 & !st.w3_open[bank_lost] then
+  if write_in != 0 & !st.entry_open[bank_lost] then
     return false;
   endif;
   if SINGLE_TRACKED & write_in <= 2 & write_in != 0 then
-    if StageTracked(st.w3) | StageTracked(st.w4) | StageTracked(st.w5) | st.arch[0] != st.macro[0] then
+    if StageTracked(st.w2) | StageTracked(st.w3) | StageTracked(st.w4) | StageTracked(st.w5)
+       | st.arch[0] != st.macro[0] then
       return false;
     endif;
   endif;
@@ -559,6 +621,19 @@ begin
   undefine stage.value;
 end;
 
+procedure LoadWrite(var stage : write_stage_t; write_in : write_input_t);
+begin
+  ClearWriteStage(stage);
+  if write_in != 0 then
+    stage.valid := true;
+    stage.word  := WriteWord(write_in);
+    stage.index := WriteIndex(write_in);
+    if write_in <= 2 & !TOGGLE_TRACKED then
+      stage.value := write_in - 1;
+    endif;
+  endif;
+end;
+
 procedure TidyWriteStage(var stage : write_stage_t);
 begin
   if !stage.valid then
@@ -591,8 +666,13 @@ end;
 
 procedure Canonical();
 var
-  d : decision_t;
+  d          : decision_t;
+  front_hold : boolean;
 begin
+  TidyWriteStage(st.w2);
+  if TOGGLE_TRACKED then
+    undefine st.w2.value;
+  endif;
   TidyWriteStage(st.w3);
   TidyWriteStage(st.w4);
   TidyWriteStage(st.w5);
@@ -621,6 +701,9 @@ begin
   if !st.wb.valid then
     undefine st.wb.word;
     undefine st.wb.data;
+    st.wb.dirty := false;
+  endif;
+  if !st.wb.dirty then
     st.wb.age := 0;
   endif;
   if !st.pf.valid then
@@ -628,6 +711,9 @@ begin
   endif;
   if !st.pf.have then
     undefine st.pf.data;
+  endif;
+  if !st.pf.issued | !CHECK_EARLY then
+    undefine st.pf.early;
   endif;
   if st.channel.op = OP_IDLE then
     undefine st.channel.owner;
@@ -666,9 +752,17 @@ begin
     undefine st.dma.data;
   endif;
 
-  Decide(false, 0, d);
-  st.w3_open[false] := !d.front_hold;
-  st.w3_open[true]  := !d.front_hold & !(st.w4.valid & !st.w4_done);
+  front_hold := MergeHold() | st.drain;
+  st.entry_open[false] := !front_hold;
+  st.entry_open[true]  := !front_hold & !(st.w4.valid & !st.w4_done);
+
+  -- the full decision only where an early fetch is possible
+  st.early_open := false;
+  if EARLY_FETCH & PAGE_MISS & st.w2.valid & !st.pf.issued
+     & !MrHas(st.w2.word) & !WbHas(st.w2.word) & !PfHas(st.w2.word) then
+    Decide(false, 0, true, d);
+    st.early_open := d.early_grant;
+  endif;
   for n : read_input_t do
     st.read_open[n] := ReadOpen(n);
   endfor;
@@ -678,7 +772,8 @@ end;
 -- One clock cycle
 -- ============================================================================
 
-procedure Cycle(write_in : write_input_t; read_in : read_input_t; dma_in : dma_input_t; bank_lost : boolean);
+procedure Cycle(write_in : write_input_t; read_in : read_input_t; dma_in : dma_input_t;
+                bank_lost : boolean; early : boolean);
 var
   d        : decision_t;
   o        : state_t;
@@ -689,8 +784,12 @@ var
   tracked_r6 : boolean;
   r6_value   : bit_t;
 begin
-  Decide(bank_lost, read_in, d);
+  Decide(bank_lost, read_in, early, d);
   o := st;
+
+  if CHECK_EARLY then
+    assert !(d.fetch_needed & o.pf.issued & o.pf.early) "early fetch delayed the fetch of a later stage";
+  endif;
 
   -- R5 to R6, the byte carried into R6
   tracked_r6 := ReadTracked(o.r5);
@@ -835,6 +934,7 @@ begin
     st.pf.word     := d.fetch_word;
     st.pf.have     := false;
     st.pf.issued   := true;
+    st.pf.early    := d.early_grant;
     st.pf.arriving := false;
   elsif FOLLOW_PREFETCH & o.pf.valid & Written(d, o.pf.word) then
     st.pf.have     := true;
@@ -874,7 +974,7 @@ begin
     st.mr.word  := o.w5.word;
     st.mr.data  := merged;
     st.mr.dirty := true;
-    if d.miss_merge & d.wb_match & CARRY_AGE & !d.wb_writing then
+    if d.miss_merge & d.wb_match & o.wb.dirty & CARRY_AGE & !d.wb_writing then
       st.mr.age := Older(o.wb.age);
     elsif d.miss_merge | d.mr_writing | !o.mr.dirty then
       st.mr.age := 0;
@@ -898,22 +998,29 @@ begin
     endif;
   endif;
 
-  -- write-back buffer
+  -- write-back buffer, which keeps a written-back word as a clean copy
   if d.evict then
-    if o.wb.valid & !d.wb_match & !d.wb_writing then
+    if o.wb.dirty & !d.wb_match & !d.wb_writing then
       error "eviction overwrote a dirty write-back buffer";
     endif;
-    st.wb.valid := true;
+    st.wb.valid := !(DMA_DROPS_WB & d.dma_write & o.dma.word = o.mr.word);
     st.wb.word  := o.mr.word;
     st.wb.data  := o.mr.data;
-    if CARRY_AGE then
+    st.wb.dirty := o.mr.dirty & !d.mr_writing;
+    if st.wb.dirty & CARRY_AGE then
       st.wb.age := Older(o.mr.age);
     else
       st.wb.age := 0;
     endif;
-  elsif (d.miss_merge & d.wb_match) | d.wb_writing then
+  elsif d.miss_merge & d.wb_match then
     st.wb.valid := false;
-  elsif o.wb.valid then
+  elsif DMA_DROPS_WB & d.dma_write & o.wb.valid & o.wb.word = o.dma.word then
+    assert !o.wb.dirty "DMA scale write met a dirty write-back buffer";
+    st.wb.valid := false;
+  elsif d.wb_writing then
+    st.wb.dirty := false;
+    st.wb.age   := 0;
+  elsif o.wb.dirty then
     st.wb.age := Older(o.wb.age);
   endif;
 
@@ -940,20 +1047,16 @@ begin
     endif;
     st.w4_done := o.w4_done | (o.w4.valid & !d.bank_lost);
   endif;
+  -- without the early fetch W2 is a plain delay, so writes enter at W3
   if !d.front_hold then
-    ClearWriteStage(st.w3);
-    if write_in != 0 then
-      st.w3.valid := true;
-      st.w3.word  := WriteWord(write_in);
-      st.w3.index := WriteIndex(write_in);
-      st.w3.ahead := false;
-      if write_in <= 2 then
-        if TOGGLE_TRACKED then
-          st.w3.value := 1 - o.arch[0];
-        else
-          st.w3.value := write_in - 1;
-        endif;
-      endif;
+    if EARLY_FETCH then
+      st.w3 := o.w2;
+      LoadWrite(st.w2, write_in);
+    else
+      LoadWrite(st.w3, write_in);
+    endif;
+    if TOGGLE_TRACKED & StageTracked(st.w3) then
+      st.w3.value := 1 - o.arch[0];
     endif;
   endif;
 
@@ -973,6 +1076,7 @@ begin
     elsif dma_in = 3 then
       st.dma.data := 1;
     endif;
+    st.w2.ahead := st.w2.valid;
     st.w3.ahead := st.w3.valid;
     st.w4.ahead := st.w4.valid;
     st.w5.ahead := st.w5.valid;
@@ -1031,12 +1135,12 @@ begin
     else
       st.w4_age := 0;
     endif;
-    if o.w3.valid & d.front_hold then
-      st.w3_age := o.w3_age + 1;
+    if (o.w2.valid | o.w3.valid) & d.front_hold then
+      st.front_age := o.front_age + 1;
     else
-      st.w3_age := 0;
+      st.front_age := 0;
     endif;
-    assert st.w5_age <= STAGE_LIMIT & st.w4_age <= STAGE_LIMIT & st.w3_age <= STAGE_LIMIT "write held too long in one stage";
+    assert st.w5_age <= STAGE_LIMIT & st.w4_age <= STAGE_LIMIT & st.front_age <= STAGE_LIMIT "write held too long in one stage";
   endif;
 
   if CHECK_DMA then
@@ -1079,16 +1183,18 @@ end;
 -- Rules
 -- ============================================================================
 
-ruleset write_in : write_input_t; read_in : read_input_t; dma_in : dma_input_t; bank_lost : boolean do
+ruleset write_in : write_rule_t; read_in : read_input_t; dma_in : dma_rule_t;
+        bank_lost : boolean; early : boolean do
   rule "cycle"
-    Legal(write_in, read_in, dma_in, bank_lost)
+    Legal(write_in, read_in, dma_in, bank_lost, early)
   ==>
-    Cycle(write_in, read_in, dma_in, bank_lost);
+    Cycle(write_in, read_in, dma_in, bank_lost, early);
   endrule;
 endruleset;
 
 startstate
 begin
+  ClearWriteStage(st.w2);
   ClearWriteStage(st.w3);
   ClearWriteStage(st.w4);
   ClearWriteStage(st.w5);
@@ -1099,6 +1205,7 @@ begin
   st.mr.dirty       := false;
   st.mr.age         := 0;
   st.wb.valid       := false;
+  st.wb.dirty       := false;
   st.wb.age         := 0;
   st.pf.valid       := false;
   st.pf.have        := false;
@@ -1121,7 +1228,7 @@ begin
   st.gap        := false;
   st.late_gap   := false;
   st.byte_age   := 0;
-  st.w3_age     := 0;
+  st.front_age  := 0;
   st.w4_age     := 0;
   st.w5_age     := 0;
   st.dma_age    := 0;
@@ -1165,3 +1272,6 @@ invariant "read scale register matches the clean copy"
 
 invariant "clean MR matches the clean copy"
   !(st.mr.valid & !st.mr.dirty) | st.mr.data = Clean(st.mr.word);
+
+invariant "clean WB matches the clean copy"
+  !(st.wb.valid & !st.wb.dirty) | st.wb.data = Clean(st.wb.word);
