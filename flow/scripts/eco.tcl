@@ -25,6 +25,11 @@ proc eco_report { label } {
     report_tns -digits 1
 }
 
+# The resizer estimates the nets that it changes from placement. With its
+# estimates taken from global routes, setup repair stopped at the first net
+# whose guides did not reach all its pins (RSZ-0074, run r10).
+estimate_parasitics -placement
+
 # Timing reads extracted parasitics only through a SPEF, and each corner
 # needs its own copy read, or the fast corner keeps the estimates
 define_process_corner -ext_model_index 0 X
@@ -55,12 +60,13 @@ foreach inst [$block getInsts] {
 # ----------------------------------------------------------------------------
 global_route -start_incremental
 
-# Hold first with the delay cells, then setup, each bounded so that the
-# ECO stays a patch. Hold repair keeps setup slack by default.
+# Setup first, then hold with the delay cells, each bounded so that the ECO
+# stays a patch. Hold repair keeps setup slack by default. Setup repair after
+# hold stopped at once on a net that hold repair had changed (RSZ-0074).
 # A repair that reaches its buffer limit stops with an error (RSZ-0060);
 # what it inserted stays, the ECO goes on, and the log says so.
 unset_dont_use [get_lib_cells */HB*_ASAP7_75t_*]
-foreach repair {hold setup} {
+foreach repair {setup hold} {
     set limits [expr {$repair eq "hold" ? {-max_buffer_percent 5 -max_iterations 3000} : {-max_iterations 300}}]
     if {[catch {repair_timing_helper -$repair {*}$limits} message]} {
         puts "ECO: $repair repair stopped: $message"
@@ -106,6 +112,7 @@ foreach inst [$block getInsts] {
         }
     }
 }
+# The resizer has already removed the wires of the nets that it changed
 set destroyed 0
 dict for {name net} $nets {
     set wire [$net getWire]
