@@ -5,9 +5,11 @@
 # Usage: xvfb-run -a openroad -no_init -exit scripts/layout_picture.tcl
 # with PICTURE_ODB, PICTURE_OUT (file stem) and optionally PICTURE_HEATMAP
 # (a heat map such as "Routing Congestion" or "Estimated Congestion
-# (RUDY)") in the environment.
+# (RUDY)") and PICTURE_WIDTH (pixels, 1400 unless given) in the environment.
 
 read_db $::env(PICTURE_ODB)
+
+set ::picture_width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 1400}]
 
 # The pictures are drawn once the viewer has opened
 proc draw_pictures {} {
@@ -24,18 +26,18 @@ proc draw_pictures {} {
     # Cells and macros only
     gui::set_display_controls "Shape Types/Routing/*" visible false
     gui::set_display_controls "Instances/Physical/*" visible false
-    save_image -width 1400 $::env(PICTURE_OUT)_placement.png
+    save_image -width $::picture_width $::env(PICTURE_OUT)_placement.png
 
     # Routing, where there is any
     gui::set_display_controls "Shape Types/Routing/*" visible true
     gui::set_display_controls "Instances/Physical/*" visible true
-    save_image -width 1400 $::env(PICTURE_OUT)_layout.png
+    save_image -width $::picture_width $::env(PICTURE_OUT)_layout.png
 
     if {[info exists ::env(PICTURE_HEATMAP)]} {
         gui::set_display_controls "Shape Types/Routing/*" visible false
         gui::set_display_controls "Heat Maps/$::env(PICTURE_HEATMAP)" visible true
         set stem [string tolower [lindex $::env(PICTURE_HEATMAP) 0]]
-        save_image -width 1400 $::env(PICTURE_OUT)_$stem.png
+        save_image -width $::picture_width $::env(PICTURE_OUT)_$stem.png
     }
 }
 

@@ -18,6 +18,20 @@ set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
 
+# ----------------------------------------------------------------------------
+# Routed database unchanged unless ECO_REPAIR is 1
+# ----------------------------------------------------------------------------
+# The repair below does not yet work on this database. In run r10 setup
+# repair stopped on its first net (RSZ-0074), the legalization after hold
+# repair moved 1,433 cells by up to 17 um, and the detailed routing that
+# followed reported a million violations at 30% of its first iteration. Until
+# that is solved the stage passes the router's database on as it is.
+if {![info exists ::env(ECO_REPAIR)] || $::env(ECO_REPAIR) ne "1"} {
+    puts "ECO: repair not enabled (ECO_REPAIR=1), routed database passed on unchanged"
+    orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
+    exit 0
+}
+
 proc eco_report { label } {
     puts "ECO $label"
     report_worst_slack -max -digits 1
