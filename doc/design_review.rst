@@ -426,7 +426,8 @@ it and run on the design.
        hold's fanout counted only the gates of W1 to W3. At 0.7 ps/um that reach takes about 150 ps of its 270 ps.
      - risk, not shown failing
      - Section 13.1 takes the skid buffer into the budget. No change of the RTL.
-     - routed slack of the skid buffer's enable paths at SS, reported in the record of run r10
+     - run r10: the merge hold's worst path to the skid buffer's clock gates has +33.1 ps at SS on the routed,
+       extracted layout (runs/r10-closure/skid_gate_enables.txt)
    * - R4
      - The specification made the early fetch only for a write whose page was found in the translation register in
        W1. The design also makes it for a write whose translation missed, once W2 is held and has captured the block

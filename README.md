@@ -1,79 +1,73 @@
 # Pongola-KVC
 
 Pongola-KVC is the paged FP8 key-value cache that sits beside one attention cluster of a decode accelerator. It is a
-flat hard macro on ASAP7, clocked at 1.125 GHz, with about 54,000 cells and eight SRAM macros at the default of six
-banks (six data banks of 256 x 256 bits, a 256 x 64 side table for the scales and a 256 x 32 block table). The write
-port quantizes one BF16 group of 32 elements per cycle to FP8 E4M3 with a shared E8M0 scale, the read port returns
-one rescaled BF16 group per cycle at a fixed latency of 8 cycles, a DMA port fills and spills whole pages, and an APB
-slave on its own clock programs the block table. The block is specified in doc/specification.rst, its ports and
-registers in doc/interface.rst, and the findings against the plan in doc/design_review.rst.
+flat hard macro on ASAP7, clocked at 1.125 GHz, with about 57,000 cells after synthesis (70,517 placed) and eight SRAM
+macros at the default of six banks (six data banks of 256 x 256 bits, a 256 x 64 side table for the scales and a
+256 x 32 block table). The write port quantizes one BF16 group of 32 elements per cycle to FP8 E4M3 with a shared E8M0
+scale, the read port returns one rescaled BF16 group per cycle at a fixed latency of 8 cycles, a DMA port fills and
+spills whole pages, and an APB slave on its own clock programs the block table. The block is specified in
+doc/specification.rst, its ports and registers in doc/interface.rst, its integration in doc/integration.rst, and the
+findings against the plan in doc/design_review.rst.
 
-![Placement of run r07](runs/r07-full/placement.png)
+![Routed layout of run r10](runs/r10-closure/layout_small.png)
 
-The block is not signed off. The RTL is frozen (section 5). Run r07 takes the frozen RTL from synthesis through the
-clock tree, routing and GDS, and the full sign-off run is made on its layout; run r09 then gives the clock tree stage
-that the next layout is to carry. Their figures are below, and runs/r07-full/record.rst and runs/r09-clock-tree/record.rst
-describe them.
+The block is not signed off. Run r10 takes the frozen RTL (section 5) from synthesis to GDS on the outline at RTL
+freeze, routes it to convergence with no violation, and the full sign-off run on its layout finds routing, DRC and LVS
+clean. Setup at SS, hold, clock-pin slew, port-register skew and electrical slew are still open, as is the rtl check's
+register pairing, which is a fault of the check (signoff/pending). runs/r10-closure/record.rst describes the run.
 
 ## 1 Targets
 
 The targets of the specification are listed below with the measured figure and the run and commit that gave it. Each
-run has a record in runs/, and runs/runs.csv has one line a run.
+run has a record in runs/, and runs/runs.csv has one line a run. The sign-off figures are those of
+`signoff run signoff/pongola_kvc.toml --record` on the final database of r10 (runs/r10-closure/signoff_full.txt).
 
-| Target                               | Limit                  | Measured                                   | Run, commit   |
-|--------------------------------------|------------------------|--------------------------------------------|---------------|
-| Cells, nearest 50,000 (NUM_BANKS 6)  | about 50,000           | 56,994 after synthesis (54,136 in r00)     | r07, a7b5c52  |
-| Placed setup WNS at SS, ideal clocks | >= -45 ps              | -38.3 ps, TNS -417.6 ps, 24 endpoints      | r07, a7b5c52  |
-| Setup after the tree, SS and FF      | WNS >= 0 at 889 ps     | -5.4 ps, TNS -8.4 ps, 4 endpoints          | r09, d143d17  |
-| Hold after the tree, SS and FF       | WNS >= 0               | -9.3 ps on 1 endpoint                      | r09, d143d17  |
-| Hold at the SRAM inputs, FF          | >= 0                   | +14.9 ps at the worst pin                  | r09, d143d17  |
-| Core insertion delay at SS           | <= 350 ps              | 283.6 ps largest, 261.0 ps mean (tree)     | r09, d143d17  |
-| SLVT share                           | <= 25% of cells        | 6.1% of 72,915 cells (clocked database)    | r07, 0172271  |
-| Starting utilization                 | 53%                    | 52% (26,786 um2 in the 51,370 um2 core)    | r07, a7b5c52  |
-| Outline                              | about 1.5:1            | 272.97 x 188.19 um core, 1.45:1            | r07, a7b5c52  |
-| Global routing overflow              | 0                      | 0 after 13 extra iterations (13 min)       | r07, 2daa374  |
-| Setup / hold at sign-off, SS, routed | >= 0                   | -693.2 / -311.4 ps (r07 layout, old tree)  | r07, fd44c39  |
-| Detailed routing violations          | 0                      | 4,494 after 2 iterations (28,943 after 1)  | r07, fd44c39  |
-| Static IR drop per rail              | <= 3%                  | 2.11% VDD, 2.29% VSS at 59.85 mW (TT)      | r07, d498de0  |
-| Write throughput, sustained          | 1 group per cycle      | 1.0000 (bench, workload run)               | r08, 0ca2fcc  |
-| Read throughput, sustained           | 1 group per cycle      | 1.0000 (bench, workload run)               | r08, 0ca2fcc  |
-| Read latency                         | <= 8 cycles            | 8                                          | r08, 0ca2fcc  |
-| Scan chains                          | 16, full scan          | 16 chains, 11,991 flops, final netlist     | r07, fd44c39  |
-| Coverage over all runs               | 90% lines and branches | 100% lines (920), 100% branches (394)      | r07, d498de0  |
-| Mutants caught                       | 26 of 30, 14 of 20     | 30 of 30, 20 of 20                         | r07, d498de0  |
+| Target                               | Limit                  | Measured                                    | Run, commit     |
+|--------------------------------------|------------------------|---------------------------------------------|-----------------|
+| Cells, nearest 50,000 (NUM_BANKS 6)  | about 50,000           | 56,986 after synthesis                      | r10, c20b5f3    |
+| Die area at RTL freeze               | <= 52,600 um2          | 52,518 um2 (272.81 x 192.51 um)             | r10, c20b5f3    |
+| Starting utilization                 | 53%                    | 52.5% (floorplan), 53% after placement      | r10, c20b5f3    |
+| Outline                              | about 1.5:1            | 268.49 x 188.19 um core, 1.43:1             | r10, c20b5f3    |
+| Placed setup WNS at SS, ideal clocks | >= -45 ps              | -58.6 ps, TNS -1.71 ns, 88 endpoints        | r10, c20b5f3    |
+| Global routing overflow              | 0                      | 0 after 10 extra iterations (9 min)         | r10, a36b6bb    |
+| Detailed routing violations          | 0                      | 0 after 6 iterations (75 min, 8 threads)    | r10, a36b6bb    |
+| Routing, DRC, LVS at sign-off        | clean                  | clean, no deck class beyond a stock block's | r10, a36b6bb    |
+| Setup at sign-off, SS / TT / FF      | >= 0                   | -70.1 / +81.6 / +126.7 ps                   | r10, a36b6bb    |
+| Hold at sign-off, SS / TT / FF       | >= 0                   | -2.6 / -10.2 / -26.3 ps                     | r10, a36b6bb    |
+| Core insertion delay at SS, routed   | <= 350 ps              | 305.5 ps largest, 250.2 ps mean             | r10, a36b6bb    |
+| Port registers from the mean arrival | <= 44.5 ps             | 47.2 ps (28 of 2,731 over)                  | r10, a36b6bb    |
+| Clock-pin slew at TT                 | <= 60 ps               | 131.5 ps (248 pins over)                    | r10, a36b6bb    |
+| Slew and load at SS                  | within Liberty and SDC | 202 pins over the slew limit, 2 over load   | r10, a36b6bb    |
+| SLVT share                           | <= 25% of cells        | 5.8% of 70,517 cells                        | r10, a36b6bb    |
+| Static IR drop per rail              | <= 3%                  | 1.79% (12.5 mV) at 56.78 mW (TT)            | r10, a36b6bb    |
+| Write throughput, sustained          | 1 group per cycle      | 1.0 at each of seeds 1 to 10                | r11, 13bbcab    |
+| Read throughput, sustained           | 1 group per cycle      | 1.0 at each of seeds 1 to 10                | r11, 13bbcab    |
+| Read latency                         | <= 8 cycles            | 8                                           | r11, 13bbcab    |
+| Scan chains                          | 16, full scan          | 16 chains, 11,991 flops, final netlist      | r10, a36b6bb    |
+| Coverage over all runs               | 90% lines and branches | 100% lines, 100% branches                   | r10, a36b6bb    |
+| Mutants caught                       | 26 of 30, 14 of 20     | 30 of 30, 20 of 20                          | r10, a36b6bb    |
 
 Open at present:
 
-- Timing after the tree: the routed layout of r07 carries a tree that missed setup by -96.9 ps (TNS -12.2 ns, 447
-  endpoints) and hold by -29.8 ps (20 endpoints), with register clocks spread from 333 to 451 ps between gated
-  branches. The clock tree stage of commit d143d17 on the same placement (run r09) reaches -5.4 ps (TNS -8.4 ps,
-  4 endpoints) and -9.3 ps of hold on one scan input; it is not routed yet.
-- The core insertion delay of the r07 layout is 412.0 ps largest and 365.5 ps mean against 350 ps (clocked database).
-  The clock tree stage has since been changed (commit d143d17: ICGx5 gates among their registers with no buffers
-  below them, SLVT tree buffers); on the r07 placement it gives 283.6 ps largest and 261.0 ps mean (run r09). No
-  routed layout has this tree yet.
-- The plan's clock trunk at double width is not built. ASAP7's width table admits 0.024 um and then 0.12 um on M5,
-  and the project's scripts apply no non-default rule to the clock.
-- The routed layout of r07 is not clean: detailed routing, bounded at two iterations, leaves 4,494 violations, most
-  of them end-of-line keep-outs and spacings on M2 and M3, over the channels and the west and east regions; LVS finds
-  200 shorts, one of them between VDD and VSS. Its extracted timing is far off (-693 ps WNS in the flow's final
-  report, 551 ps of clock skew): the free registers' clock nets were globally routed with long, resistive detours
-  (a 116.5 fF branch net in r07's global routing). The next layout needs the r09 tree, clock nets routed with a
-  non-default rule on M5 to M7, and more routing iterations or more room in the channels.
-- The ECO stage (flow/scripts/eco.tcl, `make eco`) is written and its steps up to routing were tried on the globally
-  routed database of r04; it has not yet been run on a detail-routed database.
-- The Murphi merge model does not yet cover clean WB copies or the early fetch from W2.
-- The bench's workload run accepts 2,556 to 2,559 writes in 2,560 cycles with seeds 2, 3, 5, 8 and 10; only seed 1,
-  which sign-off runs, gives 1.0 groups a cycle. The cause is not analysed (run r08).
-- CI (`make ci`) passes in a fresh clone of commit d498de0 in 2,019 s (placement 1,835 s of it, the sign-off function
-  checks 701 s beside it) against an aim of 20 minutes.
-- The floorplan check's rule against signal wires on M8 and M9 first ran on a routed database in r07 (it crashed,
-  and was fixed in commit 35b96f9); no bad input with such a wire has been tried on it yet.
-- The full sign-off run on the r07 layout (runs/r07-full/signoff_full.txt) ends SIGNOFF FAIL: 16 checks pass and 12
-  fail (routing, drc, lvs, slack, clocks, electrical, rtl, gatesim, power, ir, structure, crossings). Each open item is
-  listed with its figure in signoff/pending. gatesim, power and IR failed because the bench required `scan_out` to be
-  low on the final netlist; structure and crossings lacked the project's entries. With the bench corrected and the
-  entries added, those six checks pass in a run of their own on the same files (runs/r07-full/signoff_fixes.txt).
+- Setup at SS misses by 70.1 ps on 200 endpoints, on paths from the DMA request register to the read scale registers
+  that a DMA scale write patches and to the write skid buffer's clock gates at the far corners of the west edge. Hold
+  misses by up to 26.3 ps at FF on 63 scan inputs of the DMA response registers. Slew at SS is over the limit on 202
+  pins. The ECO stage does not yet repair with new cells on the routed database: in r10 setup repair stopped on its
+  first net (RSZ-0074) and the detailed routing of the patch reported a million violations. The stage now swaps LVT
+  cells on the failing paths to SLVT, which needs no routing; on r10's routed database that takes setup to -47.9 ps
+  (runs/r10-closure/record.rst). No signed-off database has been made with it yet.
+- Port-register skew: 28 of the 2,731 port registers, DMA response registers at the north-west end of the edge, are
+  up to 47.2 ps after the mean arrival against 44.5 ps. The clock buffers that flow/scripts/port_clocks.tcl inserts for
+  early port registers are BUFx4 cells and should be the tree's BUFx12f.
+- Clock-pin slew at TT is 131.5 ps on the worst of 248 pins, on a gated net of four DMA registers; the cause is not
+  analysed.
+- The rtl check reports 65 registers of the register file's counter array as different and 32 without a partner.
+  Synthesis widens the array from four 32-bit words to two 64-bit words and the check pairs registers by name, so this
+  is a fault of the check ('tool:' row in signoff/pending); scripts/register_file_equiv.tcl proves the register file
+  with the widened words paired by rule (275 points on the final netlist of r10).
+- Release 1.0 is not made: it waits for the items above.
+- CI places without the flow's metric reports (run r12), which saves about 370 s of the 1,835 s of placement; CI is
+  expected to stay above its 20-minute aim at about 1,650 s, an estimate, since CI has not been run with the change.
 
 ## 2 Tools
 
@@ -86,6 +80,7 @@ The flow needs the tools installed on the build machine and nothing from outside
 | OpenROAD, Yosys, KLayout      | the flow's tools and the project's layout scripts                    |
 | Verilator, Icarus Verilog     | the scan shift and reset simulations of the netlist                 |
 | rumur (Debian package)        | the Murphi model checks of `make model`                              |
+| xvfb (Debian package)         | `xvfb-run` for the layout pictures of scripts/layout_picture.tcl     |
 
 ## 3 Building
 
@@ -110,7 +105,8 @@ below.
 | `insertion-delay`   | core clock insertion delay at SS, at most 350 ps, from a built tree      |
 | `reset-sim`         | four-state Icarus simulation, no control output unknown after reset     |
 | `scan-flush`        | shift through every scan chain of the netlist, in the stitched order    |
-| `layout-checks-test`, `insertion-delay-test`, `dft-checks-test` | each check above rejects its bad input |
+| `register-file-equiv` | the register file of the netlist against its RTL (stands in for the rtl check's register pairing) |
+| `layout-checks-test`, `insertion-delay-test`, `dft-checks-test`, `register-file-equiv-test` | each check above rejects its bad input |
 
 `make dft-checks` runs `reset-sim`, `scan-flush` and `dft-checks-test` together.
 
@@ -128,15 +124,22 @@ floorplan check, and the layout scripts on their bad inputs. Its last line gives
 
 The sign-off itself is the installed `signoff` command: `make signoff` runs it on the final database with the
 project's own checks. Until it reports SIGNOFF PASS, each miss stands in signoff/pending with its figure and the run
-that gave it. No row there is a tool's fault ('tool:'); the own checks cover only what `signoff` does not measure
-(insertion delay, SLVT share, utilization, scan flush, four-state reset simulation and the floorplan rules).
+that gave it. One row there is a fault of the command ('tool:'): its rtl check pairs the register file's counter
+registers by name after synthesis has widened the array, and `make register-file-equiv` stands in for that item. The
+other own checks cover only what `signoff` does not measure (insertion delay, SLVT share, utilization, scan flush,
+four-state reset simulation and the floorplan rules).
+
+The ECO stage (`make eco`, flow/scripts/eco.tcl) swaps LVT cells on the failing setup paths of the routed database to
+SLVT and stops there. Its repair with new cells runs only with `ECO_REPAIR=1`, and does not yet work on this block.
 
 ## 5 RTL freeze
 
-The RTL is frozen at commit 36f44a1 (the rtl/ folder has not changed since). Synthesis of the frozen RTL (run r07)
-gives 56,994 cells and 25,166.5 um2 with the macros, of which 7,355.5 um2 are cells and 17,811 um2 the eight macros;
-after the scan swap the design takes 26,786 um2. At 53% utilization that is a core of 50,540 um2, 270.7 x 186.7 um at
-1.45:1 with the west and east edges short. The core is kept at 272.97 x 188.19 um (die 277.29 x 192.51 um), 52.1% at
-the floorplan, since two bank rows, the 20 um spine that global routing needs and the three bank columns with their
-channels set its height and width (doc/specification.rst, section 13.5). A later change of the RTL needs a reason from
-a report, a review or a failing test, and is listed with it here.
+The RTL is frozen at commit 36f44a1 (the rtl/ folder has not changed since). Synthesis of the frozen RTL gives 56,986
+cells and 25,166.5 um2 with the macros, of which 7,355.5 um2 are cells and 17,811 um2 the eight macros; after the scan
+swap the design takes 26,786 um2. At 53% utilization that is a core of 50,540 um2. The height is set at 188.19 um by
+the two bank rows, the 20 um spine that global routing needs and the row grid, so the core is 268.49 x 188.19 um
+(die 272.81 x 192.51 um, 52,518 um2) and starts at 52.5% (doc/specification.rst, sections 12.1 and 13.5). The review
+of the architecture changes (doc/design_review.rst, section 7) and the throughput analysis (run r11) found no fault in
+the RTL, and `dma_req_ready`, which missed its output budget in r07, is driven by a register and meets the budget in
+r10, so no RTL change was made. A later change of the RTL needs a reason from a report, a review or a failing test,
+and is listed with it here.
