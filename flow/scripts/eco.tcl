@@ -3,10 +3,10 @@
 # Timing ECO on the detail-routed database
 # ============================================================================
 # Runs in the flow's environment (make run) between detailed routing and
-# fill. It reads the router's database as saved (5_2_route_drt.odb),
-# extracts the routed parasitics, repairs hold and then setup at both
-# corners, legalizes only the new and changed cells, destroys the wires of
-# every net whose pins changed or moved, and routes those nets again. The
+# fill. It reads the router's database as saved (5_2_route_drt.odb) and
+# extracts the routed parasitics. LVT cells on failing setup paths become
+# SLVT, which needs no routing. With ECO_REPAIR=1 it goes on to repair setup
+# and hold with new cells, legalizes them and routes their nets again. The
 # result replaces 5_2_route.odb, which the fill stage reads.
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -17,20 +17,6 @@ source $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
-
-# ----------------------------------------------------------------------------
-# Routed database unchanged unless ECO_REPAIR is 1
-# ----------------------------------------------------------------------------
-# The repair below does not yet work on this database. In run r10 setup
-# repair stopped on its first net (RSZ-0074), the legalization after hold
-# repair moved 1,433 cells by up to 17 um, and the detailed routing that
-# followed reported a million violations at 30% of its first iteration. Until
-# that is solved the stage passes the router's database on as it is.
-if {![info exists ::env(ECO_REPAIR)] || $::env(ECO_REPAIR) ne "1"} {
-    puts "ECO: repair not enabled (ECO_REPAIR=1), routed database passed on unchanged"
-    orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
-    exit 0
-}
 
 proc eco_report { label } {
     puts "ECO $label"
@@ -60,6 +46,67 @@ proc routed_parasitics {stem} {
 routed_parasitics 5_2_eco_before
 eco_report "before repair (routed parasitics)"
 
+# The router's callbacks need it started before any cell is swapped
+global_route -start_incremental
+
+# ----------------------------------------------------------------------------
+# SLVT on the failing setup paths
+# ----------------------------------------------------------------------------
+# The kit's LVT and SLVT cells differ only in their implant layers, so a swap
+# leaves every pin and wire where it was and needs no routing. Each round
+# swaps every LVT cell on the worst path of each failing endpoint.
+proc slvt_twin {master_name} {
+    if {![regexp {^(.*)_ASAP7_75t_L$} $master_name -> stem]} {
+        return ""
+    }
+    return [lindex [get_lib_cells -quiet */${stem}_ASAP7_75t_SL] 0]
+}
+
+set swapped 0
+for {set round 1} {$round <= 20} {incr round} {
+    set cells [dict create]
+    foreach path [find_timing_paths -path_delay max -group_path_count 400 -endpoint_path_count 1 -slack_max 0] {
+        foreach point [get_property $path points] {
+            set inst [get_cells -quiet -of_objects [get_property $point pin]]
+            if {$inst eq "" || [dict exists $cells [get_full_name $inst]]} {
+                continue
+            }
+            set master [get_property $inst ref_name]
+            if {[string match ICG* $master]} {
+                continue
+            }
+            set twin [slvt_twin $master]
+            if {$twin ne ""} {
+                dict set cells [get_full_name $inst] [list $inst $twin]
+            }
+        }
+    }
+    if {[dict size $cells] == 0} {
+        break
+    }
+    dict for {name entry} $cells {
+        replace_cell {*}$entry
+        incr swapped
+    }
+    puts [format "ECO: round %d, %d cells to SLVT, setup %.1f ps, TNS %.1f ps" $round [dict size $cells] \
+              [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::total_negative_slack_cmd max] * 1e12}]]
+}
+puts "ECO: $swapped cells swapped to SLVT"
+eco_report "after the SLVT swap (routed parasitics)"
+
+# ----------------------------------------------------------------------------
+# Repair with new cells, only if ECO_REPAIR is 1
+# ----------------------------------------------------------------------------
+# The repair below does not yet work on this database. In run r10 setup
+# repair stopped on its first net (RSZ-0074), legalization after hold repair
+# moved 1,433 cells by up to 17 um, and the detailed routing that followed
+# reported a million violations at 30% of its first iteration. Until that is
+# solved the stage ends after the swap, with the router's wires as they are.
+if {![info exists ::env(ECO_REPAIR)] || $::env(ECO_REPAIR) ne "1"} {
+    orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
+    exit 0
+}
+
 # ----------------------------------------------------------------------------
 # Snapshot of every instance: master and location
 # ----------------------------------------------------------------------------
@@ -72,7 +119,6 @@ foreach inst [$block getInsts] {
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
-global_route -start_incremental
 
 # Setup first, then hold with the delay cells, each bounded so that the ECO
 # stays a patch. Hold repair keeps setup slack by default. Setup repair after
