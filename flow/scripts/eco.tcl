@@ -4,10 +4,10 @@
 # ============================================================================
 # Runs in the flow's environment (make run) between detailed routing and
 # fill. It reads the router's database as saved (5_2_route_drt.odb) and
-# extracts the routed parasitics. LVT cells on failing setup paths become
-# SLVT, which needs no routing. With ECO_REPAIR=1 it goes on to repair setup
-# and hold with new cells, legalizes them and routes their nets again. The
-# result replaces 5_2_route.odb, which the fill stage reads.
+# extracts the routed parasitics. With ECO_SLVT=1 LVT cells on failing setup
+# paths become SLVT, which needs no routing. With ECO_REPAIR=1 it goes on to
+# repair setup and hold with new cells, legalizes them and routes their nets
+# again. The result replaces 5_2_route.odb, which the fill stage reads.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route_drt.odb 5_1_grt.sdc
@@ -45,6 +45,21 @@ proc routed_parasitics {stem} {
 
 routed_parasitics 5_2_eco_before
 eco_report "before repair (routed parasitics)"
+
+# ----------------------------------------------------------------------------
+# Routed database unchanged unless ECO_SLVT or ECO_REPAIR is 1
+# ----------------------------------------------------------------------------
+# After the swap below, the sign-off check of the GDS found 12 wire shapes
+# on M2 of the database missing from the GDS (run r10), where the database
+# without the swap was clean. Until that is understood the stage passes the
+# router's database on as it is.
+set eco_slvt   [expr {[info exists ::env(ECO_SLVT)] && $::env(ECO_SLVT) eq "1"}]
+set eco_repair [expr {[info exists ::env(ECO_REPAIR)] && $::env(ECO_REPAIR) eq "1"}]
+if {!$eco_slvt && !$eco_repair} {
+    puts "ECO: neither ECO_SLVT nor ECO_REPAIR is 1, routed database passed on unchanged"
+    orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
+    exit 0
+}
 
 # The router's callbacks need it started before any cell is swapped
 global_route -start_incremental
@@ -102,7 +117,7 @@ eco_report "after the SLVT swap (routed parasitics)"
 # moved 1,433 cells by up to 17 um, and the detailed routing that followed
 # reported a million violations at 30% of its first iteration. Until that is
 # solved the stage ends after the swap, with the router's wires as they are.
-if {![info exists ::env(ECO_REPAIR)] || $::env(ECO_REPAIR) ne "1"} {
+if {!$eco_repair} {
     orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
     exit 0
 }
