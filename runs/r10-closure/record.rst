@@ -132,11 +132,20 @@ macros are the same apart from the LVTN/SLVTN layers), so swapping LVT cells
 on the failing paths to SLVT needs no routing. A trial on the routed
 database with its extracted SPEF swapped 642 cells in one round and took
 setup from -70.1 ps (TNS -4.44 ns) to -47.9 ps (TNS -0.90 ns), with all
-72,942 wires kept. The stage now does that swap and, unless ECO_REPAIR=1,
-stops there. That version is committed after this run and has not yet
-produced a signed-off database. The final database of this run is the
-router's database with fill, made by the flow's fill, final report and GDS
-steps run directly (the ECO stage had not completed).
+72,942 wires kept. Made the ECO stage's default (commit 2252416), it gave
+the same -47.9 ps through ``make gds``, and a sign-off run on that database
+(stopped after 13 checks, ``signoff_slvt_eco_partial.txt``) found setup
+-47.9 ps on 37 endpoints, hold unchanged, and lvs failing: 12 wire shapes on
+M2 of the database are missing from the GDS (``gds/wires``), where the
+database without the swap is clean. The cause is not found. The swap now
+runs only with ``ECO_SLVT=1``, and by default the stage passes the router's
+database on unchanged.
+
+The first sign-off run below is on the router's database with fill, made by
+the flow's fill, final report and GDS steps run directly while the ECO stage
+had not completed. The database was then rebuilt by ``make gds`` with the
+ECO stage passing it on, and ``make signoff`` ran on it (section Sign-off by
+make).
 
 Sign-off
 ========
