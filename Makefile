@@ -45,7 +45,7 @@ CTS_INPUTS       := flow/cts.mk flow/hooks/pre_cts.tcl flow/hooks/post_cts.tcl f
                     flow/scripts/port_clocks.tcl \
                     flow/scripts/sram_clocks.tcl
 ROUTE_INPUTS     := flow/route.mk flow/hooks/pre_global_route.tcl
-ECO_INPUTS       := flow/scripts/eco.tcl
+ECO_INPUTS       := flow/scripts/eco.tcl flow/scripts/eco_apply.tcl
 FINISH_INPUTS    :=
 GDS_INPUTS       :=
 

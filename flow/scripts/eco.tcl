@@ -18,6 +18,22 @@ set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
 
+# ----------------------------------------------------------------------------
+# Routed database unchanged unless ECO_SLVT or ECO_REPAIR is 1
+# ----------------------------------------------------------------------------
+# A database written by a session that has extracted parasitics lost 12 wire
+# shapes on M2 in its GDS (sign-off check gds/wires, run r10), with or
+# without any change of cells. The router's database is therefore copied,
+# never written from here, and the SLVT swap is applied to a fresh copy in a
+# session of its own (eco_apply.tcl).
+set eco_slvt   [expr {[info exists ::env(ECO_SLVT)] && $::env(ECO_SLVT) eq "1"}]
+set eco_repair [expr {[info exists ::env(ECO_REPAIR)] && $::env(ECO_REPAIR) eq "1"}]
+if {!$eco_slvt && !$eco_repair} {
+    puts "ECO: neither ECO_SLVT nor ECO_REPAIR is 1, routed database copied unchanged"
+    file copy -force $::env(RESULTS_DIR)/5_2_route_drt.odb $::env(RESULTS_DIR)/5_2_route.odb
+    exit 0
+}
+
 proc eco_report { label } {
     puts "ECO $label"
     report_worst_slack -max -digits 1
@@ -45,21 +61,6 @@ proc routed_parasitics {stem} {
 
 routed_parasitics 5_2_eco_before
 eco_report "before repair (routed parasitics)"
-
-# ----------------------------------------------------------------------------
-# Routed database unchanged unless ECO_SLVT or ECO_REPAIR is 1
-# ----------------------------------------------------------------------------
-# After the swap below, the sign-off check of the GDS found 12 wire shapes
-# on M2 of the database missing from the GDS (run r10), where the database
-# without the swap was clean. Until that is understood the stage passes the
-# router's database on as it is.
-set eco_slvt   [expr {[info exists ::env(ECO_SLVT)] && $::env(ECO_SLVT) eq "1"}]
-set eco_repair [expr {[info exists ::env(ECO_REPAIR)] && $::env(ECO_REPAIR) eq "1"}]
-if {!$eco_slvt && !$eco_repair} {
-    puts "ECO: neither ECO_SLVT nor ECO_REPAIR is 1, routed database passed on unchanged"
-    orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
-    exit 0
-}
 
 # The router's callbacks need it started before any cell is swapped
 global_route -start_incremental
@@ -118,7 +119,20 @@ eco_report "after the SLVT swap (routed parasitics)"
 # reported a million violations at 30% of its first iteration. Until that is
 # solved the stage ends after the swap, with the router's wires as they are.
 if {!$eco_repair} {
-    orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
+    set swaps $::env(RESULTS_DIR)/5_2_eco_swaps.txt
+    set channel [open $swaps w]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        set master [[$inst getMaster] getName]
+        if {[string match *_ASAP7_75t_SL $master]} {
+            puts $channel "$name $master"
+        }
+    }
+    close $channel
+    set ::env(ECO_INPUT)  $::env(RESULTS_DIR)/5_2_route_drt.odb
+    set ::env(ECO_OUTPUT) $::env(RESULTS_DIR)/5_2_route.odb
+    set ::env(ECO_SWAPS)  $swaps
+    exec openroad -no_init -no_splash -exit [file join $::env(FLOW_DIR) scripts eco_apply.tcl] >@ stdout 2>@ stderr
     exit 0
 }
 
