@@ -137,9 +137,14 @@ the same -47.9 ps through ``make gds``, and a sign-off run on that database
 (stopped after 13 checks, ``signoff_slvt_eco_partial.txt``) found setup
 -47.9 ps on 37 endpoints, hold unchanged, and lvs failing: 12 wire shapes on
 M2 of the database are missing from the GDS (``gds/wires``), where the
-database without the swap is clean. The cause is not found. The swap now
-runs only with ``ECO_SLVT=1``, and by default the stage passes the router's
-database on unchanged.
+router's database copied directly is clean. With the swap turned off and the
+stage writing the database it had loaded and extracted, ``make signoff``
+found the same 12 shapes missing (``signoff_pass_through_partial.txt``), so
+the fault lies in writing the database from the session that extracted it,
+not in the swap. The stage now copies the router's database by default, and
+with ``ECO_SLVT=1`` applies the swap to a fresh copy in a session of its own
+(``flow/scripts/eco_apply.tcl``, commit bab1e1f); that path has not been run
+through sign-off yet.
 
 The first sign-off run below is on the router's database with fill, made by
 the flow's fill, final report and GDS steps run directly while the ECO stage

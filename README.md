@@ -54,9 +54,10 @@ Open at present:
   misses by up to 26.3 ps at FF on 63 scan inputs of the DMA response registers. Slew at SS is over the limit on 202
   pins. The ECO stage does not yet repair with new cells on the routed database: in r10 setup repair stopped on its
   first net (RSZ-0074) and the detailed routing of the patch reported a million violations. Swapping LVT cells on the
-  failing paths to SLVT, which needs no routing, takes setup to -47.9 ps on r10's routed database, but the GDS check
-  then finds 12 wire shapes of the database missing from the GDS, so the swap runs only with `ECO_SLVT=1` and the
-  stage passes the routed database on by default (runs/r10-closure/record.rst).
+  failing paths to SLVT, which needs no routing, takes setup to -47.9 ps on r10's routed database. The GDS of that
+  database lacked 12 wire shapes, and so did the GDS of the unswapped database written by the same extracting session,
+  so the stage now copies the routed database by default and applies the swap, with `ECO_SLVT=1`, in a session of its
+  own; that path has not been through sign-off yet (runs/r10-closure/record.rst).
 - Port-register skew: 28 of the 2,731 port registers, DMA response registers at the north-west end of the edge, are
   up to 47.2 ps after the mean arrival against 44.5 ps. The clock buffers that flow/scripts/port_clocks.tcl inserts for
   early port registers are BUFx4 cells and should be the tree's BUFx12f.
@@ -130,9 +131,9 @@ registers by name after synthesis has widened the array, and `make register-file
 other own checks cover only what `signoff` does not measure (insertion delay, SLVT share, utilization, scan flush,
 four-state reset simulation and the floorplan rules).
 
-The ECO stage (`make eco`, flow/scripts/eco.tcl) extracts the routed database and passes it on. With `ECO_SLVT=1` it
-swaps LVT cells on the failing setup paths to SLVT, and with `ECO_REPAIR=1` it also repairs with new cells; neither
-yet gives a clean database on this block (runs/r10-closure/record.rst).
+The ECO stage (`make eco`, flow/scripts/eco.tcl) copies the routed database on. With `ECO_SLVT=1` it swaps LVT cells
+on the failing setup paths to SLVT in a copy of its own, and with `ECO_REPAIR=1` it also repairs with new cells; the
+first has not been through sign-off and the second does not yet work on this block (runs/r10-closure/record.rst).
 
 ## 5 RTL freeze
 
