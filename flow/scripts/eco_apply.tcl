@@ -14,7 +14,10 @@ set db    [ord::get_db]
 set swapped 0
 set channel [open $::env(ECO_SWAPS) r]
 while {[gets $channel line] >= 0} {
-    lassign $line name master_name
+    # Names keep their escaped brackets, so the line is not read as a list
+    if {![regexp {^(\S+)\s+(\S+)$} $line -> name master_name]} {
+        error "eco_apply: cannot read '$line'"
+    }
     set inst [$block findInst $name]
     if {$inst eq "NULL"} {
         error "eco_apply: $name is not in the routed database"
