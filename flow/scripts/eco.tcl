@@ -4,10 +4,11 @@
 # ============================================================================
 # Runs in the flow's environment (make run) between detailed routing and
 # fill. It reads the router's database as saved (5_2_route_drt.odb) and
-# extracts the routed parasitics. With ECO_SLVT=1 LVT cells on failing setup
-# paths become SLVT, which needs no routing. With ECO_REPAIR=1 it goes on to
-# repair setup and hold with new cells, legalizes them and routes their nets
-# again. The result replaces 5_2_route.odb, which the fill stage reads.
+# extracts the routed parasitics. LVT cells on failing setup paths become
+# SLVT, which needs no routing (ECO_SLVT=0 copies the database instead).
+# With ECO_REPAIR=1 it goes on to repair setup and hold with new cells,
+# legalizes them and routes their nets again. The result replaces
+# 5_2_route.odb, which the fill stage reads.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route_drt.odb 5_1_grt.sdc
@@ -19,17 +20,17 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------------
-# Routed database unchanged unless ECO_SLVT or ECO_REPAIR is 1
+# Routed database copied unchanged with ECO_SLVT=0
 # ----------------------------------------------------------------------------
 # A database written by a session that has extracted parasitics lost 12 wire
 # shapes on M2 in its GDS (sign-off check gds/wires, run r10), with or
-# without any change of cells. The router's database is therefore copied,
-# never written from here, and the SLVT swap is applied to a fresh copy in a
-# session of its own (eco_apply.tcl).
-set eco_slvt   [expr {[info exists ::env(ECO_SLVT)] && $::env(ECO_SLVT) eq "1"}]
+# without any change of cells. The router's database is therefore never
+# written from here: the SLVT swap is applied to a fresh copy in a session
+# of its own (eco_apply.tcl), whose GDS was clean in r10.
+set eco_slvt   [expr {![info exists ::env(ECO_SLVT)] || $::env(ECO_SLVT) ne "0"}]
 set eco_repair [expr {[info exists ::env(ECO_REPAIR)] && $::env(ECO_REPAIR) eq "1"}]
 if {!$eco_slvt && !$eco_repair} {
-    puts "ECO: neither ECO_SLVT nor ECO_REPAIR is 1, routed database copied unchanged"
+    puts "ECO: ECO_SLVT is 0, routed database copied unchanged"
     file copy -force $::env(RESULTS_DIR)/5_2_route_drt.odb $::env(RESULTS_DIR)/5_2_route.odb
     exit 0
 }
