@@ -220,3 +220,17 @@ Left open
   cause is not analysed.
 - Hold at FF on the DMA response registers' scan inputs, launched from the
   DMA skid buffer 80 ps earlier in the clock tree.
+
+Sign-off by make
+================
+
+The database was then rebuilt by ``make gds`` from the same stages, the ECO
+stage copying the router's database (commit bab1e1f), and ``make signoff
+NUM_CORES=11`` ran on it (``make_signoff.txt``). Its sign-off checks give
+the figures of the first run: routing, drc and lvs pass, slack, clocks,
+electrical and rtl stay open with the same figures. The SLVT swap became the
+ECO stage's default afterwards (commit 9b7d360); on a copy of the flow
+with it (the router's database, the swap applied by ``eco_apply.tcl``, then
+fill, final report and GDS) ``signoff --only lvs,slack`` found lvs clean and
+setup -47.9 ps on 37 endpoints (``signoff_slvt_eco_lvs_slack.txt``). No full
+sign-off run has been made with the swap.

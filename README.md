@@ -49,15 +49,14 @@ run has a record in runs/, and runs/runs.csv has one line a run. The sign-off fi
 
 Open at present:
 
-- Setup at SS misses by 70.1 ps on 200 endpoints, on paths from the DMA request register to the read scale registers
-  that a DMA scale write patches and to the write skid buffer's clock gates at the far corners of the west edge. Hold
-  misses by up to 26.3 ps at FF on 63 scan inputs of the DMA response registers. Slew at SS is over the limit on 202
-  pins. The ECO stage does not yet repair with new cells on the routed database: in r10 setup repair stopped on its
-  first net (RSZ-0074) and the detailed routing of the patch reported a million violations. Swapping LVT cells on the
-  failing paths to SLVT, which needs no routing, takes setup to -47.9 ps on r10's routed database. The GDS of that
-  database lacked 12 wire shapes, and so did the GDS of the unswapped database written by the same extracting session,
-  so the stage now copies the routed database by default and applies the swap, with `ECO_SLVT=1`, in a session of its
-  own; that path has not been through sign-off yet (runs/r10-closure/record.rst).
+- Setup at SS misses by 70.1 ps on 200 endpoints in the recorded sign-off run, on paths from the DMA request register
+  to the read scale registers that a DMA scale write patches and to the write skid buffer's clock gates at the far
+  corners of the west edge. Hold misses by up to 26.3 ps at FF on 63 scan inputs of the DMA response registers. Slew at
+  SS is over the limit on 202 pins. The ECO stage now swaps LVT cells on the failing paths to SLVT, which needs no
+  routing: on a copy of r10's flow that takes setup to -47.9 ps on 37 endpoints with LVS clean (only lvs and slack were
+  run on it). Its repair with new cells does not yet work on the routed database (`ECO_REPAIR=1`): setup repair stopped
+  on its first net (RSZ-0074) and the detailed routing of the patch reported a million violations
+  (runs/r10-closure/record.rst).
 - Port-register skew: 28 of the 2,731 port registers, DMA response registers at the north-west end of the edge, are
   up to 47.2 ps after the mean arrival against 44.5 ps. The clock buffers that flow/scripts/port_clocks.tcl inserts for
   early port registers are BUFx4 cells and should be the tree's BUFx12f.
@@ -131,9 +130,9 @@ registers by name after synthesis has widened the array, and `make register-file
 other own checks cover only what `signoff` does not measure (insertion delay, SLVT share, utilization, scan flush,
 four-state reset simulation and the floorplan rules).
 
-The ECO stage (`make eco`, flow/scripts/eco.tcl) copies the routed database on. With `ECO_SLVT=1` it swaps LVT cells
-on the failing setup paths to SLVT in a copy of its own, and with `ECO_REPAIR=1` it also repairs with new cells; the
-first has not been through sign-off and the second does not yet work on this block (runs/r10-closure/record.rst).
+The ECO stage (`make eco`, flow/scripts/eco.tcl) swaps LVT cells on the failing setup paths of the routed database to
+SLVT in a copy of its own (`ECO_SLVT=0` copies the database unchanged). With `ECO_REPAIR=1` it also repairs with new
+cells, which does not yet work on this block (runs/r10-closure/record.rst).
 
 ## 5 RTL freeze
 
