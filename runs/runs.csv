@@ -8,6 +8,6 @@ r06,2026-12-21,8b4ad43,hold repair trial,n/a,n/a,-12.2,n/a,n/a,n/a,HB delay cell
 r08,2026-12-21,0ca2fcc,bench,n/a,n/a,n/a,n/a,n/a,n/a,directed tests for M2 M10 M11 M12 and need_w3; bench passes at 7 and 8 banks
 r07,2026-12-21,a7b5c52/0172271/fd44c39,gds + full sign-off,-693.2,-944900,-311.4,0 at global route,4494 router; 202 deck markers,56994,placed WNS -38.3; after the tree -96.9; sign-off FAIL with 12 checks failing
 r09,2026-12-21,d143d17,cts trial (r07 placement),-5.4,-8.4,-9.3,n/a,n/a,n/a,insertion 283.6 ps largest; new clock tree stage not yet routed
-r10,2026-12-21,c20b5f3/a36b6bb/5a9e39e,gds + full sign-off,-70.1,-3827,-26.3,0 at global route (2nd attempt; 33 on M6 in the 1st),0 router; 0 judged deck markers,56986,placed WNS -58.6; outline 52518 um2; LVS clean; ECO repair not working; sign-off open on slack clocks electrical rtl(tool)
+r10,2026-12-21,c20b5f3/a36b6bb/5a9e39e,gds + full sign-off,-70.1,-3827,-26.3,0 at global route (2nd attempt; 33 on M6 in the 1st),0 router; 0 judged deck markers,56986,placed WNS -58.6; outline 52518 um2; LVS clean; ECO repair not working; make signoff SIGNOFF OPEN (25 pass; slack clocks electrical rtl(tool) open); SLVT ECO trial -47.9 ps
 r11,2026-12-21,13bbcab,bench,n/a,n/a,n/a,n/a,n/a,n/a,workload 1.0 groups a cycle at seeds 1 to 10 after the generator fix; R1 sequence passes
 r12,2026-12-21,afa2f36,CI place timing,n/a,n/a,n/a,n/a,n/a,n/a,metric reports 373 s of 1550 s to placement; SKIP_REPORT_METRICS=1 in CI; block identical

@@ -14,7 +14,9 @@ findings against the plan in doc/design_review.rst.
 The block is not signed off. Run r10 takes the frozen RTL (section 5) from synthesis to GDS on the outline at RTL
 freeze, routes it to convergence with no violation, and the full sign-off run on its layout finds routing, DRC and LVS
 clean. Setup at SS, hold, clock-pin slew, port-register skew and electrical slew are still open, as is the rtl check's
-register pairing, which is a fault of the check (signoff/pending). runs/r10-closure/record.rst describes the run.
+register pairing, which is a fault of the check (signoff/pending). `make signoff` on the build of r10 ends SIGNOFF OPEN
+with 25 checks passing and those four open, and the project's own checks pass (runs/r10-closure/make_signoff.txt); it
+has not yet been run from a clean checkout. runs/r10-closure/record.rst describes the run.
 
 ## 1 Targets
 
