@@ -34,7 +34,7 @@ ORFS        := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # ============================================================================
 RTL_FILES        := $(shell python3 flow/scripts/rtl_files.py $(DESIGN_JSON) files)
 
-SYNTH_INPUTS     := $(DESIGN_JSON) $(RTL_FILES) flow/config.mk flow/scripts/rtl_files.py \
+SYNTH_INPUTS     := $(DESIGN_JSON) $(RTL_FILES) flow/config.mk flow/scripts/rtl_files.py flow/hooks/synth_canonicalize.tcl \
                     $(wildcard constraints/*.sdc)
 FLOORPLAN_INPUTS := flow/repair.mk flow/floorplan.mk flow/scripts/macro_place.tcl flow/scripts/pdn.tcl flow/scripts/fastroute.tcl \
                     flow/scripts/set_rc.tcl flow/hooks/post_floorplan.tcl \

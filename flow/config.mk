@@ -58,6 +58,9 @@ export ABC_CLOCK_PERIOD_IN_PS = 889
 export ADDER_MAP_FILE =
 export SYNTH_ARGS     = -noabc
 
+# Memories become registers word by word before synthesis proper
+export SYNTH_CANONICALIZE_TCL = $(FLOW_DIR)/hooks/synth_canonicalize.tcl
+
 # kvc_clock_gate instantiates ICGx1_ASAP7_75t_L directly. ICG* stays in
 # DONT_USE_CELLS, so synthesis keeps the cell as written and never infers
 # one. The clock tree stage resizes every gate (clock_gate_split.tcl).
