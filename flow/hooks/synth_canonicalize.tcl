@@ -8,5 +8,6 @@
 # counter[A][32i+b] holds RTL counter[2A+i][b] and no register keeps its RTL
 # name. Mapped here without widening, every register of the array keeps the
 # name and width of the RTL word, and the rest of synthesis finds no memory.
-proc
-memory -nowiden
+# The processes are already converted when this hook runs. In Tcl, yosys's
+# own commands go through 'yosys', since 'proc' is a Tcl command.
+yosys memory -nowiden
