@@ -42,7 +42,7 @@ FLOORPLAN_INPUTS := flow/repair.mk flow/floorplan.mk flow/scripts/macro_place.tc
 PLACE_INPUTS     := flow/place.mk flow/scripts/io_pins.tcl flow/hooks/post_global_place.tcl \
                     $(wildcard flow/scripts/scan_stitch.tcl)
 CTS_INPUTS       := flow/cts.mk flow/hooks/pre_cts.tcl flow/hooks/post_cts.tcl flow/scripts/clock_gate_split.tcl \
-                    flow/scripts/port_clocks.tcl \
+                    flow/scripts/port_clocks.tcl flow/scripts/hold_patch.tcl \
                     flow/scripts/sram_clocks.tcl
 ROUTE_INPUTS     := flow/route.mk flow/hooks/pre_global_route.tcl
 ECO_INPUTS       := flow/scripts/eco.tcl flow/scripts/eco_apply.tcl
@@ -58,7 +58,10 @@ GDS_INPUTS       :=
 #
 # run_stage stage, previous stage, inputs, ORFS target, clean targets,
 # result file, files linked into build/pongola_kvc. The ECO has no clean
-# target of the flow's own: its stamp alone is removed.
+# target of the flow's own: its stamp alone is removed. A stage with no clean
+# target (gds) calls the flow for its own target only: the flow called with
+# no target builds its default goal by file dates, which in a fresh checkout
+# reran synthesis after the final report.
 define run_stage
 	@mkdir -p $(STAMPS) $(LAYOUT)
 	@hash=$$( { cat $(STAMPS)/$(2).sha 2>/dev/null; echo '$(DONT_USE)'; \
@@ -67,7 +70,7 @@ define run_stage
 	    echo "$(1): inputs unchanged"; \
 	else \
 	    rm -f $(foreach clean,$(5),$(STAMPS)/$(clean).sha) && \
-	    $(ORFS) $(foreach clean,$(filter-out eco,$(5)),clean_$(clean)) && \
+	    $(if $(filter-out eco,$(5)),$(ORFS) $(foreach clean,$(filter-out eco,$(5)),clean_$(clean)) &&,) \
 	    $(ORFS) $(4) && \
 	    echo "$$hash" > $(STAMPS)/$(1).sha; \
 	fi
