@@ -45,6 +45,9 @@ repair_timing_helper -setup -max_iterations 300
 unset_dont_use [get_lib_cells */HB*_ASAP7_75t_*]
 repair_timing_helper -hold -max_buffer_percent 40 -max_iterations 6000
 
+# What the repair leaves gets a delay cell at the endpoint
+source [file join $::env(FLOW_DIR) scripts hold_patch.tcl]
+
 detailed_placement
 check_placement -verbose
 

@@ -10,8 +10,14 @@
 # Every clone shares the original's clock, enable and test enable, so the
 # logic is unchanged.
 
-set clock_gate_sinks  32
-set clock_gate_extent 40
+#
+# In run r10 (32 registers, 40 um) 248 clock pins broke the 60 ps clock-pin
+# slew limit at TT: ICGx5 drove 32 registers in 80 to 93 ps after routing,
+# and four-register groups, never split for their extent, spread over up to
+# 96 um and reached 131.5 ps. Groups now hold 16 registers at most and every
+# group, however small, is split for its extent.
+set clock_gate_sinks  16
+set clock_gate_extent 30
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -27,7 +33,7 @@ proc gated_sinks {net} {
 }
 
 # Splits the sinks at the median of their wider extent until each group
-# fits. A group of four registers or fewer is not split for its extent.
+# fits. A single register is never split.
 proc split_sinks {sinks limit extent} {
     set points {}
     foreach iterm $sinks {
@@ -39,7 +45,7 @@ proc split_sinks {sinks limit extent} {
     set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
     set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
     set count  [llength $sinks]
-    if {$count <= $limit && ($count <= 4 || $width + $height <= $extent)} {
+    if {$count <= 1 || ($count <= $limit && $width + $height <= $extent)} {
         return [list $sinks]
     }
     set axis [expr {$width >= $height ? 0 : 1}]
@@ -64,9 +70,8 @@ proc group_middle {group} {
 # ----------------------------------------------------------------------------
 # Gate size
 # ----------------------------------------------------------------------------
-# ICGx5 drives 32 flops and their wire in about 50 ps at SS. The DC gates
-# drive faster but need 30 to 40 ps more enable setup, which the merge loop's
-# enable budget cannot spare.
+# ICGx5 is the largest plain gate. The DC gates drive faster but need 30 to
+# 40 ps more enable setup, which the merge loop's enable budget cannot spare.
 set gate_master [[ord::get_db] findMaster ICGx5_ASAP7_75t_L]
 
 set clone_count 0

@@ -10,8 +10,18 @@
 # mean. Late registers are only reported, since a buffer cannot make them
 # earlier.
 
+#
+# Before that, every leaf of the register tree whose registers come out more
+# than leaf_clock_target early gets the same kind of buffer (register
+# leaves, below). The tree's own balance spread the registers' arrivals at SS
+# over 240.7 to 330.7 ps after the tree in run r10, and the worst setup path
+# there lost 60 ps to a capture leaf 25 ps before the mean.
+#
+# The buffer is the tree's own BUFx12f. The BUFx4 of run r10 slewed 75 ps on
+# 29 registers at SS.
 set port_clock_target 25.0
-set port_clock_buffer BUFx4_ASAP7_75t_L
+set leaf_clock_target 20.0
+set ::port_clock_buffer BUFx12f_ASAP7_75t_SL
 
 proc mean_register_arrival {} {
     set sum 0.0
@@ -127,10 +137,173 @@ dict for {name value} $found {
 puts "port_clocks: [dict size $port_register_pins] port registers on clk"
 
 # ----------------------------------------------------------------------------
-# Buffers in front of early groups
+# Register leaves
 # ----------------------------------------------------------------------------
-set dbu [$block getDbUnitsPerMicron]
-set inserted 0
+# Each clock net that drives registers, a tree leaf or a gated net, whose
+# registers arrive on average more than leaf_clock_target before the mean of
+# all registers, gets a buffer in front of those registers. Delays are only
+# added, so the largest insertion delay stays where the tree left it.
+set ::dbu [$block getDbUnitsPerMicron]
+set ::inserted 0
+
+proc buffer_group {net_name pins label} {
+    set x 0.0
+    set y 0.0
+    foreach pin $pins {
+        set location [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation]
+        set x [expr {$x + [lindex $location 0]}]
+        set y [expr {$y + [lindex $location 1]}]
+    }
+    set x [expr {$x / [llength $pins] / $::dbu}]
+    set y [expr {$y / [llength $pins] / $::dbu}]
+    insert_buffer -buffer_cell $::port_clock_buffer -net [get_nets $net_name] -load_pins $pins \
+        -location [list $x $y] -buffer_name ${label}_buffer_$::inserted -net_name ${label}_$::inserted
+    incr ::inserted
+}
+
+for {set round 1} {$round <= 2} {incr round} {
+    set mean [mean_register_arrival]
+    set leaves [dict create]
+    foreach pin [all_registers -clock clk -clock_pins] {
+        if {[[sta::sta_to_db_inst [get_cells -of_objects $pin]] isBlock]} {
+            continue
+        }
+        dict lappend leaves [get_full_name [get_nets -of_objects $pin]] $pin
+    }
+    set early 0
+    dict for {net_name pins} $leaves {
+        set sum 0.0
+        foreach pin $pins {
+            set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+        }
+        if {$sum / [llength $pins] - $mean < -$leaf_clock_target} {
+            buffer_group $net_name $pins leaf_clock
+            incr early
+        }
+    }
+    puts [format "port_clocks: leaf round %d, mean %.1f ps, %d of %d leaves early" \
+              $round $mean $early [dict size $leaves]]
+    if {$early == 0} {
+        break
+    }
+    estimate_parasitics -placement
+}
+puts "port_clocks: $::inserted leaf buffers inserted"
+
+# ----------------------------------------------------------------------------
+# Late leaves fed from nearer the root
+# ----------------------------------------------------------------------------
+# A leaf that comes out more than leaf_late_target after the mean mostly sits
+# at the end of a long input wire: in run r10 a wire repeater at (152, 184) um
+# fed the leaves of the DMA response registers up to 125 um away at the
+# north-west end of the edge, 47 to 50 ps after the mean. The driver of such a
+# leaf net (its buffer, or its clock gate) is moved to the tree net that
+# reaches its place closest to the arrival that the mean asks for, among the
+# nets of the tree's own buffers within leaf_reach of it. A move that does not
+# bring the leaf nearer the mean is undone.
+set leaf_late_target 25.0
+set leaf_reach       40.0
+set leaf_wire_delay  0.35
+
+proc leaf_offset {pins mean} {
+    set sum 0.0
+    foreach pin $pins {
+        set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    }
+    return [expr {$sum / [llength $pins] - $mean}]
+}
+
+set tree_drivers {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match BUF* [[$inst getMaster] getName]] || [string match *apb_clk* $name] ||
+        !([string match clkbuf_* $name] || [string match wire* $name] || [string match delaybuf_* $name])} {
+        continue
+    }
+    set output [$inst findITerm Y]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+        continue
+    }
+    lappend tree_drivers $inst
+}
+
+set mean [mean_register_arrival]
+set leaves [dict create]
+foreach pin [all_registers -clock clk -clock_pins] {
+    if {[[sta::sta_to_db_inst [get_cells -of_objects $pin]] isBlock]} {
+        continue
+    }
+    dict lappend leaves [get_full_name [get_nets -of_objects $pin]] $pin
+}
+set late {}
+dict for {net_name pins} $leaves {
+    set offset [leaf_offset $pins $mean]
+    if {$offset > $leaf_late_target} {
+        lappend late [list $net_name $offset]
+    }
+}
+set moved 0
+foreach entry [lsort -real -decreasing -index 1 $late] {
+    lassign $entry net_name offset
+    set pins [dict get $leaves $net_name]
+    set driver_pin [lindex [get_pins -of_objects [get_nets $net_name] -filter "direction == output"] 0]
+    set driver [sta::sta_to_db_inst [get_cells -of_objects $driver_pin]]
+    set input [$driver findITerm [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]]
+    if {$input eq "NULL"} {
+        continue
+    }
+    set old_net [$input getNet]
+    set input_arrival [get_property [get_pins [$driver getName]/[[$input getMTerm] getName]] arrival_max_rise]
+    set wanted [expr {$input_arrival - $offset}]
+    lassign [$driver getLocation] x y
+    set best ""
+    set best_error 1e9
+    foreach candidate $tree_drivers {
+        set net [[$candidate findITerm Y] getNet]
+        if {$net eq $old_net || $candidate eq $driver} {
+            continue
+        }
+        lassign [$candidate getLocation] cx cy
+        set distance [expr {(abs($cx - $x) + abs($cy - $y)) / double($::dbu)}]
+        if {$distance > $leaf_reach} {
+            continue
+        }
+        set arrival [get_property [get_pins [$candidate getName]/Y] arrival_max_rise]
+        set estimate [expr {$arrival + $leaf_wire_delay * $distance}]
+        if {$estimate > $input_arrival - 10.0} {
+            continue
+        }
+        set error [expr {abs($estimate - $wanted)}]
+        if {$error < $best_error} {
+            set best $net
+            set best_error $error
+        }
+    }
+    if {$best eq ""} {
+        puts [format "port_clocks: late leaf %s at %+.1f ps, no nearer tree net" $net_name $offset]
+        continue
+    }
+    $input disconnect
+    $input connect $best
+    estimate_parasitics -placement
+    set new_offset [leaf_offset $pins [mean_register_arrival]]
+    if {abs($new_offset) >= abs($offset)} {
+        $input disconnect
+        $input connect $old_net
+        estimate_parasitics -placement
+        puts [format "port_clocks: late leaf %s at %+.1f ps, move to %s undone (%+.1f ps)" \
+                  $net_name $offset [$best getName] $new_offset]
+        continue
+    }
+    incr moved
+    puts [format "port_clocks: late leaf %s from %+.1f to %+.1f ps, fed from %s" \
+              $net_name $offset $new_offset [$best getName]]
+}
+puts "port_clocks: $moved late leaves moved"
+
+# ----------------------------------------------------------------------------
+# Buffers in front of early groups of port registers
+# ----------------------------------------------------------------------------
 
 for {set round 1} {$round <= 4} {incr round} {
     set mean [mean_register_arrival]
@@ -152,21 +325,9 @@ for {set round 1} {$round <= 4} {incr round} {
     }
 
     dict for {net_name pins} $early {
-        set x 0.0
-        set y 0.0
-        foreach pin $pins {
-            set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-            set location [$inst getLocation]
-            set x [expr {$x + [lindex $location 0]}]
-            set y [expr {$y + [lindex $location 1]}]
-        }
-        set x [expr {$x / [llength $pins] / $dbu}]
-        set y [expr {$y / [llength $pins] / $dbu}]
-        insert_buffer -buffer_cell $port_clock_buffer -net [get_nets $net_name] -load_pins $pins \
-            -location [list $x $y] -buffer_name port_clock_buffer_$inserted -net_name port_clock_$inserted
-        incr inserted
+        buffer_group $net_name $pins port_clock
     }
     estimate_parasitics -placement
 }
 
-puts "port_clocks: $inserted buffers inserted"
+puts "port_clocks: $::inserted buffers inserted in all"
