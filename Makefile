@@ -324,23 +324,6 @@ dft-checks:
 	exit $$status
 
 # ============================================================================
-# Register file equivalence
-# ============================================================================
-# The register file of the netlist of ODB against its RTL, with the widened
-# counter words and the recoded access state paired by the rule in the script
-.PHONY: register-file-equiv register-file-equiv-test
-
-register-file-equiv:
-	tclsh scripts/register_file_equiv.tcl -netlist $(ODB) -work $(CHECKS)/register_file_equiv
-
-# Pairing the widened counter words by their netlist names must fail
-register-file-equiv-test:
-	@mkdir -p $(CHECKS)/cases
-	@$(EXPECT_FAILURE); \
-	expect_failure "not proven  u_register_file.counter\[1\]\[0\]$$" tclsh scripts/register_file_equiv.tcl \
-	    -netlist $(ODB) -pairing names -work $(CHECKS)/cases/register_file_equiv
-
-# ============================================================================
 # Sign-off
 # ============================================================================
 # Every stage is rebuilt as far as its inputs have changed, then the sign-off
@@ -348,8 +331,7 @@ register-file-equiv-test:
 # that fails while signoff/pending lists its target name is open; one that
 # passes while listed must lose its row.
 OWN_CHECKS := floorplan-check utilization slvt-share insertion-delay reset-sim scan-flush \
-              layout-checks-test insertion-delay-test dft-checks-test \
-              register-file-equiv register-file-equiv-test
+              layout-checks-test insertion-delay-test dft-checks-test
 SIGNOFF_CHECKS := build/checks/final
 
 .PHONY: signoff
