@@ -108,8 +108,7 @@ below.
 | `insertion-delay`   | core clock insertion delay at SS, at most 350 ps, from a built tree      |
 | `reset-sim`         | four-state Icarus simulation, no control output unknown after reset     |
 | `scan-flush`        | shift through every scan chain of the netlist, in the stitched order    |
-| `register-file-equiv` | the register file of the netlist against its RTL (stands in for the rtl check's register pairing) |
-| `layout-checks-test`, `insertion-delay-test`, `dft-checks-test`, `register-file-equiv-test` | each check above rejects its bad input |
+| `layout-checks-test`, `insertion-delay-test`, `dft-checks-test` | each check above rejects its bad input |
 
 `make dft-checks` runs `reset-sim`, `scan-flush` and `dft-checks-test` together.
 
@@ -127,10 +126,11 @@ floorplan check, and the layout scripts on their bad inputs. Its last line gives
 
 The sign-off itself is the installed `signoff` command: `make signoff` runs it on the final database with the
 project's own checks. Until it reports SIGNOFF PASS, each miss stands in signoff/pending with its figure and the run
-that gave it. One row there is a fault of the command ('tool:'): its rtl check pairs the register file's counter
-registers by name after synthesis has widened the array, and `make register-file-equiv` stands in for that item. The
-other own checks cover only what `signoff` does not measure (insertion delay, SLVT share, utilization, scan flush,
-four-state reset simulation and the floorplan rules).
+that gave it. The own checks cover only what `signoff` does not measure (insertion delay, SLVT share, utilization,
+scan flush, four-state reset simulation and the floorplan rules). Synthesis maps the register file's counter array
+word by word (flow/hooks/synth_canonicalize.tcl), so that its registers keep their RTL names and the rtl check pairs
+them; with the array widened to two 64-bit words, as synthesis otherwise does, the check found 65 registers differing
+and 32 without a partner (run r10).
 
 The ECO stage (`make eco`, flow/scripts/eco.tcl) swaps LVT cells on the failing setup paths of the routed database to
 SLVT in a copy of its own (`ECO_SLVT=0` copies the database unchanged). With `ECO_REPAIR=1` it also repairs with new
