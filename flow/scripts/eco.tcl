@@ -5,7 +5,9 @@
 # Runs in the flow's environment (make run) between detailed routing and
 # fill. It reads the router's database as saved (5_2_route_drt.odb) and
 # extracts the routed parasitics. LVT cells on failing setup paths become
-# SLVT, which needs no routing (ECO_SLVT=0 copies the database instead).
+# SLVT, which needs no routing, and hold endpoints still failing get delay
+# cells, whose nets are routed again (ECO_SLVT=0 copies the database
+# instead).
 # With ECO_REPAIR=1 it goes on to repair setup and hold with new cells,
 # legalizes them and routes their nets again. The result replaces
 # 5_2_route.odb, which the fill stage reads.
@@ -119,6 +121,54 @@ eco_report "after the SLVT swap (routed parasitics)"
 # moved 1,433 cells by up to 17 um, and the detailed routing that followed
 # reported a million violations at 30% of its first iteration. Until that is
 # solved the stage ends after the swap, with the router's wires as they are.
+# ----------------------------------------------------------------------------
+# Delay cells at the hold endpoints (ECO_HOLD=0 leaves them out)
+# ----------------------------------------------------------------------------
+# Each endpoint under eco_hold_margin of hold slack on the routed parasitics,
+# whose setup slack covers a delay cell, is listed with the cell that goes in
+# front of its pin alone. The cells are inserted, legalized with every other
+# instance locked and routed in the session of eco_apply.tcl. The routed
+# parasitics gave the sign-off run's hold figures in run r10 (-26.3 ps at FF
+# in both), hence the small margin. On r10's routed database 106 endpoints
+# were listed and inserted; the detailed routing that follows works over the
+# whole block (20% of its first pass in 10 minutes at 4 threads, 22 GB) and
+# was stopped there, so that path has not yet run to its end.
+set eco_hold [expr {![info exists ::env(ECO_HOLD)] || $::env(ECO_HOLD) ne "0"}]
+set eco_hold_margin 3.0
+set eco_hold_setup  80.0
+set holds $::env(RESULTS_DIR)/5_2_eco_holds.txt
+set channel [open $holds w]
+set hold_count 0
+if {$eco_hold} {
+    # Endpoints first: a timing query inside the loop over the paths
+    # invalidates them (a crash in getProperty)
+    set endpoints [dict create]
+    foreach path [find_timing_paths -path_delay min -group_path_count 2000 -endpoint_path_count 1 \
+                      -slack_max $eco_hold_margin] {
+        dict set endpoints [get_full_name [get_property $path endpoint]] [get_property $path slack]
+    }
+    set hold_pins [dict create]
+    dict for {name slack} $endpoints {
+        set pin [get_pins $name]
+        if {[get_property $pin direction] ne "input"} {
+            continue
+        }
+        set setup [get_property $pin slack_max]
+        if {$setup eq "" || $setup < $eco_hold_setup} {
+            puts "ECO: hold endpoint $name at $slack ps without the setup slack"
+            continue
+        }
+        dict set hold_pins $name $slack
+    }
+    dict for {name slack} $hold_pins {
+        set cell [expr {$slack < -12.0 ? "HB4xp67_ASAP7_75t_L" : "HB2xp67_ASAP7_75t_L"}]
+        puts $channel "$name $cell"
+        incr hold_count
+    }
+}
+close $channel
+puts "ECO: $hold_count hold endpoints listed for delay cells"
+
 if {!$eco_repair} {
     set swaps $::env(RESULTS_DIR)/5_2_eco_swaps.txt
     set channel [open $swaps w]
@@ -133,6 +183,7 @@ if {!$eco_repair} {
     set ::env(ECO_INPUT)  $::env(RESULTS_DIR)/5_2_route_drt.odb
     set ::env(ECO_OUTPUT) $::env(RESULTS_DIR)/5_2_route.odb
     set ::env(ECO_SWAPS)  $swaps
+    set ::env(ECO_HOLDS)  $holds
     exec openroad -no_init -no_splash -exit [file join $::env(FLOW_DIR) scripts eco_apply.tcl] >@ stdout 2>@ stderr
     exit 0
 }

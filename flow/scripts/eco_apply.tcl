@@ -7,7 +7,32 @@
 # master differs takes the listed one. Only masters change: the kit's LVT
 # and SLVT cells have the same pins and obstructions.
 
-read_db $::env(ECO_INPUT)
+#
+# ECO_HOLDS lists the hold endpoints of the ECO session, one "pin master" a
+# line. With any listed, the design is loaded with its libraries, each pin
+# gets a delay cell of that master in front of it alone, the new cells are
+# legalized with every other instance locked, and the nets of the new cells
+# are routed again, globally and in detail.
+
+set holds {}
+if {[info exists ::env(ECO_HOLDS)] && [file exists $::env(ECO_HOLDS)]} {
+    set channel [open $::env(ECO_HOLDS) r]
+    while {[gets $channel line] >= 0} {
+        if {![regexp {^(\S+)\s+(\S+)$} $line -> pin_name master_name]} {
+            error "eco_apply: cannot read '$line'"
+        }
+        lappend holds $pin_name $master_name
+    }
+    close $channel
+}
+
+if {[llength $holds] > 0} {
+    source $::env(SCRIPTS_DIR)/load.tcl
+    load_design [file tail $::env(ECO_INPUT)] 5_1_grt.sdc
+    source [file join $::env(FLOW_DIR) hooks pre_global_route.tcl]
+} else {
+    read_db $::env(ECO_INPUT)
+}
 set block [ord::get_db_block]
 set db    [ord::get_db]
 
@@ -35,4 +60,70 @@ while {[gets $channel line] >= 0} {
 close $channel
 
 puts "eco_apply: $swapped instances swapped"
+
+if {[llength $holds] > 0} {
+    global_route -start_incremental
+    set before [dict create]
+    foreach inst [$block getInsts] {
+        dict set before [$inst getName] 1
+    }
+    unset_dont_use [get_lib_cells */HB*_ASAP7_75t_*]
+    set dbu [$block getDbUnitsPerMicron]
+    set count 0
+    foreach {pin_name master_name} $holds {
+        set pin [get_pins $pin_name]
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        lassign [$inst getLocation] x y
+        insert_buffer -buffer_cell $master_name -net [get_nets -of_objects $pin] -load_pins $pin \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+            -buffer_name eco_hold_$count -net_name eco_hold_net_$count
+        incr count
+    }
+    set locked {}
+    set new_insts {}
+    foreach inst [$block getInsts] {
+        if {[dict exists $before [$inst getName]]} {
+            if {[$inst getPlacementStatus] eq "PLACED"} {
+                $inst setPlacementStatus LOCKED
+                lappend locked $inst
+            }
+        } else {
+            lappend new_insts $inst
+        }
+    }
+    set_placement_padding -global \
+        -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+        -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+
+    # Every net on a new cell is routed again
+    set destroyed 0
+    set nets [dict create]
+    foreach inst $new_insts {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set nets [$net getName] $net
+            }
+        }
+    }
+    dict for {name net} $nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr destroyed
+        }
+    }
+    puts "eco_apply: $count delay cells inserted, wires of $destroyed of [dict size $nets] nets destroyed"
+    global_route -end_incremental
+    set_thread_count $::env(NUM_CORES)
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1
+    if {![design_is_routed]} {
+        error "eco_apply: the design has unrouted nets after the ECO's detailed routing"
+    }
+}
 write_db $::env(ECO_OUTPUT)
