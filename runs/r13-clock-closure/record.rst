@@ -1,0 +1,139 @@
+=====================================================================
+r13: the clock tree balanced at its leaves, repair at global route
+=====================================================================
+
+Synthesis to sign-off of the frozen RTL (36f44a1) by one ``make signoff`` in
+a fresh clone of the repository with an empty build folder. Synthesis to
+placement ran at commit 472211b (4 threads), the clock tree at 001feb2, and
+global routing onward at 8303e40 and later (8 threads); the stage hashes show
+that every later commit changed only the inputs of the stages after the one
+running. Each change against run r10 answers a cause found in r10:
+
+==========================  ==============================  ==================================================
+Stage                       r10                             r13
+==========================  ==============================  ==================================================
+Synthesis                   counter array widened to two    mapped word by word before synthesis proper
+                            64-bit words                    (flow/hooks/synth_canonicalize.tcl), so that the
+                                                            rtl check pairs its registers
+Repair margins              setup 0 ps, slew and            setup 20 ps, slew and capacitance to 80% of their
+                            capacitance to the limits       limits (flow/repair.mk)
+Clock gates                 up to 32 registers and 40 um,   up to 16 registers and 30 um, every group split
+                            groups of four never split      for its extent (clock_gate_split.tcl)
+Register leaves             as the tree builder left them   leaves more than 20 ps early buffered, leaves
+                                                            more than 25 ps late fed from a tree net nearer
+                                                            the root (port_clocks.tcl)
+Port-register buffers       BUFx4                           BUFx12f, the tree's own buffer
+Hold after the tree         hold repair                     hold repair, then a delay cell at each endpoint
+                                                            that it leaves (hold_patch.tcl)
+Repair at global route      off                             the flow's design and timing repair on
+ECO                         SLVT swap (trial)               SLVT swap, then delay cells at the routed hold
+                                                            endpoints, routed again (eco_apply.tcl)
+==========================  ==============================  ==================================================
+
+The outline, pins, density, padding, tree settings and global-routing
+adjustments are those of r10.
+
+Synthesis and placement
+=======================
+
+Synthesis gives 57,399 cells and 25,241.2 um2 (r10: 56,986 cells), the
+difference being the register file's counter array, now four 32-bit words
+with their own read logic. Placement took 30 minutes at 4 threads. The
+placed design is 26,994 um2, 53% of the core. ``placement.png`` is the
+clocked placement; it spreads the logic from corner to corner as r10 did.
+
+Placed timing at SS with ideal clocks is -105.0 ps WNS and -6.36 ns TNS
+(r10: -58.6 ps). The worst path is the one of r10, from the DMA request
+register through the page compare and the side-table write data to the read
+scale patch (``u_read_scale.r4_value``).
+
+Clock tree
+==========
+
+``clock_gate_split.tcl`` split 75 gates into 852 clones (r10: 549 gated nets
+in all; now 950). The tree took 25 minutes with its repairs. Before
+``port_clocks.tcl`` the port registers lay from -29.8 to +41.1 ps of the
+mean arrival (266 ps at SS, placement parasitics). The register-leaf step
+buffered 42 early leaves in two rounds and fed six late leaves from nearer
+the root, among them the three leaves of the DMA response registers at the
+north-west end of the north edge (+41.1, +37.8 and +37.4 ps to -6.5, -7.2 and
+-7.8 ps); one port buffer followed. The port registers then lay from -21.2 to
++21.4 ps.
+
+Setup repair (300 iterations) took WNS from -185.6 ps, on clock-gate
+enables, to -11.7 ps; hold repair inserted 4,164 buffers (r10: 4,502) for
+9,696 endpoints, and ``hold_patch.tcl`` put 99 delay cells on the endpoints
+it left, three lacking the setup slack. The stage ended at -11.7 ps of setup
+(TNS -0.64 ns) and +14.2 ps of hold (r10: -1.0 and -28.6 ps).
+
+Global routing
+==============
+
+Global routing converged with no overflow after 20 extra iterations in 16
+minutes (r10: 10 in 9 minutes). The last gcells in overflow, all of one
+horizontal overflow each, lay at x = 124 to 136 um below the north centre
+after 10 iterations (14 gcells, y = 162 um) and on the same stretch of the
+spine after 15 (10 gcells, y = 108 um), where the middle bank column's spine
+crossing meets the horizontal buses (``congestion_grt.txt``). The flow's repair on the
+global routes then ran for 35 minutes: design repair inserted 653 buffers in
+354 nets, setup repair took WNS from -136.9 ps to -15.1 ps, and hold repair
+from -45.7 ps on one scan input to -30.7 ps there, 39 buffers in all
+(RSZ-0064). The flow's report after the stage reads -26.9 ps WNS and
+-0.27 ns TNS.
+
+With the constraints read again against the built tree, as sign-off reads
+them (``worst_paths_grt.txt``), the global routes give -46.1 ps WNS, -2.83
+ns TNS on 185 endpoints and -11.1 ps of hold on one endpoint. The worst
+paths run from the input ``dma_rsp_ready`` to the DMA response registers
+``u_dma_port.dma_rsp_data``, whose leaves the register-leaf step had moved:
+on the global routes they arrive 58.7 ps before the mean reference pin
+(303.9 ps), where the estimate after the tree put them 7 ps before the mean. Their
+input budget of 480 ps from the mean leaves 409 ps for the path.
+
+Detailed routing
+================
+
+Detailed routing converged to 0 violations in five iterations and 100
+minutes at 8 threads, at up to 32.4 GB (``drt_iterations.txt``):
+
+=========  ==========  ========
+Iteration  Violations  Minutes
+=========  ==========  ========
+0          18,974      36.1
+1          1,587       47.3
+2          582         13.2
+3          9           3.4
+4          0           0.1
+=========  ==========  ========
+
+The routed wire is 0.922 m with 765,156 vias (r10: 0.876 m, 726,973).
+
+ECO
+===
+
+On the OpenRCX parasitics of the routed database the ECO stage reads
+-31.7 ps WNS, -1.53 ns TNS and -11.6 ps of hold (r10: -70.1 ps, -4.44 ns and
+-26.3 ps). The SLVT swap changed 188 cells in two rounds and took setup to
+-27.3 ps (TNS -0.98 ns); no LVT cell is left on the failing paths. Three
+hold endpoints were under the ECO's 3 ps margin, each with the setup slack
+for a delay cell, and ``eco_apply.tcl`` inserted the three cells, legalized
+them with every other instance locked and routed their six nets again.
+
+Before the ECO (``worst_paths_routed.txt``) every one of the 20 worst setup
+endpoints is a DMA response register (``u_dma_port.dma_rsp_data``) on a path
+from the input ``dma_rsp_ready``, from -31.8 ps down; the two hold misses are
+scan inputs of bank 1's capture registers (-11.6 and -11.3 ps), which hold
+repair on the global routes had left at -30.7 ps.
+
+The cause of the setup misses is the register-leaf step. It fed the DMA
+response registers' leaves from a tree net nearer the root to bring them
+from about +40 ps to the mean, and they came out early instead: 59 ps before
+the mean reference on the global routes, where the estimate after the tree
+had them 7 ps before it. The
+step judged each move on placement parasitics, which put the mean 37 ps
+lower than the global routes do, and accepted any move that brought a leaf
+nearer the mean, one of them from +33.7 to -29.6 ps. Those registers capture
+from an input whose budget counts from the mean, so an early leaf takes its
+lead off their setup slack. The next run should hold each move to a window
+about the mean (say 0 to +20 ps for registers that capture from inputs) and
+judge it on the tree's own wire model.

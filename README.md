@@ -11,12 +11,14 @@ findings against the plan in doc/design_review.rst.
 
 ![Routed layout of run r10](runs/r10-closure/layout_small.png)
 
-The block is not signed off. Run r10 takes the frozen RTL (section 5) from synthesis to GDS on the outline at RTL
-freeze, routes it to convergence with no violation, and the full sign-off run on its layout finds routing, DRC and LVS
-clean. Setup at SS, hold, clock-pin slew, port-register skew and electrical slew are still open, as is the rtl check's
-register pairing, which is a fault of the check (signoff/pending). `make signoff` on the build of r10 ends SIGNOFF OPEN
-with 25 checks passing and those four open, and the project's own checks pass (runs/r10-closure/make_signoff.txt); it
-has not yet been run from a clean checkout. runs/r10-closure/record.rst describes the run.
+The block is not signed off. Run r10 took the frozen RTL (section 5) from synthesis to GDS on the outline at RTL
+freeze, routed it to convergence with no violation, and its full sign-off run found routing, DRC and LVS clean with
+setup, hold, clock-pin slew, port-register skew and electrical slew open (runs/r10-closure/record.rst). Run r13 rebuilds
+the block from an empty build folder by one `make signoff` in a fresh clone, with the clock tree balanced at its leaves,
+smaller clock-gate groups, repair on the global routes and an ECO that adds delay cells on the routed database
+(runs/r13-clock-closure/record.rst). Its routed database reads -31.7 ps of setup and -11.6 ps of hold on extracted
+parasitics before the ECO (r10: -70.1 and -26.3 ps) and -27.3 ps of setup after the ECO's SLVT swap. The figures below
+are those of r10's sign-off run wherever r13 has none yet.
 
 ## 1 Targets
 
