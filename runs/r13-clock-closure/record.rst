@@ -137,3 +137,12 @@ from an input whose budget counts from the mean, so an early leaf takes its
 lead off their setup slack. The next run should hold each move to a window
 about the mean (say 0 to +20 ps for registers that capture from inputs) and
 judge it on the tree's own wire model.
+
+The detailed routing of the patch went over the whole block, as the main
+routing does, and converged in five iterations and 65 minutes at 8 threads,
+at up to 35.1 GB (``eco_drt_iterations.txt``): 45 violations after
+iterations 0 (30 minutes), 1 (29 minutes) and 2 (1 minute), 2 after
+iteration 3 and 0 after iteration 4. This is the first run of the ECO with
+new cells to its end on a detail-routed database; on r10's database the same
+path inserted 106 cells and its routing was stopped at 20% of the first pass
+to free memory for this run (the comment in eco.tcl still says so).
