@@ -146,3 +146,22 @@ iteration 3 and 0 after iteration 4. This is the first run of the ECO with
 new cells to its end on a detail-routed database; on r10's database the same
 path inserted 106 cells and its routing was stopped at 20% of the first pass
 to free memory for this run (the comment in eco.tcl still says so).
+
+Sign-off
+========
+
+``make signoff`` went on into ``signoff run`` at 23:29. At this record's
+commit the run had not ended; ``signoff_partial.txt`` holds its output so
+far. Passed: size, placement, structure, design, grid, equiv, lvs (on the
+database that eco_apply.tcl wrote after its routing), parasitics, corners,
+crossings, bench and coverage. Open:
+
+- slack: setup at SS in func -18.5 ps on 58 of 26,644 endpoints (TNS
+  -0.45 ns), worst from ``dma_rsp_ready`` to
+  ``u_dma_port.dma_rsp_data[17]``; hold at FF -0.5 ps on one SRAM input
+  (``g_bank[2]`` ``ce_in``) in func and shift; 33 of 36 items pass.
+- electrical: 10 pins over the 320 ps slew limit at SS (359.1 ps worst) and
+  one output 0.23 fF over the capacitance limit at every corner (r10: 202
+  and 2).
+
+The lock check reads N/A in the clone, which has no lock folder beside it.
