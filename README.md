@@ -17,8 +17,10 @@ setup, hold, clock-pin slew, port-register skew and electrical slew open (runs/r
 the block from an empty build folder by one `make signoff` in a fresh clone, with the clock tree balanced at its leaves,
 smaller clock-gate groups, repair on the global routes and an ECO that adds delay cells on the routed database
 (runs/r13-clock-closure/record.rst). Its routed database reads -31.7 ps of setup and -11.6 ps of hold on extracted
-parasitics before the ECO (r10: -70.1 and -26.3 ps) and -27.3 ps of setup after the ECO's SLVT swap. The figures below
-are those of r10's sign-off run wherever r13 has none yet.
+parasitics before the ECO (r10: -70.1 and -26.3 ps). In its sign-off run, which had not ended when this was written,
+LVS is clean, setup at SS misses by 18.5 ps on 58 endpoints, hold at FF by 0.5 ps on one SRAM input, and 10 pins are
+over the slew limit (runs/r13-clock-closure/signoff_partial.txt, signoff/pending). The table below still gives r10's
+sign-off figures.
 
 ## 1 Targets
 
