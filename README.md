@@ -25,56 +25,51 @@ sign-off figures.
 ## 1 Targets
 
 The targets of the specification are listed below with the measured figure and the run and commit that gave it. Each
-run has a record in runs/, and runs/runs.csv has one line a run. The sign-off figures are those of
-`signoff run signoff/pongola_kvc.toml --record` on the final database of r10 (runs/r10-closure/signoff_full.txt).
+run has a record in runs/, and runs/runs.csv has one line a run. The sign-off figures are those of the `signoff run`
+inside `make signoff` of run r13, started in a fresh clone with an empty build folder (runs/r13-clock-closure/
+signoff_make.txt); its stages ran at commits 472211b (synthesis to placement), 001feb2 (clock tree), 8303e40 (routing)
+and e7ae863 (ECO onward), each later commit changing only the inputs of stages still to run.
 
 | Target                               | Limit                  | Measured                                    | Run, commit     |
 |--------------------------------------|------------------------|---------------------------------------------|-----------------|
-| Cells, nearest 50,000 (NUM_BANKS 6)  | about 50,000           | 56,986 after synthesis                      | r10, c20b5f3    |
-| Die area at RTL freeze               | <= 52,600 um2          | 52,518 um2 (272.81 x 192.51 um)             | r10, c20b5f3    |
-| Starting utilization                 | 53%                    | 52.5% (floorplan), 53% after placement      | r10, c20b5f3    |
-| Outline                              | about 1.5:1            | 268.49 x 188.19 um core, 1.43:1             | r10, c20b5f3    |
-| Placed setup WNS at SS, ideal clocks | >= -45 ps              | -58.6 ps, TNS -1.71 ns, 88 endpoints        | r10, c20b5f3    |
-| Global routing overflow              | 0                      | 0 after 10 extra iterations (9 min)         | r10, a36b6bb    |
-| Detailed routing violations          | 0                      | 0 after 6 iterations (75 min, 8 threads)    | r10, a36b6bb    |
-| Routing, DRC, LVS at sign-off        | clean                  | clean, no deck class beyond a stock block's | r10, a36b6bb    |
-| Setup at sign-off, SS / TT / FF      | >= 0                   | -70.1 / +81.6 / +126.7 ps                   | r10, a36b6bb    |
-| Hold at sign-off, SS / TT / FF       | >= 0                   | -2.6 / -10.2 / -26.3 ps                     | r10, a36b6bb    |
-| Core insertion delay at SS, routed   | <= 350 ps              | 305.5 ps largest, 250.2 ps mean             | r10, a36b6bb    |
-| Port registers from the mean arrival | <= 44.5 ps             | 47.2 ps (28 of 2,731 over)                  | r10, a36b6bb    |
-| Clock-pin slew at TT                 | <= 60 ps               | 131.5 ps (248 pins over)                    | r10, a36b6bb    |
-| Slew and load at SS                  | within Liberty and SDC | 202 pins over the slew limit, 2 over load   | r10, a36b6bb    |
-| SLVT share                           | <= 25% of cells        | 5.8% of 70,517 cells                        | r10, a36b6bb    |
-| Static IR drop per rail              | <= 3%                  | 1.79% (12.5 mV) at 56.78 mW (TT)            | r10, a36b6bb    |
+| Cells, nearest 50,000 (NUM_BANKS 6)  | about 50,000           | 57,391 after synthesis                      | r13, 472211b    |
+| Die area at RTL freeze               | <= 52,600 um2          | 52,518 um2 (272.81 x 192.51 um)             | r13, 472211b    |
+| Starting utilization                 | 53%                    | 52.5% (floorplan), 53% after placement      | r13, 472211b    |
+| Outline                              | about 1.5:1            | 268.49 x 188.19 um core, 1.43:1             | r13, 472211b    |
+| Placed setup WNS at SS, ideal clocks | >= -45 ps              | -105.0 ps, TNS -6.36 ns                     | r13, 472211b    |
+| Global routing overflow              | 0                      | 0 after 20 extra iterations (16 min)        | r13, 8303e40    |
+| Detailed routing violations          | 0                      | 0 after 5 iterations (100 min, 8 threads)   | r13, 8303e40    |
+| Routing, DRC, LVS at sign-off        | clean                  | clean, no deck class beyond a stock block's | r13, e7ae863    |
+| Setup at sign-off, SS / TT / FF      | >= 0                   | -18.5 / +74.7 / +121.1 ps (func)            | r13, e7ae863    |
+| Hold at sign-off, SS / TT / FF       | >= 0                   | +11.6 / +10.8 / -0.5 ps (worst of both modes) | r13, e7ae863  |
+| Core insertion delay at SS, routed   | <= 350 ps              | 325.2 ps largest, 249.3 ps mean             | r13, e7ae863    |
+| Port registers from the mean arrival | <= 44.5 ps             | 34.9 ps                                     | r13, e7ae863    |
+| Clock-pin slew at TT                 | <= 60 ps               | 40.3 ps                                     | r13, e7ae863    |
+| Slew and load at SS                  | within Liberty and SDC | 10 pins over the slew limit, 1 over load    | r13, e7ae863    |
+| SLVT share                           | <= 25% of cells        | 6.0% of 73,884 cells (own check)            | r13, e7ae863    |
+| Static IR drop per rail              | <= 3%                  | 1.87% (13.1 mV) at 60.30 mW (TT)            | r13, e7ae863    |
 | Write throughput, sustained          | 1 group per cycle      | 1.0 at each of seeds 1 to 10                | r11, 13bbcab    |
 | Read throughput, sustained           | 1 group per cycle      | 1.0 at each of seeds 1 to 10                | r11, 13bbcab    |
-| Read latency                         | <= 8 cycles            | 8                                           | r11, 13bbcab    |
-| Scan chains                          | 16, full scan          | 16 chains, 11,991 flops, final netlist      | r10, a36b6bb    |
-| Coverage over all runs               | 90% lines and branches | 100% lines, 100% branches                   | r10, a36b6bb    |
-| Mutants caught                       | 26 of 30, 14 of 20     | 30 of 30, 20 of 20                          | r10, a36b6bb    |
+| Read latency                         | <= 8 cycles            | 8                                           | r13, e7ae863    |
+| Scan chains                          | 16, full scan          | 16 chains, final netlist (own scan flush)   | r13, e7ae863    |
+| Coverage over all runs               | 90% lines and branches | 100% lines, 100% branches                   | r13, e7ae863    |
+| Mutants caught                       | 26 of 30, 14 of 20     | 100%, control mutants 100%                  | r13, e7ae863    |
 
 Open at present:
 
-- Setup at SS misses by 70.1 ps on 200 endpoints in the recorded sign-off run, on paths from the DMA request register
-  to the read scale registers that a DMA scale write patches and to the write skid buffer's clock gates at the far
-  corners of the west edge. Hold misses by up to 26.3 ps at FF on 63 scan inputs of the DMA response registers. Slew at
-  SS is over the limit on 202 pins. The ECO stage now swaps LVT cells on the failing paths to SLVT, which needs no
-  routing: on a copy of r10's flow that takes setup to -47.9 ps on 37 endpoints with LVS clean (only lvs and slack were
-  run on it). Its repair with new cells does not yet work on the routed database (`ECO_REPAIR=1`): setup repair stopped
-  on its first net (RSZ-0074) and the detailed routing of the patch reported a million violations
-  (runs/r10-closure/record.rst).
-- Port-register skew: 28 of the 2,731 port registers, DMA response registers at the north-west end of the edge, are
-  up to 47.2 ps after the mean arrival against 44.5 ps. The clock buffers that flow/scripts/port_clocks.tcl inserts for
-  early port registers are BUFx4 cells and should be the tree's BUFx12f.
-- Clock-pin slew at TT is 131.5 ps on the worst of 248 pins, on a gated net of four DMA registers; the cause is not
-  analysed.
-- The rtl check reports 65 registers of the register file's counter array as different and 32 without a partner.
-  Synthesis widens the array from four 32-bit words to two 64-bit words and the check pairs registers by name, so this
-  is a fault of the check ('tool:' row in signoff/pending); scripts/register_file_equiv.tcl proves the register file
-  with the widened words paired by rule (275 points on the final netlist of r10).
+- Setup at SS misses by 18.5 ps on 58 endpoints in func (TNS -0.45 ns), the worst from the input `dma_rsp_ready` to
+  the DMA response registers. Their clock leaves were late after the tree, and the register-leaf step of
+  flow/scripts/port_clocks.tcl fed them from nearer the root; judged on placement parasitics, the move took them
+  before the mean, and an input budget counts from the mean (runs/r13-clock-closure/record.rst). The ECO's SLVT swap
+  found no LVT cell left on those paths.
+- Hold at FF misses by 0.5 ps on one SRAM input (`g_bank[2]` `ce_in`), in func and shift. The ECO's delay cells
+  mended the three endpoints under its 3 ps margin on its own extraction; this one was not among them.
+- Slew at SS is over the limit on 10 pins (359.1 ps worst) and one output is 0.23 fF over the capacitance limit.
+- The ECO's detailed routing of new cells works on the routed database but goes over the whole block: 65 minutes at
+  8 threads for three delay cells.
 - Release 1.0 is not made: it waits for the items above.
-- CI places without the flow's metric reports (run r12), which saves about 370 s of the 1,835 s of placement; CI is
-  expected to stay above its 20-minute aim at about 1,650 s, an estimate, since CI has not been run with the change.
+- CI places without the flow's metric reports (run r12); CI has not been timed with that change outside the landing
+  runs.
 
 ## 2 Tools
 
