@@ -150,18 +150,43 @@ to free memory for this run (the comment in eco.tcl still says so).
 Sign-off
 ========
 
-``make signoff`` went on into ``signoff run`` at 23:29. At this record's
-commit the run had not ended; ``signoff_partial.txt`` holds its output so
-far. Passed: size, placement, structure, design, grid, equiv, lvs (on the
-database that eco_apply.tcl wrote after its routing), parasitics, corners,
-crossings, bench and coverage. Open:
+The ``signoff run`` inside ``make signoff`` took 51 minutes at 8 cores
+(``signoff_make.txt``) and ended SIGNOFF FAIL: 24 checks pass, slack and
+electrical are open, clocks fails only because its row in signoff/pending
+(r10's figures) no longer fails, and record fails because the figures
+differ from r10's recorded ones. The run with ``--record`` that follows
+this record writes r13's figures.
 
-- slack: setup at SS in func -18.5 ps on 58 of 26,644 endpoints (TNS
-  -0.45 ns), worst from ``dma_rsp_ready`` to
-  ``u_dma_port.dma_rsp_data[17]``; hold at FF -0.5 ps on one SRAM input
-  (``g_bank[2]`` ``ce_in``) in func and shift; 33 of 36 items pass.
-- electrical: 10 pins over the 320 ps slew limit at SS (359.1 ps worst) and
-  one output 0.23 fF over the capacitance limit at every corner (r10: 202
-  and 2).
+=====================  ==========================================  ==========================================
+Item                   r10                                         r13
+=====================  ==========================================  ==========================================
+routing, drc, lvs      clean                                       clean (45,760 stock markers in 16 rules)
+setup at SS, func      -70.1 ps, 200 endpoints                     -18.5 ps, 58 endpoints (TNS -0.45 ns)
+setup at TT, FF        +81.6, +126.7 ps                            +74.7, +121.1 ps
+hold at SS, TT, FF     -2.6, -10.2, -26.3 ps                       +11.6, +10.8, -0.5 ps (worst of both modes)
+port registers         47.2 ps (28 of 2,731 over 44.5)             34.9 ps, within the bound
+clock-pin slew, TT     131.5 ps, 248 pins over 60 ps               40.3 ps
+slew / load at SS      202 / 2 pins                                10 / 1 pins (359.1 ps, 23.27 fF worst)
+insertion delay, SS    305.5 ps largest, 250.2 ps mean             325.2 ps largest, 249.3 ps mean
+IR drop                1.79%                                       1.87% (13.1 mV)
+power, TT              56.78 mW                                    60.30 mW (clock 9.93 mW)
+rtl                    65 registers (pairing of the check)         pass (7 of 38,665 points on random cycles)
+=====================  ==========================================  ==========================================
+
+The hold miss is one SRAM input, ``g_bank[2].u_channel.u_bank.u_macro/ce_in``
+from ``channel_ce``, by 0.5 ps at FF, which the ECO's 3 ps margin on its own
+extraction did not list. Power rose by 3.5 mW with the 401 extra clock gates,
+the leaf buffers and the repair on the global routes.
 
 The lock check reads N/A in the clone, which has no lock folder beside it.
+
+Views
+=====
+
+``make views`` on the final database took 9 minutes beside the sign-off run
+(``views_summary.txt``): GDS, LEF abstract, netlist, Liberty and SPEF at SS
+and FF, SDC of func and shift, the scan chain list, and the insertion-delay
+reports (``views_insertion_delay_ss.rpt``, ``views_insertion_delay_ff.rpt``):
+325.2 ps largest and 249.3 ps mean at SS, 234.4 ps largest at FF; port
+registers by interface at SS, write 229.8 to 265.2 ps, read 212.6 to 246.8
+ps, DMA 216.7 to 269.3 ps; apb_clk 74.1 to 80.5 ps.
