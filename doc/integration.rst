@@ -161,22 +161,22 @@ registers on purpose, so their arrivals lie below those of the registers, and th
 the registers.
 
 The report counts from the block's clock pin with a BUFx4_ASAP7_75t_L driving it, as the budgets of section 3 do.
-The latest figures are listed below. They were measured by the project's report on the clocked database of run r10,
-before routing and with parasitics estimated from placement, and the routed figures of the same run replace them.
+The latest figures are listed below. They were measured by the project's report (``make views``) on the routed,
+final database of run r13, with the SPEF of each corner.
 
 ==================================  ======  ========  ========  ========  ========  ========  ========
 Sinks                               Count   SS min    SS mean   SS max    FF min    FF mean   FF max
                                             (ps)      (ps)      (ps)      (ps)      (ps)      (ps)
 ==================================  ======  ========  ========  ========  ========  ========  ========
-``clk`` registers                   11,922  229.2     266.0     315.0     149.0     176.4     223.4
-SRAM clock pins (estimate)          8       230.4     257.2     269.6     151.5     172.2     183.7
-write port registers                1,075   249.7     271.2     280.7     164.7     179.0     189.7
-read port registers                 832     242.8     266.2     278.4     156.5     182.0     194.5
-DMA port registers                  832     247.4     269.0     315.0     161.9     181.0     223.4
-chain ends, scan chains 0 to 14     30      246.7     268.1     279.9     166.8     180.1     194.5
-``apb_clk`` registers               87      77.2      80.9      84.1      47.7      51.4      54.8
-APB port registers                  72      77.2      80.7      84.1      47.7      51.2      54.8
-chain ends, scan chain 15           2       78.0      81.1      84.1      48.6      51.7      54.8
+``clk`` registers                   11,922  212.3     249.3     325.2     145.9     170.4     234.4
+SRAM clock pins (estimate)          8       221.0     245.4     257.8     142.9     164.7     175.2
+write port registers                1,075   229.8     250.1     265.2     152.9     171.3     187.8
+read port registers                 832     212.6     228.3     246.8     146.5     160.1     171.2
+DMA port registers                  832     216.7     245.3     269.3     148.4     169.9     190.8
+chain ends, scan chains 0 to 14     30      229.1     252.2     273.8     160.4     175.1     191.8
+``apb_clk`` registers               87      74.1      77.8      80.5      45.6      49.1      51.2
+APB port registers                  72      74.1      77.6      80.5      45.6      48.9      51.2
+chain ends, scan chain 15           2       75.3      77.9      80.4      46.8      48.9      51.1
 ==================================  ======  ========  ========  ========  ========  ========  ========
 
 A port register is one that an input reaches, or that drives an output, through any logic. ``scan_en`` reaches
@@ -185,9 +185,9 @@ every scan flop and is left out of the scan rows.
 The Liberty views carry the latency too (section 10). Each gives the least and largest arrival at the block's sinks
 from its clock pin as ``min_clock_tree_path`` and ``max_clock_tree_path``, and every arc of a port includes the
 latency of its register. The views leave out the driver, because the chip's own buffer drives the pin. On the same
-database of run r10 they give 187.0 to 281.4 ps on ``clk`` and 51.5 to 62.3 ps on ``apb_clk`` at SS, and 131.0 to
-210.7 ps and 36.4 to 45.6 ps at FF. A chip tree that times the block by its Liberty views therefore balances against
-these figures. The report's figures lie 34 to 42 ps above them at SS and 13 to 18 ps above them at FF, which is the
+database of run r13 they give 176.4 to 299.8 ps on ``clk`` and 49.3 to 59.6 ps on ``apb_clk`` at SS, and 129.0 to
+224.2 ps and 35.0 to 42.5 ps at FF. A chip tree that times the block by its Liberty views therefore balances against
+these figures. The report's figures lie 21 to 36 ps above them at SS and 9 to 17 ps above them at FF, which is the
 driver's delay and the effect of its slower edge.
 
 
@@ -271,7 +271,8 @@ of every scan flop and opens every clock gate. In mode ``shift`` both clocks run
 3 ns of external delay. The chip holds both resets released during shift and capture, because the flops of the reset
 and crossing synchronizers are in no chain.
 
-The chain lengths of run r10 are listed below, with the time that a full shift takes at 100 MHz.
+The chain lengths of run r10 are listed below, with the time that a full shift takes at 100 MHz. The floorplan check
+finds the same lengths on the final database of run r13 (794 to 795 flops on chains 0 to 14, 77 on chain 15).
 
 ================  ============  ==========  ==============  =====================================
 Chains            Clock         Flops       Shift time      Ports
@@ -294,9 +295,10 @@ length and flop order for pattern generation.
 9.1 Power
 ---------
 
-The block takes 59.85 mW at TT on the testbench's sustained workload, at 1.125 GHz with both ports moving one group
-per cycle (sign-off power run on the layout of run r07). This is an estimate, because the SRAMs' power comes from
-their typical-only views. The 64 copies therefore take about 3.8 W.
+The block takes 60.30 mW at TT on the testbench's sustained workload, at 1.125 GHz with both ports moving one group
+per cycle (sign-off power check on the final layout of run r13; 9.93 mW of it in the clock network, 25.47 mW in the
+SRAMs). This is an estimate, because the SRAMs' power comes from their typical-only views. The 64 copies therefore
+take about 3.9 W.
 
 9.2 IR drop
 -----------
@@ -306,23 +308,22 @@ models the bumps as feed points every 50 um along each M9 strap, 52 on each net.
 feed points that do not lie on the block's M9 straps, changes the block's drop and needs a new analysis.
 
 The static drops of the chip and of the block add, and the chip's budget is 3% of the supply on each rail. The block's
-share is its drop from the M9 feed points to every cell and macro. The figures of run r07 are listed below, at the
-sustained workload's power and the 0.7 V supply of TT.
+share is its drop from the M9 feed points to every cell and macro. The figures of run r13's sign-off run are listed
+below, at the sustained workload's power and the 0.7 V supply of TT.
 
 =======  ===============  ===================  =====================================
 Rail     Block drop       Share of 3%          Left to the chip, bumps to M9
 =======  ===============  ===================  =====================================
-VDD      14.8 mV (2.11%)  70%                  6.2 mV (0.89%)
-VSS      16.1 mV (2.29%)  76%                  4.9 mV (0.71%)
+VDD      11.5 mV (1.64%)  55%                  9.5 mV (1.36%)
+VSS      13.1 mV (1.87%)  62%                  7.9 mV (1.13%)
 =======  ===============  ===================  =====================================
 
-These drops are estimates, because they rest on the SRAMs' typical-only power. The block draws about 85 mA on each
-rail, so the chip has about 58 mOhm for the bump, the package and its own grid on the worse rail.
+These drops are estimates, because they rest on the SRAMs' typical-only power. The block draws about 86 mA on each
+rail, so the chip has about 92 mOhm for the bump, the package and its own grid on the worse rail.
 
-The block should keep a smaller share. The block's figure assumes ideal feed points, so all of the bump and package
-resistance comes out of the chip's 0.71%, and a chip with 64 copies feeds them all through one package. A share of
-2% or less on each rail would leave the chip 1%. The block's drop of the final layout is to be measured by its
-sign-off run, which replaces the figures above.
+The block's figure assumes ideal feed points, so all of the bump and package resistance comes out of the chip's
+share, and a chip with 64 copies feeds them all through one package. The block keeps a share of under 2% on each
+rail (run r07 had 2.29% on VSS), which leaves the chip more than 1%; a later layout should not raise it.
 
 
 10 Hand-off views
