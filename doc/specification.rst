@@ -911,13 +911,16 @@ on an estimate of about 0.7 ps per um of buffered wire at SS and is to be measur
 project's insertion delay report gives it to the clock owner of the chip.
 
 The tree as built differs from this plan in three ways. The tree buffers are BUFx12f_ASAP7_75t_SL, which took the largest
-figure from 323 to 285 ps on the placement of run r04. Every clock gate is an ICGx5 and drives its registers (at most 32,
-spread over at most 40 um of width plus height) with no buffer below it: about 50 ps for the gate and its net, against
-the 20 ps of the table plus the two buffer levels that the tree builder put under each gate. The tree builder's handling
-of obstructions is switched off, so that branch buffers go where the tree needs them rather than around the banks. In
-run r09, a trial of the clock tree stage alone on the placement of run r04 with placement parasitics, the registers
-read 222.5 to 285.0 ps, mean 262.4 ps, and the SRAM clock pins 230.2 to 259.2 ps. Runs r04 and r07, built before
-these changes, read 393.1 and 412.0 ps.
+figure from 323 to 285 ps on the placement of run r04. Every clock gate is an ICGx5 and drives its registers (at most 16,
+spread over at most 30 um of width plus height; at most 32 and 40 um up to run r10, where 248 clock pins broke the
+60 ps slew limit at TT) with no buffer below it, against the 20 ps of the table plus the two buffer levels that the
+tree builder put under each gate. The tree builder's handling of obstructions is switched off, so that branch buffers
+go where the tree needs them rather than around the banks. After the tree, every leaf whose registers arrive more than
+20 ps before the mean gets a buffer, and every leaf more than 25 ps after it is fed from a tree net nearer the root
+(flow/scripts/port_clocks.tcl, from run r13). In run r09, a trial of the clock tree stage alone on the placement of run
+r04 with placement parasitics, the registers read 222.5 to 285.0 ps, mean 262.4 ps, and the SRAM clock pins 230.2 to
+259.2 ps. Runs r04 and r07, built before these changes, read 393.1 and 412.0 ps. The routed database of run r13 reads
+212.3 to 325.2 ps, mean 249.3 ps, and the SRAM clock pins 221.0 to 257.8 ps, at SS.
 
 13.5 Area
 ---------
