@@ -132,13 +132,18 @@ them; with the array widened to two 64-bit words, as synthesis otherwise does, t
 and 32 without a partner (run r10).
 
 The ECO stage (`make eco`, flow/scripts/eco.tcl) swaps LVT cells on the failing setup paths of the routed database to
-SLVT in a copy of its own (`ECO_SLVT=0` copies the database unchanged). With `ECO_REPAIR=1` it also repairs with new
-cells, which does not yet work on this block (runs/r10-closure/record.rst).
+SLVT, lists the hold endpoints still under 3 ps on its extraction, and hands both to flow/scripts/eco_apply.tcl, which
+applies the swap to the router's database in a session of its own, inserts a delay cell in front of each listed pin,
+legalizes the new cells with every other instance locked and routes their nets again (`ECO_HOLD=0` leaves the delay
+cells out, `ECO_SLVT=0` copies the database unchanged). In run r13 it swapped 188 cells and routed three delay cells
+to 0 violations, with LVS clean. With `ECO_REPAIR=1` it instead runs the resizer's repair on the routed database,
+which does not work on this block (runs/r10-closure/record.rst).
 
 ## 5 RTL freeze
 
-The RTL is frozen at commit 36f44a1 (the rtl/ folder has not changed since). Synthesis of the frozen RTL gives 56,986
-cells and 25,166.5 um2 with the macros, of which 7,355.5 um2 are cells and 17,811 um2 the eight macros; after the scan
+The RTL is frozen at commit 36f44a1 (the rtl/ folder has not changed since). Synthesis of the frozen RTL gave 56,986
+cells and 25,166.5 um2 with the macros up to run r10 (57,391 cells and 25,241.2 um2 from run r13 on, with the counter
+array mapped word by word), of which 7,355.5 um2 are cells and 17,811 um2 the eight macros; after the scan
 swap the design takes 26,786 um2. At 53% utilization that is a core of 50,540 um2. The height is set at 188.19 um by
 the two bank rows, the 20 um spine that global routing needs and the row grid, so the core is 268.49 x 188.19 um
 (die 272.81 x 192.51 um, 52,518 um2) and starts at 52.5% (doc/specification.rst, sections 12.1 and 13.5). The review
@@ -146,3 +151,11 @@ of the architecture changes (doc/design_review.rst, section 7) and the throughpu
 the RTL, and `dma_req_ready`, which missed its output budget in r07, is driven by a register and meets the budget in
 r10, so no RTL change was made. A later change of the RTL needs a reason from a report, a review or a failing test,
 and is listed with it here.
+
+## 6 Release 1.0
+
+Release 1.0 is not made and not signed off. `signoff run signoff/pongola_kvc.toml --release` would fail on the open
+items of section 1: setup at SS (-18.5 ps), hold at FF (-0.5 ps) and electrical slew and load (10 and 1 pins), all
+from run r13. The hand-off views of `make views` were built from r13's final database, the best routed database and
+not a signed-off one (runs/r13-clock-closure/views_summary.txt); no view is committed.
+
