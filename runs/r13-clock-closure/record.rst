@@ -190,3 +190,15 @@ reports (``views_insertion_delay_ss.rpt``, ``views_insertion_delay_ff.rpt``):
 325.2 ps largest and 249.3 ps mean at SS, 234.4 ps largest at FF; port
 registers by interface at SS, write 229.8 to 265.2 ps, read 212.6 to 246.8
 ps, DMA 216.7 to 269.3 ps; apb_clk 74.1 to 80.5 ps.
+
+Own checks
+==========
+
+The own checks of ``make signoff`` all pass on the final database
+(``own_checks.txt``): floorplan check, utilization (52.6%), SLVT share (6.0%
+of 73,884 cells), insertion delay (325.2 ps largest, PASS), reset
+simulation, scan flush (16 chains, 11,991 scan flops, longest 795) and every
+bad-input test. ``make signoff`` then exits with status 1 for the sign-off
+verdict. The whole ``make signoff`` took 308.5 minutes from the restart after
+the clock tree (wall clock; the stages from synthesis to the tree took 55
+minutes before it).
