@@ -202,3 +202,20 @@ bad-input test. ``make signoff`` then exits with status 1 for the sign-off
 verdict. The whole ``make signoff`` took 308.5 minutes from the restart after
 the clock tree (wall clock; the stages from synthesis to the tree took 55
 minutes before it).
+
+Left open, with the cause as far as found
+=========================================
+
+- Setup at SS, -18.5 ps on 58 endpoints: the DMA response registers, early
+  after the register-leaf step (above). A move should be held to a window
+  about the mean, on the side that the register's port paths need, and be
+  judged on a wire model that matches the global routes.
+- Hold at FF, -0.5 ps on ``g_bank[2]``'s ``ce_in``: the ECO listed only
+  endpoints under 3 ps on its own extraction, and this SRAM input was not
+  among them. Sign-off derates the SRAMs, which have only a typical view,
+  by 10%; the ECO's timing does not, so its margin at SRAM pins is short.
+- Electrical, 10 slew pins and one load pin at SS: the repair on the global
+  routes worked to 80% of the limits, and these nets came out longer once
+  routed. The ECO does not resize or buffer for slew.
+- The ECO's detailed routing goes over the whole block for any patch, about
+  30 minutes an iteration at 8 threads.
