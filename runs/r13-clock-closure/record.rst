@@ -211,9 +211,9 @@ Left open, with the cause as far as found
   about the mean, on the side that the register's port paths need, and be
   judged on a wire model that matches the global routes.
 - Hold at FF, -0.5 ps on ``g_bank[2]``'s ``ce_in``: the ECO listed only
-  endpoints under 3 ps on its own extraction, and this SRAM input was not
-  among them. Sign-off derates the SRAMs, which have only a typical view,
-  by 10%; the ECO's timing does not, so its margin at SRAM pins is short.
+  endpoints under 3 ps on its own OpenRCX extraction, and this SRAM input
+  was not among them; sign-off extracts the layout afresh. The difference at
+  this pin is not analysed; a larger margin for the ECO would have taken it.
 - Electrical, 10 slew pins and one load pin at SS: the repair on the global
   routes worked to 80% of the limits, and these nets came out longer once
   routed. The ECO does not resize or buffer for slew.
