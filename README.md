@@ -1,7 +1,7 @@
 # Pongola-KVC
 
 Pongola-KVC is the paged FP8 key-value cache that sits beside one attention cluster of a decode accelerator. It is a
-flat hard macro on ASAP7, clocked at 1.125 GHz, with about 57,000 cells after synthesis (70,517 placed) and eight SRAM
+flat hard macro on ASAP7, clocked at 1.125 GHz, with about 57,000 cells after synthesis (73,884 placed in run r13) and eight SRAM
 macros at the default of six banks (six data banks of 256 x 256 bits, a 256 x 64 side table for the scales and a
 256 x 32 block table). The write port quantizes one BF16 group of 32 elements per cycle to FP8 E4M3 with a shared E8M0
 scale, the read port returns one rescaled BF16 group per cycle at a fixed latency of 8 cycles, a DMA port fills and
@@ -9,18 +9,15 @@ spills whole pages, and an APB slave on its own clock programs the block table. 
 doc/specification.rst, its ports and registers in doc/interface.rst, its integration in doc/integration.rst, and the
 findings against the plan in doc/design_review.rst.
 
-![Routed layout of run r10](runs/r10-closure/layout_small.png)
+![Routed layout of run r13](runs/r13-clock-closure/layout_small.png)
 
-The block is not signed off. Run r10 took the frozen RTL (section 5) from synthesis to GDS on the outline at RTL
-freeze, routed it to convergence with no violation, and its full sign-off run found routing, DRC and LVS clean with
-setup, hold, clock-pin slew, port-register skew and electrical slew open (runs/r10-closure/record.rst). Run r13 rebuilds
-the block from an empty build folder by one `make signoff` in a fresh clone, with the clock tree balanced at its leaves,
-smaller clock-gate groups, repair on the global routes and an ECO that adds delay cells on the routed database
-(runs/r13-clock-closure/record.rst). Its routed database reads -31.7 ps of setup and -11.6 ps of hold on extracted
-parasitics before the ECO (r10: -70.1 and -26.3 ps). In its sign-off run, which had not ended when this was written,
-LVS is clean, setup at SS misses by 18.5 ps on 58 endpoints, hold at FF by 0.5 ps on one SRAM input, and 10 pins are
-over the slew limit (runs/r13-clock-closure/signoff_partial.txt, signoff/pending). The table below still gives r10's
-sign-off figures.
+The block is not signed off. Run r13 takes the frozen RTL (section 5) from synthesis to GDS by one `make signoff` in
+a fresh clone with an empty build folder (runs/r13-clock-closure/record.rst). Its sign-off run finds routing, DRC and
+LVS clean, the rtl check, the clock checks (port-register skew 34.9 ps, clock-pin slew 40.3 ps), IR drop and power
+passing, and 24 checks passing in all; setup at SS misses by 18.5 ps on 58 endpoints, hold at FF by 0.5 ps on one SRAM
+input, and 10 pins are over the slew limit and one over the load limit (signoff/pending). The project's own checks pass.
+Run r10, the run before, had setup -70.1 ps, hold -26.3 ps, 248 clock pins over the slew limit and 202 signal pins over
+it (runs/r10-closure/record.rst).
 
 ## 1 Targets
 
