@@ -11,4 +11,4 @@ r09,2026-12-21,d143d17,cts trial (r07 placement),-5.4,-8.4,-9.3,n/a,n/a,n/a,inse
 r10,2026-12-21,c20b5f3/a36b6bb/5a9e39e,gds + full sign-off,-70.1,-3827,-26.3,0 at global route (2nd attempt; 33 on M6 in the 1st),0 router; 0 judged deck markers,56986,placed WNS -58.6; outline 52518 um2; LVS clean; ECO repair not working; make signoff SIGNOFF OPEN (25 pass; slack clocks electrical rtl(tool) open); SLVT ECO trial -47.9 ps
 r11,2026-12-21,13bbcab,bench,n/a,n/a,n/a,n/a,n/a,n/a,workload 1.0 groups a cycle at seeds 1 to 10 after the generator fix; R1 sequence passes
 r12,2026-12-21,afa2f36,CI place timing,n/a,n/a,n/a,n/a,n/a,n/a,metric reports 373 s of 1550 s to placement; SKIP_REPORT_METRICS=1 in CI; block identical
-r13,2026-12-21,472211b/001feb2/8303e40/e7ae863,make signoff from an empty build (fresh clone),-18.5,-450,-0.5,0 at global route (20 extra iterations),0 router; 0 judged deck markers,57391,SIGNOFF FAIL: 24 pass; slack and electrical open; clocks passes (stale row) ; record to rewrite; port skew 34.9 ps; clock slew 40.3 ps TT; 10 slew pins; ECO 188 SLVT + 3 delay cells routed; LVS clean
+r13,2026-12-21,472211b/001feb2/8303e40/e7ae863,make signoff from an empty build (fresh clone),-18.5,-450,-0.5,0 at global route (20 extra iterations),0 router; 0 judged deck markers,57391,make signoff: SIGNOFF FAIL (24 pass; stale clocks row; record); --record run: SIGNOFF OPEN (25 pass; slack and electrical open); own checks 9/9; port skew 34.9 ps; clock slew 40.3 ps TT; 10 slew pins; ECO 188 SLVT + 3 delay cells routed; LVS clean

@@ -219,3 +219,12 @@ Left open, with the cause as far as found
   routed. The ECO does not resize or buffer for slew.
 - The ECO's detailed routing goes over the whole block for any patch, about
   30 minutes an iteration at 8 threads.
+
+Recorded sign-off run
+=====================
+
+``signoff run signoff/pongola_kvc.toml -j 7 --record`` on the same final
+database, with the clocks row gone from signoff/pending, took 46 minutes
+and ended SIGNOFF OPEN: 25 checks pass, slack and electrical are open with
+the figures above, and runs/signoff.csv now holds r13's figures
+(``signoff_record.txt``).

@@ -14,7 +14,7 @@ findings against the plan in doc/design_review.rst.
 The block is not signed off. Run r13 takes the frozen RTL (section 5) from synthesis to GDS by one `make signoff` in
 a fresh clone with an empty build folder (runs/r13-clock-closure/record.rst). Its sign-off run finds routing, DRC and
 LVS clean, the rtl check, the clock checks (port-register skew 34.9 ps, clock-pin slew 40.3 ps), IR drop and power
-passing, and 24 checks passing in all; setup at SS misses by 18.5 ps on 58 endpoints, hold at FF by 0.5 ps on one SRAM
+passing, and it ends SIGNOFF OPEN with 25 checks passing (runs/r13-clock-closure/signoff_record.txt); setup at SS misses by 18.5 ps on 58 endpoints, hold at FF by 0.5 ps on one SRAM
 input, and 10 pins are over the slew limit and one over the load limit (signoff/pending). The project's own checks pass.
 Run r10, the run before, had setup -70.1 ps, hold -26.3 ps, 248 clock pins over the slew limit and 202 signal pins over
 it (runs/r10-closure/record.rst).
