@@ -1,6 +1,6 @@
 # ============================================================================
 # eco_apply.tcl
-# SLVT masters of the ECO applied to the routed database
+# The ECO's changes applied to the routed database
 # ============================================================================
 # ECO_SWAPS lists every SLVT instance of the ECO session's design, one
 # "instance master" a line. Each instance of the router's database whose
@@ -14,19 +14,40 @@
 # legalized with every other instance locked, and the nets of the new cells
 # are routed again, globally and in detail.
 
-set holds {}
-if {[info exists ::env(ECO_HOLDS)] && [file exists $::env(ECO_HOLDS)]} {
-    set channel [open $::env(ECO_HOLDS) r]
-    while {[gets $channel line] >= 0} {
-        if {![regexp {^(\S+)\s+(\S+)$} $line -> pin_name master_name]} {
-            error "eco_apply: cannot read '$line'"
-        }
-        lappend holds $pin_name $master_name
-    }
-    close $channel
-}
+#
+# ECO_SKEWS lists the clock buffers of the ECO session, and ECO_BUFFERS the
+# buffers that take the loads of a weak driver, one a line: the net, the
+# master, the buffer's and the new net's names, its location in um, then the
+# pins that it drives. Each is inserted by the same command as there.
+#
+# ECO_RESIZES lists the instances that the ECO session resized for slew and
+# load, one "instance master" a line. They take that master, are legalized
+# with the new cells, and their nets are routed again.
 
-if {[llength $holds] > 0} {
+proc read_list {variable pattern} {
+    set entries {}
+    if {[info exists ::env($variable)] && [file exists $::env($variable)]} {
+        set channel [open $::env($variable) r]
+        while {[gets $channel line] >= 0} {
+            if {![regexp $pattern $line]} {
+                error "eco_apply: cannot read '$line' in $::env($variable)"
+            }
+            lappend entries $line
+        }
+        close $channel
+    }
+    return $entries
+}
+set holds {}
+foreach line [read_list ECO_HOLDS {^\S+\s+\S+$}] {
+    regexp {^(\S+)\s+(\S+)$} $line -> pin_name master_name
+    lappend holds $pin_name $master_name
+}
+set skews   [concat [read_list ECO_SKEWS {^\S+( \S+){6,}$}] [read_list ECO_BUFFERS {^\S+( \S+){6,}$}]]
+set resizes [read_list ECO_RESIZES {^\S+\s+\S+$}]
+set new_cells [expr {[llength $holds] + [llength $skews] + [llength $resizes] > 0}]
+
+if {$new_cells} {
     source $::env(SCRIPTS_DIR)/load.tcl
     load_design [file tail $::env(ECO_INPUT)] 5_1_grt.sdc
     source [file join $::env(FLOW_DIR) hooks pre_global_route.tcl]
@@ -35,6 +56,21 @@ if {[llength $holds] > 0} {
 }
 set block [ord::get_db_block]
 set db    [ord::get_db]
+
+# Resized instances first: an instance both swapped and resized is listed
+# with its final master in both lists
+set resized {}
+foreach line $resizes {
+    regexp {^(\S+)\s+(\S+)$} $line -> name master_name
+    set inst [$block findInst $name]
+    set master [$db findMaster $master_name]
+    if {$inst eq "NULL" || $master eq "NULL"} {
+        error "eco_apply: cannot resize $name to $master_name"
+    }
+    $inst swapMaster $master
+    lappend resized $inst
+}
+puts "eco_apply: [llength $resized] instances resized"
 
 set swapped 0
 set channel [open $::env(ECO_SWAPS) r]
@@ -61,14 +97,35 @@ close $channel
 
 puts "eco_apply: $swapped instances swapped"
 
-if {[llength $holds] > 0} {
+if {$new_cells} {
     global_route -start_incremental
     set before [dict create]
     foreach inst [$block getInsts] {
         dict set before [$inst getName] 1
     }
+    foreach inst $resized {
+        dict unset before [$inst getName]
+    }
     unset_dont_use [get_lib_cells */HB*_ASAP7_75t_*]
     set dbu [$block getDbUnitsPerMicron]
+    foreach line $skews {
+        set pin_names [lassign [split $line " "] net_name master_name buffer_name new_net_name x y]
+        set pins {}
+        foreach pin_name $pin_names {
+            set pin [get_pins $pin_name]
+            if {[llength $pin] != 1} {
+                error "eco_apply: pin $pin_name not found"
+            }
+            lappend pins $pin
+        }
+        set net [get_nets $net_name]
+        if {[llength $net] != 1} {
+            error "eco_apply: net $net_name not found"
+        }
+        insert_buffer -buffer_cell $master_name -net $net -load_pins $pins \
+            -location [list $x $y] -buffer_name $buffer_name -net_name $new_net_name
+    }
+    puts "eco_apply: [llength $skews] clock and drive buffers inserted"
     set count 0
     foreach {pin_name master_name} $holds {
         set pin [get_pins $pin_name]
@@ -118,7 +175,7 @@ if {[llength $holds] > 0} {
             incr destroyed
         }
     }
-    puts "eco_apply: $count delay cells inserted, wires of $destroyed of [dict size $nets] nets destroyed"
+    puts "eco_apply: $count delay cells inserted, wires of $destroyed of [dict size $nets] nets of new and resized cells destroyed"
     global_route -end_incremental
     set_thread_count $::env(NUM_CORES)
     detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1
