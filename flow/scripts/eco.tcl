@@ -80,10 +80,15 @@ estimate_parasitics -placement
 # needs its own copy read, or the fast corner keeps the estimates
 define_process_corner -ext_model_index 0 X
 
+# The nets that the ECO changes are estimated from placement. Once the
+# extractor has run, the estimator refused them ("inconsistent parasitics
+# state", EST-0104, at the first buffer of run r14), so the placement
+# estimate is set up again before the extracted parasitics are read.
 proc routed_parasitics {stem} {
     extract_parasitics -ext_model_file $::env(RCX_RULES)
     set spef $::env(RESULTS_DIR)/$stem.spef
     write_spef $spef
+    estimate_parasitics -placement
     foreach corner {slow fast} {
         read_spef -corner $corner $spef
     }
