@@ -14,6 +14,20 @@
 # legalizes them and routes their nets again. The result replaces
 # 5_2_route.odb, which the fill stage reads.
 
+# ----------------------------------------------------------------------------
+# Extraction alone, when this script is run with ECO_EXTRACT_DB set
+# ----------------------------------------------------------------------------
+# The routed parasitics are extracted in a session of their own (see
+# routed_parasitics below): ECO_EXTRACT_DB is the database, ECO_EXTRACT_SPEF
+# the SPEF written.
+if {[info exists ::env(ECO_EXTRACT_DB)]} {
+    read_db $::env(ECO_EXTRACT_DB)
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $::env(ECO_EXTRACT_SPEF)
+    exit 0
+}
+
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route_drt.odb 5_1_grt.sdc
 
@@ -77,28 +91,51 @@ proc eco_report { label } {
 estimate_parasitics -placement
 
 # Timing reads extracted parasitics only through a SPEF, and each corner
-# needs its own copy read, or the fast corner keeps the estimates
-define_process_corner -ext_model_index 0 X
-
-# The nets that the ECO changes are estimated from placement. Once the
-# extractor has run, the estimator refused them ("inconsistent parasitics
-# state", EST-0104, at the first buffer of run r14), so the placement
-# estimate is set up again before the extracted parasitics are read.
-proc routed_parasitics {stem} {
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
+# needs its own copy read, or the fast corner keeps the estimates. The
+# extraction runs in a session of its own (this script again, with
+# ECO_EXTRACT_DB set). The nets that the ECO changes are estimated from
+# placement.
+proc routed_parasitics {stem db} {
     set spef $::env(RESULTS_DIR)/$stem.spef
-    write_spef $spef
-    estimate_parasitics -placement
+    set ::eco_spef $spef
+    set ::env(ECO_EXTRACT_DB)   $db
+    set ::env(ECO_EXTRACT_SPEF) $spef
+    exec openroad -no_init -no_splash -exit [file join $::env(FLOW_DIR) scripts eco.tcl] >@ stdout 2>@ stderr
+    unset ::env(ECO_EXTRACT_DB) ::env(ECO_EXTRACT_SPEF)
     foreach corner {slow fast} {
         read_spef -corner $corner $spef
     }
 }
 
-routed_parasitics 5_2_eco_before
+routed_parasitics 5_2_eco_before $::env(RESULTS_DIR)/5_2_route_drt.odb
+
+# A buffer inserted after cells were swapped, but before any other buffer,
+# stopped with "inconsistent parasitics state" (EST-0104, run r14): the
+# swaps had left nets marked for a new estimate that the estimator did not
+# yet follow. After one buffer, swaps and buffers mix freely. So the first
+# buffer that meets the error reads the parasitics again (no net has
+# changed its pins until then) and is inserted again.
+proc eco_insert_buffer {args} {
+    if {[catch {insert_buffer {*}$args} message]} {
+        if {![string match *EST-0104* $message]} {
+            error $message
+        }
+        puts "ECO: parasitics read again before the first buffer (EST-0104)"
+        estimate_parasitics -placement
+        foreach corner {slow fast} {
+            read_spef -corner $corner $::eco_spef
+        }
+        insert_buffer {*}$args
+    }
+}
 eco_report "before repair (routed parasitics)"
 
-# The router's callbacks need it started before any cell is swapped
-global_route -start_incremental
+# With ECO_REPAIR=1 this session routes its own changes, and the router's
+# callbacks need it started before any cell is swapped. Otherwise
+# eco_apply.tcl routes them in a session of its own.
+if {$eco_repair} {
+    global_route -start_incremental
+}
 
 # ----------------------------------------------------------------------------
 # SLVT on the failing setup paths
@@ -268,7 +305,7 @@ if {$eco_resize} {
                 set buffer_name eco_drive_$::buffer_count
                 set new_net_name eco_drive_net_$::buffer_count
                 set net_name [get_full_name $net]
-                insert_buffer -buffer_cell $::eco_buffer_master -net $net -load_pins $loads \
+                eco_insert_buffer -buffer_cell $::eco_buffer_master -net $net -load_pins $loads \
                     -location $location -buffer_name $buffer_name -net_name $new_net_name
                 puts $::buffer_channel [join [list $net_name $::eco_buffer_master $buffer_name $new_net_name \
                                                   {*}$location {*}[lmap pin $loads {get_full_name $pin}]] " "]
@@ -464,7 +501,7 @@ if {$eco_skew} {
         set best_master ""
         set best_worst -1e9
         foreach master $eco_skew_masters {
-            insert_buffer -buffer_cell $master -net [get_nets $net_name] -load_pins $clock_pins \
+            eco_insert_buffer -buffer_cell $master -net [get_nets $net_name] -load_pins $clock_pins \
                 -location $location -buffer_name $buffer_name -net_name $new_net_name
             set after [skew_group_slack $clock_pins $mean]
             remove_skew_buffer [lindex $clock_pins 0]
@@ -488,7 +525,7 @@ if {$eco_skew} {
             puts "ECO: clock net $net_name keeps its registers, no buffer improves them"
             continue
         }
-        insert_buffer -buffer_cell $chosen -net [get_nets $net_name] -load_pins $clock_pins \
+        eco_insert_buffer -buffer_cell $chosen -net [get_nets $net_name] -load_pins $clock_pins \
             -location $location -buffer_name $buffer_name -net_name $new_net_name
         set buffer [skew_buffer_of [lindex $clock_pins 0]]
         puts $channel [join [list $net_name $chosen $buffer_name $new_net_name {*}$location \
@@ -669,7 +706,7 @@ global_route -end_incremental
 set_thread_count $::env(NUM_CORES)
 detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1
 
-routed_parasitics 5_2_eco_after
-eco_report "after repair (routed parasitics)"
-
 orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
+
+routed_parasitics 5_2_eco_after $::env(RESULTS_DIR)/5_2_route.odb
+eco_report "after repair (routed parasitics)"
