@@ -127,12 +127,16 @@ if {$new_cells} {
     }
     puts "eco_apply: [llength $skews] clock and drive buffers inserted"
     set count 0
+    # Each delay cell goes beside its pin. Placed at the instance's origin,
+    # the cells of two SRAM inputs in run r14 drove 25.7 fF of wire along
+    # the macro's edge and broke the slew and load limits.
     foreach {pin_name master_name} $holds {
         set pin [get_pins $pin_name]
-        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-        lassign [$inst getLocation] x y
+        set box [[sta::sta_to_db_pin $pin] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
         insert_buffer -buffer_cell $master_name -net [get_nets -of_objects $pin] -load_pins $pin \
-            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+            -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
             -buffer_name eco_hold_$count -net_name eco_hold_net_$count
         incr count
     }
