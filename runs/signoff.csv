@@ -3,16 +3,16 @@ pongola_kvc,bench_cycles,7572
 pongola_kvc,bench_read_groups_per_cycle,1
 pongola_kvc,bench_read_latency_cycles,8
 pongola_kvc,bench_write_groups_per_cycle,1
-pongola_kvc,cell_area_um2,10607.1
+pongola_kvc,cell_area_um2,10617.2
 pongola_kvc,core_area_um2,50526.8
 pongola_kvc,die_area_um2,52518.3
 pongola_kvc,excepted_endpoints,300
 pongola_kvc,exceptions,10
-pongola_kvc,hold_slack_ns,-0.000537
+pongola_kvc,hold_slack_ns,0.006451
 pongola_kvc,max_delays_ns,0.889
 pongola_kvc,period_ns,0.889
-pongola_kvc,power_mw,60.2964
-pongola_kvc,setup_slack_ns,-0.018531
+pongola_kvc,power_mw,60.4359
+pongola_kvc,setup_slack_ns,0.005406
 pongola_kvc,synth_cells,57391
 pongola_kvc,timed_endpoints,54938
-pongola_kvc,wire_length_um,922371
+pongola_kvc,wire_length_um,922910

@@ -1,7 +1,7 @@
 # Pongola-KVC
 
 Pongola-KVC is the paged FP8 key-value cache that sits beside one attention cluster of a decode accelerator. It is a
-flat hard macro on ASAP7, clocked at 1.125 GHz, with about 57,000 cells after synthesis (73,884 placed in run r13) and eight SRAM
+flat hard macro on ASAP7, clocked at 1.125 GHz, with about 57,000 cells after synthesis (73,944 placed in run r14) and eight SRAM
 macros at the default of six banks (six data banks of 256 x 256 bits, a 256 x 64 side table for the scales and a
 256 x 32 block table). The write port quantizes one BF16 group of 32 elements per cycle to FP8 E4M3 with a shared E8M0
 scale, the read port returns one rescaled BF16 group per cycle at a fixed latency of 8 cycles, a DMA port fills and
@@ -9,23 +9,26 @@ spills whole pages, and an APB slave on its own clock programs the block table. 
 doc/specification.rst, its ports and registers in doc/interface.rst, its integration in doc/integration.rst, and the
 findings against the plan in doc/design_review.rst.
 
-![Routed layout of run r13](runs/r13-clock-closure/layout_small.png)
+![Routed layout of run r14](runs/r14-eco-closure/layout_small.png)
 
-The block is not signed off. Run r13 takes the frozen RTL (section 5) from synthesis to GDS by one `make signoff` in
-a fresh clone with an empty build folder (runs/r13-clock-closure/record.rst). Its sign-off run finds routing, DRC and
-LVS clean, the rtl check, the clock checks (port-register skew 34.9 ps, clock-pin slew 40.3 ps), IR drop and power
-passing, and it ends SIGNOFF OPEN with 25 checks passing (runs/r13-clock-closure/signoff_record.txt); setup at SS misses by 18.5 ps on 58 endpoints, hold at FF by 0.5 ps on one SRAM
-input, and 10 pins are over the slew limit and one over the load limit (signoff/pending). The project's own checks pass.
-Run r10, the run before, had setup -70.1 ps, hold -26.3 ps, 248 clock pins over the slew limit and 202 signal pins over
-it (runs/r10-closure/record.rst).
+The block is not signed off. Run r14 takes run r13's routed database, which came from the frozen RTL (section 5) by
+one `make signoff` in a fresh clone with an empty build folder, through the ECO stage again: cells on failing paths to
+SLVT, stronger drivers for slew and load, clock buffers in front of capture registers clocked before the mean
+arrival, and delay cells at hold endpoints, routed to 0 violations (runs/r14-eco-closure/record.rst). Its sign-off
+run passes 26 checks, among them setup (+5.4 ps at SS) and hold (+6.5 ps at FF) in both modes, the clock checks,
+routing, DRC, LVS and the rtl check, and it fails electrical alone: two of the ECO's own delay cells, placed at an
+SRAM's corner rather than beside its pins, are over the slew limit and one over the load limit
+(runs/r14-eco-closure/signoff_record.txt). The fix is committed and its run (r14b) is under way. The project's own
+checks pass. Run r13, the run before, missed setup by 18.5 ps and hold by 0.5 ps and had 10 slew pins and one load
+pin over (runs/r13-clock-closure/record.rst).
 
 ## 1 Targets
 
 The targets of the specification are listed below with the measured figure and the run and commit that gave it. Each
-run has a record in runs/, and runs/runs.csv has one line a run. The sign-off figures are those of the `signoff run`
-inside `make signoff` of run r13, started in a fresh clone with an empty build folder (runs/r13-clock-closure/
-signoff_make.txt); its stages ran at commits 472211b (synthesis to placement), 001feb2 (clock tree), 8303e40 (routing)
-and e7ae863 (ECO onward), each later commit changing only the inputs of stages still to run.
+run has a record in runs/, and runs/runs.csv has one line a run. The sign-off figures are those of `signoff run
+--record` on run r14's final database (runs/r14-eco-closure/signoff_record.txt); r14 reran the ECO and the later stages
+at commit 3434365 on the stages of run r13, which ran from an empty build at commits 472211b (synthesis to placement),
+001feb2 (clock tree) and 8303e40 (routing), each later commit changing only the inputs of stages still to run.
 
 | Target                               | Limit                  | Measured                                    | Run, commit     |
 |--------------------------------------|------------------------|---------------------------------------------|-----------------|
@@ -36,35 +39,36 @@ and e7ae863 (ECO onward), each later commit changing only the inputs of stages s
 | Placed setup WNS at SS, ideal clocks | >= -45 ps              | -105.0 ps, TNS -6.36 ns                     | r13, 472211b    |
 | Global routing overflow              | 0                      | 0 after 20 extra iterations (16 min)        | r13, 8303e40    |
 | Detailed routing violations          | 0                      | 0 after 5 iterations (100 min, 8 threads)   | r13, 8303e40    |
-| Routing, DRC, LVS at sign-off        | clean                  | clean, no deck class beyond a stock block's | r13, e7ae863    |
-| Setup at sign-off, SS / TT / FF      | >= 0                   | -18.5 / +74.7 / +121.1 ps (func)            | r13, e7ae863    |
-| Hold at sign-off, SS / TT / FF       | >= 0                   | +11.6 / +10.8 / -0.5 ps (worst of both modes) | r13, e7ae863  |
-| Core insertion delay at SS, routed   | <= 350 ps              | 325.2 ps largest, 249.3 ps mean             | r13, e7ae863    |
-| Port registers from the mean arrival | <= 44.5 ps             | 34.9 ps                                     | r13, e7ae863    |
-| Clock-pin slew at TT                 | <= 60 ps               | 40.3 ps                                     | r13, e7ae863    |
-| Slew and load at SS                  | within Liberty and SDC | 10 pins over the slew limit, 1 over load    | r13, e7ae863    |
-| SLVT share                           | <= 25% of cells        | 6.0% of 73,884 cells (own check)            | r13, e7ae863    |
-| Static IR drop per rail              | <= 3%                  | 1.87% (13.1 mV) at 60.30 mW (TT)            | r13, e7ae863    |
+| Routing, DRC, LVS at sign-off        | clean                  | clean, no deck class beyond a stock block's | r14, 3434365    |
+| Setup at sign-off, SS / TT / FF      | >= 0                   | +5.4 / +88.1 / +123.5 ps (func)             | r14, 3434365    |
+| Hold at sign-off, SS / TT / FF       | >= 0                   | +12.5 / +11.0 / +6.5 ps (worst of both modes) | r14, 3434365  |
+| Core insertion delay at SS, routed   | <= 350 ps              | 325.1 ps largest (own check)                | r14, 3434365    |
+| Port registers from the mean arrival | <= 44.5 ps             | 35.2 ps                                     | r14, 3434365    |
+| Clock-pin slew at TT                 | <= 60 ps               | 41.6 ps                                     | r14, 3434365    |
+| Slew and load at SS                  | within Liberty and SDC | 2 pins over the slew limit, 1 over load     | r14, 3434365    |
+| SLVT share                           | <= 25% of cells        | 6.0% of 73,944 cells (own check)            | r14, 3434365    |
+| Static IR drop per rail              | <= 3%                  | 1.87% (13.1 mV) at 60.44 mW (TT)            | r14, 3434365    |
 | Write throughput, sustained          | 1 group per cycle      | 1.0 at each of seeds 1 to 10                | r11, 13bbcab    |
 | Read throughput, sustained           | 1 group per cycle      | 1.0 at each of seeds 1 to 10                | r11, 13bbcab    |
-| Read latency                         | <= 8 cycles            | 8                                           | r13, e7ae863    |
-| Scan chains                          | 16, full scan          | 16 chains, final netlist (own scan flush)   | r13, e7ae863    |
-| Coverage over all runs               | 90% lines and branches | 100% lines, 100% branches                   | r13, e7ae863    |
-| Mutants caught                       | 26 of 30, 14 of 20     | 100%, control mutants 100%                  | r13, e7ae863    |
+| Read latency                         | <= 8 cycles            | 8                                           | r14, 3434365    |
+| Scan chains                          | 16, full scan          | 16 chains, final netlist (own scan flush)   | r14, 3434365    |
+| Coverage over all runs               | 90% lines and branches | 100% lines, 100% branches                   | r14, 3434365    |
+| Mutants caught                       | 26 of 30, 14 of 20     | 100%, control mutants 100%                  | r14, 3434365    |
 
 Open at present:
 
-- Setup at SS misses by 18.5 ps on 58 endpoints in func (TNS -0.45 ns), the worst from the input `dma_rsp_ready` to
-  the DMA response registers. Their clock leaves were late after the tree, and the register-leaf step of
-  flow/scripts/port_clocks.tcl fed them from nearer the root; judged on placement parasitics, the move took them
-  before the mean, and an input budget counts from the mean (runs/r13-clock-closure/record.rst). The ECO's SLVT swap
-  found no LVT cell left on those paths.
-- Hold at FF misses by 0.5 ps on one SRAM input (`g_bank[2]` `ce_in`), in func and shift. The ECO's delay cells
-  mended the three endpoints under its 3 ps margin on its own extraction; this one was not among them.
-- Slew at SS is over the limit on 10 pins (359.1 ps worst) and one output is 0.23 fF over the capacitance limit.
-- The ECO's detailed routing of new cells works on the routed database but goes over the whole block: 65 minutes at
-  8 threads for three delay cells.
-- Release 1.0 is not made: it waits for the items above.
+- Electrical, run r14: two of the ECO's delay cells, in front of SRAM inputs (`g_bank[2]` `ce_in` and a write-data
+  bit), are over the 320 ps slew limit at SS (487.1 and 349.5 ps) and one over its 23.04 fF load limit (25.73 fF).
+  eco_apply.tcl put each delay cell at its instance's origin, which for a macro is its corner, up to 117 um from the
+  pin. Commit da367d9 puts them beside their pins; run r14b reruns the ECO with it.
+- The register-leaf step of flow/scripts/port_clocks.tcl still accepts any move that brings a leaf nearer the mean,
+  and judges it on placement parasitics; the DMA response registers come out of it early (run r13). The ECO's clock
+  buffers now take the setup that this costs; the step itself is unchanged, so that r13's stages stand.
+- Setup after placement with ideal clocks is -105.0 ps at SS against the -45 ps aimed for at that stage (run r13);
+  the tree, the repair on the global routes and the ECO close it on the routed block.
+- The ECO's detailed routing goes over the whole block: 59.6 minutes at 8 threads in r14.
+- Release 1.0 is not made: it waits for a signed-off run from an empty build at the release commit (run r15, from an
+  empty build at commit da367d9, had reached detailed routing when this was written).
 - CI places without the flow's metric reports (run r12); CI has not been timed with that change outside the landing
   runs.
 
@@ -128,13 +132,17 @@ word by word (flow/hooks/synth_canonicalize.tcl), so that its registers keep the
 them; with the array widened to two 64-bit words, as synthesis otherwise does, the check found 65 registers differing
 and 32 without a partner (run r10).
 
-The ECO stage (`make eco`, flow/scripts/eco.tcl) swaps LVT cells on the failing setup paths of the routed database to
-SLVT, lists the hold endpoints still under 3 ps on its extraction, and hands both to flow/scripts/eco_apply.tcl, which
-applies the swap to the router's database in a session of its own, inserts a delay cell in front of each listed pin,
-legalizes the new cells with every other instance locked and routes their nets again (`ECO_HOLD=0` leaves the delay
-cells out, `ECO_SLVT=0` copies the database unchanged). In run r13 it swapped 188 cells and routed three delay cells
-to 0 violations, with LVS clean. With `ECO_REPAIR=1` it instead runs the resizer's repair on the routed database,
-which does not work on this block (runs/r10-closure/record.rst).
+The ECO stage (`make eco`, flow/scripts/eco.tcl) works on the routed database with parasitics extracted in a session
+of its own. It swaps LVT cells on the failing setup paths to SLVT; resizes the driver of each net with a pin over 90% of
+the slew limit or over its load limit, or gives a scan flop or a largest-size cell a buffer that takes its loads; puts
+a clock buffer in front of the registers of each clock net under 5 ps of setup slack, trying six masters in the session
+against bounds on hold, launch, lateness and clock slew; and lists the hold endpoints under 10 ps for a delay cell.
+flow/scripts/eco_apply.tcl replays the lists on the router's database in a session of its own, legalizes the new and
+resized cells with every other instance locked and routes their nets again (`ECO_SKEW=0`, `ECO_RESIZE=0` and
+`ECO_HOLD=0` leave a part out, `ECO_SLVT=0` copies the database unchanged). In run r14 it swapped 188 cells, resized
+32, inserted 22 clock buffers (145 registers), 9 drive buffers and 32 delay cells, and routed them to 0 violations.
+With `ECO_REPAIR=1` it instead runs the resizer's repair on the routed database, which does not work on this block
+(runs/r10-closure/record.rst).
 
 ## 5 RTL freeze
 
@@ -152,7 +160,6 @@ and is listed with it here.
 ## 6 Release 1.0
 
 Release 1.0 is not made and not signed off. `signoff run signoff/pongola_kvc.toml --release` would fail on the open
-items of section 1: setup at SS (-18.5 ps), hold at FF (-0.5 ps) and electrical slew and load (10 and 1 pins), all
-from run r13. The hand-off views of `make views` were built from r13's final database, the best routed database and
-not a signed-off one (runs/r13-clock-closure/views_summary.txt); no view is committed.
-
+item of section 1, electrical slew and load on two of the ECO's delay cells (run r14). The hand-off views of `make
+views` were built from r14's final database (7 minutes), the best routed database and not a signed-off one; no view is
+committed.
