@@ -162,18 +162,19 @@ the registers.
 
 The report counts from the block's clock pin with a BUFx4_ASAP7_75t_L driving it, as the budgets of section 3 do.
 The latest figures are listed below. They were measured by the project's report (``make views``) on the routed,
-final database of run r13, with the SPEF of each corner.
+final database of run r14b, with the SPEF of each corner (runs/r14b-eco-closure/views_insertion_delay_ss.rpt and
+views_insertion_delay_ff.rpt).
 
 ==================================  ======  ========  ========  ========  ========  ========  ========
 Sinks                               Count   SS min    SS mean   SS max    FF min    FF mean   FF max
                                             (ps)      (ps)      (ps)      (ps)      (ps)      (ps)
 ==================================  ======  ========  ========  ========  ========  ========  ========
-``clk`` registers                   11,922  212.3     249.3     325.2     145.9     170.4     234.4
-SRAM clock pins (estimate)          8       221.0     245.4     257.8     142.9     164.7     175.2
-write port registers                1,075   229.8     250.1     265.2     152.9     171.3     187.8
-read port registers                 832     212.6     228.3     246.8     146.5     160.1     171.2
-DMA port registers                  832     216.7     245.3     269.3     148.4     169.9     190.8
-chain ends, scan chains 0 to 14     30      229.1     252.2     273.8     160.4     175.1     191.8
+``clk`` registers                   11,922  212.2     249.6     325.1     145.8     170.5     234.4
+SRAM clock pins (estimate)          8       221.0     245.3     257.6     142.9     164.7     175.1
+write port registers                1,075   229.8     250.1     265.2     152.9     171.3     187.7
+read port registers                 832     212.6     228.2     246.8     146.5     160.1     171.2
+DMA port registers                  832     217.8     249.1     275.0     149.4     172.1     190.8
+chain ends, scan chains 0 to 14     30      229.1     252.1     273.8     160.4     175.1     191.8
 ``apb_clk`` registers               87      74.1      77.8      80.5      45.6      49.1      51.2
 APB port registers                  72      74.1      77.6      80.5      45.6      48.9      51.2
 chain ends, scan chain 15           2       75.3      77.9      80.4      46.8      48.9      51.1
@@ -185,7 +186,7 @@ every scan flop and is left out of the scan rows.
 The Liberty views carry the latency too (section 10). Each gives the least and largest arrival at the block's sinks
 from its clock pin as ``min_clock_tree_path`` and ``max_clock_tree_path``, and every arc of a port includes the
 latency of its register. The views leave out the driver, because the chip's own buffer drives the pin. On the same
-database of run r13 they give 176.4 to 299.8 ps on ``clk`` and 49.3 to 59.6 ps on ``apb_clk`` at SS, and 129.0 to
+database of run r14b they give 176.3 to 299.8 ps on ``clk`` and 49.3 to 59.6 ps on ``apb_clk`` at SS, and 128.9 to
 224.2 ps and 35.0 to 42.5 ps at FF. A chip tree that times the block by its Liberty views therefore balances against
 these figures. The report's figures lie 21 to 36 ps above them at SS and 9 to 17 ps above them at FF, which is the
 driver's delay and the effect of its slower edge.
