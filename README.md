@@ -9,18 +9,18 @@ spills whole pages, and an APB slave on its own clock programs the block table. 
 doc/specification.rst, its ports and registers in doc/interface.rst, its integration in doc/integration.rst, and the
 findings against the plan in doc/design_review.rst.
 
-![Routed layout of run r14](runs/r14-eco-closure/layout_small.png)
+![Routed layout of run r14b](runs/r14b-eco-closure/layout_small.png)
 
-The block is not signed off. Run r14 takes run r13's routed database, which came from the frozen RTL (section 5) by
-one `make signoff` in a fresh clone with an empty build folder, through the ECO stage again: cells on failing paths to
-SLVT, stronger drivers for slew and load, clock buffers in front of capture registers clocked before the mean
-arrival, and delay cells at hold endpoints, routed to 0 violations (runs/r14-eco-closure/record.rst). Its sign-off
-run passes 26 checks, among them setup (+5.4 ps at SS) and hold (+6.5 ps at FF) in both modes, the clock checks,
-routing, DRC, LVS and the rtl check, and it fails electrical alone: two of the ECO's own delay cells, placed at an
-SRAM's corner rather than beside its pins, are over the slew limit and one over the load limit
-(runs/r14-eco-closure/signoff_record.txt). The fix is committed and its run (r14b) is under way. The project's own
-checks pass. Run r13, the run before, missed setup by 18.5 ps and hold by 0.5 ps and had 10 slew pins and one load
-pin over (runs/r13-clock-closure/record.rst).
+Run r14b ends SIGNOFF PASS: the installed `signoff run` passed 28 checks on its final database, among them setup and
+hold in both modes at every corner, electrical, the clock checks, routing, DRC, LVS and the rtl check, and the
+project's own checks passed 9 of 9 (runs/r14b-eco-closure/record.rst). That run is not yet the release's sign-off. It
+took run r13's routed database, which came from the frozen RTL (section 5) by one `make signoff` in a fresh clone with
+an empty build folder, and ran the ECO stage and the later stages again at commit da367d9, so it is not one `make
+signoff` from an empty build; its sign-off run was made outside the project's workspace, where the lock comparison
+does not apply, and the machine that held its report was replaced before the per-corner figures were copied into
+runs/. Run r15 is that one `make signoff` from an empty build at commit 897c57a, and release 1.0 waits for it
+(section 6). The figures in the table below are r14's, whose database differs from r14b's only in the places of 32
+delay cells.
 
 ## 1 Targets
 
@@ -45,7 +45,7 @@ at commit 3434365 on the stages of run r13, which ran from an empty build at com
 | Core insertion delay at SS, routed   | <= 350 ps              | 325.1 ps largest (own check)                | r14, 3434365    |
 | Port registers from the mean arrival | <= 44.5 ps             | 35.2 ps                                     | r14, 3434365    |
 | Clock-pin slew at TT                 | <= 60 ps               | 41.6 ps                                     | r14, 3434365    |
-| Slew and load at SS                  | within Liberty and SDC | 2 pins over the slew limit, 1 over load     | r14, 3434365    |
+| Slew and load, every mode and corner | within Liberty and SDC | clean (electrical passes, 13 of 13 views)   | r14b, da367d9   |
 | SLVT share                           | <= 25% of cells        | 6.0% of 73,944 cells (own check)            | r14, 3434365    |
 | Static IR drop per rail              | <= 3%                  | 1.87% (13.1 mV) at 60.44 mW (TT)            | r14, 3434365    |
 | Write throughput, sustained          | 1 group per cycle      | 1.0 at each of seeds 1 to 10                | r11, 13bbcab    |
@@ -57,18 +57,14 @@ at commit 3434365 on the stages of run r13, which ran from an empty build at com
 
 Open at present:
 
-- Electrical, run r14: two of the ECO's delay cells, in front of SRAM inputs (`g_bank[2]` `ce_in` and a write-data
-  bit), are over the 320 ps slew limit at SS (487.1 and 349.5 ps) and one over its 23.04 fF load limit (25.73 fF).
-  eco_apply.tcl put each delay cell at its instance's origin, which for a macro is its corner, up to 117 um from the
-  pin. Commit da367d9 puts them beside their pins; run r14b reruns the ECO with it.
 - The register-leaf step of flow/scripts/port_clocks.tcl still accepts any move that brings a leaf nearer the mean,
   and judges it on placement parasitics; the DMA response registers come out of it early (run r13). The ECO's clock
   buffers now take the setup that this costs; the step itself is unchanged, so that r13's stages stand.
 - Setup after placement with ideal clocks is -105.0 ps at SS against the -45 ps aimed for at that stage (run r13);
   the tree, the repair on the global routes and the ECO close it on the routed block.
 - The ECO's detailed routing goes over the whole block: 59.6 minutes at 8 threads in r14.
-- Release 1.0 is not made: it waits for a signed-off run from an empty build at the release commit (run r15, from an
-  empty build at commit da367d9, had reached detailed routing when this was written).
+- Release 1.0 is not made: it waits for a signed-off run from an empty build at the release commit (run r15, `make
+  signoff` from an empty build at commit 897c57a, is under way).
 - CI places without the flow's metric reports (run r12); CI has not been timed with that change outside the landing
   runs.
 
@@ -159,7 +155,8 @@ and is listed with it here.
 
 ## 6 Release 1.0
 
-Release 1.0 is not made and not signed off. `signoff run signoff/pongola_kvc.toml --release` would fail on the open
-item of section 1, electrical slew and load on two of the ECO's delay cells (run r14). The hand-off views of `make
-views` were built from r14's final database (7 minutes), the best routed database and not a signed-off one; no view is
-committed.
+Release 1.0 is not made and not signed off. Run r14b passes the installed sign-off (28 checks) and the project's own
+checks, but it did not come from one `make signoff` from an empty build, and its sign-off run could not compare the
+lock. Release 1.0 is made from run r15, `make signoff` from an empty build at commit 897c57a, followed by `make views`
+and `signoff run signoff/pongola_kvc.toml --release`, if those pass. The hand-off views of `make views` were built from
+r14b's final database (8.2 minutes, runs/r14b-eco-closure/views_summary.txt); no view is committed.
