@@ -14,3 +14,4 @@ r12,2026-12-21,afa2f36,CI place timing,n/a,n/a,n/a,n/a,n/a,n/a,metric reports 37
 r13,2026-12-21,472211b/001feb2/8303e40/e7ae863,make signoff from an empty build (fresh clone),-18.5,-450,-0.5,0 at global route (20 extra iterations),0 router; 0 judged deck markers,57391,make signoff: SIGNOFF FAIL (24 pass; stale clocks row; record); --record run: SIGNOFF OPEN (25 pass; slack and electrical open); own checks 9/9; port skew 34.9 ps; clock slew 40.3 ps TT; 10 slew pins; ECO 188 SLVT + 3 delay cells routed; LVS clean
 r14,2026-12-22,3434365 (stages to routing of r13),ECO rerun on r13 routed database; make gds; signoff --record,+5.4,0,+6.5,0 at global route (r13),0 router; 0 judged deck markers,57391,--record run: SIGNOFF FAIL (26 pass; electrical: 2 slew pins and 1 load pin on two ECO delay cells at an SRAM corner); own checks 9/9; ECO 188 SLVT + 32 resized + 22 clock buffers (145 registers) + 9 drive buffers + 32 delay cells routed in 59.6 min; port skew 35.2 ps; clock slew 41.6 ps TT; 60.44 mW
 r14b,2026-12-22,da367d9 (stages to routing of r13),ECO rerun on r13 routed database with delay cells beside their pins; make gds; signoff run -j 8,+5.12 (final report),0,n/a (log lost),0 at global route (r13),0 router,57391,signoff run: SIGNOFF PASS (28 pass; lock/frozen/antenna/rebuilt/levels/faults N/A outside the workspace); own checks 9/9; make views 8.2 min; ECO DRT 0 violations in 6 iterations; sign-off report lost with the machine
+r16,2026-12-22,6706df1,CI (.ci/run) timed,n/a,n/a,n/a,n/a,n/a,n/a,CI passed 6 of 6 parts in 762 s wall at 9 threads beside run r15 (place 670 s; signoff-function 422 s beside it)

@@ -65,8 +65,8 @@ Open at present:
 - The ECO's detailed routing goes over the whole block: 59.6 minutes at 8 threads in r14.
 - Release 1.0 is not made: it waits for a signed-off run from an empty build at the release commit (run r15, `make
   signoff` from an empty build at commit 897c57a, is under way).
-- CI places without the flow's metric reports (run r12); CI has not been timed with that change outside the landing
-  runs.
+- CI took 762 s in run r16 (runs/r16-ci-time/record.rst), under the 20-minute aim, on a machine other than run r12's
+  and beside another run; a CI time is not checked by CI itself.
 
 ## 2 Tools
 
