@@ -15,3 +15,4 @@ r13,2026-12-21,472211b/001feb2/8303e40/e7ae863,make signoff from an empty build 
 r14,2026-12-22,3434365 (stages to routing of r13),ECO rerun on r13 routed database; make gds; signoff --record,+5.4,0,+6.5,0 at global route (r13),0 router; 0 judged deck markers,57391,--record run: SIGNOFF FAIL (26 pass; electrical: 2 slew pins and 1 load pin on two ECO delay cells at an SRAM corner); own checks 9/9; ECO 188 SLVT + 32 resized + 22 clock buffers (145 registers) + 9 drive buffers + 32 delay cells routed in 59.6 min; port skew 35.2 ps; clock slew 41.6 ps TT; 60.44 mW
 r14b,2026-12-22,da367d9 (stages to routing of r13),ECO rerun on r13 routed database with delay cells beside their pins; make gds; signoff run -j 8,+5.12 (final report),0,n/a (log lost),0 at global route (r13),0 router,57391,signoff run: SIGNOFF PASS (28 pass; lock/frozen/antenna/rebuilt/levels/faults N/A outside the workspace); own checks 9/9; make views 8.2 min; ECO DRT 0 violations in 6 iterations; sign-off report lost with the machine
 r16,2026-12-22,6706df1,CI (.ci/run) timed,n/a,n/a,n/a,n/a,n/a,n/a,CI passed 6 of 6 parts in 762 s wall at 9 threads beside run r15 (place 670 s; signoff-function 422 s beside it)
+r15,2026-12-22,897c57a,make signoff from an empty build (fresh clone); make views,+4.4,0,+5.6,0 at global route,0 router (18974/1587/582/9/0; ECO 613/55/54/2/2/0),57391,make signoff: SIGNOFF PASS (29 pass incl. lock; N/A frozen/antenna/rebuilt/levels/faults); own checks 9/9; 60.43 mW; insertion delay 325.1 ps SS; 2 h 34 min; make views 3 min 23 s

@@ -9,18 +9,14 @@ spills whole pages, and an APB slave on its own clock programs the block table. 
 doc/specification.rst, its ports and registers in doc/interface.rst, its integration in doc/integration.rst, and the
 findings against the plan in doc/design_review.rst.
 
-![Routed layout of run r14b](runs/r14b-eco-closure/layout_small.png)
+![Routed layout of run r15](runs/r15-make-signoff/layout_small.png)
 
-Run r14b ends SIGNOFF PASS: the installed `signoff run` passed 28 checks on its final database, among them setup and
-hold in both modes at every corner, electrical, the clock checks, routing, DRC, LVS and the rtl check, and the
-project's own checks passed 9 of 9 (runs/r14b-eco-closure/record.rst). That run is not yet the release's sign-off. It
-took run r13's routed database, which came from the frozen RTL (section 5) by one `make signoff` in a fresh clone with
-an empty build folder, and ran the ECO stage and the later stages again at commit da367d9, so it is not one `make
-signoff` from an empty build; its sign-off run was made outside the project's workspace, where the lock comparison
-does not apply, and the machine that held its report was replaced before the per-corner figures were copied into
-runs/. Run r15 is that one `make signoff` from an empty build at commit 897c57a, and release 1.0 waits for it
-(section 6). The figures in the table below are r14's, whose database differs from r14b's only in the places of 32
-delay cells.
+The block is signed off. Run r15, one `make signoff` from an empty build folder in a fresh clone at commit 897c57a,
+rebuilt every stage from the frozen RTL (section 5) to GDS, the ECO on the routed database included, in 2 h 34 min
+at 8 threads, and ended SIGNOFF PASS: 29 checks passed, the lock comparison among them, with frozen, antenna,
+rebuilt, levels and faults not applicable; the project's own checks passed 9 of 9 (runs/r15-make-signoff/record.rst).
+Setup is +4.4 ps and hold +5.6 ps at their worst over both modes and all corners. Release 1.0 (section 6) waits only
+for `signoff run --release` on that database, which was running when this was written.
 
 ## 1 Targets
 
@@ -63,8 +59,8 @@ Open at present:
 - Setup after placement with ideal clocks is -105.0 ps at SS against the -45 ps aimed for at that stage (run r13);
   the tree, the repair on the global routes and the ECO close it on the routed block.
 - The ECO's detailed routing goes over the whole block: 59.6 minutes at 8 threads in r14.
-- Release 1.0 is not made: it waits for a signed-off run from an empty build at the release commit (run r15, `make
-  signoff` from an empty build at commit 897c57a, is under way).
+- Release 1.0 is not made: run r15 signed off from an empty build at commit 897c57a; `signoff run --release` on its
+  database had not ended when this was written.
 - CI took 762 s in run r16 (runs/r16-ci-time/record.rst), under the 20-minute aim, on a machine other than run r12's
   and beside another run; a CI time is not checked by CI itself.
 
@@ -155,8 +151,7 @@ and is listed with it here.
 
 ## 6 Release 1.0
 
-Release 1.0 is not made and not signed off. Run r14b passes the installed sign-off (28 checks) and the project's own
-checks, but it did not come from one `make signoff` from an empty build, and its sign-off run could not compare the
-lock. Release 1.0 is made from run r15, `make signoff` from an empty build at commit 897c57a, followed by `make views`
-and `signoff run signoff/pongola_kvc.toml --release`, if those pass. The hand-off views of `make views` were built from
-r14b's final database (8.2 minutes, runs/r14b-eco-closure/views_summary.txt); no view is committed.
+Release 1.0 is not yet made. Run r15, `make signoff` from an empty build at commit 897c57a, ended SIGNOFF PASS with
+the project's own checks passing, and `make views` built every view from its final database (3 min 23 s); no view is
+committed (section 3 says how to build them). `signoff run signoff/pongola_kvc.toml --release` on the same database
+had not ended when this was written; release 1.0 is made when it passes.
