@@ -21,10 +21,9 @@ for `signoff run --release` on that database, which was running when this was wr
 ## 1 Targets
 
 The targets of the specification are listed below with the measured figure and the run and commit that gave it. Each
-run has a record in runs/, and runs/runs.csv has one line a run. The sign-off figures are those of `signoff run
---record` on run r14's final database (runs/r14-eco-closure/signoff_record.txt); r14 reran the ECO and the later stages
-at commit 3434365 on the stages of run r13, which ran from an empty build at commits 472211b (synthesis to placement),
-001feb2 (clock tree) and 8303e40 (routing), each later commit changing only the inputs of stages still to run.
+run has a record in runs/, and runs/runs.csv has one line a run. The sign-off rows name run r15, `make signoff` from an
+empty build at commit 897c57a (runs/r15-make-signoff/record.rst), where its log gives the figure; rows that name r13 or
+r14 give stage figures of runs with the same design and flow inputs that r15 did not copy into its record.
 
 | Target                               | Limit                  | Measured                                    | Run, commit     |
 |--------------------------------------|------------------------|---------------------------------------------|-----------------|
@@ -35,13 +34,13 @@ at commit 3434365 on the stages of run r13, which ran from an empty build at com
 | Placed setup WNS at SS, ideal clocks | >= -45 ps              | -105.0 ps, TNS -6.36 ns                     | r13, 472211b    |
 | Global routing overflow              | 0                      | 0 after 20 extra iterations (16 min)        | r13, 8303e40    |
 | Detailed routing violations          | 0                      | 0 after 5 iterations (100 min, 8 threads)   | r13, 8303e40    |
-| Routing, DRC, LVS at sign-off        | clean                  | clean, no deck class beyond a stock block's | r14, 3434365    |
-| Setup at sign-off, SS / TT / FF      | >= 0                   | +5.4 / +88.1 / +123.5 ps (func)             | r14, 3434365    |
-| Hold at sign-off, SS / TT / FF       | >= 0                   | +12.5 / +11.0 / +6.5 ps (worst of both modes) | r14, 3434365  |
-| Core insertion delay at SS, routed   | <= 350 ps              | 325.1 ps largest (own check)                | r14, 3434365    |
+| Routing, DRC, LVS at sign-off        | clean                  | clean, no deck class beyond a stock block's | r15, 897c57a    |
+| Setup at sign-off, worst of all      | >= 0                   | +4.4 ps (r14, per corner: +5.4/+88.1/+123.5)| r15, 897c57a    |
+| Hold at sign-off, worst of all       | >= 0                   | +5.6 ps (r14, per corner: +12.5/+11.0/+6.5) | r15, 897c57a    |
+| Core insertion delay at SS, routed   | <= 350 ps              | 325.1 ps largest (own check)                | r15, 897c57a    |
 | Port registers from the mean arrival | <= 44.5 ps             | 35.2 ps                                     | r14, 3434365    |
 | Clock-pin slew at TT                 | <= 60 ps               | 41.6 ps                                     | r14, 3434365    |
-| Slew and load, every mode and corner | within Liberty and SDC | clean (electrical passes, 13 of 13 views)   | r14b, da367d9   |
+| Slew and load, every mode and corner | within Liberty and SDC | clean (electrical passes, 13 of 13 views)   | r15, 897c57a    |
 | SLVT share                           | <= 25% of cells        | 6.0% of 73,944 cells (own check)            | r14, 3434365    |
 | Static IR drop per rail              | <= 3%                  | 1.87% (13.1 mV) at 60.44 mW (TT)            | r14, 3434365    |
 | Write throughput, sustained          | 1 group per cycle      | 1.0 at each of seeds 1 to 10                | r11, 13bbcab    |
