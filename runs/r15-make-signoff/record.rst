@@ -46,3 +46,13 @@ passed.
 Not in this record: the per-corner setup and hold table of this sign-off
 run. The release run that followed (``signoff run --release``) wrote its
 report into the same build folder, over this run's report.
+
+Release run
+===========
+
+``signoff run signoff/pongola_kvc.toml --release -j 8`` then ran in the same
+clone on the same database and ended
+
+    SIGNOFF PASS pongola_kvc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+with the same figures line (``signoff_release_run.txt``, its notes left out).

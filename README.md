@@ -15,8 +15,8 @@ The block is signed off. Run r15, one `make signoff` from an empty build folder 
 rebuilt every stage from the frozen RTL (section 5) to GDS, the ECO on the routed database included, in 2 h 34 min
 at 8 threads, and ended SIGNOFF PASS: 29 checks passed, the lock comparison among them, with frozen, antenna,
 rebuilt, levels and faults not applicable; the project's own checks passed 9 of 9 (runs/r15-make-signoff/record.rst).
-Setup is +4.4 ps and hold +5.6 ps at their worst over both modes and all corners. Release 1.0 (section 6) waits only
-for `signoff run --release` on that database, which was running when this was written.
+Setup is +4.4 ps and hold +5.6 ps at their worst over both modes and all corners. `signoff run --release` on that
+database passed too, and release 1.0 is made at that commit (section 6).
 
 ## 1 Targets
 
@@ -58,8 +58,6 @@ Open at present:
 - Setup after placement with ideal clocks is -105.0 ps at SS against the -45 ps aimed for at that stage (run r13);
   the tree, the repair on the global routes and the ECO close it on the routed block.
 - The ECO's detailed routing goes over the whole block: 59.6 minutes at 8 threads in r14.
-- Release 1.0 is not made: run r15 signed off from an empty build at commit 897c57a; `signoff run --release` on its
-  database had not ended when this was written.
 - CI took 762 s in run r16 (runs/r16-ci-time/record.rst), under the 20-minute aim, on a machine other than run r12's
   and beside another run; a CI time is not checked by CI itself.
 
@@ -150,7 +148,8 @@ and is listed with it here.
 
 ## 6 Release 1.0
 
-Release 1.0 is not yet made. Run r15, `make signoff` from an empty build at commit 897c57a, ended SIGNOFF PASS with
-the project's own checks passing, and `make views` built every view from its final database (3 min 23 s); no view is
-committed (section 3 says how to build them). `signoff run signoff/pongola_kvc.toml --release` on the same database
-had not ended when this was written; release 1.0 is made when it passes.
+Release 1.0 is made at commit 897c57a, whose design and flow inputs every later commit leaves unchanged (they add
+records and documents). Its sign-off run is run r15, `make signoff` from an empty build at that commit, which ended
+SIGNOFF PASS with the project's own checks passing 9 of 9, and `signoff run signoff/pongola_kvc.toml --release` on
+r15's database ended SIGNOFF PASS, 29 checks passed (runs/r15-make-signoff/record.rst, signoff_release_run.txt). The
+views are those that `make views` builds from r15's final database (3 min 23 s there); no view is committed.
