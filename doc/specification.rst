@@ -820,6 +820,48 @@ Signals use M1 to M7. The grid has M1 and M2 rails, M5 and M6 straps and wide M8
 pins are on M9. M5 straps cross each macro to join its M4 supply pins.
 
 
+12.4 Clock tree steps
+---------------------
+
+The clock tree stage runs four steps of the project's own around the tree builder.
+
+* Clock gates are cloned beside their registers (``clock_gate_split.tcl``). The tree builder leaves the gated nets
+  alone, so every gate drives its registers without buffers. A gate with more than 16 registers, or with registers
+  spread over more than 30 um (width plus height), is cloned, its registers split by location, and each clone placed
+  at the middle of its group. Every clone shares the original's clock, enable and test enable. In run r10, groups of
+  32 registers over 40 um broke the 60 ps clock-pin slew limit at TT on 248 pins.
+* Register leaves and port registers are clocked near the mean arrival (``port_clocks.tcl``). A port register must be
+  clocked within 44.5 ps (5% of the period) of the mean register arrival. Every register leaf more than 20 ps early,
+  and then every early group of port registers on one clock net, gets a BUFx12f in front of its clock pins, round by
+  round, until each group is within 25 ps. Late registers are only reported, since a buffer cannot make them earlier.
+  In run r10 the tree alone spread the arrivals at SS over 240.7 to 330.7 ps.
+* SRAM clock pins are hung on the built tree (``sram_clocks.tcl``). Each macro clock pin gets a buffer of its own,
+  fed from the ungated tree net near the macro whose clock arrives one buffer delay before the macro's input
+  registers, less a lead of 25 ps. The lead covers the macro's 50 ps input hold at FF.
+* Hold endpoints that the resizer leaves short of its margin (RSZ-0064) get an HB delay cell in front of their pin
+  alone, where their setup slack covers it (``hold_patch.tcl``).
+
+12.5 Timing ECO
+---------------
+
+The timing ECO (``eco.tcl``) runs between detailed routing and fill on the router's database (``5_2_route_drt.odb``)
+with parasitics extracted in a session of their own. LVT cells on failing setup paths become SLVT, which needs no
+routing, since the kit's LVT and SLVT cells have the same pins and obstructions. Registers that still fail setup and
+are clocked early get a clock buffer, drivers of slew and load misses a stronger master, and hold endpoints under the
+margin a delay cell beside their pin. The changes are written as lists (``ECO_SWAPS``, ``ECO_HOLDS``, ``ECO_SKEWS``,
+``ECO_BUFFERS``, ``ECO_RESIZES``) and applied to the router's database by ``eco_apply.tcl``, which legalizes the new and
+resized cells with every other instance locked and routes their nets again. The result is ``5_2_route.odb``, which the
+fill stage reads.
+
+12.6 Report scripts
+-------------------
+
+``ci_place_check.tcl`` checks the constraints of ``CHECK_SDC`` on the placed block (``CHECK_SETUP=1`` makes
+check_setup binding, ``CHECK_LAYOUT=1`` adds the macro and supply checks). ``path_classes.tcl`` reports the worst setup
+paths by class on the database named by ``REPORT_STAGE``, with parasitics from placement, global routing or
+``REPORT_SPEF``. ``cts_setup_repair.tcl`` repairs setup alone on the tree saved before repair, and stands in for the
+stage's repair when hold repair cannot finish.
+
 13 Budgets
 ==========
 

@@ -2,9 +2,6 @@
 # ci_place_check.tcl
 # Constraint, macro and supply checks on the placed block
 # ============================================================================
-# Runs in the flow's environment (make run). CHECK_SDC names the constraints,
-# CHECK_SETUP=1 makes check_setup binding and CHECK_LAYOUT=1 adds the macro
-# and supply checks.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl

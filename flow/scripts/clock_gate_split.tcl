@@ -2,20 +2,9 @@
 # clock_gate_split.tcl
 # Clock gates sized and cloned next to their register groups
 # ============================================================================
-# The tree builder leaves the gated nets alone (pre_cts.tcl), so every gate
-# drives its registers without buffers and must sit among them. A gate with
-# more than clock_gate_sinks registers, or with registers spread wider than
-# clock_gate_extent (width plus height, um), is cloned, its registers split
-# by location into groups, and each clone placed at the middle of its group.
-# Every clone shares the original's clock, enable and test enable, so the
-# logic is unchanged.
 
-#
-# In run r10 (32 registers, 40 um) 248 clock pins broke the 60 ps clock-pin
-# slew limit at TT: ICGx5 drove 32 registers in 80 to 93 ps after routing,
-# and four-register groups, never split for their extent, spread over up to
-# 96 um and reached 131.5 ps. Groups now hold 16 registers at most and every
-# group, however small, is split for its extent.
+# Gated nets get no tree buffers, so a gate is cloned beside each group
+# of its registers. Groups of 32 over 40 um broke the clock-pin slew limit.
 set clock_gate_sinks  16
 set clock_gate_extent 30
 

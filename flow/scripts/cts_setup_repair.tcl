@@ -2,9 +2,6 @@
 # cts_setup_repair.tcl
 # Setup repair alone on the tree saved before repair
 # ============================================================================
-# Runs in the flow's environment (make run) on 4_1_cts_tree.odb, which the
-# clock tree hook writes before its own repair, and writes 4_cts.odb. It
-# stands in for the stage's repair when hold repair cannot finish.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 4_1_cts_tree.odb 4_1_cts_tree.sdc

@@ -2,17 +2,6 @@
 # eco.tcl
 # Timing ECO on the detail-routed database
 # ============================================================================
-# Runs in the flow's environment (make run) between detailed routing and
-# fill. It reads the router's database as saved (5_2_route_drt.odb) and
-# extracts the routed parasitics. LVT cells on failing setup paths become
-# SLVT, which needs no routing. Registers that still fail setup and are
-# clocked early get a clock buffer, drivers of slew and load misses a
-# stronger master, and hold endpoints under the margin a delay cell; those
-# changes are legalized and their nets routed again in eco_apply.tcl
-# (ECO_SLVT=0 copies the database instead).
-# With ECO_REPAIR=1 it goes on to repair setup and hold with new cells,
-# legalizes them and routes their nets again. The result replaces
-# 5_2_route.odb, which the fill stage reads.
 
 # ----------------------------------------------------------------------------
 # Extraction alone, when this script is run with ECO_EXTRACT_DB set

@@ -2,28 +2,9 @@
 # eco_apply.tcl
 # The ECO's changes applied to the routed database
 # ============================================================================
-# ECO_SWAPS lists every SLVT instance of the ECO session's design, one
-# "instance master" a line. Each instance of the router's database whose
-# master differs takes the listed one. Only masters change: the kit's LVT
-# and SLVT cells have the same pins and obstructions.
 
-#
-# ECO_HOLDS lists the hold endpoints of the ECO session, one "pin master" a
-# line. With any listed, the design is loaded with its libraries, each pin
-# gets a delay cell of that master in front of it alone, the new cells are
-# legalized with every other instance locked, and the nets of the new cells
-# are routed again, globally and in detail.
-
-#
-# ECO_SKEWS lists the clock buffers of the ECO session, and ECO_BUFFERS the
-# buffers that take the loads of a weak driver, one a line: the net, the
-# master, the buffer's and the new net's names, its location in um, then the
-# pins that it drives. Each is inserted by the same command as there.
-#
-# ECO_RESIZES lists the instances that the ECO session resized for slew and
-# load, one "instance master" a line. They take that master, are legalized
-# with the new cells, and their nets are routed again.
-
+# ECO_SWAPS, ECO_HOLDS, ECO_SKEWS, ECO_BUFFERS and ECO_RESIZES come from eco.tcl,
+# one change a line (specification 12.5)
 proc read_list {variable pattern} {
     set entries {}
     if {[info exists ::env($variable)] && [file exists $::env($variable)]} {

@@ -2,13 +2,9 @@
 # hold_patch.tcl
 # Delay cells at the endpoints that hold repair leaves
 # ============================================================================
-# The resizer's hold repair can stop with endpoints short of its margin
-# (RSZ-0064). In run r10 it left -28.6 ps on the scan inputs of the DMA
-# response registers, whose launching registers are clocked 80 ps earlier at
-# FF. Each such endpoint gets an HB delay cell in front of its pin alone, so
-# that no other load of the driving net sees the delay, provided that the
-# endpoint's setup slack covers it. Round by round, until none is left.
 
+# Endpoints that hold repair leaves (RSZ-0064) get a delay cell in front
+# of their pin alone, where setup slack allows
 set hold_patch_margin  [expr {$::env(HOLD_SLACK_MARGIN) * 1.0}]
 set hold_patch_setup   100.0
 set hold_patch_cell    HB2xp67_ASAP7_75t_L

@@ -2,10 +2,6 @@
 # io_pins.tcl
 # Pin order along each edge by interface
 # ============================================================================
-# Each interface takes its whole edge. A bus is cut into slices of whole
-# elements, and each slice gets its own stretch of the edge in element
-# order, so that the logic of each element spreads along the edge instead of
-# packing around one end. The placer orders the pins inside a stretch.
 
 proc port_names {patterns} {
     return [lmap port [get_ports $patterns] {get_name $port}]

@@ -2,9 +2,6 @@
 # path_classes.tcl
 # Worst setup paths of the block by class
 # ============================================================================
-# Runs in the flow's environment (make run). REPORT_STAGE names the database
-# (3_place, 4_cts, 5_1_grt or 6_final); parasitics are estimated from
-# placement or global routing, or read from REPORT_SPEF where given.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(REPORT_STAGE).odb $::env(REPORT_STAGE).sdc

@@ -2,23 +2,9 @@
 # port_clocks.tcl
 # Port registers clocked near the mean arrival
 # ============================================================================
-# The port budgets count from the mean clock arrival at the registers, and a
-# register on a port path must be clocked within 5% of the period (44.5 ps)
-# of that mean. Registers near the clock root come out of the tree early.
-# Each early group of port registers on one clock net gets a buffer in front
-# of its clock pins, round by round, until every group is within 25 ps of the
-# mean. Late registers are only reported, since a buffer cannot make them
-# earlier.
 
-#
-# Before that, every leaf of the register tree whose registers come out more
-# than leaf_clock_target early gets the same kind of buffer (register
-# leaves, below). The tree's own balance spread the registers' arrivals at SS
-# over 240.7 to 330.7 ps after the tree in run r10, and the worst setup path
-# there lost 60 ps to a capture leaf 25 ps before the mean.
-#
-# The buffer is the tree's own BUFx12f. The BUFx4 of run r10 slewed 75 ps on
-# 29 registers at SS.
+# Port registers within 25 ps of the mean arrival (limit 44.5 ps), and
+# register leaves within 20 ps
 set port_clock_target 25.0
 set leaf_clock_target 20.0
 set ::port_clock_buffer BUFx12f_ASAP7_75t_SL

@@ -2,14 +2,9 @@
 # sram_clocks.tcl
 # SRAM clock pins hung on the built register tree
 # ============================================================================
-# Each SRAM clock pin gets a buffer of its own beside the macro, fed from the
-# ungated tree net, near the macro, whose clock arrives one buffer delay
-# before the registers that drive the macro's inputs, less the lead. Most of
-# those registers sit behind clock gates, so the nearest ungated leaf can be
-# a whole branch away in time, and a macro's clock pin (25 to 45 fF) on a
-# shared leaf net arrived 100 to 150 ps late. The lead covers the macro's
-# 50 ps input hold at FF without hold buffers on every input.
 
+# Each SRAM is clocked 25 ps ahead of the registers that drive it, which
+# covers the macro's 50 ps input hold at FF
 set sram_clock_lead   25
 set sram_buffer_delay 25
 set sram_buffer       BUFx12f_ASAP7_75t_L
