@@ -118,6 +118,35 @@ gds: finish
 	$(call run_stage,gds,finish,$(GDS_INPUTS),do-gds,,6_final.gds,$(GDS_LINKS))
 
 # ============================================================================
+# ECO 1: READ_HOLDS on the released layout
+# ============================================================================
+# The patched RTL and testbench are copies under build/eco1; rtl/ and tb/
+# stay as released. eco/design.json names the copies from the project root,
+# and build/eco1/design.json, from its own folder, is what the flow reads.
+ECO1         := build/eco1
+ECO1_JSON    := $(ECO1)/design.json
+ECO1_LAYOUT  := $(ECO1)/pongola_kvc
+
+.PHONY: eco1-sources eco1-synth
+
+eco1-sources:
+	@rm -rf $(ECO1)/rtl $(ECO1)/tb && mkdir -p $(ECO1)
+	@cp -r rtl tb $(ECO1)/
+	@patch -s -p1 -d $(ECO1) < eco/rtl.patch
+	@if [ -s eco/tb.patch ]; then patch -s -p1 -d $(ECO1) < eco/tb.patch; fi
+	@python3 -c 'import json, os, sys; design = json.load(open("eco/design.json")); \
+	    relative = lambda names: [os.path.relpath(name, "$(ECO1)") for name in names]; \
+	    design["files"] = relative(design["files"]); design["bench"]["files"] = relative(design["bench"]["files"]); \
+	    json.dump(design, open("$(ECO1_JSON)", "w"), indent=2)'
+	@echo "eco1-sources: $(ECO1)/rtl and $(ECO1)/tb patched"
+
+# The patched RTL through the same synthesis as the release, for equivalence
+# and for the new logic
+eco1-synth: eco1-sources
+	$(MAKE) --no-print-directory synth DESIGN_JSON=$(ECO1_JSON) WORK_HOME=$(CURDIR)/$(ECO1)/flow \
+	    LAYOUT=$(ECO1)/synth
+
+# ============================================================================
 # Continuous integration
 # ============================================================================
 # The RTL checks run beside the flow, each part with its own log under

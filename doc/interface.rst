@@ -250,15 +250,23 @@ The registers are listed below. Addresses are byte addresses in ``apb_paddr``.
 Address           Name              Access  Function
 ================  ================  ======  ========================================================================
 0x000 to 0x3FC    BT[0..255]        RW      block table, four entries a word (section 7.3)
-0x400             ID                RO      identity, {16'h4B56, 8'h01, 4'h0, NUM_BANKS[3:0]}, 0x4B560106 at NB = 6
+0x400             ID                RO      identity, {16'h4B56, 8'h02, 4'h0, NUM_BANKS[3:0]}, 0x4B560206 at NB = 6
 0x404             ERROR_FLAGS       RW1C    sticky error flags (section 7.4)
 0x408             DROPPED_WRITES    RW      writes dropped for an unmapped page
 0x40C             READ_ERRORS       RW      reads answered with ``rd_rsp_error``
 0x410             DMA_ERRORS        RW      DMA requests answered with ``dma_rsp_error``
 0x414             WRITE_HOLDS       RW      ``clk`` cycles in which the write pipeline or a write in W1 was held
+0x418             READ_HOLDS        RW      ``clk`` cycles in which a read request in R1 was held
 ================  ================  ======  ========================================================================
 
-Every other address in 0x000 to 0xFFF is unmapped.
+Every other address in 0x000 to 0xFFF is unmapped. The map is that of release 1.1. Release 1.0 has no READ_HOLDS, so
+0x418 is unmapped there, and its ID has the version byte 8'h01 (0x4B560106 at NB = 6). Software tells the releases
+apart by that byte.
+
+A read request is held in a ``clk`` cycle in which R1 holds a valid request that does not advance, whatever the
+cause: a hazard against a write in flight, a missing response credit, or the block table port taken by another
+requester. READ_HOLDS counts those cycles, and with WRITE_HOLDS it lets software check a read schedule and a write
+schedule for bank conflicts and stalls. A request that advances in its first cycle in R1 is never counted.
 
 7.3 Block table
 ---------------
@@ -297,7 +305,7 @@ Bit    Set when
 3      a block table write was refused
 =====  ============================================================
 
-The four counters are 32 bits wide. Each counts its event once and holds at 0xFFFFFFFF. Any write clears a counter to
+The five counters are 32 bits wide. Each counts its event once and holds at 0xFFFFFFFF. Any write clears a counter to
 zero, whatever the data. Reading clears nothing. Inside the core, an event that meets the clearing write of its flag
 leaves the flag set, and an event that meets the clearing write of its counter is not counted. Events are
 registered once on their way to the flags and counters, so the order of an event and a clearing write close to it in
