@@ -146,6 +146,77 @@ eco1-synth: eco1-sources
 	$(MAKE) --no-print-directory synth DESIGN_JSON=$(ECO1_JSON) WORK_HOME=$(CURDIR)/$(ECO1)/flow \
 	    LAYOUT=$(ECO1)/synth
 
+# ECO stages run again when the hash of their inputs, which includes the
+# stamps of the release and of the stage before, differs from their stamp
+ECO1_FLOW    := $(ECO1)/flow
+ECO1_RESULTS := $(ECO1_FLOW)/results/asap7/pongola_kvc/base
+ECO1_REPORTS := $(ECO1_FLOW)/reports/asap7/pongola_kvc/base
+ECO1_STAMPS  := $(ECO1_FLOW)/stamps
+ECO1_OPENROAD := openroad -no_init -no_splash -exit
+ECO1_ORFS    := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+                FLOW_HOME=$(FLOW_HOME) \
+                DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+                DESIGN_JSON=$(abspath $(ECO1_JSON)) \
+                WORK_HOME=$(CURDIR)/$(ECO1_FLOW) \
+                NUM_CORES=$(NUM_CORES) \
+                DONT_USE_CELLS='$(DONT_USE)'
+ECO1_LIBS    := $(foreach group,AO INVBUF OA SIMPLE,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_*LVT_SS_nldm_2*.lib.gz)) \
+                $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_*LVT_SS_nldm_220123.lib)
+
+# eco1_stage name, inputs, command, result
+define eco1_stage
+	@mkdir -p $(ECO1_STAMPS) $(ECO1_LAYOUT)
+	@hash=$$( { cat $(STAMPS)/gds.sha $(ECO1_STAMPS)/synth.sha; sha256sum $(2) /dev/null; } | sha256sum | cut -c1-64 ); \
+	if [ -f $(4) ] && [ -f $(ECO1_STAMPS)/$(1).sha ] && [ "$$hash" = "$$(cat $(ECO1_STAMPS)/$(1).sha)" ]; then \
+	    echo "$(1): inputs unchanged"; \
+	else \
+	    rm -f $(ECO1_STAMPS)/$(1).sha && \
+	    $(3) && \
+	    echo "$$hash" > $(ECO1_STAMPS)/$(1).sha; \
+	fi
+endef
+
+.PHONY: eco1-patch eco1-layout eco1
+
+# Netlist patch: the released layout against the patched synthesis
+ECO1_PATCH_DIR := $(ECO1)/patch
+
+eco1-patch: gds eco1-synth
+	$(call eco1_stage,patch,eco/eco1_patch.py eco/netlist_dump.tcl,\
+	    mkdir -p $(ECO1_PATCH_DIR) && \
+	    DUMP_ODB=$(LAYOUT)/6_final.odb DUMP_FILE=$(ECO1_PATCH_DIR)/released.txt $(ECO1_OPENROAD) eco/netlist_dump.tcl \
+	        > $(ECO1_PATCH_DIR)/dump_released.log && \
+	    DUMP_ODB=$(ECO1)/synth/1_synth.odb DUMP_FILE=$(ECO1_PATCH_DIR)/patched.txt $(ECO1_OPENROAD) eco/netlist_dump.tcl \
+	        > $(ECO1_PATCH_DIR)/dump_patched.log && \
+	    python3 eco/eco1_patch.py --old $(ECO1_PATCH_DIR)/released.txt --new $(ECO1_PATCH_DIR)/patched.txt \
+	        --liberty $(ECO1_LIBS) --patch $(ECO1_PATCH_DIR)/patch.txt --report $(ECO1_PATCH_DIR)/report.txt,\
+	    $(ECO1_PATCH_DIR)/patch.txt)
+
+# Cells, scan links and routing on the released database. The released
+# database is copied into the ECO's results, and the stage writes
+# 5_route.odb there for the flow's final report and GDS.
+eco1-layout: eco1-patch
+	$(call eco1_stage,layout,eco/eco1_layout.tcl $(ECO1_STAMPS)/patch.sha,\
+	    cp $(LAYOUT)/6_final.odb $(ECO1_RESULTS)/eco1_released.odb && \
+	    cp $(LAYOUT)/6_final.sdc $(ECO1_RESULTS)/eco1_released.sdc && \
+	    ECO1_INPUT=eco1_released.odb ECO1_INPUT_SDC=eco1_released.sdc \
+	    ECO1_PATCH=$(CURDIR)/$(ECO1_PATCH_DIR)/patch.txt \
+	    ECO1_CHAINS=$(CURDIR)/$(LAYOUT)/scan_chains.txt ECO1_CHAINS_OUT=$(CURDIR)/$(ECO1_RESULTS)/scan_chains.txt \
+	    ECO1_CHANGES=$(CURDIR)/$(ECO1_REPORTS)/eco1_changes.txt \
+	    ECO1_PLACED=$(CURDIR)/$(ECO1_RESULTS)/eco1_placed.odb ECO1_OUTPUT=$(CURDIR)/$(ECO1_RESULTS)/5_route.odb \
+	    $(ECO1_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/eco1_layout.tcl RUN_LOG_NAME_STEM=eco1_layout && \
+	    cp $(ECO1_RESULTS)/eco1_released.sdc $(ECO1_RESULTS)/5_route.sdc,\
+	    $(ECO1_RESULTS)/5_route.odb)
+
+# The flow's final report and GDS of the ECO's database
+eco1: eco1-layout
+	$(call eco1_stage,finish,$(ECO1_STAMPS)/layout.sha,\
+	    $(ECO1_ORFS) do-finish do-gds,\
+	    $(ECO1_RESULTS)/6_final.gds)
+	@for file in 6_final.odb 6_final.v 6_final.sdc 6_final.gds scan_chains.txt; do \
+	    ln -f $(ECO1_RESULTS)/$$file $(ECO1_LAYOUT)/$$file; done
+	@ln -f $(ECO1)/synth/1_synth.v $(ECO1_LAYOUT)/1_synth.v
+
 # ============================================================================
 # Continuous integration
 # ============================================================================
@@ -180,7 +251,7 @@ ci:
 	$(MAKE) --no-print-directory ci-layout NUM_CORES=$(CI_FLOW_CORES); \
 	wait $$function_job; \
 	echo; \
-	echo "==== RTL checks: signoff --only lock,design,bench,coverage,mutants"; \
+	echo "==== RTL checks: signoff --only lock,design,bench,coverage,mutants, and ECO 1 --only lock,design,bench"; \
 	cat $(CI_BUILD)/function.log; \
 	echo; \
 	echo "==== CI parts (seconds)"; \
@@ -194,9 +265,14 @@ ci:
 CI_FUNCTION := signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants \
                -j $(CI_SIGNOFF_CORES) --out $(CI_BUILD)/signoff
 
+CI_ECO1 := $(MAKE) --no-print-directory eco1-sources && \
+           signoff run signoff/pongola_kvc_eco1.toml --only lock,design,bench \
+           -j $(CI_SIGNOFF_CORES) --out $(CI_BUILD)/signoff_eco1
+
 ci-function:
 	@mkdir -p $(CI_BUILD)
 	@$(call ci_part,signoff-function,$(CI_FUNCTION))
+	@$(call ci_part,signoff-eco1,$(CI_ECO1))
 
 # The checks of the placed block run side by side, each into its own log.
 # Without a placed block none of them can run, and each is listed as failed.

@@ -1,0 +1,400 @@
+# ============================================================================
+# eco1_layout.tcl
+# ECO 1 applied to the released layout
+# ============================================================================
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source [file join $::env(FLOW_DIR) scripts scan_nets.tcl]
+load_design [file tail $::env(ECO1_INPUT)] [file tail $::env(ECO1_INPUT_SDC)]
+source [file join $::env(FLOW_DIR) hooks pre_global_route.tcl]
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+set dbu   [$block getDbUnitsPerMicron]
+set log   [open $::env(ECO1_CHANGES) w]
+
+proc find_inst {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} {
+    error "eco1_layout: instance $name not found"
+  }
+  return $inst
+}
+
+proc inst_center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc is_filler {inst} {
+  return [regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]]
+}
+
+# ----------------------------------------------------------------------------
+# Patch file
+# ----------------------------------------------------------------------------
+# Names keep their escaped brackets, so lines are split on tabs alone
+set removals  {}
+set registers {}
+set cells     {}
+set reconnects {}
+set net_names {}
+set channel [open $::env(ECO1_PATCH) r]
+while {[gets $channel line] >= 0} {
+  if {[string match "#*" $line] || $line eq ""} {
+    continue
+  }
+  set fields [split $line "\t"]
+  switch -- [lindex $fields 0] {
+    net       { lappend net_names [lindex $fields 1] }
+    remove    { lappend removals [lindex $fields 1] }
+    register  { lappend registers [lrange $fields 1 end] }
+    cell      { lappend cells [lrange $fields 1 end] }
+    reconnect { lappend reconnects [lrange $fields 1 end] }
+    default   { error "eco1_layout: cannot read '$line'" }
+  }
+}
+close $channel
+puts "eco1_layout: [llength $cells] cells and [llength $registers] registers to add, [llength $removals] to remove"
+
+global_route -start_incremental
+
+# Nets whose pins change are routed again
+set touched [dict create]
+proc touch {net} {
+  global touched
+  if {$net ne "NULL" && ![$net isSpecial]} {
+    dict set touched [$net getName] 1
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Released cells left without loads
+# ----------------------------------------------------------------------------
+set removed_sites {}
+foreach name $removals {
+  set inst [find_inst $name]
+  foreach iterm [$inst getITerms] {
+    touch [$iterm getNet]
+  }
+  lappend removed_sites [inst_center $inst]
+  puts $log "removed\t$name\t[[$inst getMaster] getName]"
+  odb::dbInst_destroy $inst
+}
+
+# ----------------------------------------------------------------------------
+# New nets and cells
+# ----------------------------------------------------------------------------
+proc net_named {name} {
+  set block [ord::get_db_block]
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+  }
+  return $net
+}
+
+foreach name $net_names {
+  net_named $name
+}
+
+set new_insts {}
+set anchors   [dict create]
+foreach entry $registers {
+  set pins [lassign $entry name master_name anchor_name]
+  set anchor [find_inst $anchor_name]
+  set inst   [odb::dbInst_create $block [$db findMaster $master_name] $name]
+  foreach pin $pins {
+    regexp {^([^=]+)=(.*)$} $pin -> pin_name net_name
+    [$inst findITerm $pin_name] connect [net_named $net_name]
+  }
+  # Clock and scan enable from the released register of the same function
+  foreach pin_name {CLK SE} {
+    set net [[$anchor findITerm $pin_name] getNet]
+    [$inst findITerm $pin_name] connect $net
+    touch $net
+  }
+  dict set anchors $name $anchor
+  lappend new_insts $inst
+  puts $log "added\t$name\t$master_name\tclock [[[$anchor findITerm CLK] getNet] getName] from $anchor_name"
+}
+
+foreach entry $cells {
+  set pins [lassign $entry name master_name]
+  set master [$db findMaster $master_name]
+  if {$master eq "NULL"} {
+    error "eco1_layout: no master $master_name"
+  }
+  set inst [odb::dbInst_create $block $master $name]
+  foreach pin $pins {
+    regexp {^([^=]+)=(.*)$} $pin -> pin_name net_name
+    set net [net_named $net_name]
+    [$inst findITerm $pin_name] connect $net
+    touch $net
+  }
+  lappend new_insts $inst
+  puts $log "added\t$name\t$master_name"
+}
+
+foreach entry $reconnects {
+  lassign $entry name pin_name net_name
+  set iterm [[find_inst $name] findITerm $pin_name]
+  touch [$iterm getNet]
+  $iterm disconnect
+  set net [net_named $net_name]
+  $iterm connect $net
+  touch $net
+  puts $log "reconnected\t$name/$pin_name\t$net_name"
+}
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+# Each new register joins one of the core chains 0 to 14, shortest first,
+# after the member nearest to it
+set chain_members [dict create]
+set chain_header  {}
+set channel [open $::env(ECO1_CHAINS) r]
+while {[gets $channel line] >= 0} {
+  if {[regexp {^flop\s+(\d+)\s+(\d+)\s+(\S+)$} $line -> chain position name]} {
+    dict lappend chain_members $chain $name
+  } elseif {[regexp {^chain\s} $line]} {
+    lappend chain_header $line
+  }
+}
+close $channel
+
+proc chain_inst {name} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+  }
+  if {$inst eq "NULL"} {
+    error "eco1_layout: chain member $name not found"
+  }
+  return $inst
+}
+
+set new_registers [lmap entry $registers {lindex $entry 0}]
+foreach name $new_registers {
+  set lengths {}
+  for {set chain 0} {$chain < 15} {incr chain} {
+    lappend lengths [list $chain [llength [dict get $chain_members $chain]]]
+  }
+  set chain [lindex [lsort -integer -index 1 $lengths] 0 0]
+  set members [dict get $chain_members $chain]
+
+  # Nearest member that is not the last, so that scan_out keeps its driver
+  set inst [find_inst $name]
+  lassign [inst_center [dict get $anchors $name]] x y
+  set best -1
+  set best_distance 0
+  for {set position 0} {$position < [llength $members] - 1} {incr position} {
+    lassign [inst_center [chain_inst [lindex $members $position]]] member_x member_y
+    set distance [expr {abs($member_x - $x) + abs($member_y - $y)}]
+    if {$best < 0 || $distance < $best_distance} {
+      set best $position
+      set best_distance $distance
+    }
+  }
+  set previous [chain_inst [lindex $members $best]]
+  set next     [chain_inst [lindex $members [expr {$best + 1}]]]
+  set next_si  [$next findITerm SI]
+  set link     [$next_si getNet]
+  if {[lindex [straight_source $link] 1] ne [$previous findITerm QN]} {
+    error "eco1_layout: [$next getName] is not scanned from [$previous getName]"
+  }
+  [$inst findITerm SI] connect $link
+  $next_si disconnect
+  $next_si connect [[$inst findITerm QN] getNet]
+  touch $link
+  touch [[$inst findITerm QN] getNet]
+  dict set chain_members $chain [linsert $members [expr {$best + 1}] [$inst getName]]
+  puts $log "scan\t$name\tchain $chain after [lindex $members $best]"
+}
+
+set channel [open $::env(ECO1_CHAINS_OUT) w]
+puts $channel "# Scan chain order from scan_in to scan_out after ECO 1, written by eco1_layout.tcl"
+puts $channel "# chain  index  scan_in  scan_out  domain  length"
+foreach line $chain_header {
+  regexp {^chain\s+(\d+)\s+(\S+)\s+(\S+)\s+(\S+)\s+\d+$} $line -> chain scan_in scan_out domain
+  puts $channel [format "chain %2d %s %s %-8s %6d" $chain $scan_in $scan_out $domain [llength [dict get $chain_members $chain]]]
+}
+puts $channel "# flop  chain  position  instance"
+dict for {chain members} $chain_members {
+  set position 0
+  foreach name $members {
+    puts $channel [format "flop %2d %6d %s" $chain $position [string map {\\ {}} $name]]
+    incr position
+  }
+}
+close $channel
+
+# ----------------------------------------------------------------------------
+# Placement on filler and decap sites
+# ----------------------------------------------------------------------------
+# Target: the mean of the connected released cells, in a few rounds so that
+# new cells driven by new cells follow them
+set targets [dict create]
+for {set round 0} {$round < 4} {incr round} {
+  foreach inst $new_insts {
+    set sum_x 0.0
+    set sum_y 0.0
+    set count 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [$iterm getMTerm] eq ""} {
+        continue
+      }
+      if {[[$iterm getMTerm] getName] in {CLK SE SI}} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set other_inst [$other getInst]
+        if {$other_inst eq $inst} {
+          continue
+        }
+        if {[dict exists $targets [$other_inst getName]]} {
+          lassign [dict get $targets [$other_inst getName]] other_x other_y
+        } elseif {[lsearch -exact $new_insts $other_inst] < 0} {
+          lassign [inst_center $other_inst] other_x other_y
+        } else {
+          continue
+        }
+        set sum_x [expr {$sum_x + $other_x}]
+        set sum_y [expr {$sum_y + $other_y}]
+        incr count
+      }
+    }
+    if {[dict exists $anchors [$inst getName]]} {
+      lassign [inst_center [dict get $anchors [$inst getName]]] anchor_x anchor_y
+      set sum_x [expr {$sum_x + 4 * $anchor_x}]
+      set sum_y [expr {$sum_y + 4 * $anchor_y}]
+      incr count 4
+    }
+    if {$count > 0} {
+      dict set targets [$inst getName] [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+    }
+  }
+}
+
+# Fillers and decaps by row, in x order
+set row_height 0
+set fillers [dict create]
+foreach inst [$block getInsts] {
+  if {[is_filler $inst]} {
+    lassign [$inst getLocation] x y
+    dict lappend fillers $y [list $x [expr {$x + [[$inst getMaster] getWidth]}] $inst]
+    set row_height [[$inst getMaster] getHeight]
+  }
+}
+dict for {y entries} $fillers {
+  dict set fillers $y [lsort -integer -index 0 $entries]
+}
+
+# Each new cell takes the nearest run of abutting fillers and decaps wide
+# enough for it and one site on each side. The run is removed and the rest
+# of it filled again at the end.
+set site_width  [[[lindex [$block getRows] 0] getSite] getWidth]
+set removed_fillers {}
+foreach inst $new_insts {
+  set name [$inst getName]
+  lassign [dict get $targets $name] target_x target_y
+  set needed [expr {[[$inst getMaster] getWidth] + 2 * $site_width}]
+  set best {}
+  set best_cost 0
+  dict for {y entries} $fillers {
+    if {abs($y - $target_y) > 12 * $row_height} {
+      continue
+    }
+    set count [llength $entries]
+    for {set first 0} {$first < $count} {incr first} {
+      lassign [lindex $entries $first] run_start run_end
+      set last $first
+      while {$run_end - $run_start < $needed && $last + 1 < $count} {
+        lassign [lindex $entries [expr {$last + 1}]] next_start next_end
+        if {$next_start != $run_end} {
+          break
+        }
+        incr last
+        set run_end $next_end
+      }
+      if {$run_end - $run_start < $needed} {
+        continue
+      }
+      set cost [expr {abs($run_start + $site_width - $target_x) + abs($y - $target_y)}]
+      if {$best eq "" || $cost < $best_cost} {
+        set best [list $y $first $last $run_start]
+        set best_cost $cost
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "eco1_layout: no filler run near $name"
+  }
+  lassign $best y first last run_start
+  set entries [dict get $fillers $y]
+  set orient [[lindex [lindex $entries $first] 2] getOrient]
+  for {set index $first} {$index <= $last} {incr index} {
+    set filler [lindex [lindex $entries $index] 2]
+    lappend removed_fillers "[$filler getName] [[$filler getMaster] getName]"
+    odb::dbInst_destroy $filler
+  }
+  dict set fillers $y [lreplace $entries $first $last]
+  $inst setOrient $orient
+  $inst setLocation [expr {$run_start + $site_width}] $y
+  $inst setPlacementStatus PLACED
+  puts $log [format "placed\t%s\t%.3f %.3f\t%.1f um from target" $name [expr {($run_start + $site_width) / double($dbu)}] \
+                 [expr {$y / double($dbu)}] [expr {$best_cost / double($dbu)}]]
+}
+foreach entry $removed_fillers {
+  puts $log "filler\t$entry"
+}
+puts "eco1_layout: [llength $new_insts] cells placed on the sites of [llength $removed_fillers] fillers and decaps"
+
+global_connect
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Routing of the touched nets
+# ----------------------------------------------------------------------------
+set destroyed 0
+set emptied 0
+dict for {name value} $touched {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    continue
+  }
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] == 0} {
+    odb::dbNet_destroy $net
+    incr emptied
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+puts "eco1_layout: [dict size $touched] nets touched, wires of $destroyed destroyed, $emptied nets without pins removed"
+puts $log "nets_touched\t[dict size $touched]"
+
+global_route -end_incremental
+write_db $::env(ECO1_PLACED)
+
+set_thread_count $::env(NUM_CORES)
+detailed_route -output_drc $::env(REPORTS_DIR)/eco1_drc.rpt -verbose 1
+if {![design_is_routed]} {
+  error "eco1_layout: the design has unrouted nets after detailed routing"
+}
+
+# ----------------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------------
+filler_placement -prefix ECO1_FILLER_ $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+close $log
+write_db $::env(ECO1_OUTPUT)
