@@ -437,3 +437,63 @@ it and run on the design.
        table output stays off the path. No change of the RTL.
      - Murphi ``merge_early_reads``, ``merge_early_other``, ``merge_hold_bound`` and ``merge_early_delay``, which
        choose in every cycle whether the page of the write in W2 is known
+
+
+8 Review of ECO 1
+=================
+
+ECO 1 adds the READ_HOLDS counter (0x418) and raises the ID version byte to 8'h02 on the routed database of release
+1.0. The change was read against the interface, the RTL patch and the sign-off command's help, and nothing was run for
+the reading itself. The counter's event is a valid read in R1 that does not advance (``r1_valid & ~r1_advance``), so
+it counts every hold, whatever its cause, and nothing else. It goes through the same event register and clear logic as
+the other four counters, so a core reset clears it and an event that meets a clearing write is not counted. The APB
+slave's core-register range now ends at word 6, which maps 0x418 and leaves 0x41C unmapped. The findings are listed
+below, each with its fix and the check that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - E1
+     - The final database is filled, so the new cells have no free site. Removing fillers also removes start cells,
+       which the frozen check's placement item forbids.
+     - serious
+     - New cells take runs of abutting filler and decap cells beside their logic, one site of margin on each side,
+       and the rest of each run is filled again. The removed fillers and decaps are listed under ``except`` of the
+       [frozen] table with the reason and counted in the cells-removed target.
+     - sign-off check ``frozen`` of ``pongola_kvc_eco1`` (placement, cells_moved = 0)
+   * - E2
+     - Stitching the new flops into one chain unbalances the core chains by over 30 flops, where the floorplan check
+       allows 1. The scan flush reads the chain list written at placement, and a chain on the APB side would take core
+       flops into chain 15.
+     - serious
+     - Each new flop joins the shortest of the core chains 0 to 14, after the member nearest to it, and the ECO writes
+       its own chain list, which the scan flush and the views read.
+     - scan flush on the ECO's database, floorplan check of the chains
+   * - E3
+     - The ID version moves a constant bit from ``rdata_q[8]`` to ``rdata_q[9]`` of the APB slave, outside the
+       register file and the decode. A layout that replaces only those still returns 0x4B560106, and equivalence
+       fails on ``apb_prdata[9:8]``.
+     - serious
+     - The patch is found by comparing the next-state function of every register, macro input and output of the
+       released layout with the patched synthesis, so bits 9:8 of the read data are replaced with the rest.
+     - sign-off checks ``equiv`` and ``rtl`` of ``pongola_kvc_eco1``, bench test of the ID
+   * - E4
+     - Release 1.0's timing ECO stage reads ``5_2_route_drt.odb`` and writes ``5_2_route.odb`` of the flow, so run
+       unchanged after the change it works on release 1.0 before fill and loses the change. Its legalization leaves
+       resized cells unlocked, so a start cell can move.
+     - serious
+     - A timing ECO after the change must be a copy of that stage that reads and writes the ECO's own files and locks
+       every start cell, resized ones too.
+     - sign-off check ``frozen`` (cells_moved = 0)
+   * - E5
+     - The ECO's configuration must include ``signoff/pongola_kvc_eco1.limits.toml``, not the block's file, or the
+       lock check fails.
+     - minor
+     - ``signoff/pongola_kvc_eco1.toml`` includes its own limits file.
+     - sign-off check ``lock`` of ``pongola_kvc_eco1``

@@ -206,7 +206,9 @@ registers beside the macro.
 
 The read pipeline never stalls after R1. A read waits in R1 for the hazard of section 6.3, for a free entry of the
 response buffer, and for one cycle at each gap of the 4-cycle rule (section 6.2). A read held by the hazard makes at
-most one block table lookup, in its first cycle in R1, and no other request while it waits.
+most one block table lookup, in its first cycle in R1, and no other request while it waits. Every cycle in which R1
+holds a valid request that does not advance is a read hold, whatever its cause. From release 1.1 the register file
+counts read holds in READ_HOLDS, through the same event register as the other counters (Pongola-KVC interface, section 7.4).
 
 4.1 Response buffer
 -------------------
@@ -737,7 +739,7 @@ access has about 5 wait states and at most 8.
 An APB write of a block table word writes all four entries at once, with bits 6:4 of each entry stored as zero. It is
 refused when any valid entry names a page of 2 x NB or more. An accepted write clears both translation registers at
 its grant edge, and a lookup read in flight then loads nothing, so each request that reaches R1 or W1 after the write
-sees the new entry. The register map is given in the Pongola-KVC interface, section 7.
+sees the new entry. The register map, as of release 1.1, is given in the Pongola-KVC interface, section 7.
 
 
 11 Test
@@ -853,7 +855,32 @@ margin a delay cell beside their pin. The changes are written as lists (``ECO_SW
 resized cells with every other instance locked and routes their nets again. The result is ``5_2_route.odb``, which the
 fill stage reads.
 
-12.6 Report scripts
+12.6 ECO 1
+----------
+
+Release 1.1 is release 1.0's routed database with ECO 1, which adds READ_HOLDS and the ID version 8'h02. Release 1.0
+stays buildable from ``rtl/``, ``tb/`` and the flow scripts, and the change is a patch in ``eco/`` that make applies to
+copies under ``build/eco1``. The patched RTL goes through the same synthesis as the release, and the layout is
+changed in three steps.
+
+* The netlist patch (``eco1_patch.py``). Every net of both netlists is simulated with the same 16,384 random patterns,
+  with registers, macro outputs and input ports as free inputs and address buses drawn near the register map half of
+  the time. Each register input, macro input and output port whose function differs from the patched synthesis is an
+  endpoint of the patch, and each new register is added. The logic of an endpoint is copied from the patched
+  synthesis, cut wherever a released net has the same function (or the opposite one, through an inverter), and a
+  released driver that gives the new function with one input reconnected is kept. Released cells that are left
+  without loads are removed. The patched netlist is simulated again and must match the patched synthesis at every
+  endpoint. Matching nets by simulation is not a proof, so the sign-off checks ``equiv`` and ``rtl`` of level
+  ``pongola_kvc_eco1`` decide.
+* The layout (``eco1_layout.tcl``). New cells take the nearest run of abutting fillers and decaps wide enough for the
+  cell and one site on each side, near the mean position of the cells that they connect. No released cell moves. The
+  new registers are SDFH scan flops, clocked from the clock net of the released register of the same function in
+  the next lower counter, and each joins the shortest of the core chains 0 to 14 after its nearest member. Every net
+  whose pins changed loses its wires and is routed again by incremental global routing and detailed routing. The
+  gaps are filled again and the chain list is written anew.
+* The flow's final report and GDS on the result, in the ECO's own work folder.
+
+12.7 Report scripts
 -------------------
 
 ``ci_place_check.tcl`` checks the constraints of ``CHECK_SDC`` on the placed block (``CHECK_SETUP=1`` makes
