@@ -176,7 +176,7 @@ define eco1_stage
 	fi
 endef
 
-.PHONY: eco1-patch eco1-layout eco1
+.PHONY: eco1-patch eco1-layout eco1 eco1-checks
 
 # Netlist patch: the released layout against the patched synthesis
 ECO1_PATCH_DIR := $(ECO1)/patch
@@ -207,6 +207,24 @@ eco1-layout: eco1-patch
 	    $(ECO1_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/eco1_layout.tcl RUN_LOG_NAME_STEM=eco1_layout && \
 	    cp $(ECO1_RESULTS)/eco1_released.sdc $(ECO1_RESULTS)/5_route.sdc,\
 	    $(ECO1_RESULTS)/5_route.odb)
+
+# The project's own checks on the ECO's database, with the ECO's chain list
+ECO1_CHECKS      := build/checks/eco1
+ECO1_OWN_CHECKS  := floorplan-check utilization slvt-share insertion-delay reset-sim scan-flush
+
+eco1-checks:
+	@mkdir -p $(ECO1_CHECKS)
+	@failed=0; \
+	for check in $(ECO1_OWN_CHECKS); do \
+	    if $(MAKE) --no-print-directory $$check ODB=$(ECO1_LAYOUT)/6_final.odb CHAINS=$(ECO1_LAYOUT)/scan_chains.txt \
+	           CHECKS=$(ECO1_CHECKS) > $(ECO1_CHECKS)/$$check.log 2>&1; then \
+	        result=PASS; \
+	    else \
+	        result=FAIL; failed=$$((failed + 1)); \
+	    fi; \
+	    printf "%-20s %s\n" $$check $$result; \
+	done; \
+	[ $$failed -eq 0 ]
 
 # The flow's final report and GDS of the ECO's database
 eco1: eco1-layout
@@ -476,17 +494,28 @@ signoff: gds
 # comes the corner of a Liberty step or the mode of an SDC step. The report's
 # verdict against the limit belongs to make signoff, so here it is printed,
 # and only a report that was not written stops the target.
-VIEWS       := build/views
-VIEWS_ODB   := $(LAYOUT)/6_final.odb
+# Release 1.1 (ECO 1) by default; RELEASE=1.0 writes those of release 1.0
+# into build/views_1.0.
+RELEASE     ?= 1.1
+ifeq ($(RELEASE),1.0)
+VIEWS        := build/views_1.0
+VIEWS_LAYOUT := $(LAYOUT)
+VIEWS_BUILD  := gds
+else
+VIEWS        := build/views
+VIEWS_LAYOUT := $(ECO1_LAYOUT)
+VIEWS_BUILD  := eco1
+endif
+VIEWS_ODB   := $(VIEWS_LAYOUT)/6_final.odb
 VIEWS_LOGS  := $(VIEWS)/logs
 VIEWS_STEPS := layout liberty:SS liberty:FF sdc:func sdc:shift
 
 .PHONY: views
 
-views: gds
+views: $(VIEWS_BUILD)
 	@rm -rf $(VIEWS) && mkdir -p $(VIEWS_LOGS)
-	cp $(LAYOUT)/6_final.gds $(VIEWS)/pongola_kvc.gds
-	cp $(LAYOUT)/scan_chains.txt $(VIEWS)/pongola_kvc_scan_chains.txt
+	cp $(VIEWS_LAYOUT)/6_final.gds $(VIEWS)/pongola_kvc.gds
+	cp $(VIEWS_LAYOUT)/scan_chains.txt $(VIEWS)/pongola_kvc_scan_chains.txt
 	@for view in $(VIEWS_STEPS); do \
 	    IFS=: read step value <<< "$$view"; \
 	    log=$(VIEWS_LOGS)/$$step$${value:+_$$value}.log; \
