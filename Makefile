@@ -214,17 +214,8 @@ ECO1_OWN_CHECKS  := floorplan-check utilization slvt-share insertion-delay reset
 
 eco1-checks:
 	@mkdir -p $(ECO1_CHECKS)
-	@failed=0; \
-	for check in $(ECO1_OWN_CHECKS); do \
-	    if $(MAKE) --no-print-directory $$check ODB=$(ECO1_LAYOUT)/6_final.odb CHAINS=$(ECO1_LAYOUT)/scan_chains.txt \
-	           CHECKS=$(ECO1_CHECKS) > $(ECO1_CHECKS)/$$check.log 2>&1; then \
-	        result=PASS; \
-	    else \
-	        result=FAIL; failed=$$((failed + 1)); \
-	    fi; \
-	    printf "%-20s %s\n" $$check $$result; \
-	done; \
-	[ $$failed -eq 0 ]
+	@$(call own_checks,$(ECO1_OWN_CHECKS),$(ECO1_LAYOUT)/6_final.odb,$(ECO1_LAYOUT)/scan_chains.txt,$(ECO1_CHECKS),eco1-)
+	@[ "$$(cat $(ECO1_CHECKS)/failed.txt)" = 0 ]
 
 # The flow's final report and GDS of the ECO's database
 eco1: eco1-layout
@@ -453,37 +444,63 @@ dft-checks:
 # command and the project's own checks run on the final database. A check
 # that fails while signoff/pending lists its target name is open; one that
 # passes while listed must lose its row.
-OWN_CHECKS := floorplan-check utilization slvt-share insertion-delay reset-sim scan-flush \
-              layout-checks-test insertion-delay-test dft-checks-test
-SIGNOFF_CHECKS := build/checks/final
+OWN_CHECKS      := floorplan-check utilization slvt-share insertion-delay reset-sim scan-flush \
+                   layout-checks-test insertion-delay-test dft-checks-test
+SIGNOFF_CHECKS  := build/checks/final
+SIGNOFF_OUT     := build/signoff/pongola_kvc
+ECO1_CONFIG     := signoff/pongola_kvc_eco1.toml
+ECO1_OUT        := build/signoff/pongola_kvc_eco1
+RELEASE_CORES   := 6
 
-.PHONY: signoff
-
-signoff: gds
-	@mkdir -p $(SIGNOFF_CHECKS)
-	@signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) 2>&1 | tee $(SIGNOFF_CHECKS)/signoff.log; \
-	signoff_status=$$?; \
-	failed=0; \
-	open=0; \
-	passed=0; \
-	for check in $(OWN_CHECKS); do \
-	    if $(MAKE) --no-print-directory $$check ODB=$(LAYOUT)/6_final.odb CHECKS=$(SIGNOFF_CHECKS) \
-	           > $(SIGNOFF_CHECKS)/$$check.log 2>&1; then \
+# own_checks checks, database, chain list, folder, pending key prefix: each
+# check's verdict against signoff/pending; the counts go to the folder's
+# summary.txt
+define own_checks
+	failed=0; open=0; passed=0; \
+	for check in $(1); do \
+	    if $(MAKE) --no-print-directory $$check ODB=$(2) CHAINS=$(3) CHECKS=$(4) \
+	           > $(4)/$$check.log 2>&1; then \
 	        result=PASS; \
 	    else \
 	        result=FAIL; \
 	    fi; \
-	    listed=$$(grep -s "^$$check[[:space:]]" signoff/pending || true); \
+	    listed=$$(grep -s "^$(5)$$check[[:space:]]" signoff/pending || true); \
 	    case $$result:$${listed:+listed} in \
 	        PASS:) passed=$$((passed + 1)); line="PASS";; \
 	        PASS:listed) failed=$$((failed + 1)); line="FAIL  passes, so its row in signoff/pending must go";; \
-	        FAIL:listed) open=$$((open + 1)); line="OPEN  $${listed#$$check}";; \
-	        FAIL:) failed=$$((failed + 1)); line="FAIL  see $(SIGNOFF_CHECKS)/$$check.log";; \
+	        FAIL:listed) open=$$((open + 1)); line="OPEN  $${listed#$(5)$$check}";; \
+	        FAIL:) failed=$$((failed + 1)); line="FAIL  see $(4)/$$check.log";; \
 	    esac; \
 	    printf "%-20s %s\n" $$check "$$line"; \
 	done; \
 	echo "own checks: $$passed passed, $$open open, $$failed failed"; \
-	[ $$signoff_status -eq 0 ] && [ $$failed -eq 0 ]
+	echo "$$failed" > $(4)/failed.txt
+endef
+
+.PHONY: signoff
+
+# Release 1.0 is signed off beside the ECO's layout, which needs only its
+# GDS. Each sign-off run has its own folder.
+signoff: gds
+	@mkdir -p $(SIGNOFF_CHECKS) $(ECO1_CHECKS)
+	@rm -f $(SIGNOFF_CHECKS)/*.status $(ECO1_CHECKS)/*.status
+	@( signoff run $(SIGNOFF_CONFIG) -j $(RELEASE_CORES) --out $(SIGNOFF_OUT) > $(SIGNOFF_CHECKS)/signoff.log 2>&1; \
+	   echo $$? > $(SIGNOFF_CHECKS)/signoff.status ) &
+	@$(MAKE) --no-print-directory eco1 > $(ECO1_CHECKS)/eco1_build.log 2>&1; echo $$? > $(ECO1_CHECKS)/eco1_build.status
+	@while [ ! -f $(SIGNOFF_CHECKS)/signoff.status ]; do sleep 20; done
+	@echo "==== pongola_kvc (release 1.0)"; cat $(SIGNOFF_CHECKS)/signoff.log
+	@$(call own_checks,$(OWN_CHECKS),$(LAYOUT)/6_final.odb,$(CHAINS),$(SIGNOFF_CHECKS),)
+	@echo "==== pongola_kvc_eco1 (release 1.1)"
+	@if [ "$$(cat $(ECO1_CHECKS)/eco1_build.status)" != 0 ]; then \
+	    tail -30 $(ECO1_CHECKS)/eco1_build.log; echo "the ECO's layout failed: see $(ECO1_CHECKS)/eco1_build.log"; \
+	    echo 1 > $(ECO1_CHECKS)/signoff.status; \
+	else \
+	    signoff run $(ECO1_CONFIG) -j $(NUM_CORES) --out $(ECO1_OUT) 2>&1 | tee $(ECO1_CHECKS)/signoff.log; \
+	    echo $${PIPESTATUS[0]} > $(ECO1_CHECKS)/signoff.status; \
+	fi
+	@$(call own_checks,$(ECO1_OWN_CHECKS),$(ECO1_LAYOUT)/6_final.odb,$(ECO1_LAYOUT)/scan_chains.txt,$(ECO1_CHECKS),eco1-)
+	@[ "$$(cat $(SIGNOFF_CHECKS)/signoff.status)" = 0 ] && [ "$$(cat $(SIGNOFF_CHECKS)/failed.txt)" = 0 ] && \
+	 [ "$$(cat $(ECO1_CHECKS)/signoff.status)" = 0 ] && [ "$$(cat $(ECO1_CHECKS)/failed.txt)" = 0 ]
 
 # ============================================================================
 # Hand-off views
