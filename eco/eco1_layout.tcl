@@ -4,7 +4,6 @@
 # ============================================================================
 
 source $::env(SCRIPTS_DIR)/load.tcl
-source [file join $::env(FLOW_DIR) scripts scan_nets.tcl]
 load_design [file tail $::env(ECO1_INPUT)] [file tail $::env(ECO1_INPUT_SDC)]
 source [file join $::env(FLOW_DIR) hooks pre_global_route.tcl]
 
@@ -176,42 +175,69 @@ proc chain_inst {name} {
   return $inst
 }
 
+# Each new register goes in front of a member of the shortest chain, one on
+# its own clock net where there is one, so that the new link has no skew.
+# The link into the register is the member's old one, hold fix included.
+# A member on another clock net gets a delay cell in front of its scan input.
+set scan_delay_master [$db findMaster HB2xp67_ASAP7_75t_L]
 set new_registers [lmap entry $registers {lindex $entry 0}]
+set delay_count 0
 foreach name $new_registers {
-  set lengths {}
-  for {set chain 0} {$chain < 15} {incr chain} {
-    lappend lengths [list $chain [llength [dict get $chain_members $chain]]]
-  }
-  set chain [lindex [lsort -integer -index 1 $lengths] 0 0]
-  set members [dict get $chain_members $chain]
-
-  # Nearest member that is not the last, so that scan_out keeps its driver
-  set inst [find_inst $name]
+  set inst      [find_inst $name]
+  set clock_net [[$inst findITerm CLK] getNet]
   lassign [inst_center [dict get $anchors $name]] x y
-  set best -1
-  set best_distance 0
-  for {set position 0} {$position < [llength $members] - 1} {incr position} {
-    lassign [inst_center [chain_inst [lindex $members $position]]] member_x member_y
-    set distance [expr {abs($member_x - $x) + abs($member_y - $y)}]
-    if {$best < 0 || $distance < $best_distance} {
-      set best $position
-      set best_distance $distance
+
+  set shortest 1000000
+  for {set chain 0} {$chain < 15} {incr chain} {
+    set shortest [expr {min($shortest, [llength [dict get $chain_members $chain]])}]
+  }
+  set best {}
+  set best_cost 0
+  for {set chain 0} {$chain < 15} {incr chain} {
+    set members [dict get $chain_members $chain]
+    if {[llength $members] != $shortest} {
+      continue
+    }
+    for {set position 0} {$position < [llength $members]} {incr position} {
+      set member [chain_inst [lindex $members $position]]
+      lassign [inst_center $member] member_x member_y
+      set cost [expr {abs($member_x - $x) + abs($member_y - $y)}]
+      if {[[$member findITerm CLK] getNet] ne $clock_net} {
+        set cost [expr {$cost + 1000 * $dbu}]
+      }
+      if {$best eq "" || $cost < $best_cost} {
+        set best [list $chain $position]
+        set best_cost $cost
+      }
     }
   }
-  set previous [chain_inst [lindex $members $best]]
-  set next     [chain_inst [lindex $members [expr {$best + 1}]]]
-  set next_si  [$next findITerm SI]
-  set link     [$next_si getNet]
-  if {[lindex [straight_source $link] 1] ne [$previous findITerm QN]} {
-    error "eco1_layout: [$next getName] is not scanned from [$previous getName]"
-  }
+  lassign $best chain position
+  set members [dict get $chain_members $chain]
+  set member  [chain_inst [lindex $members $position]]
+  set member_si [$member findITerm SI]
+  set link    [$member_si getNet]
   [$inst findITerm SI] connect $link
-  $next_si disconnect
-  $next_si connect [[$inst findITerm QN] getNet]
+  $member_si disconnect
+  set output [[$inst findITerm QN] getNet]
   touch $link
-  touch [[$inst findITerm QN] getNet]
-  dict set chain_members $chain [linsert $members [expr {$best + 1}] [$inst getName]]
-  puts $log "scan\t$name\tchain $chain after [lindex $members $best]"
+  touch $output
+  if {[[$member findITerm CLK] getNet] eq $clock_net} {
+    $member_si connect $output
+    set note "same clock net"
+  } else {
+    set delay [odb::dbInst_create $block $scan_delay_master eco1_scan_delay_$delay_count]
+    set delayed [odb::dbNet_create $block eco1_scan_delayed_$delay_count]
+    [$delay findITerm A] connect $output
+    [$delay findITerm Y] connect $delayed
+    $member_si connect $delayed
+    dict set anchors [$delay getName] $member
+    lappend new_insts $delay
+    touch $delayed
+    incr delay_count
+    set note "delay cell [$delay getName], member on [[[$member findITerm CLK] getNet] getName]"
+  }
+  dict set chain_members $chain [linsert $members $position [$inst getName]]
+  puts $log "scan\t$name\tchain $chain before [lindex $members $position], $note"
 }
 
 set channel [open $::env(ECO1_CHAINS_OUT) w]
