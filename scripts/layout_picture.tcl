@@ -5,7 +5,8 @@
 # Usage: xvfb-run -a openroad -no_init -exit scripts/layout_picture.tcl
 # with PICTURE_ODB, PICTURE_OUT (file stem) and optionally PICTURE_HEATMAP
 # (a heat map such as "Routing Congestion" or "Estimated Congestion
-# (RUDY)") and PICTURE_WIDTH (pixels, 1400 unless given) in the environment.
+# (RUDY)"), PICTURE_HIGHLIGHT (instance name patterns) and PICTURE_WIDTH
+# (pixels, 1400 unless given) in the environment.
 
 read_db $::env(PICTURE_ODB)
 
@@ -38,6 +39,18 @@ proc draw_pictures {} {
         gui::set_display_controls "Heat Maps/$::env(PICTURE_HEATMAP)" visible true
         set stem [string tolower [lindex $::env(PICTURE_HEATMAP) 0]]
         save_image -width $::picture_width $::env(PICTURE_OUT)_$stem.png
+        gui::set_display_controls "Heat Maps/$::env(PICTURE_HEATMAP)" visible false
+    }
+
+    # Cells whose names match PICTURE_HIGHLIGHT (glob patterns), over the
+    # placement
+    if {[info exists ::env(PICTURE_HIGHLIGHT)]} {
+        gui::set_display_controls "Shape Types/Routing/*" visible false
+        gui::set_display_controls "Instances/Physical/*" visible false
+        foreach pattern $::env(PICTURE_HIGHLIGHT) {
+            select -type Inst -name $pattern -highlight 0
+        }
+        save_image -width $::picture_width $::env(PICTURE_OUT)_highlight.png
     }
 }
 
