@@ -8,6 +8,7 @@ import argparse
 import gzip
 import hashlib
 import re
+import subprocess
 import sys
 
 import numpy
@@ -196,6 +197,193 @@ def key_of(signature):
 
 
 # ============================================================================
+# Proofs
+# ============================================================================
+TOKEN = re.compile(r"[A-Za-z_][A-Za-z0-9_]*|[!()*+^&|']|[01]")
+
+
+def parse_function(text):
+    """Liberty function as a tree of ('or'|'and'|'xor', a, b), ('not', a), ('pin', name), ('const', bit)"""
+    tokens = TOKEN.findall(text)
+    position = [0]
+
+    def peek():
+        return tokens[position[0]] if position[0] < len(tokens) else None
+
+    def take():
+        position[0] += 1
+        return tokens[position[0] - 1]
+
+    def primary():
+        token = take()
+        if token == "(":
+            tree = disjunction()
+            take()
+        elif token == "!":
+            tree = ("not", primary())
+        elif token in ("0", "1"):
+            tree = ("const", int(token))
+        else:
+            tree = ("pin", token)
+        while peek() == "'":
+            take()
+            tree = ("not", tree)
+        return tree
+
+    def exclusive():
+        tree = primary()
+        while peek() == "^":
+            take()
+            tree = ("xor", tree, primary())
+        return tree
+
+    def conjunction():
+        tree = exclusive()
+        while peek() in ("*", "&") or (peek() is not None and peek() not in ("+", "|", ")", "^")):
+            if peek() in ("*", "&"):
+                take()
+            tree = ("and", tree, exclusive())
+        return tree
+
+    def disjunction():
+        tree = conjunction()
+        while peek() in ("+", "|"):
+            take()
+            tree = ("or", tree, conjunction())
+        return tree
+
+    tree = disjunction()
+    if position[0] != len(tokens):
+        raise ValueError(f"cannot parse function '{text}'")
+    return tree
+
+
+class Prover:
+    """Equivalence of nets by z3, over the same free inputs as the simulation"""
+
+    def __init__(self, cells, netlists):
+        self.cells = cells
+        self.netlists = netlists
+        self.names = {}
+        self.trees = {}
+        self.cache = {}
+        self.calls = 0
+
+    def tree(self, master, pin):
+        if (master, pin) not in self.trees:
+            self.trees[(master, pin)] = parse_function(self.cells[master]["outputs"][pin])
+        return self.trees[(master, pin)]
+
+    def source(self, netlist, net):
+        """Name of a free input, shared by both netlists, or None for a gate output"""
+        driver = netlist.driver.get(net)
+        if driver is None:
+            return "undriven:" + net
+        kind, name, pin = driver
+        if kind == "port":
+            return "port:" + name
+        cell = self.cells.get(netlist.insts[name]["master"])
+        if cell is None or cell["sequential"] or any(f is None for f in cell["outputs"].values()):
+            return f"seq:{name}/{pin}"
+        return None
+
+    def define(self, side, net, lines, declared):
+        key = (side, net)
+        if key in self.names:
+            name = self.names[key]
+            if name in declared:
+                return name
+        netlist = self.netlists[side]
+        source = self.source(netlist, net)
+        if source is not None:
+            name = self.names.setdefault(("source", source), f"s{len(self.names)}")
+            self.names[key] = name
+            if name not in declared:
+                lines.append(f"(declare-const {name} Bool)")
+                declared.add(name)
+            return name
+        name = self.names.setdefault(key, f"n{len(self.names)}")
+        # Inputs before the gates that read them
+        stack = [(net, False)]
+        seen = set()
+        while stack:
+            current, expanded = stack.pop()
+            if expanded:
+                self.gate(side, current, lines, declared)
+                continue
+            if current in seen:
+                continue
+            seen.add(current)
+            stack.append((current, True))
+            if self.source(netlist, current) is None:
+                _, inst_name, _ = netlist.driver[current]
+                for direction, input_net in netlist.insts[inst_name]["pins"].values():
+                    if direction == "I" and input_net not in seen:
+                        stack.append((input_net, False))
+        return self.names[(side, net)]
+
+    def gate(self, side, net, lines, declared):
+        netlist = self.netlists[side]
+        source = self.source(netlist, net)
+        if source is not None:
+            name = self.names.setdefault(("source", source), f"s{len(self.names)}")
+            self.names[(side, net)] = name
+            if name not in declared:
+                lines.append(f"(declare-const {name} Bool)")
+                declared.add(name)
+            return name
+        name = self.names.setdefault((side, net), f"n{len(self.names)}")
+        if name in declared:
+            return name
+        _, inst_name, pin = netlist.driver[net]
+        inst = netlist.insts[inst_name]
+        inputs = {}
+        for input_pin in self.cells[inst["master"]]["inputs"]:
+            entry = inst["pins"].get(input_pin)
+            inputs[input_pin] = self.names[(side, entry[1])] if entry else "false"
+        lines.append(f"(define-fun {name} () Bool {self.expression(self.tree(inst['master'], pin), inputs)})")
+        declared.add(name)
+        return name
+
+    def expression(self, tree, inputs):
+        kind = tree[0]
+        if kind == "pin":
+            return inputs[tree[1]]
+        if kind == "const":
+            return "true" if tree[1] else "false"
+        if kind == "not":
+            return f"(not {self.expression(tree[1], inputs)})"
+        return f"({kind} {self.expression(tree[1], inputs)} {self.expression(tree[2], inputs)})"
+
+    def solve(self, lines):
+        self.calls += 1
+        text = "(set-option :timeout 60000)\n" + "\n".join(lines) + "\n(check-sat)\n"
+        result = subprocess.run(["z3", "-in"], input=text, capture_output=True, text=True)
+        return result.stdout.strip().splitlines()[-1] if result.stdout.strip() else "error"
+
+    def equal(self, side_a, net_a, side_b, net_b, invert=False):
+        key = (side_a, net_a, side_b, net_b, invert)
+        if key not in self.cache:
+            lines, declared = [], set()
+            name_a = self.define(side_a, net_a, lines, declared)
+            name_b = self.define(side_b, net_b, lines, declared)
+            relation = f"(= {name_a} (not {name_b}))" if invert else f"(= {name_a} {name_b})"
+            lines.append(f"(assert (not {relation}))")
+            self.cache[key] = self.solve(lines) == "unsat"
+        return self.cache[key]
+
+    def equal_gate(self, master, pin, inputs, side_b, net_b):
+        """A gate of the given inputs, each a (side, net), against a net"""
+        lines, declared = [], set()
+        names = {input_pin: self.define(side, net, lines, declared) for input_pin, (side, net) in inputs.items()}
+        for input_pin in self.cells[master]["inputs"]:
+            names.setdefault(input_pin, "false")
+        name_b = self.define(side_b, net_b, lines, declared)
+        lines.append(f"(assert (not (= {self.expression(self.tree(master, pin), names)} {name_b})))")
+        return self.solve(lines) == "unsat"
+
+
+# ============================================================================
 # Patch
 # ============================================================================
 def compared_pins(netlist, cells):
@@ -221,6 +409,7 @@ def main():
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--patch", required=True)
     parser.add_argument("--report", required=True)
+    parser.add_argument("--modules", nargs="+", default=["u_apb_slave.", "u_register_file."])
     arguments = parser.parse_args()
 
     cells = read_liberty(arguments.liberty)
@@ -267,6 +456,24 @@ def main():
         say(f"error: released pins without counterpart: {lost[:5]}")
         sys.exit(1)
     new_registers = sorted({pin[1] for pin in added})
+
+    # Simulation misses a change that only rare inputs show, such as a wide
+    # compare. Every endpoint of the changed modules that simulation finds
+    # equal is proved equal, or patched.
+    arguments.modules = tuple(arguments.modules)
+    prover = Prover(cells, {"old": old, "new": new})
+    proved = 0
+    for pin, net in sorted(new_pins.items(), key=lambda item: str(item[0])):
+        if pin in changed or pin not in old_pins or pin[0] != "inst":
+            continue
+        if not pin[1].startswith(arguments.modules):
+            continue
+        if prover.equal("old", old_pins[pin], "new", net):
+            proved += 1
+        else:
+            changed.append(pin)
+            say(f"  changed by proof {pin[1]}/{pin[2]}")
+    say(f"{proved} endpoints of {', '.join(arguments.modules)} proved unchanged")
     say(f"{len(changed)} endpoints change function, {len(new_registers)} registers are new")
     for pin in changed:
         say(f"  changed {pin[1]}/{pin[2]}")
@@ -298,6 +505,7 @@ def main():
     new_nets = []
     reused = {}
     counter = {"cell": 0, "net": 0}
+    refused = {"equal": 0, "rewire": 0}
     current = {"target": ""}
 
     def net_for(net, near):
@@ -325,12 +533,13 @@ def main():
             xy = location(old, driver_ref) if driver_ref else None
             return distance(xy, near) if xy and near else 1e9
 
-        candidates = by_signature.get(key_of(new_values[net]), [])
-        if candidates:
-            best = min(candidates, key=rank)
-            mapping[net] = best
-            reused[net] = best
-            return best
+        # A released net is reused only once proved equal
+        for candidate in sorted(by_signature.get(key_of(new_values[net]), []), key=rank)[:4]:
+            if prover.equal("new", net, "old", candidate):
+                mapping[net] = candidate
+                reused[net] = candidate
+                return candidate
+            refused["equal"] += 1
 
         # Synthesis buffers are not copied
         master = new.insts[name]["master"]
@@ -340,7 +549,8 @@ def main():
             return mapping[net]
 
         # A released net of the opposite function takes an inverter
-        complements = by_complement.get(key_of(new_values[net]), [])
+        complements = [candidate for candidate in sorted(by_complement.get(key_of(new_values[net]), []), key=rank)[:4]
+                       if prover.equal("new", net, "old", candidate, invert=True)]
         counter["cell"] += 1
         cell_name = f"eco1_cell_{counter['cell']}"
         counter["net"] += 1
@@ -348,7 +558,7 @@ def main():
         mapping[net] = net_name
         new_nets.append(net_name)
         if complements:
-            best = min(complements, key=rank)
+            best = complements[0]
             reused[net] = best
             new_cells[cell_name] = {"master": "INVx1_ASAP7_75t_L", "pins": {"A": best, "Y": net_name},
                                     "from": name, "target": current["target"]}
@@ -407,9 +617,17 @@ def main():
                 if key_of(result & ONES) == wanted:
                     found.append((cost(candidate), driver[1], pin, candidate))
             scope[pin] = saved
-        if not found or min(found)[0] >= cost(new_net):
-            return None
-        return min(found)[1:]
+        for entry in sorted(found):
+            if entry[0] >= cost(new_net):
+                break
+            _, gate_name, pin, candidate = entry
+            inputs = {input_pin: ("old", input_entry[1]) for input_pin, input_entry in gate["pins"].items()
+                      if input_entry[0] == "I"}
+            inputs[pin] = ("new", candidate)
+            if prover.equal_gate(gate["master"], output_pin, inputs, "new", new_net):
+                return gate_name, pin, candidate
+            refused["rewire"] += 1
+        return None
 
     costs = {}
 
@@ -533,6 +751,17 @@ def main():
     mismatches = [pin for pin, net in new_pins.items()
                   if pin not in patched_pins or key_of(patched_values[patched_pins[pin]]) != key_of(new_values[net])]
     say(f"check: {len(new_pins) - len(mismatches)} of {len(new_pins)} endpoints of the patched synthesis match")
+
+    # Proof of every patched endpoint and new register
+    final = Prover(cells, {"patched": patched, "new": new})
+    targets = list(changed) + [pin for pin in new_pins if pin[0] == "inst" and pin[1] in new_registers]
+    unproved = [pin for pin in targets if not final.equal("patched", patched_pins[pin], "new", new_pins[pin])]
+    say(f"proof: {len(targets) - len(unproved)} of {len(targets)} patched endpoints equal the patched synthesis "
+        f"({prover.calls + final.calls} z3 calls; {refused['equal']} matches and {refused['rewire']} rewirings "
+        f"that simulation found were refused by proof)")
+    for pin in unproved:
+        say(f"  unproved {pin}")
+    mismatches += unproved
     for pin in mismatches[:20]:
         say(f"  mismatch {pin}")
 
