@@ -869,9 +869,12 @@ changed in three steps.
   endpoint of the patch, and each new register is added. The logic of an endpoint is copied from the patched
   synthesis, cut wherever a released net has the same function (or the opposite one, through an inverter), and a
   released driver that gives the new function with one input reconnected is kept. Released cells that are left
-  without loads are removed. The patched netlist is simulated again and must match the patched synthesis at every
-  endpoint. Matching nets by simulation is not a proof, so the sign-off checks ``equiv`` and ``rtl`` of level
-  ``pongola_kvc_eco1`` decide.
+  without loads are removed. Simulation misses a difference that only rare inputs show, such as a wide compare, so a
+  released net is reused and a driver kept only once z3 proves them equal. Every endpoint of the APB slave and the
+  register file that simulation finds unchanged is proved unchanged, or patched. The patched netlist is simulated
+  again and must match the patched synthesis at every endpoint, and each patched endpoint is proved equal to it. On a
+  trial, the match by simulation alone took 9 nets that differ under rare inputs, and ``equiv`` failed on 36
+  registers. The sign-off checks ``equiv`` and ``rtl`` of level ``pongola_kvc_eco1`` decide for the whole block.
 * The layout (``eco1_layout.tcl``). New cells take the nearest run of abutting fillers and decaps wide enough for the
   cell and one site on each side, near the mean position of the cells that they connect. No released cell moves. The
   new registers are SDFH scan flops, clocked from the clock net of the released register of the same function in
