@@ -76,7 +76,8 @@
       "+test=apb +seed=5",
       "+test=core_reset +seed=6",
       "+test=apb_reset +seed=8",
-      "+test=numeric +seed=9"
+      "+test=numeric +seed=9",
+      "+test=read_holds +seed=10"
     ]
   },
   "spec": "doc/specification.rst",

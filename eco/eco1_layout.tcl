@@ -97,6 +97,30 @@ foreach name $net_names {
   net_named $name
 }
 
+# The clock nets of the released counters, those with five counter
+# registers or more, each with the new registers that it takes
+set counter_registers [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {^u_register_file\.(counter|g_counter|events)} [$inst getName]]} {
+    dict incr counter_registers [[[$inst findITerm CLK] getNet] getName]
+  }
+}
+set counter_leaves [dict create]
+dict for {leaf count} $counter_registers {
+  if {$count >= 5} {
+    dict set counter_leaves $leaf 0
+  }
+}
+
+proc leaf_driver_center {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [inst_center [$iterm getInst]]
+    }
+  }
+  error "eco1_layout: clock net [$net getName] has no driver"
+}
+
 set new_insts {}
 set anchors   [dict create]
 foreach entry $registers {
@@ -107,15 +131,30 @@ foreach entry $registers {
     regexp {^([^=]+)=(.*)$} $pin -> pin_name net_name
     [$inst findITerm $pin_name] connect [net_named $net_name]
   }
-  # Clock and scan enable from the released register of the same function
-  foreach pin_name {CLK SE} {
-    set net [[$anchor findITerm $pin_name] getNet]
-    [$inst findITerm $pin_name] connect $net
-    touch $net
+  # Scan enable from the released register of the same function, and the
+  # clock from the counters' leaf that has taken the fewest new registers,
+  # the nearest among those
+  set net [[$anchor findITerm SE] getNet]
+  [$inst findITerm SE] connect $net
+  touch $net
+  lassign [inst_center $anchor] anchor_x anchor_y
+  set best {}
+  dict for {leaf count} $counter_leaves {
+    lassign [leaf_driver_center [$block findNet $leaf]] leaf_x leaf_y
+    set cost [list $count [expr {abs($leaf_x - $anchor_x) + abs($leaf_y - $anchor_y)}]]
+    if {$best eq "" || [lindex $cost 0] < [lindex $best 1 0] ||
+        ([lindex $cost 0] == [lindex $best 1 0] && [lindex $cost 1] < [lindex $best 1 1])} {
+      set best [list $leaf $cost]
+    }
   }
+  set leaf [lindex $best 0]
+  dict incr counter_leaves $leaf
+  set clock_net [$block findNet $leaf]
+  [$inst findITerm CLK] connect $clock_net
+  touch $clock_net
   dict set anchors $name $anchor
   lappend new_insts $inst
-  puts $log "added\t$name\t$master_name\tclock [[[$anchor findITerm CLK] getNet] getName] from $anchor_name"
+  puts $log "added\t$name\t$master_name\tclock $leaf, beside $anchor_name"
 }
 
 foreach entry $cells {
