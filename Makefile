@@ -122,7 +122,9 @@ gds: finish
 # ============================================================================
 # The patched RTL and testbench are copies under build/eco1; rtl/ and tb/
 # stay as released. eco/design.json names the copies from the project root,
-# and build/eco1/design.json, from its own folder, is what the flow reads.
+# and build/eco1/design.json, from its own folder and without the bench, so
+# that a change of the bench does not synthesize again, is what the flow
+# reads.
 ECO1         := build/eco1
 ECO1_JSON    := $(ECO1)/design.json
 ECO1_LAYOUT  := $(ECO1)/pongola_kvc
@@ -136,7 +138,7 @@ eco1-sources:
 	@if [ -s eco/tb.patch ]; then patch -s -p1 -d $(ECO1) < eco/tb.patch; fi
 	@python3 -c 'import json, os, sys; design = json.load(open("eco/design.json")); \
 	    relative = lambda names: [os.path.relpath(name, "$(ECO1)") for name in names]; \
-	    design["files"] = relative(design["files"]); design["bench"]["files"] = relative(design["bench"]["files"]); \
+	    design["files"] = relative(design["files"]); design["bench"] = None; \
 	    json.dump(design, open("$(ECO1_JSON)", "w"), indent=2)'
 	@echo "eco1-sources: $(ECO1)/rtl and $(ECO1)/tb patched"
 

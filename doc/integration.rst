@@ -119,6 +119,36 @@ Sign-off holds every register on a port path within 44.5 ps (5% of the core peri
 corner, so that the chip can time its side against the mean. The report of section 5 gives the least and largest
 arrival at the port registers of each interface.
 
+3.3 Slack at the ports
+----------------------
+
+The worst slack of each interface's inputs and outputs within the budgets above is listed below, in mode ``func`` at
+SS and FF. The figures are those of release 1.0's sign-off run (run r17, runs/r17-release-rebuild/timing_tables.txt)
+with extracted parasitics and 5% derates.
+
+==============  ======  =========  =========  =========  =========
+Interface       Side    SS setup   SS hold    FF setup   FF hold
+                        (ps)       (ps)       (ps)       (ps)
+==============  ======  =========  =========  =========  =========
+write           input   +35.8      +51.5      +249.3     +17.5
+write           output  +126.2     +326.3     +288.8     +177.2
+read request    input   +282.8     +69.1      +402.2     +27.8
+read request    output  +400.0     +106.3     +470.4     +54.5
+read response   input   +44.9      +63.4      +241.2     +23.9
+read response   output  +385.9     +77.5      +461.1     +34.5
+DMA request     input   +16.1      +53.1      +131.0     +17.4
+DMA request     output  +197.5     +141.6     +287.5     +76.8
+DMA response    input   +4.4       +90.8      +123.4     +41.1
+DMA response    output  +114.9     +85.4      +236.6     +40.7
+APB             input   +4271.5    +54.7      +4599.3    +21.9
+APB             output  +4704.0    +124.0     +4839.8    +63.9
+==============  ======  =========  =========  =========  =========
+
+The block's worst setup path starts at a port. ``dma_rsp_ready``, with its 480 ps budget, reaches the enables of the
+256-bit DMA response register (``u_dma_port.dma_rsp_data``) with 4.4 ps to spare at SS. The chip sees that margin
+directly, so ``dma_rsp_ready`` must not arrive later than its budget. The next tightest inputs are the DMA request
+(16.1 ps) and the write port (35.8 ps).
+
 
 4 Clocks
 ========
@@ -161,9 +191,9 @@ registers on purpose, so their arrivals lie below those of the registers, and th
 the registers.
 
 The report counts from the block's clock pin with a BUFx4_ASAP7_75t_L driving it, as the budgets of section 3 do.
-The latest figures are listed below. They were measured by the project's report (``make views``) on the routed,
-final database of run r14b, with the SPEF of each corner (runs/r14b-eco-closure/views_insertion_delay_ss.rpt and
-views_insertion_delay_ff.rpt).
+The figures of release 1.0 are listed below. They were measured by the project's report on the routed, final
+database of run r17, with the SPEF of each corner from its sign-off run
+(runs/r17-release-rebuild/insertion_delay_ss.rpt and insertion_delay_ff.rpt).
 
 ==================================  ======  ========  ========  ========  ========  ========  ========
 Sinks                               Count   SS min    SS mean   SS max    FF min    FF mean   FF max
@@ -296,9 +326,9 @@ length and flop order for pattern generation.
 9.1 Power
 ---------
 
-The block takes 60.30 mW at TT on the testbench's sustained workload, at 1.125 GHz with both ports moving one group
-per cycle (sign-off power check on the final layout of run r13; 9.93 mW of it in the clock network, 25.47 mW in the
-SRAMs). This is an estimate, because the SRAMs' power comes from their typical-only views. The 64 copies therefore
+The block takes 60.43 mW at TT on the testbench's sustained workload, at 1.125 GHz with both ports moving one group
+per cycle (sign-off power check on release 1.0's final layout, run r17; 10.06 mW of it in the clock network,
+25.47 mW in the SRAMs). This is an estimate, because the SRAMs' power comes from their typical-only views. The 64 copies therefore
 take about 3.9 W.
 
 9.2 IR drop
@@ -309,8 +339,8 @@ models the bumps as feed points every 50 um along each M9 strap, 52 on each net.
 feed points that do not lie on the block's M9 straps, changes the block's drop and needs a new analysis.
 
 The static drops of the chip and of the block add, and the chip's budget is 3% of the supply on each rail. The block's
-share is its drop from the M9 feed points to every cell and macro. The figures of run r13's sign-off run are listed
-below, at the sustained workload's power and the 0.7 V supply of TT.
+share is its drop from the M9 feed points to every cell and macro. The figures of release 1.0's sign-off run (run
+r17) are listed below, at the sustained workload's power and the 0.7 V supply of TT.
 
 =======  ===============  ===================  =====================================
 Rail     Block drop       Share of 3%          Left to the chip, bumps to M9

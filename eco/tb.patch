@@ -28,7 +28,7 @@ diff -ru a/tb/kvc_tb.sv b/tb/kvc_tb.sv
  
    // ==========================================================================
    // Ports of the design
-@@ -202,6 +207,26 @@
+@@ -202,6 +207,31 @@
    int unsigned  expect_dma_errors;
    int unsigned  holds_cleared_cycle;
  
@@ -38,6 +38,7 @@ diff -ru a/tb/kvc_tb.sv b/tb/kvc_tb.sv
 +  int unsigned  read_holds_model;
 +  bit           read_holds_exact;
 +  int unsigned  read_busy_cycles;
++  int unsigned  read_stall_cycles;
 +  int unsigned  r1_free_edge;
 +
 +  // Hold counts over the whole run
@@ -45,6 +46,10 @@ diff -ru a/tb/kvc_tb.sv b/tb/kvc_tb.sv
 +  longint unsigned read_holds_total;
 +  longint unsigned write_holds_total;
 +  longint unsigned holds_total_cycles;
++
++  // Cycles with wr_ready low, each after a held cycle
++  bit           ready_watch;
++  int unsigned  ready_low_cycles;
 +
 +  // Per-read edges for directed tests
 +  bit           read_log_enable;
@@ -55,7 +60,7 @@ diff -ru a/tb/kvc_tb.sv b/tb/kvc_tb.sv
    // Hazard tracking by logical address
    int unsigned  last_write_edge [131072];
    int unsigned  settled_edge;
-@@ -518,6 +543,9 @@
+@@ -518,6 +548,9 @@
          tainted = 1'b1;
        end
      end
@@ -65,7 +70,7 @@ diff -ru a/tb/kvc_tb.sv b/tb/kvc_tb.sv
      first_after_reset  = core_reset_seen && core_high_edges == PORT_RELEASE_EDGE + 2;
      item.exact_latency = (exact_latency_enable || first_after_reset) && !tainted;
      read_expect.push_back(item);
-@@ -634,6 +662,11 @@
+@@ -634,6 +667,12 @@
      expect_read_errors  = 0;
      expect_dma_errors   = 0;
      holds_cleared_cycle = core_reset_a0;
@@ -73,11 +78,12 @@ diff -ru a/tb/kvc_tb.sv b/tb/kvc_tb.sv
 +    read_holds_model    = 0;
 +    read_holds_exact    = 1'b1;
 +    read_busy_cycles    = 0;
++    read_stall_cycles   = 0;
 +    r1_free_edge        = 0;
    endfunction
  
    // ==========================================================================
-@@ -653,6 +686,8 @@
+@@ -653,6 +692,8 @@
      read_expect_t head;
      int unsigned  earliest;
      int unsigned  latency;
@@ -86,7 +92,7 @@ diff -ru a/tb/kvc_tb.sv b/tb/kvc_tb.sv
      bit           agrees;
  
      // Held response must stay
-@@ -697,9 +732,21 @@
+@@ -697,9 +738,21 @@
            stats_latency = latency;
          end
        end
@@ -108,7 +114,7 @@ diff -ru a/tb/kvc_tb.sv b/tb/kvc_tb.sv
        read_rsp_pending    = 1'b1;
        read_rsp_last_data  = rd_rsp_data;
        read_rsp_last_error = rd_rsp_error;
-@@ -710,6 +757,9 @@
+@@ -710,6 +763,9 @@
      void'(read_expect.pop_front());
      read_rsp_first_seen = 1'b0;
      read_last_pop       = at_edge;
@@ -118,17 +124,27 @@ diff -ru a/tb/kvc_tb.sv b/tb/kvc_tb.sv
      if (rd_rsp_error !== head.error) begin
        fail($sformatf("read of seq %0d token %0d group %0d: rd_rsp_error %0b, expected %0b",
                       head.seq, head.token, head.group, rd_rsp_error, head.error));
-@@ -890,6 +940,9 @@
+@@ -890,6 +946,19 @@
      if (!judging) begin
        return;
      end
 +    if (read_expect.size() > 0) begin
 +      read_busy_cycles++;
 +    end
++
++    // Ten reads short of the response register fill the request buffer
++    // and every credit, so without a credit returned at the edge before,
++    // the read in R1 is held
++    if (read_expect.size() - int'(rd_rsp_valid) >= CREDIT_READS + 1 && !(rd_rsp_valid && !read_rsp_first_seen)) begin
++      read_stall_cycles++;
++    end
++    if (ready_watch && !wr_ready) begin
++      ready_low_cycles++;
++    end
      if (stats_armed && stats_first == 0 && write_fired) begin
        stats_first = at_edge;
      end
-@@ -1191,7 +1244,7 @@
+@@ -1191,7 +1260,7 @@
      if (apb_last_wait != 0) begin
        fail($sformatf("ID read took %0d wait states", apb_last_wait));
      end
@@ -137,7 +153,7 @@ diff -ru a/tb/kvc_tb.sv b/tb/kvc_tb.sv
        fail($sformatf("ID register %08h", value));
      end
      if (value[3:0] < 4'd6 || value[3:0] > 4'd8) begin
-@@ -1201,9 +1254,33 @@
+@@ -1201,9 +1270,34 @@
      num_pages = 2 * num_banks;
    endtask
  
@@ -149,19 +165,20 @@ diff -ru a/tb/kvc_tb.sv b/tb/kvc_tb.sv
 +        fail($sformatf("READ_HOLDS %0d, expected %0d from the response edges", value,
 +                       read_holds_base + read_holds_model));
 +      end
-+    end else if (value < read_holds_base || value - read_holds_base > read_busy_cycles) begin
-+      fail($sformatf("READ_HOLDS %0d outside %0d to %0d, the cycles with a read outstanding", value,
-+                     read_holds_base, read_holds_base + read_busy_cycles));
++    end else if (value < read_holds_base + read_stall_cycles || value - read_holds_base > read_busy_cycles) begin
++      fail($sformatf("READ_HOLDS %0d outside %0d to %0d, the cycles with no credit and with a read outstanding",
++                     value, read_holds_base + read_stall_cycles, read_holds_base + read_busy_cycles));
 +    end
 +    read_holds_sync(value);
 +  endtask
 +
 +  // New base, exact only with no read in flight
 +  function automatic void read_holds_sync(input logic [31:0] value);
-+    read_holds_base  = value;
-+    read_holds_model = 0;
-+    read_busy_cycles = 0;
-+    read_holds_exact = !ports_busy();
++    read_holds_base   = value;
++    read_holds_model  = 0;
++    read_busy_cycles  = 0;
++    read_stall_cycles = 0;
++    read_holds_exact  = !ports_busy();
 +  endfunction
 +
    // Counters and flags against the model, with the traffic idle
@@ -171,7 +188,7 @@ diff -ru a/tb/kvc_tb.sv b/tb/kvc_tb.sv
      apb_check(ADDR_FLAGS, {28'h0, expect_flags});
      apb_check(ADDR_DROPPED, expect_dropped);
      apb_check(ADDR_READERR, expect_read_errors);
-@@ -1212,15 +1289,33 @@
+@@ -1212,15 +1306,33 @@
      if (holds > cycle - holds_cleared_cycle) begin
        fail($sformatf("WRITE_HOLDS %0d exceeds the %0d cycles since it was cleared", holds, cycle - holds_cleared_cycle));
      end
@@ -205,7 +222,7 @@ diff -ru a/tb/kvc_tb.sv b/tb/kvc_tb.sv
      expect_flags        = '0;
      expect_dropped      = 0;
      expect_read_errors  = 0;
-@@ -1229,6 +1324,15 @@
+@@ -1229,6 +1341,15 @@
      apb_check(ADDR_DROPPED, 32'h0);
      apb_check(ADDR_READERR, 32'h0);
      apb_check(ADDR_DMAERR, 32'h0);
@@ -221,7 +238,7 @@ diff -ru a/tb/kvc_tb.sv b/tb/kvc_tb.sv
    endtask
  
    // ==========================================================================
-@@ -2475,9 +2579,9 @@
+@@ -2475,9 +2596,9 @@
      table_check(4 * 30);
      for (int index = 0; index < 8; index++) begin
        case (index)
@@ -234,7 +251,7 @@ diff -ru a/tb/kvc_tb.sv b/tb/kvc_tb.sv
          3:       word = 12'h500;
          4:       word = 12'h7FC;
          5:       word = 12'h800;
-@@ -2492,6 +2596,15 @@
+@@ -2492,6 +2613,15 @@
      apb_local(1'b1, ADDR_FLAGS | 12'h2, 1'b1);
      apb_local(1'b0, 12'h001, 1'b1);
      apb_local(1'b0, ADDR_ID, 1'b0);
@@ -250,7 +267,7 @@ diff -ru a/tb/kvc_tb.sv b/tb/kvc_tb.sv
      check_registers();
      table_check(4 * 30);
      table_check(4 * 31);
-@@ -2540,7 +2653,7 @@
+@@ -2540,7 +2670,7 @@
                table_write(4 * 30, table_word[4 * 30]);
              end
              default: begin
@@ -259,7 +276,7 @@ diff -ru a/tb/kvc_tb.sv b/tb/kvc_tb.sv
              end
            endcase
            if (apb_last_wait > slowest) begin
-@@ -2830,11 +2943,13 @@
+@@ -2830,11 +2960,13 @@
  
        // APB during the core reset
        wait_cycles(40);
@@ -274,7 +291,7 @@ diff -ru a/tb/kvc_tb.sv b/tb/kvc_tb.sv
        apb_local(1'b0, ADDR_FLAGS, 1'b1);
        apb_local(1'b0, ADDR_ID, 1'b0);
        wait_cycles(10);
-@@ -3032,7 +3147,7 @@
+@@ -3032,7 +3164,7 @@
            end
            table_check(4 * 50);
            table_check(4 * 51);
@@ -283,7 +300,7 @@ diff -ru a/tb/kvc_tb.sv b/tb/kvc_tb.sv
          end
          feeding = 1'b0;
        end
-@@ -3045,6 +3160,381 @@
+@@ -3045,6 +3177,390 @@
    endtask
  
    // ==========================================================================
@@ -431,8 +448,8 @@ diff -ru a/tb/kvc_tb.sv b/tb/kvc_tb.sv
 +      leave_edge = second_edge + HAZARD_HOLD + 1;
 +    end
 +    expected = leave_edge - read_edge - 1;
-+    note($sformatf("read %0d edges after the write, second write %0d edges later: READ_HOLDS %0d", read_edge - first_edge,
-+                   second_write, value));
++    note($sformatf("read %0d edges after the write, second write %0d edges later: READ_HOLDS %0d",
++                   read_edge - first_edge, second_write, value));
 +    if (read_edge - first_edge != offset) begin
 +      fail($sformatf("hazard episode not reached: write at edge %0d, read at %0d, offset %0d", first_edge, read_edge,
 +                     offset));
@@ -534,7 +551,9 @@ diff -ru a/tb/kvc_tb.sv b/tb/kvc_tb.sv
 +
 +  // Gaps of the 4-cycle rule, each a held cycle of the read in R1: block
 +  // table accesses against reads that miss their translation in every
-+  // cycle, then reads and writes on one bank in every cycle
++  // cycle, then reads and writes on one bank in every cycle. wr_ready is
++  // low in a cycle only when the input buffer stayed full at the edge
++  // before, so the write pipeline was held in the cycle that ended there.
 +  task automatic read_holds_gaps();
 +    logic [31:0] value;
 +    logic [31:0] table_gaps;
@@ -578,6 +597,8 @@ diff -ru a/tb/kvc_tb.sv b/tb/kvc_tb.sv
 +
 +    holds_cleared_cycle = cycle;
 +    apb_write(ADDR_HOLDS, $urandom, 1'b0);
++    ready_low_cycles = 0;
++    ready_watch      = 1'b1;
 +    fork
 +      begin
 +        for (int index = 0; index < 96; index++) begin
@@ -593,11 +614,16 @@ diff -ru a/tb/kvc_tb.sv b/tb/kvc_tb.sv
 +      end
 +    join
 +    wait_idle(4);
++    ready_watch = 1'b0;
 +    check_read_holds(value);
 +    apb_read(ADDR_HOLDS, write_holds, 1'b0);
-+    note($sformatf("reads and writes on one bank: READ_HOLDS %0d, WRITE_HOLDS %0d", value - table_gaps, write_holds));
-+    if (value == table_gaps || write_holds == 0) begin
++    note($sformatf("reads and writes on one bank: READ_HOLDS %0d, WRITE_HOLDS %0d, wr_ready low %0d cycles",
++                   value - table_gaps, write_holds, ready_low_cycles));
++    if (value == table_gaps || ready_low_cycles == 0) begin
 +      fail("reads and writes on one bank in every cycle held neither port");
++    end
++    if (write_holds < ready_low_cycles) begin
++      fail($sformatf("WRITE_HOLDS %0d below the %0d cycles with wr_ready low", write_holds, ready_low_cycles));
 +    end
 +
 +    // Writes to every other register leave the count
@@ -665,7 +691,7 @@ diff -ru a/tb/kvc_tb.sv b/tb/kvc_tb.sv
    // Reference model vectors
    // ==========================================================================
  
-@@ -3300,6 +3790,16 @@
+@@ -3300,6 +3816,19 @@
      expect_read_errors = 0;
      expect_dma_errors = 0;
      holds_cleared_cycle = 0;
@@ -673,16 +699,19 @@ diff -ru a/tb/kvc_tb.sv b/tb/kvc_tb.sv
 +    read_holds_model  = 0;
 +    read_holds_exact  = 1'b1;
 +    read_busy_cycles  = 0;
++    read_stall_cycles = 0;
 +    r1_free_edge      = 0;
 +    holds_totals_armed = 1'b0;
 +    read_holds_total  = 0;
 +    write_holds_total = 0;
 +    holds_total_cycles = 0;
 +    read_log_enable   = 1'b0;
++    ready_watch       = 1'b0;
++    ready_low_cycles  = 0;
      settled_edge      = 0;
      exact_latency_enable = 1'b0;
      withdraw_percent  = 0;
-@@ -3396,8 +3896,12 @@
+@@ -3396,8 +3925,12 @@
        "core_reset": test_core_reset();
        "apb_reset":  test_apb_reset();
        "numeric":    test_numeric();

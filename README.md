@@ -35,8 +35,8 @@ r14 give stage figures of runs with the same design and flow inputs that r15 did
 | Global routing overflow              | 0                      | 0 after 20 extra iterations (16 min)        | r13, 8303e40    |
 | Detailed routing violations          | 0                      | 0 after 5 iterations (100 min, 8 threads)   | r13, 8303e40    |
 | Routing, DRC, LVS at sign-off        | clean                  | clean, no deck class beyond a stock block's | r15, 897c57a    |
-| Setup at sign-off, worst of all      | >= 0                   | +4.4 ps (r14, per corner: +5.4/+88.1/+123.5)| r15, 897c57a    |
-| Hold at sign-off, worst of all       | >= 0                   | +5.6 ps (r14, per corner: +12.5/+11.0/+6.5) | r15, 897c57a    |
+| Setup at sign-off, worst of all      | >= 0                   | +4.4 ps (func SS/TT/FF +4.4/+88.0/+123.4)   | r17, ea2ea9e    |
+| Hold at sign-off, worst of all       | >= 0                   | +5.6 ps (func SS/TT/FF +21.6/+13.9/+5.6)    | r17, ea2ea9e    |
 | Core insertion delay at SS, routed   | <= 350 ps              | 325.1 ps largest (own check)                | r15, 897c57a    |
 | Port registers from the mean arrival | <= 44.5 ps             | 35.2 ps                                     | r14, 3434365    |
 | Clock-pin slew at TT                 | <= 60 ps               | 41.6 ps                                     | r14, 3434365    |
