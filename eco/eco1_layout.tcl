@@ -214,17 +214,39 @@ proc chain_inst {name} {
   return $inst
 }
 
-# Each new register goes in front of a member of the shortest chain, one on
-# its own clock net where there is one, so that the new link has no skew.
-# The link into the register is the member's old one, hold fix included.
-# A member on another clock net gets a delay cell in front of its scan input.
-set scan_delay_master [$db findMaster HB2xp67_ASAP7_75t_L]
+# Each new register goes in front of the nearest member of a shortest chain,
+# one on its own clock net where one lies within scan_near. The link into
+# the register is the member's old one, hold fix included, and the member
+# takes the register's output through a delay cell beside it, unless both
+# share a clock net and lie close. The chains are columns across the core, so
+# to keep them balanced most links cross the core: a link longer than
+# scan_near gets a buffer at each end to drive the wire.
+set scan_delay_master  [$db findMaster HB2xp67_ASAP7_75t_L]
+set scan_buffer_master [$db findMaster BUFx4f_ASAP7_75t_L]
+set scan_near          [expr {20 * $dbu}]
 set new_registers [lmap entry $registers {lindex $entry 0}]
-set delay_count 0
+set scan_cell_count 0
+set pinned [dict create]
+
+proc scan_cell {master stem input output_name anchor} {
+  global block scan_cell_count new_insts pinned
+  set cell [odb::dbInst_create $block $master ${stem}_$scan_cell_count]
+  set net  [odb::dbNet_create $block ${output_name}_$scan_cell_count]
+  [$cell findITerm A] connect $input
+  [$cell findITerm Y] connect $net
+  dict set pinned [$cell getName] $anchor
+  lappend new_insts $cell
+  touch $input
+  touch $net
+  incr scan_cell_count
+  return $net
+}
+
 foreach name $new_registers {
   set inst      [find_inst $name]
   set clock_net [[$inst findITerm CLK] getNet]
-  lassign [inst_center [dict get $anchors $name]] x y
+  set anchor    [dict get $anchors $name]
+  lassign [inst_center $anchor] x y
 
   set shortest 1000000
   for {set chain 0} {$chain < 15} {incr chain} {
@@ -242,7 +264,7 @@ foreach name $new_registers {
       lassign [inst_center $member] member_x member_y
       set cost [expr {abs($member_x - $x) + abs($member_y - $y)}]
       if {[[$member findITerm CLK] getNet] ne $clock_net} {
-        set cost [expr {$cost + 1000 * $dbu}]
+        set cost [expr {$cost + $scan_near}]
       }
       if {$best eq "" || $cost < $best_cost} {
         set best [list $chain $position]
@@ -251,32 +273,31 @@ foreach name $new_registers {
     }
   }
   lassign $best chain position
-  set members [dict get $chain_members $chain]
-  set member  [chain_inst [lindex $members $position]]
+  set members   [dict get $chain_members $chain]
+  set member    [chain_inst [lindex $members $position]]
   set member_si [$member findITerm SI]
-  set link    [$member_si getNet]
-  [$inst findITerm SI] connect $link
+  set link      [$member_si getNet]
+  set output    [[$inst findITerm QN] getNet]
+  lassign [inst_center $member] member_x member_y
+  set length [expr {abs($member_x - $x) + abs($member_y - $y)}]
+  set far    [expr {$length > $scan_near}]
   $member_si disconnect
-  set output [[$inst findITerm QN] getNet]
   touch $link
   touch $output
-  if {[[$member findITerm CLK] getNet] eq $clock_net} {
-    $member_si connect $output
-    set note "same clock net"
-  } else {
-    set delay [odb::dbInst_create $block $scan_delay_master eco1_scan_delay_$delay_count]
-    set delayed [odb::dbNet_create $block eco1_scan_delayed_$delay_count]
-    [$delay findITerm A] connect $output
-    [$delay findITerm Y] connect $delayed
-    $member_si connect $delayed
-    dict set anchors [$delay getName] $member
-    lappend new_insts $delay
-    touch $delayed
-    incr delay_count
-    set note "delay cell [$delay getName], member on [[[$member findITerm CLK] getNet] getName]"
+
+  if {$far} {
+    set link   [scan_cell $scan_buffer_master eco1_scan_buffer $link eco1_scan_link $member]
+    set output [scan_cell $scan_buffer_master eco1_scan_buffer $output eco1_scan_link $anchor]
   }
+  [$inst findITerm SI] connect $link
+  if {$far || [[$member findITerm CLK] getNet] ne $clock_net} {
+    set output [scan_cell $scan_delay_master eco1_scan_delay $output eco1_scan_delayed $member]
+  }
+  $member_si connect $output
+
   dict set chain_members $chain [linsert $members $position [$inst getName]]
-  puts $log "scan\t$name\tchain $chain before [lindex $members $position], $note"
+  puts $log [format "scan\t%s\tchain %d before %s, %.1f um, %s" $name $chain [lindex $members $position] \
+                 [expr {$length / double($dbu)}] [expr {$far ? "buffered both ways" : "near"}]]
 }
 
 set channel [open $::env(ECO1_CHAINS_OUT) w]
@@ -331,6 +352,10 @@ for {set round 0} {$round < 4} {incr round} {
         set sum_y [expr {$sum_y + $other_y}]
         incr count
       }
+    }
+    if {[dict exists $pinned [$inst getName]]} {
+      dict set targets [$inst getName] [inst_center [dict get $pinned [$inst getName]]]
+      continue
     }
     if {[dict exists $anchors [$inst getName]]} {
       lassign [inst_center [dict get $anchors [$inst getName]]] anchor_x anchor_y
