@@ -302,21 +302,22 @@ of every scan flop and opens every clock gate. In mode ``shift`` both clocks run
 3 ns of external delay. The chip holds both resets released during shift and capture, because the flops of the reset
 and crossing synchronizers are in no chain.
 
-The chain lengths of run r10 are listed below, with the time that a full shift takes at 100 MHz. The floorplan check
-finds the same lengths on the final database of run r13 (794 to 795 flops on chains 0 to 14, 77 on chain 15).
+The chain lengths of release 1.1 are listed below, with the time that a full shift takes at 100 MHz. ECO 1 added
+34 scan flops to chains 0 to 14, two or three to each, so that those chains still differ by one flop at most (chain
+list of run r20). Release 1.0 has 794 to 795 flops on chains 0 to 14 and 11,991 in all.
 
 ================  ============  ==========  ==============  =====================================
 Chains            Clock         Flops       Shift time      Ports
 ================  ============  ==========  ==============  =====================================
-0, 10 to 12       ``clk``       795 each    7.95 us         ``scan_in[n]``, ``scan_out[n]``
-1 to 9, 13, 14    ``clk``       794 each    7.94 us         ``scan_in[n]``, ``scan_out[n]``
+0, 1, 10 to 14    ``clk``       796 each    7.96 us         ``scan_in[n]``, ``scan_out[n]``
+2 to 9            ``clk``       797 each    7.97 us         ``scan_in[n]``, ``scan_out[n]``
 15                ``apb_clk``   77          0.77 us         ``scan_in[15]``, ``scan_out[15]``
 ================  ============  ==========  ==============  =====================================
 
-The chains hold 11,991 flops in all.
+The chains hold 12,025 flops in all.
 
 Every scan flop passes its data on inverted, so a value shifted through a chain of n flops leaves it inverted n
-times. ``make views`` hands over the stitch's chain list with the netlist, which gives each chain's ports, domain,
+times. ``make views`` hands over the chain list with the netlist (for release 1.1 the ECO's list), which gives each chain's ports, domain,
 length and flop order for pattern generation.
 
 

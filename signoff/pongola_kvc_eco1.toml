@@ -3,7 +3,7 @@
 # Sign-off configuration of ECO 1 (READ_HOLDS)
 # ============================================================================
 
-include = ["signoff/pongola_kvc_eco1.limits.toml", "signoff/power_sources.toml"]
+include = ["signoff/pongola_kvc_eco1.limits.toml", "signoff/power_sources.toml", "signoff/pongola_kvc_eco1_frozen.toml"]
 design  = "eco/design.json"
 patience = 4
 
@@ -25,6 +25,31 @@ sdc  = ["constraints/func.sdc"]
 [[mode]]
 name = "shift"
 sdc  = ["constraints/shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# The ECO's own targets
+# ----------------------------------------------------------------------------
+# The frozen table, generated from the ECO's change list, is included above.
+# No released cell moves. Removed are the 279 replaced cells and the 651
+# fillers and decaps whose sites the new cells take. Added are 448 logic
+# cells, 34 registers, 38 scan buffers, 23 scan delay cells and 1,747
+# fillers in the gaps left. Routed again are the 956 nets whose pins
+# changed.
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "cells_removed"
+max    = 930
+
+[[goal]]
+figure = "cells_added"
+max    = 2290
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 956
 
 # ----------------------------------------------------------------------------
 # Macros and their behavioural models
