@@ -217,29 +217,47 @@ proc chain_inst {name} {
 # Each new register goes in front of the nearest member of a shortest chain,
 # one on its own clock net where one lies within scan_near. The link into
 # the register is the member's old one, hold fix included, and the member
-# takes the register's output through a delay cell beside it, unless both
-# share a clock net and lie close. The chains are columns across the core, so
-# to keep them balanced most links cross the core: a link longer than
-# scan_near gets a buffer at each end to drive the wire.
+# takes the register's output through a delay cell beside it: one leaf's
+# wire alone gave 5.5 ps of hold miss at FF (run r20). The chains are columns
+# across the core, so to keep them balanced most links cross it: a link
+# longer than scan_near gets repeaters at most scan_span apart, since one
+# buffer at each end left 0.67 ns of slew over 200 um (run r20).
 set scan_delay_master  [$db findMaster HB2xp67_ASAP7_75t_L]
 set scan_buffer_master [$db findMaster BUFx4f_ASAP7_75t_L]
 set scan_near          [expr {20 * $dbu}]
+set scan_span          [expr {35 * $dbu}]
 set new_registers [lmap entry $registers {lindex $entry 0}]
 set scan_cell_count 0
 set pinned [dict create]
 
-proc scan_cell {master stem input output_name anchor} {
+proc scan_cell {master stem input output_name xy} {
   global block scan_cell_count new_insts pinned
   set cell [odb::dbInst_create $block $master ${stem}_$scan_cell_count]
   set net  [odb::dbNet_create $block ${output_name}_$scan_cell_count]
   [$cell findITerm A] connect $input
   [$cell findITerm Y] connect $net
-  dict set pinned [$cell getName] $anchor
+  dict set pinned [$cell getName] $xy
   lappend new_insts $cell
   touch $input
   touch $net
   incr scan_cell_count
   return $net
+}
+
+# Repeaters from one point to another, the first at the start, then one
+# every scan_span at most; the net into the last one's load is returned
+proc scan_repeaters {input from to length} {
+  global scan_buffer_master scan_span
+  set count [expr {int(ceil(double($length) / $scan_span))}]
+  lassign $from from_x from_y
+  lassign $to to_x to_y
+  for {set step 0} {$step < $count} {incr step} {
+    set fraction [expr {double($step) / $count}]
+    set xy [list [expr {round($from_x + $fraction * ($to_x - $from_x))}] \
+                 [expr {round($from_y + $fraction * ($to_y - $from_y))}]]
+    set input [scan_cell $scan_buffer_master eco1_scan_buffer $input eco1_scan_link $xy]
+  }
+  return $input
 }
 
 foreach name $new_registers {
@@ -285,19 +303,19 @@ foreach name $new_registers {
   touch $link
   touch $output
 
+  set member_xy [inst_center $member]
+  set anchor_xy [inst_center $anchor]
   if {$far} {
-    set link   [scan_cell $scan_buffer_master eco1_scan_buffer $link eco1_scan_link $member]
-    set output [scan_cell $scan_buffer_master eco1_scan_buffer $output eco1_scan_link $anchor]
+    set link   [scan_repeaters $link $member_xy $anchor_xy $length]
+    set output [scan_repeaters $output $anchor_xy $member_xy $length]
   }
   [$inst findITerm SI] connect $link
-  if {$far || [[$member findITerm CLK] getNet] ne $clock_net} {
-    set output [scan_cell $scan_delay_master eco1_scan_delay $output eco1_scan_delayed $member]
-  }
+  set output [scan_cell $scan_delay_master eco1_scan_delay $output eco1_scan_delayed $member_xy]
   $member_si connect $output
 
   dict set chain_members $chain [linsert $members $position [$inst getName]]
   puts $log [format "scan\t%s\tchain %d before %s, %.1f um, %s" $name $chain [lindex $members $position] \
-                 [expr {$length / double($dbu)}] [expr {$far ? "buffered both ways" : "near"}]]
+                 [expr {$length / double($dbu)}] [expr {$far ? "repeated both ways" : "near"}]]
 }
 
 set channel [open $::env(ECO1_CHAINS_OUT) w]
@@ -354,7 +372,7 @@ for {set round 0} {$round < 4} {incr round} {
       }
     }
     if {[dict exists $pinned [$inst getName]]} {
-      dict set targets [$inst getName] [inst_center [dict get $pinned [$inst getName]]]
+      dict set targets [$inst getName] [dict get $pinned [$inst getName]]
       continue
     }
     if {[dict exists $anchors [$inst getName]]} {

@@ -15,6 +15,8 @@ import numpy
 
 WORDS          = 256
 MIN_MINORITY   = 8
+MAX_FANOUT     = 8
+FANOUT_BUFFER  = "BUFx4f_ASAP7_75t_L"
 SEQUENTIAL_KEY = ("ff (", "ff(", "latch (", "latch(", "statetable", "clock_gating_integrated_cell")
 PHYSICAL       = ("TAPCELL", "FILLER", "DECAP")
 
@@ -689,6 +691,41 @@ def main():
                 continue
             connections[pin] = net_for(net, near) if direction == "I" else f"eco1_{name}_{pin}"
         register_cells[name] = {"master": master, "pins": connections, "anchor": anchor(name)}
+
+    # ------------------------------------------------------------------------
+    # Buffers on new nets of high fanout
+    # ------------------------------------------------------------------------
+    # Synthesis leaves fanout to placement's repair, which the ECO does not
+    # run, so each new net with more than MAX_FANOUT loads drives them through
+    # buffers, released loads grouped by place
+    loads = {}
+    for name, entry in list(new_cells.items()) + list(register_cells.items()):
+        outputs = cells[entry["master"]]["outputs"]
+        for pin, net in entry["pins"].items():
+            if pin not in outputs and net.startswith("eco1_"):
+                loads.setdefault(net, []).append(("new", name, pin))
+    for index, (name, pin, net) in enumerate(reconnect):
+        if net.startswith("eco1_"):
+            loads.setdefault(net, []).append(("released", index, pin))
+    buffer_count = 0
+    for net, entries in sorted(loads.items()):
+        if len(entries) <= MAX_FANOUT:
+            continue
+        entries.sort(key=lambda entry: old.insts[reconnect[entry[1]][0]]["xy"] if entry[0] == "released" else (0, 0))
+        for first in range(0, len(entries), MAX_FANOUT):
+            buffer_count += 1
+            buffered = f"eco1_buffered_{buffer_count}"
+            new_nets.append(buffered)
+            new_cells[f"eco1_buffer_{buffer_count}"] = {"master": FANOUT_BUFFER, "pins": {"A": net, "Y": buffered},
+                                                        "from": net, "target": "fanout"}
+            for kind, owner, pin in entries[first:first + MAX_FANOUT]:
+                if kind == "new":
+                    entry = new_cells.get(owner) or register_cells[owner]
+                    entry["pins"][pin] = buffered
+                else:
+                    name, pin_name, _ = reconnect[owner]
+                    reconnect[owner] = (name, pin_name, buffered)
+    say(f"{buffer_count} buffers added for new nets of more than {MAX_FANOUT} loads")
 
     # ------------------------------------------------------------------------
     # Released cells left without loads
