@@ -497,3 +497,36 @@ below, each with its fix and the check that covers it.
      - minor
      - ``signoff/pongola_kvc_eco1.toml`` includes its own limits file.
      - sign-off check ``lock`` of ``pongola_kvc_eco1``
+
+The layout runs of ECO 1 found three more faults, which the reading above had missed. They are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - E6
+     - Matching nets by random simulation alone took nets that differ only under rare inputs, such as a wide tag
+       compare, as equal. The patched layout then failed ``equiv`` on 36 registers.
+     - serious
+     - Every reused net, kept driver and patched endpoint is proved equal with z3, and every endpoint of the two
+       changed modules is proved unchanged or patched (specification, section 12.6).
+     - trial on the clock-tree database: ``equiv`` and ``rtl`` pass; runs r19 and r20: ``equiv`` passes
+   * - E7
+     - Balanced chains put two thirds of the new flops into chains whose columns lie across the core. Links of up to
+       200 um, first unbuffered and then with one buffer at each end, broke the slew limit (1.53 ns, then 0.67 ns,
+       against 0.32 ns), the load limit of released hold cells, setup in mode func by 64.3 ps and hold by 8.6 ps.
+     - serious
+     - Repeaters at most 35 um apart on every link longer than 20 um, and a delay cell in front of every chain
+       member that takes a new flop's output.
+     - runs r19 and r20 (electrical, slack), run r21
+   * - E8
+     - A new net of the patched synthesis drove 52 loads from one cell, since synthesis leaves fanout to the
+       placement's repair, which an ECO does not run. Its slew reached 0.73 ns at SS.
+     - serious
+     - Buffers on every new net of more than 8 loads, loads grouped by place.
+     - run r20 (electrical), run r21

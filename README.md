@@ -80,11 +80,21 @@ Each stage of the flow is a make target, and each saves its database under build
 when the hash of its inputs changes, and it then cleans every later stage.
 
 ```
-make synth floorplan place cts route eco finish gds NUM_CORES=8
-make views      # GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC in build/views
-make signoff    # every stage to GDS, then signoff run and the project's own checks
+make synth floorplan place cts route eco finish gds NUM_CORES=8   # release 1.0
+make eco1       # ECO 1 on release 1.0's final database: release 1.1 in build/eco1/pongola_kvc
+make views      # GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC of release 1.1 in build/views
+make views RELEASE=1.0   # the same of release 1.0 in build/views_1.0
+make signoff    # both releases to GDS, signoff run on both levels and the project's own checks
 make model      # Murphi models of the port messages and the merge pipeline
 ```
+
+`make eco1` applies eco/rtl.patch and eco/tb.patch to copies of rtl/ and tb/ under build/eco1 (`make
+eco1-sources`), synthesizes the patched RTL as the release was synthesized (`make eco1-synth`), derives the netlist
+patch (`make eco1-patch`, eco/eco1_patch.py), changes and routes the released database (`make eco1-layout`,
+eco/eco1_layout.tcl), and runs the flow's final report and GDS on it. Each step runs again when the hash of its
+inputs changes. `make eco1-checks` runs the project's own checks on the ECO's database with its chain list.
+eco/eco1_frozen.py writes signoff/pongola_kvc_eco1_frozen.toml, the sign-off's frozen table, from the ECO's change
+list (build/eco1/flow/reports/asap7/pongola_kvc/base/eco1_changes.txt).
 
 The project's own checks can also run alone on any database from placement on, given as `ODB=...`. They are listed
 below.
@@ -109,8 +119,9 @@ The test command, which CI runs through .ci/run, is
 make ci
 ```
 
-It runs `signoff run signoff/pongola_kvc.toml --only lock,design,bench,coverage,mutants` beside the flow through
-global placement, then the constraint, macro and supply checks of the placed block, `signoff run --early` on it, the
+It runs `signoff run signoff/pongola_kvc.toml --only lock,design,bench,coverage,mutants`, then `signoff run
+signoff/pongola_kvc_eco1.toml --only lock,design,bench` on the patched sources, beside the flow through global
+placement, then the constraint, macro and supply checks of the placed block, `signoff run --early` on it, the
 floorplan check, and the layout scripts on their bad inputs. Its last line gives the parts passed and failed.
 
 The sign-off itself is the installed `signoff` command: `make signoff` runs it on the final database with the
