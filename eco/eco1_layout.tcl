@@ -222,7 +222,8 @@ proc chain_inst {name} {
 # across the core, so to keep them balanced most links cross it: a link
 # longer than scan_near gets repeaters at most scan_span apart, since one
 # buffer at each end left 0.67 ns of slew over 200 um (run r20).
-set scan_delay_master  [$db findMaster HB2xp67_ASAP7_75t_L]
+# HB2xp67 left 3.4 and 4.9 ps of hold misses at FF on two links (run r21)
+set scan_delay_master  [$db findMaster HB4xp67_ASAP7_75t_L]
 set scan_buffer_master [$db findMaster BUFx4f_ASAP7_75t_L]
 set scan_near          [expr {20 * $dbu}]
 set scan_span          [expr {35 * $dbu}]

@@ -16,6 +16,7 @@ import numpy
 WORDS          = 256
 MIN_MINORITY   = 8
 MAX_FANOUT     = 8
+MAX_NEW_LOADS  = 4
 FANOUT_BUFFER  = "BUFx4f_ASAP7_75t_L"
 SEQUENTIAL_KEY = ("ff (", "ff(", "latch (", "latch(", "statetable", "clock_gating_integrated_cell")
 PHYSICAL       = ("TAPCELL", "FILLER", "DECAP")
@@ -517,8 +518,17 @@ def main():
         if driver is None:
             raise RuntimeError(f"undriven net {net} in the patched netlist")
         kind, name, pin = driver
+        # An input port is taken after its input buffer or hold cell, as the
+        # released loads take it: a new load on the port net itself has no buffer
+        # between it and the pin, and less hold margin (run r21)
         if kind == "port":
-            mapping[net] = old.ports[name][1]
+            port_net = old.ports[name][1]
+            mapping[net] = port_net
+            for load_kind, load_name, load_pin in old.loads.get(port_net, []):
+                master = old.insts[load_name]["master"] if load_kind == "inst" else ""
+                if master.startswith(("BUF", "HB")):
+                    mapping[net] = next(entry[1] for entry in old.insts[load_name]["pins"].values() if entry[0] == "O")
+                    break
             return mapping[net]
         cell = cells.get(new.insts[name]["master"])
         if name in new_registers:
@@ -697,19 +707,21 @@ def main():
     # ------------------------------------------------------------------------
     # Synthesis leaves fanout to placement's repair, which the ECO does not
     # run, so each new net with more than MAX_FANOUT loads drives them through
-    # buffers, released loads grouped by place
+    # buffers, released loads grouped by place. A released net drives its new
+    # loads through buffers once they are more than MAX_NEW_LOADS, since its
+    # driver was sized for its own loads (a scan flop with 25 new ones broke
+    # the slew limit in run r21).
     loads = {}
     for name, entry in list(new_cells.items()) + list(register_cells.items()):
         outputs = cells[entry["master"]]["outputs"]
         for pin, net in entry["pins"].items():
-            if pin not in outputs and net.startswith("eco1_"):
+            if pin not in outputs:
                 loads.setdefault(net, []).append(("new", name, pin))
     for index, (name, pin, net) in enumerate(reconnect):
-        if net.startswith("eco1_"):
-            loads.setdefault(net, []).append(("released", index, pin))
+        loads.setdefault(net, []).append(("released", index, pin))
     buffer_count = 0
     for net, entries in sorted(loads.items()):
-        if len(entries) <= MAX_FANOUT:
+        if len(entries) <= (MAX_FANOUT if net.startswith("eco1_") else MAX_NEW_LOADS):
             continue
         entries.sort(key=lambda entry: old.insts[reconnect[entry[1]][0]]["xy"] if entry[0] == "released" else (0, 0))
         for first in range(0, len(entries), MAX_FANOUT):
@@ -725,7 +737,8 @@ def main():
                 else:
                     name, pin_name, _ = reconnect[owner]
                     reconnect[owner] = (name, pin_name, buffered)
-    say(f"{buffer_count} buffers added for new nets of more than {MAX_FANOUT} loads")
+    say(f"{buffer_count} buffers added for new nets of more than {MAX_FANOUT} loads and released nets of more "
+        f"than {MAX_NEW_LOADS} new loads")
 
     # ------------------------------------------------------------------------
     # Released cells left without loads

@@ -16,3 +16,7 @@ r14,2026-12-22,3434365 (stages to routing of r13),ECO rerun on r13 routed databa
 r14b,2026-12-22,da367d9 (stages to routing of r13),ECO rerun on r13 routed database with delay cells beside their pins; make gds; signoff run -j 8,+5.12 (final report),0,n/a (log lost),0 at global route (r13),0 router,57391,signoff run: SIGNOFF PASS (28 pass; lock/frozen/antenna/rebuilt/levels/faults N/A outside the workspace); own checks 9/9; make views 8.2 min; ECO DRT 0 violations in 6 iterations; sign-off report lost with the machine
 r16,2026-12-22,6706df1,CI (.ci/run) timed,n/a,n/a,n/a,n/a,n/a,n/a,CI passed 6 of 6 parts in 762 s wall at 9 threads beside run r15 (place 670 s; signoff-function 422 s beside it)
 r15,2026-12-22,897c57a,make signoff from an empty build (fresh clone); make views,+4.4,0,+5.6,0 at global route,0 router (18974/1587/582/9/0; ECO 613/55/54/2/2/0),57391,make signoff: SIGNOFF PASS (29 pass incl. lock; N/A frozen/antenna/rebuilt/levels/faults); own checks 9/9; 60.43 mW; insertion delay 325.1 ps SS; 2 h 34 min; make views 3 min 23 s
+r17,2026-12-22,ea2ea9e,make gds from an empty build (fresh clone) on a new machine; signoff run -j 6 --out of its own,+4.4,0,+5.6,0 at global route,0 router (18974/1587/582/9/0; ECO 613/55/54/2/2/0),57391,release 1.0 rebuilt in 2 h 11 min: SIGNOFF PASS (29 pass incl. lock); 60.43 mW; IR 1.64%/1.87%; per-corner and per-interface slack in the record
+r18,2026-12-22,f9b34c9,make signoff from an empty build (fresh clone),n/a,n/a,n/a,n/a,n/a,n/a,stopped in global routing: paused then ended to leave memory for the ECO's detailed routing (two routers do not fit in 47 GB)
+r19,2026-12-23,5373100,make eco1 on r17's database; signoff run on level pongola_kvc_eco1 (stopped after 14 checks),n/a,n/a,-8.6 (FF),n/a,0 router (4431/238/183/6/1/1/0; 26 min),n/a,ECO 1 first layout: 448 logic cells + 34 registers added; 279 replaced; equiv and lvs pass; setup -64.3 ps (func SS) and slew 1.53 ns on unbuffered scan links; frozen failed on filler names
+r20,2026-12-23,6f9270a,make eco1 on r17's database; signoff run on level pongola_kvc_eco1 (stopped after 15 checks),-1.3,n/a,-5.5 (FF),n/a,0 router (3830/251/154/12/3/3/0; 26 min),n/a,ECO 1 second layout: frozen and equiv pass; slew 0.73 ns on a 52-load new net and 0.67 ns on buffered long scan links; dma_rsp_ready setup -1.3 ps

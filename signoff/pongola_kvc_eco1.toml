@@ -30,26 +30,26 @@ sdc  = ["constraints/shift.sdc"]
 # The ECO's own targets
 # ----------------------------------------------------------------------------
 # The frozen table, generated from the ECO's change list, is included above.
-# No released cell moves. Removed are the 279 replaced cells and the 651
-# fillers and decaps whose sites the new cells take. Added are 448 logic
-# cells, 34 registers, 38 scan buffers, 23 scan delay cells and 1,747
-# fillers in the gaps left. Routed again are the 956 nets whose pins
-# changed.
+# No released cell moves. Removed are the 279 replaced cells and the 797
+# fillers and decaps whose sites the new cells take. Added are 483 logic
+# cells (35 of them fanout buffers), 34 registers, 130 scan repeaters, 34
+# scan delay cells and 2,163 fillers in the gaps left. Routed again are the
+# 1,094 nets whose pins changed.
 [[goal]]
 figure = "cells_moved"
 max    = 0
 
 [[goal]]
 figure = "cells_removed"
-max    = 930
+max    = 1076
 
 [[goal]]
 figure = "cells_added"
-max    = 2290
+max    = 2844
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 956
+max    = 1094
 
 # ----------------------------------------------------------------------------
 # Macros and their behavioural models
