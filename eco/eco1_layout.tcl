@@ -152,9 +152,27 @@ foreach entry $registers {
   set clock_net [$block findNet $leaf]
   [$inst findITerm CLK] connect $clock_net
   touch $clock_net
-  dict set anchors $name $anchor
+
+  # Placed beside the register of that leaf nearest to the anchor, so that
+  # the leaf's wire stays short: beside the anchor, on another leaf, the
+  # clock-pin slew reached 73 ps at TT (run r21)
+  set beside {}
+  set beside_distance 0
+  foreach iterm [$clock_net getITerms] {
+    set sink [$iterm getInst]
+    if {[$iterm isOutputSignal] || $sink eq $inst || [lsearch -exact $new_insts $sink] >= 0} {
+      continue
+    }
+    lassign [inst_center $sink] sink_x sink_y
+    set distance [expr {abs($sink_x - $anchor_x) + abs($sink_y - $anchor_y)}]
+    if {$beside eq "" || $distance < $beside_distance} {
+      set beside $sink
+      set beside_distance $distance
+    }
+  }
+  dict set anchors $name $beside
   lappend new_insts $inst
-  puts $log "added\t$name\t$master_name\tclock $leaf, beside $anchor_name"
+  puts $log "added\t$name\t$master_name\tclock $leaf, beside [$beside getName]"
 }
 
 foreach entry $cells {
