@@ -97,5 +97,5 @@ DRC of the whole die
 ====================
 
 The drc check of this run judged 112 of the die's 560 windows of 10 um: 0 judged markers and 45,738 markers in the
-16 rules that stock blocks break too. Further seeds of the drc check alone on the same database are listed in
-``drc_seeds.txt``.
+16 rules that stock blocks break too. Further seeds of the drc check alone on the same database were running when this
+record was written.

@@ -7,11 +7,12 @@ macros at the default of six banks (six data banks of 256 x 256 bits, a 256 x 64
 scale, the read port returns one rescaled BF16 group per cycle at a fixed latency of 8 cycles, a DMA port fills and
 spills whole pages, and an APB slave on its own clock programs the block table. The block is specified in
 doc/specification.rst, its ports and registers in doc/interface.rst, its integration in doc/integration.rst, and the
-findings against the plan in doc/design_review.rst.
+findings against the plan in doc/design_review.rst. Release 1.1 is release 1.0's layout with ECO 1, which adds the
+READ_HOLDS counter (0x418) and raises the ID version to 2 (section 7).
 
 ![Routed layout of run r15](runs/r15-make-signoff/layout_small.png)
 
-The block is signed off. Run r15, one `make signoff` from an empty build folder in a fresh clone at commit 897c57a,
+Release 1.0 is signed off. Run r15, one `make signoff` from an empty build folder in a fresh clone at commit 897c57a,
 rebuilt every stage from the frozen RTL (section 5) to GDS, the ECO on the routed database included, in 2 h 34 min
 at 8 threads, and ended SIGNOFF PASS: 29 checks passed, the lock comparison among them, with frozen, antenna,
 rebuilt, levels and faults not applicable; the project's own checks passed 9 of 9 (runs/r15-make-signoff/record.rst).
@@ -164,3 +165,41 @@ records and documents). Its sign-off run is run r15, `make signoff` from an empt
 SIGNOFF PASS with the project's own checks passing 9 of 9, and `signoff run signoff/pongola_kvc.toml --release` on
 r15's database ended SIGNOFF PASS, 29 checks passed (runs/r15-make-signoff/record.rst, signoff_release_run.txt). The
 views are those that `make views` builds from r15's final database (3 min 23 s there); no view is committed.
+
+Run r17 rebuilt release 1.0 from an empty build on a new machine in 2 h 11 min with the same routing counts as r15, and
+its sign-off run, in a folder of its own, ended SIGNOFF PASS with 29 checks (runs/r17-release-rebuild/record.rst). Its
+record gives the setup and hold slack of each mode and corner, the five worst paths, the slack at each interface, the
+placed cells with the macros outlined.
+
+## 7 Release 1.1 (ECO 1)
+
+ECO 1 adds READ_HOLDS, the count of ``clk`` cycles in which a read request in R1 was held, and the ID version 2, as a
+functional ECO on release 1.0's routed database (doc/specification.rst, section 12.6; doc/design_review.rst, section
+8). rtl/, tb/ and the flow scripts stay as released; the change is eco/rtl.patch and eco/tb.patch, and `make eco1`
+builds the layout. The sign-off level is `pongola_kvc_eco1` (signoff/pongola_kvc_eco1.toml), with release 1.0's
+limits, a frozen table from release 1.0's final database and the ECO's own goals. The layout has no spare cells, so
+the ECO adds cells on the sites of fillers and decaps beside their logic, and no released cell moves.
+
+Release 1.1 is not signed off. Three layouts of the ECO were made and judged on release 1.0's database as run r17
+rebuilt it (runs r19, r20 and r21), each fixing what the one before failed. Run r21 (commit df36032) ended SIGNOFF FAIL
+with 25 checks passed, equiv, rtl, frozen, bench, mutants, gatesim, drc, lvs, routing and ir among them, and four
+failed: slack (hold -4.9 ps at FF on 19 endpoints), electrical (34 pins over the slew limit at SS and 27 APB inputs
+without a buffer ahead of new logic), clocks (73.0 ps of clock-pin slew at TT on one leaf) and goals (1,460 nets
+routed again against 1,094 planned). The project's own checks passed 6 of 6 on its database. Each miss stands in
+signoff/pending with its figure and cause (runs/r21-eco1/record.rst), and commits 29f34ff and 6c82500 carry the
+fixes for all but the hold miss of one released counter path and the goal. `make signoff` from a clean checkout has
+not yet been run for release 1.1, and no view of it is made.
+
+| ECO 1 target                         | Limit                  | Run r21                                     |
+|--------------------------------------|------------------------|---------------------------------------------|
+| Released cells moved                 | 0                      | 0                                           |
+| Cells removed                        | replaced and fillers   | 279 replaced (797 fillers, not counted)     |
+| Cells added                          | planned                | 681 (483 logic, 34 flops, 164 scan cells)   |
+| Nets routed again                    | planned, 1,094         | 1,460                                       |
+| Equivalence, RTL, LVS, DRC           | pass                   | pass                                        |
+| Setup at sign-off, worst of all      | >= 0                   | +3.1 ps (func SS)                           |
+| Hold at sign-off, worst of all       | >= 0                   | -4.9 ps (func and shift FF), open           |
+| Core insertion delay at SS           | <= 350 ps              | 325.4 ps (own check)                        |
+| Static IR drop per rail              | <= 3%                  | 1.85% (VSS)                                 |
+| Scan chains 0 to 14 balanced         | within 1 flop          | 796 to 797 flops (own scan flush passes)    |
+
