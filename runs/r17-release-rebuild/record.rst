@@ -97,5 +97,11 @@ DRC of the whole die
 ====================
 
 The drc check of this run judged 112 of the die's 560 windows of 10 um: 0 judged markers and 45,738 markers in the
-16 rules that stock blocks break too. Further seeds of the drc check alone on the same database were running when this
-record was written.
+16 rules that stock blocks break too. The drc check alone then ran on the same database under seeds 1 to 9, each in a
+folder of its own, three at a time (``drc_seeds.txt``, written by scripts/drc_windows.py, which maps each window's clip
+to the die's grid of 28 x 20 windows). Every seed passed with no judged marker, but the ten runs together covered only
+367 of the 560 windows, and 193 were never drawn: 130 of them hold no cell (over the macros), 12 hold under 122
+cells, and 51 are cell windows, mostly along the south and north edges. The check draws mostly windows with many
+cells, so seeds 7 to 9 added only 6 or 7 new windows each, and covering the rest this way would take far more seeds.
+The whole die is therefore not checked. The seeds ran from 01:25 to 03:22, 26 to 55 minutes each beside other
+runs.
