@@ -180,26 +180,26 @@ builds the layout. The sign-off level is `pongola_kvc_eco1` (signoff/pongola_kvc
 limits, a frozen table from release 1.0's final database and the ECO's own goals. The layout has no spare cells, so
 the ECO adds cells on the sites of fillers and decaps beside their logic, and no released cell moves.
 
-Release 1.1 is not signed off. Three layouts of the ECO were made and judged on release 1.0's database as run r17
-rebuilt it (runs r19, r20 and r21), each fixing what the one before failed. Run r21 (commit df36032) ended SIGNOFF FAIL
-with 25 checks passed, equiv, rtl, frozen, bench, mutants, gatesim, drc, lvs, routing and ir among them, and four
-failed: slack (hold -4.9 ps at FF on 19 endpoints), electrical (34 pins over the slew limit at SS and 27 APB inputs
-without a buffer ahead of new logic), clocks (73.0 ps of clock-pin slew at TT on one leaf) and goals (1,460 nets
-routed again against 1,094 planned). The project's own checks passed 6 of 6 on its database. Each miss stands in
-signoff/pending with its figure and cause (runs/r21-eco1/record.rst), and commits 29f34ff and 6c82500 carry the
-fixes for all but the hold miss of one released counter path and the goal. `make signoff` from a clean checkout has
-not yet been run for release 1.1, and no view of it is made.
+Release 1.1 is not signed off. Four layouts of the ECO were made and judged on release 1.0's database as run r17
+rebuilt it (runs r19 to r22), each fixing what the one before failed. Run r22 (commit 6c82500) passed 26 checks,
+equiv, rtl, frozen, bench, mutants, gatesim, drc, lvs, routing and ir among them, and its clocks, electrical and
+goals items all passed (those checks failed only on rows that signoff/pending still held from run r21, now removed).
+One check is open: slack, with setup -1.3 ps at SS on release 1.0's worst path from `dma_rsp_ready`, whose port net
+gained 2.7 fF from new wires beside it (runs/r22-eco1/record.rst, signoff/pending). The project's own checks passed
+6 of 6 on its database. `make signoff` from a clean checkout has not yet been run for release 1.1, and no view of it
+is made.
 
-| ECO 1 target                         | Limit                  | Run r21                                     |
+| ECO 1 target                         | Limit                  | Run r22                                     |
 |--------------------------------------|------------------------|---------------------------------------------|
 | Released cells moved                 | 0                      | 0                                           |
-| Cells removed                        | replaced and fillers   | 279 replaced (797 fillers, not counted)     |
-| Cells added                          | planned                | 681 (483 logic, 34 flops, 164 scan cells)   |
-| Nets routed again                    | planned, 1,094         | 1,460                                       |
+| Cells removed                        | the replaced ones      | 259 (825 fillers besides, not counted)      |
+| Cells added                          | planned, 715           | 715 (513 logic, 34 flops, 168 scan cells)   |
+| Nets routed again                    | planned, 1,525         | 1,496                                       |
 | Equivalence, RTL, LVS, DRC           | pass                   | pass                                        |
-| Setup at sign-off, worst of all      | >= 0                   | +3.1 ps (func SS)                           |
-| Hold at sign-off, worst of all       | >= 0                   | -4.9 ps (func and shift FF), open           |
-| Core insertion delay at SS           | <= 350 ps              | 325.4 ps (own check)                        |
+| Setup at sign-off, worst of all      | >= 0                   | -1.3 ps (func SS, dma_rsp_ready), open      |
+| Hold at sign-off, worst of all       | >= 0                   | +6.4 ps (func and shift FF)                 |
+| Clock-pin slew at TT, slew and load  | within limits          | pass                                        |
+| Core insertion delay at SS           | <= 350 ps              | 325.5 ps (own check)                        |
 | Static IR drop per rail              | <= 3%                  | 1.85% (VSS)                                 |
 | Scan chains 0 to 14 balanced         | within 1 flop          | 796 to 797 flops (own scan flush passes)    |
 
