@@ -21,4 +21,4 @@ r18,2026-12-22,f9b34c9,make signoff from an empty build (fresh clone),n/a,n/a,n/
 r19,2026-12-23,5373100,make eco1 on r17's database; signoff run on level pongola_kvc_eco1 (stopped after 14 checks),n/a,n/a,-8.6 (FF),n/a,0 router (4431/238/183/6/1/1/0; 26 min),n/a,ECO 1 first layout: 448 logic cells + 34 registers added; 279 replaced; equiv and lvs pass; setup -64.3 ps (func SS) and slew 1.53 ns on unbuffered scan links; frozen failed on filler names
 r20,2026-12-23,6f9270a,make eco1 on r17's database; signoff run on level pongola_kvc_eco1 (stopped after 15 checks),-1.3,n/a,-5.5 (FF),n/a,0 router (3830/251/154/12/3/3/0; 26 min),n/a,ECO 1 second layout: frozen and equiv pass; slew 0.73 ns on a 52-load new net and 0.67 ns on buffered long scan links; dma_rsp_ready setup -1.3 ps
 r21,2026-12-23,df36032,make eco1 on r17's database; signoff run on level pongola_kvc_eco1 --record,+3.1,n/a,-4.9 (FF),n/a,0 router (2899/228/143/11/5/5/0; 27 min),58115 (synth),ECO 1 third layout: SIGNOFF FAIL 25 pass; failed slack (hold 19 endpoints) electrical (34 slew; 27 port buffers) clocks (73 ps TT) goals (1460 nets rerouted vs 1094); own checks 6/6; 59.56 mW; IR 1.85%
-r22,2026-12-23,6c82500,make eco1 on r17's database; signoff run on level pongola_kvc_eco1,-1.3,-0.0013,+6.4,n/a,0 router (3253/199/154/7/1/1/0; 33 min),58115 (synth),ECO 1 fourth layout: 26 pass; slack open (setup -1.3 ps dma_rsp_ready; port net 12.95 fF vs 10.21); clocks/electrical/goals failed only on stale pending rows (all items pass); own checks 6/6; 715 cells added; 259 removed; 0 moved; 1496 nets rerouted
+r22,2026-12-23,6c82500,make eco1 on r17's database; signoff run on level pongola_kvc_eco1,-1.3,-1.3,+6.4,n/a,0 router (3253/199/154/7/1/1/0; 33 min),58115 (synth),ECO 1 fourth layout: 26 pass; slack open (setup -1.3 ps dma_rsp_ready; port net 12.95 fF vs 10.21); clocks/electrical/goals failed only on stale pending rows (all items pass); own checks 6/6; 715 cells added; 259 removed; 0 moved; 1496 nets rerouted
