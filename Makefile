@@ -198,7 +198,7 @@ eco1-patch: gds eco1-synth
 # database is copied into the ECO's results, and the stage writes
 # 5_route.odb there for the flow's final report and GDS.
 eco1-layout: eco1-patch
-	$(call eco1_stage,layout,eco/eco1_layout.tcl $(ECO1_STAMPS)/patch.sha,\
+	$(call eco1_stage,layout,eco/eco1_layout.tcl eco/eco1_keepout.tcl $(ECO1_STAMPS)/patch.sha,\
 	    cp $(LAYOUT)/6_final.odb $(ECO1_RESULTS)/eco1_released.odb && \
 	    cp $(LAYOUT)/6_final.sdc $(ECO1_RESULTS)/eco1_released.sdc && \
 	    ECO1_INPUT=eco1_released.odb ECO1_INPUT_SDC=eco1_released.sdc \

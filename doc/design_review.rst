@@ -498,7 +498,7 @@ below, each with its fix and the check that covers it.
      - ``signoff/pongola_kvc_eco1.toml`` includes its own limits file.
      - sign-off check ``lock`` of ``pongola_kvc_eco1``
 
-The layout runs of ECO 1 found three more faults, which the reading above had missed. They are listed below.
+The layout runs of ECO 1 found four more faults, which the reading above had missed. They are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -530,3 +530,12 @@ The layout runs of ECO 1 found three more faults, which the reading above had mi
      - serious
      - Buffers on every new net of more than 8 loads, loads grouped by place.
      - run r20 (electrical), run r21
+   * - E9
+     - Nets that gain a load are routed again, and near the APB slave they took free tracks beside input port nets.
+       The ``dma_rsp_ready`` port net, whose own route did not change, gained a neighbour on the next M4 track over
+       29.6 um and went from 10.21 fF to 12.95 fF, so every path from that input lost about 5.7 ps and release 1.0's
+       worst path missed setup by 1.3 ps at SS; ``dma_req_page[0]`` lost 6.8 ps the same way.
+     - serious
+     - During the ECO's detailed route, every free stretch of track within two pitches of an input port net on M4 to
+       M7 is kept out by an obstruction, removed after routing (``eco1_keepout.tcl``).
+     - run r22 (slack), run r23

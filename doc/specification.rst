@@ -879,8 +879,12 @@ changed in three steps.
   cell and one site on each side, near the mean position of the cells that they connect. No released cell moves. The
   new registers are SDFH scan flops, clocked from the clock net of the released register of the same function in
   the next lower counter, and each joins the shortest of the core chains 0 to 14 after its nearest member. Every net
-  whose pins changed loses its wires and is routed again by incremental global routing and detailed routing. The
-  gaps are filled again and the chain list is written anew.
+  whose pins changed loses its wires and is routed again by incremental global routing and detailed routing. An
+  input's budget is set at the chip and its port net carries the driving cell of the constraints, so during the
+  detailed route every free stretch of track within two pitches of an input port net on M4 to M7 holds an obstruction
+  of one wire's width (``eco1_keepout.tcl``): a stretch ends three pitches short of any wire, via, pin, power shape or
+  macro, so no released wire meets an obstruction, and the obstructions are removed after routing. The gaps are
+  filled again and the chain list is written anew.
 * The flow's final report and GDS on the result, in the ECO's own work folder.
 
 12.7 Report scripts

@@ -6,6 +6,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design [file tail $::env(ECO1_INPUT)] [file tail $::env(ECO1_INPUT_SDC)]
 source [file join $::env(FLOW_DIR) hooks pre_global_route.tcl]
+source [file join [file dirname [file normalize [info script]]] eco1_keepout.tcl]
 
 set block [ord::get_db_block]
 set db    [ord::get_db]
@@ -510,11 +511,17 @@ puts $log "nets_touched\t[dict size $touched]"
 global_route -end_incremental
 write_db $::env(ECO1_PLACED)
 
+# Free tracks beside the input port nets are kept out during routing
+lassign [keepout_create $block {M4 M5 M6 M7}] keepout keepout_length keepout_nets
+puts $log [format "keepout\t%d obstructions\t%.1f um\t%d input port nets" [llength $keepout] \
+               [expr {$keepout_length / double($dbu)}] $keepout_nets]
+
 set_thread_count $::env(NUM_CORES)
 detailed_route -output_drc $::env(REPORTS_DIR)/eco1_drc.rpt -verbose 1
 if {![design_is_routed]} {
   error "eco1_layout: the design has unrouted nets after detailed routing"
 }
+keepout_remove $keepout
 
 # ----------------------------------------------------------------------------
 # Fill
