@@ -481,24 +481,29 @@ endef
 
 .PHONY: signoff
 
-# Release 1.0 is signed off beside the ECO's layout, which needs only its
-# GDS. Each sign-off run has its own folder.
+# The ECO's layout runs first and alone, since its detailed route takes up
+# to 36 GB of the machine's 47; then both levels are signed off side by side,
+# each in its own folder, and the ECO's run waits on nothing else.
 signoff: gds
 	@mkdir -p $(SIGNOFF_CHECKS) $(ECO1_CHECKS)
 	@rm -f $(SIGNOFF_CHECKS)/*.status $(ECO1_CHECKS)/*.status
+	@$(MAKE) --no-print-directory eco1 > $(ECO1_CHECKS)/eco1_build.log 2>&1; echo $$? > $(ECO1_CHECKS)/eco1_build.status
 	@( signoff run $(SIGNOFF_CONFIG) -j $(RELEASE_CORES) --out $(SIGNOFF_OUT) > $(SIGNOFF_CHECKS)/signoff.log 2>&1; \
 	   echo $$? > $(SIGNOFF_CHECKS)/signoff.status ) &
-	@$(MAKE) --no-print-directory eco1 > $(ECO1_CHECKS)/eco1_build.log 2>&1; echo $$? > $(ECO1_CHECKS)/eco1_build.status
+	@if [ "$$(cat $(ECO1_CHECKS)/eco1_build.status)" != 0 ]; then \
+	    echo 1 > $(ECO1_CHECKS)/signoff.status; \
+	else \
+	    signoff run $(ECO1_CONFIG) -j $(NUM_CORES) --out $(ECO1_OUT) > $(ECO1_CHECKS)/signoff.log 2>&1; \
+	    echo $$? > $(ECO1_CHECKS)/signoff.status; \
+	fi
 	@while [ ! -f $(SIGNOFF_CHECKS)/signoff.status ]; do sleep 20; done
 	@echo "==== pongola_kvc (release 1.0)"; cat $(SIGNOFF_CHECKS)/signoff.log
 	@$(call own_checks,$(OWN_CHECKS),$(LAYOUT)/6_final.odb,$(CHAINS),$(SIGNOFF_CHECKS),)
 	@echo "==== pongola_kvc_eco1 (release 1.1)"
 	@if [ "$$(cat $(ECO1_CHECKS)/eco1_build.status)" != 0 ]; then \
 	    tail -30 $(ECO1_CHECKS)/eco1_build.log; echo "the ECO's layout failed: see $(ECO1_CHECKS)/eco1_build.log"; \
-	    echo 1 > $(ECO1_CHECKS)/signoff.status; \
 	else \
-	    signoff run $(ECO1_CONFIG) -j $(NUM_CORES) --out $(ECO1_OUT) 2>&1 | tee $(ECO1_CHECKS)/signoff.log; \
-	    echo $${PIPESTATUS[0]} > $(ECO1_CHECKS)/signoff.status; \
+	    cat $(ECO1_CHECKS)/signoff.log; \
 	fi
 	@$(call own_checks,$(ECO1_OWN_CHECKS),$(ECO1_LAYOUT)/6_final.odb,$(ECO1_LAYOUT)/scan_chains.txt,$(ECO1_CHECKS),eco1-)
 	@[ "$$(cat $(SIGNOFF_CHECKS)/signoff.status)" = 0 ] && [ "$$(cat $(SIGNOFF_CHECKS)/failed.txt)" = 0 ] && \

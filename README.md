@@ -126,7 +126,8 @@ placement, then the constraint, macro and supply checks of the placed block, `si
 floorplan check, and the layout scripts on their bad inputs. Its last line gives the parts passed and failed.
 
 The sign-off itself is the installed `signoff` command: `make signoff` runs it on the final database with the
-project's own checks. Until it reports SIGNOFF PASS, each miss stands in signoff/pending with its figure and the run
+project's own checks. It builds release 1.0, then the ECO's layout alone (its detailed route takes up to 36 GB of this
+machine's 47), then signs off both levels side by side, each in a folder of its own under build/signoff. Until it reports SIGNOFF PASS, each miss stands in signoff/pending with its figure and the run
 that gave it. The own checks cover only what `signoff` does not measure (insertion delay, SLVT share, utilization,
 scan flush, four-state reset simulation and the floorplan rules). Synthesis maps the register file's counter array
 word by word (flow/hooks/synth_canonicalize.tcl), so that its registers keep their RTL names and the rtl check pairs
