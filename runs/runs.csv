@@ -22,3 +22,4 @@ r19,2026-12-23,5373100,make eco1 on r17's database; signoff run on level pongola
 r20,2026-12-23,6f9270a,make eco1 on r17's database; signoff run on level pongola_kvc_eco1 (stopped after 15 checks),-1.3,n/a,-5.5 (FF),n/a,0 router (3830/251/154/12/3/3/0; 26 min),n/a,ECO 1 second layout: frozen and equiv pass; slew 0.73 ns on a 52-load new net and 0.67 ns on buffered long scan links; dma_rsp_ready setup -1.3 ps
 r21,2026-12-23,df36032,make eco1 on r17's database; signoff run on level pongola_kvc_eco1 --record,+3.1,n/a,-4.9 (FF),n/a,0 router (2899/228/143/11/5/5/0; 27 min),58115 (synth),ECO 1 third layout: SIGNOFF FAIL 25 pass; failed slack (hold 19 endpoints) electrical (34 slew; 27 port buffers) clocks (73 ps TT) goals (1460 nets rerouted vs 1094); own checks 6/6; 59.56 mW; IR 1.85%
 r22,2026-12-23,6c82500,make eco1 on r17's database; signoff run on level pongola_kvc_eco1,-1.3,-1.3,+6.4,n/a,0 router (3253/199/154/7/1/1/0; 33 min),58115 (synth),ECO 1 fourth layout: 26 pass; slack open (setup -1.3 ps dma_rsp_ready; port net 12.95 fF vs 10.21); clocks/electrical/goals failed only on stale pending rows (all items pass); own checks 6/6; 715 cells added; 259 removed; 0 moved; 1496 nets rerouted
+r23,2026-12-23,a76eb70,make eco1 on r17's database (keep-out beside input port nets); signoff run on level pongola_kvc_eco1 at 3a77385,+3.6,0,+6.4,n/a,0 router (3344/212/168/5/3/3/0; 30 min),58115 (synth),ECO 1 fifth layout: SIGNOFF PASS 30 pass (N/A antenna/rebuilt/levels/faults); own checks 6/6; dma_rsp_ready +4.0 ps (port net 7.76 fF); 715 added; 259 removed; 0 moved; 1523 nets rerouted; 59.56 mW; IR 1.85%
