@@ -498,7 +498,7 @@ below, each with its fix and the check that covers it.
      - ``signoff/pongola_kvc_eco1.toml`` includes its own limits file.
      - sign-off check ``lock`` of ``pongola_kvc_eco1``
 
-The layout runs of ECO 1 found four more faults, which the reading above had missed. They are listed below.
+The layout runs of ECO 1 found five more faults, which the reading above had missed. They are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -539,3 +539,13 @@ The layout runs of ECO 1 found four more faults, which the reading above had mis
      - During the ECO's detailed route, every free stretch of track within two pitches of an input port net on M4 to
        M7 is kept out by an obstruction, removed after routing (``eco1_keepout.tcl``).
      - run r22 (slack), run r23
+   * - E10
+     - The keep-out of E9 covers signal inputs on M4 to M7 only. The ``apb_clk`` port net, a clock net routed partly
+       on M2, gained neighbours there and went from 10.49 fF to 11.61 fF at SS; the slew at the root buffer rose from
+       45.0 ps to 58.6 ps and every ``apb_clk`` register is clocked 6.3 ps later (74.1 to 80.5 ps in release 1.0,
+       80.4 to 87.2 ps in release 1.1). No check fails, since the APB paths have over 4 ns of setup and hold passes,
+       but the chip's APB clock latency of release 1.1 differs from release 1.0's.
+     - minor
+     - Open: the keep-out should take clock inputs and M2 and M3 too; release 1.1 keeps its layout and the
+       integration notes give its ``apb_clk`` arrivals.
+     - run r25 (insertion-delay report with the sign-off SPEF)

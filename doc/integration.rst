@@ -123,8 +123,34 @@ arrival at the port registers of each interface.
 ----------------------
 
 The worst slack of each interface's inputs and outputs within the budgets above is listed below, in mode ``func`` at
-SS and FF. The figures are those of release 1.0's sign-off run (run r17, runs/r17-release-rebuild/timing_tables.txt)
-with extracted parasitics and 5% derates.
+SS and FF, for release 1.1. The figures are those of its sign-off run, ``make signoff`` from a clean checkout (run
+r25, runs/r25-make-signoff/timing_tables_eco1.txt), with extracted parasitics and 5% derates.
+
+==============  ======  =========  =========  =========  =========
+Interface       Side    SS setup   SS hold    FF setup   FF hold
+                        (ps)       (ps)       (ps)       (ps)
+==============  ======  =========  =========  =========  =========
+write           input   +35.6      +52.0      +248.7     +17.7
+write           output  +126.2     +326.1     +289.2     +177.2
+read request    input   +282.8     +69.2      +401.9     +27.6
+read request    output  +400.2     +105.9     +470.9     +54.4
+read response   input   +44.2      +63.8      +240.2     +23.9
+read response   output  +384.7     +76.9      +460.5     +34.3
+DMA request     input   +15.5      +53.4      +130.3     +17.2
+DMA request     output  +190.6     +146.6     +284.0     +80.2
+DMA response    input   +4.0       +90.1      +121.7     +40.4
+DMA response    output  +112.8     +85.6      +235.1     +41.2
+APB             input   +4169.7    +52.4      +4540.9    +21.1
+APB             output  +4707.1    +129.8     +4840.2    +66.6
+==============  ======  =========  =========  =========  =========
+
+The port path with the least setup margin is ``dma_rsp_ready``, with its 480 ps budget, to the enables of the 256-bit
+DMA response register (``u_dma_port.dma_rsp_data``): 4.0 ps to spare at SS. The chip sees that margin directly, so
+``dma_rsp_ready`` must not arrive later than its budget. The next tightest inputs are the DMA request (15.5 ps) and the
+write port (35.6 ps). The block's worst setup path of release 1.1 is inside the DMA port, at +3.6 ps.
+
+Release 1.0's figures, from its sign-off run r17 (runs/r17-release-rebuild/timing_tables.txt), are listed below. There
+``dma_rsp_ready`` is the block's worst setup path, at +4.4 ps.
 
 ==============  ======  =========  =========  =========  =========
 Interface       Side    SS setup   SS hold    FF setup   FF hold
@@ -143,11 +169,6 @@ DMA response    output  +114.9     +85.4      +236.6     +40.7
 APB             input   +4271.5    +54.7      +4599.3    +21.9
 APB             output  +4704.0    +124.0     +4839.8    +63.9
 ==============  ======  =========  =========  =========  =========
-
-The block's worst setup path starts at a port. ``dma_rsp_ready``, with its 480 ps budget, reaches the enables of the
-256-bit DMA response register (``u_dma_port.dma_rsp_data``) with 4.4 ps to spare at SS. The chip sees that margin
-directly, so ``dma_rsp_ready`` must not arrive later than its budget. The next tightest inputs are the DMA request
-(16.1 ps) and the write port (35.8 ps).
 
 
 4 Clocks
@@ -191,9 +212,30 @@ registers on purpose, so their arrivals lie below those of the registers, and th
 the registers.
 
 The report counts from the block's clock pin with a BUFx4_ASAP7_75t_L driving it, as the budgets of section 3 do.
-The figures of release 1.0 are listed below. They were measured by the project's report on the routed, final
-database of run r17, with the SPEF of each corner from its sign-off run
-(runs/r17-release-rebuild/insertion_delay_ss.rpt and insertion_delay_ff.rpt).
+The figures of release 1.1 are listed below. They were measured by the project's report on the ECO's final database
+of run r25, with the SPEF of each corner from that run's sign-off of ``pongola_kvc_eco1``
+(runs/r25-make-signoff/insertion_delay_ss.rpt and insertion_delay_ff.rpt).
+
+==================================  ======  ========  ========  ========  ========  ========  ========
+Sinks                               Count   SS min    SS mean   SS max    FF min    FF mean   FF max
+                                            (ps)      (ps)      (ps)      (ps)      (ps)      (ps)
+==================================  ======  ========  ========  ========  ========  ========  ========
+``clk`` registers                   11,956  212.7     250.3     325.8     146.0     171.2     235.1
+SRAM clock pins (estimate)          8       221.8     246.1     258.3     143.4     165.3     176.1
+write port registers                1,075   230.2     250.5     265.4     153.3     171.6     187.9
+read port registers                 832     212.8     228.8     247.4     146.7     160.5     171.3
+DMA port registers                  832     218.9     250.1     275.6     149.7     173.0     192.2
+chain ends, scan chains 0 to 14     30      229.3     252.5     274.4     160.6     175.5     192.4
+``apb_clk`` registers               87      80.4      84.3      87.2      52.2      55.8      57.9
+APB port registers                  72      80.4      84.1      87.2      52.2      55.6      57.9
+chain ends, scan chain 15           2       81.7      84.4      87.1      53.4      55.6      57.9
+==================================  ======  ========  ========  ========  ========  ========  ========
+
+The ``apb_clk`` registers of release 1.1 are clocked about 6.5 ps later at SS than those of release 1.0, because the
+ECO's new wires came beside the ``apb_clk`` port net (doc/design_review.rst, finding E10). A chip that balanced its
+APB clock to release 1.0 takes these figures for release 1.1. Release 1.0's figures, measured the same way on the
+final database of run r17 with that run's SPEF (runs/r17-release-rebuild/insertion_delay_ss.rpt and
+insertion_delay_ff.rpt), are listed below.
 
 ==================================  ======  ========  ========  ========  ========  ========  ========
 Sinks                               Count   SS min    SS mean   SS max    FF min    FF mean   FF max
@@ -215,9 +257,10 @@ every scan flop and is left out of the scan rows.
 
 The Liberty views carry the latency too (section 10). Each gives the least and largest arrival at the block's sinks
 from its clock pin as ``min_clock_tree_path`` and ``max_clock_tree_path``, and every arc of a port includes the
-latency of its register. The views leave out the driver, because the chip's own buffer drives the pin. On the same
-database of run r14b they give 176.3 to 299.8 ps on ``clk`` and 49.3 to 59.6 ps on ``apb_clk`` at SS, and 128.9 to
-224.2 ps and 35.0 to 42.5 ps at FF. A chip tree that times the block by its Liberty views therefore balances against
+latency of its register. The views leave out the driver, because the chip's own buffer drives the pin. Release
+1.1's views, written by ``make views`` after run r25, give 176.9 to 300.5 ps on ``clk`` and 57.7 to 68.6 ps on
+``apb_clk`` at SS, and 129.5 to 224.9 ps and 42.6 to 50.7 ps at FF. On release 1.0's database of run r14b the views gave 176.3 to 299.8 ps on ``clk`` and 49.3 to 59.6 ps on
+``apb_clk`` at SS, and 128.9 to 224.2 ps and 35.0 to 42.5 ps at FF. A chip tree that times the block by its Liberty views therefore balances against
 these figures. The report's figures lie 21 to 36 ps above them at SS and 9 to 17 ps above them at FF, which is the
 driver's delay and the effect of its slower edge.
 
@@ -303,8 +346,8 @@ of every scan flop and opens every clock gate. In mode ``shift`` both clocks run
 and crossing synchronizers are in no chain.
 
 The chain lengths of release 1.1 are listed below, with the time that a full shift takes at 100 MHz. ECO 1 added
-34 scan flops to chains 0 to 14, two or three to each, so that those chains still differ by one flop at most (chain
-list of run r20). Release 1.0 has 794 to 795 flops on chains 0 to 14 and 11,991 in all.
+34 scan flops to chains 0 to 14, two or three to each, so that those chains still differ by one flop at most (the
+ECO's chain list of run r25, whose scan flush passed through all 16 chains). Release 1.0 has 794 to 795 flops on chains 0 to 14 and 11,991 in all.
 
 ================  ============  ==========  ==============  =====================================
 Chains            Clock         Flops       Shift time      Ports
@@ -317,8 +360,8 @@ Chains            Clock         Flops       Shift time      Ports
 The chains hold 12,025 flops in all.
 
 Every scan flop passes its data on inverted, so a value shifted through a chain of n flops leaves it inverted n
-times. ``make views`` hands over the chain list with the netlist (for release 1.1 the ECO's list), which gives each chain's ports, domain,
-length and flop order for pattern generation.
+times. ``make views`` hands over the chain list with the netlist (for release 1.1 the ECO's list), which gives each
+chain's ports, domain, length and flop order for pattern generation.
 
 
 9 Power and IR drop
@@ -327,10 +370,12 @@ length and flop order for pattern generation.
 9.1 Power
 ---------
 
-The block takes 60.43 mW at TT on the testbench's sustained workload, at 1.125 GHz with both ports moving one group
-per cycle (sign-off power check on release 1.0's final layout, run r17; 10.06 mW of it in the clock network,
-25.47 mW in the SRAMs). This is an estimate, because the SRAMs' power comes from their typical-only views. The 64 copies therefore
-take about 3.9 W.
+Release 1.1 takes 59.56 mW at TT on the patched testbench's sustained workload, at 1.125 GHz with both ports moving
+one group per cycle (sign-off power check of ``pongola_kvc_eco1`` in run r25; 10.02 mW of it in the clock network,
+25.45 mW in the SRAMs). Release 1.0 takes 60.43 mW on its own testbench's workload (run r25's sign-off of
+``pongola_kvc``, equal to run r17's; 10.06 mW in the clock network, 25.47 mW in the SRAMs). The two workloads are not
+the same stimulus, so the difference is not a saving of the ECO. These are estimates, because the SRAMs' power comes
+from their typical-only views. The 64 copies therefore take about 3.9 W.
 
 9.2 IR drop
 -----------
@@ -340,18 +385,21 @@ models the bumps as feed points every 50 um along each M9 strap, 52 on each net.
 feed points that do not lie on the block's M9 straps, changes the block's drop and needs a new analysis.
 
 The static drops of the chip and of the block add, and the chip's budget is 3% of the supply on each rail. The block's
-share is its drop from the M9 feed points to every cell and macro. The figures of release 1.0's sign-off run (run
-r17) are listed below, at the sustained workload's power and the 0.7 V supply of TT.
+share is its drop from the M9 feed points to every cell and macro. The figures of run r25's sign-off runs are listed
+below, at each workload's power and the 0.7 V supply of TT.
 
-=======  ===============  ===================  =====================================
-Rail     Block drop       Share of 3%          Left to the chip, bumps to M9
-=======  ===============  ===================  =====================================
-VDD      11.5 mV (1.64%)  55%                  9.5 mV (1.36%)
-VSS      13.1 mV (1.87%)  62%                  7.9 mV (1.13%)
-=======  ===============  ===================  =====================================
+=======  ===========  ===============  ===================  =====================================
+Rail     Release      Block drop       Share of 3%          Left to the chip, bumps to M9
+=======  ===========  ===============  ===================  =====================================
+VDD      1.1          11.4 mV (1.63%)  54%                  9.6 mV (1.37%)
+VSS      1.1          13.0 mV (1.85%)  62%                  8.0 mV (1.15%)
+VDD      1.0          11.5 mV (1.64%)  55%                  9.5 mV (1.36%)
+VSS      1.0          13.1 mV (1.87%)  62%                  7.9 mV (1.13%)
+=======  ===========  ===============  ===================  =====================================
 
-These drops are estimates, because they rest on the SRAMs' typical-only power. The block draws about 86 mA on each
-rail, so the chip has about 92 mOhm for the bump, the package and its own grid on the worse rail.
+These drops are estimates, because they rest on the SRAMs' typical-only power. The block draws about 85 mA on each
+rail in release 1.1 and 86 mA in release 1.0, so the chip has about 94 mOhm and 92 mOhm for the bump, the package and
+its own grid on the worse rail.
 
 The block's figure assumes ideal feed points, so all of the bump and package resistance comes out of the chip's
 share, and a chip with 64 copies feeds them all through one package. The block keeps a share of under 2% on each

@@ -23,3 +23,4 @@ r20,2026-12-23,6f9270a,make eco1 on r17's database; signoff run on level pongola
 r21,2026-12-23,df36032,make eco1 on r17's database; signoff run on level pongola_kvc_eco1 --record,+3.1,n/a,-4.9 (FF),n/a,0 router (2899/228/143/11/5/5/0; 27 min),58115 (synth),ECO 1 third layout: SIGNOFF FAIL 25 pass; failed slack (hold 19 endpoints) electrical (34 slew; 27 port buffers) clocks (73 ps TT) goals (1460 nets rerouted vs 1094); own checks 6/6; 59.56 mW; IR 1.85%
 r22,2026-12-23,6c82500,make eco1 on r17's database; signoff run on level pongola_kvc_eco1,-1.3,-1.3,+6.4,n/a,0 router (3253/199/154/7/1/1/0; 33 min),58115 (synth),ECO 1 fourth layout: 26 pass; slack open (setup -1.3 ps dma_rsp_ready; port net 12.95 fF vs 10.21); clocks/electrical/goals failed only on stale pending rows (all items pass); own checks 6/6; 715 cells added; 259 removed; 0 moved; 1496 nets rerouted
 r23,2026-12-23,a76eb70,make eco1 on r17's database (keep-out beside input port nets); signoff run on level pongola_kvc_eco1 at 3a77385,+3.6,0,+6.4,n/a,0 router (3344/212/168/5/3/3/0; 30 min),58115 (synth),ECO 1 fifth layout: SIGNOFF PASS 30 pass (N/A antenna/rebuilt/levels/faults); own checks 6/6; dma_rsp_ready +4.0 ps (port net 7.76 fF); 715 added; 259 removed; 0 moved; 1523 nets rerouted; 59.56 mW; IR 1.85%
+r25,2026-12-23,e8df500,make signoff NUM_CORES=8 from a fresh clone with an empty build (release 1.0 to GDS; ECO 1 layout; signoff on both levels),+3.6,0,+5.6,0,0 router (release 18974/1587/582/9/0 and 613/55/54/2/2/0; ECO 3344/212/168/5/3/3/0),57391 (synth),SIGNOFF PASS pongola_kvc 29 pass and pongola_kvc_eco1 30 pass; own checks 9/9 and 6/6; 3 h 02 min wall clock; 36.65 GB peak; release 1.1 setup +3.6 hold +6.4; 59.56 mW; IR 1.85%; figures equal to r17 and r23; wns and hold columns are the worst of both levels

@@ -5,7 +5,7 @@ r23: fifth layout of ECO 1, with a keep-out beside the input port nets
 Run r23 is ``make eco1 NUM_CORES=8`` at commit a76eb70 on release 1.0's final database from run r17 (build/pongola_kvc
 linked to r17's build), judged by ``signoff run signoff/pongola_kvc_eco1.toml -j 8`` in a folder of its own
 (``signoff_run.txt``, run at commit 3a77385, whose only change is the removal of the slack row from signoff/pending)
-and by ``make eco1-checks``. It was not run from a clean checkout; run r24 is.
+and by ``make eco1-checks``. It was not run from a clean checkout; run r25 is.
 
 The change against run r22
 ==========================
@@ -64,5 +64,5 @@ list). The new registers are clocked within 0.3 ps of the latest released regist
 What is left
 ============
 
-Release 1.1 is signed off only by run r24, ``make signoff`` from a clean checkout. No picture was drawn of this run;
-run r24's record has them.
+Release 1.1 is signed off only by run r25, ``make signoff`` from a clean checkout. No picture was drawn of this run;
+run r25's record has them.

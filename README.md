@@ -10,14 +10,19 @@ doc/specification.rst, its ports and registers in doc/interface.rst, its integra
 findings against the plan in doc/design_review.rst. Release 1.1 is release 1.0's layout with ECO 1, which adds the
 READ_HOLDS counter (0x418) and raises the ID version to 2 (section 7).
 
-![Routed layout of run r15](runs/r15-make-signoff/layout_small.png)
+![Routed layout of release 1.1, run r25](runs/r25-make-signoff/layout_small.png)
 
-Release 1.0 is signed off. Run r15, one `make signoff` from an empty build folder in a fresh clone at commit 897c57a,
-rebuilt every stage from the frozen RTL (section 5) to GDS, the ECO on the routed database included, in 2 h 34 min
-at 8 threads, and ended SIGNOFF PASS: 29 checks passed, the lock comparison among them, with frozen, antenna,
-rebuilt, levels and faults not applicable; the project's own checks passed 9 of 9 (runs/r15-make-signoff/record.rst).
-Setup is +4.4 ps and hold +5.6 ps at their worst over both modes and all corners. `signoff run --release` on that
-database passed too, and release 1.0 is made at that commit (section 6).
+Release 1.1 is signed off. Run r25, one `make signoff` from an empty build folder in a fresh clone at commit e8df500,
+rebuilt release 1.0 from the frozen RTL (section 5) to GDS, made ECO 1 on its final database, and signed off both
+levels in 3 h 02 min at 8 threads (runs/r25-make-signoff/record.rst):
+
+    SIGNOFF PASS pongola_kvc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS pongola_kvc_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The project's own checks passed 9 of 9 on release 1.0's database and 6 of 6 on release 1.1's. Release 1.1's setup is
++3.6 ps and its hold +6.4 ps at their worst over both modes and all corners. Commit e8df500 differs from 3a77385, the
+commit that ended ECO 1's work, only in a run record and a report script, so every input of `make signoff` is that of
+3a77385. Release 1.0 (commit 897c57a, run r15) is described in section 6, release 1.1 in section 7.
 
 ## 1 Targets
 
@@ -161,8 +166,8 @@ and is listed with it here.
 
 ## 6 Release 1.0
 
-Release 1.0 is made at commit 897c57a, whose design and flow inputs every later commit leaves unchanged (they add
-records and documents). Its sign-off run is run r15, `make signoff` from an empty build at that commit, which ended
+Release 1.0 is made at commit 897c57a. Later commits add ECO 1, records and documents, and leave release 1.0's build
+unchanged (run r25 rebuilt it with the same routing counts and slack tables). Its sign-off run is run r15, `make signoff` from an empty build at that commit, which ended
 SIGNOFF PASS with the project's own checks passing 9 of 9, and `signoff run signoff/pongola_kvc.toml --release` on
 r15's database ended SIGNOFF PASS, 29 checks passed (runs/r15-make-signoff/record.rst, signoff_release_run.txt). The
 views are those that `make views` builds from r15's final database (3 min 23 s there); no view is committed.
@@ -171,6 +176,10 @@ Run r17 rebuilt release 1.0 from an empty build on a new machine in 2 h 11 min w
 its sign-off run, in a folder of its own, ended SIGNOFF PASS with 29 checks (runs/r17-release-rebuild/record.rst). Its
 record gives the setup and hold slack of each mode and corner, the five worst paths, the slack at each interface, the
 placed cells with the macros outlined.
+
+Run r25, `make signoff` from an empty build for release 1.1 (section 7), built release 1.0 again on its way, with the
+same routing counts and the same slack tables as r17, and signed off `pongola_kvc` with SIGNOFF PASS, 29 checks, and
+the own checks 9 of 9 (runs/r25-make-signoff/record.rst, signoff_run_release.txt).
 
 ## 7 Release 1.1 (ECO 1)
 
@@ -181,26 +190,30 @@ builds the layout. The sign-off level is `pongola_kvc_eco1` (signoff/pongola_kvc
 limits, a frozen table from release 1.0's final database and the ECO's own goals. The layout has no spare cells, so
 the ECO adds cells on the sites of fillers and decaps beside their logic, and no released cell moves.
 
-Release 1.1 is not signed off. Four layouts of the ECO were made and judged on release 1.0's database as run r17
-rebuilt it (runs r19 to r22), each fixing what the one before failed. Run r22 (commit 6c82500) passed 26 checks,
-equiv, rtl, frozen, bench, mutants, gatesim, drc, lvs, routing and ir among them, and its clocks, electrical and
-goals items all passed (those checks failed only on rows that signoff/pending still held from run r21, now removed).
-One check is open: slack, with setup -1.3 ps at SS on release 1.0's worst path from `dma_rsp_ready`, whose port net
-gained 2.7 fF from new wires beside it (runs/r22-eco1/record.rst, signoff/pending). The project's own checks passed
-6 of 6 on its database. `make signoff` from a clean checkout has not yet been run for release 1.1, and no view of it
-is made.
+Five layouts of the ECO were made and judged on release 1.0's database as run r17 rebuilt it (runs r19 to r23), each
+fixing what the one before failed; run r22 lost 5.7 ps on `dma_rsp_ready` to a rerouted net on the next track of its
+port net, and from run r23 on the ECO's detailed route keeps the tracks beside every input port net free
+(eco/eco1_keepout.tcl; doc/design_review.rst, finding E9). Release 1.1 is made at commit 3a77385 (the inputs of
+`make signoff` have not changed since) and signed off by run r25, `make signoff` from an empty build folder in a fresh
+clone at e8df500, which ended SIGNOFF PASS on both levels with the project's own checks passing
+(runs/r25-make-signoff/record.rst). `make views` builds release 1.1's views from the ECO's database (section 3).
 
-| ECO 1 target                         | Limit                  | Run r22                                     |
+Open at release 1.1: the keep-out leaves out clock inputs and M2 and M3, and the `apb_clk` registers are clocked
+6.3 ps later than in release 1.0 (finding E10; no check fails). The drc check judges a drawn share of the die's
+windows; under ten seeds on release 1.0's database it drew 367 of the 560 windows, and the 130 windows over the
+macros, which hold no cell, were never drawn (runs/r17-release-rebuild/record.rst), so the whole die is not checked.
+
+| ECO 1 target                         | Limit                  | Run r25                                     |
 |--------------------------------------|------------------------|---------------------------------------------|
 | Released cells moved                 | 0                      | 0                                           |
 | Cells removed                        | the replaced ones      | 259 (825 fillers besides, not counted)      |
 | Cells added                          | planned, 715           | 715 (513 logic, 34 flops, 168 scan cells)   |
-| Nets routed again                    | planned, 1,525         | 1,496                                       |
-| Equivalence, RTL, LVS, DRC           | pass                   | pass                                        |
-| Setup at sign-off, worst of all      | >= 0                   | -1.3 ps (func SS, dma_rsp_ready), open      |
-| Hold at sign-off, worst of all       | >= 0                   | +6.4 ps (func and shift FF)                 |
+| Nets routed again                    | planned, 1,525         | 1,523                                       |
+| Equivalence, RTL, LVS                | pass                   | pass                                        |
+| DRC                                  | pass                   | pass, on the check's drawn windows          |
+| Setup at sign-off, worst of all      | >= 0                   | +3.6 ps (func SS/TT/FF +3.6/+86.0/+121.7)   |
+| Hold at sign-off, worst of all       | >= 0                   | +6.4 ps (func SS/TT/FF +21.6/+13.9/+6.4)    |
 | Clock-pin slew at TT, slew and load  | within limits          | pass                                        |
-| Core insertion delay at SS           | <= 350 ps              | 325.5 ps (own check)                        |
-| Static IR drop per rail              | <= 3%                  | 1.85% (VSS)                                 |
+| Core insertion delay at SS           | <= 350 ps              | 325.8 ps (own check)                        |
+| Static IR drop per rail              | <= 3%                  | 1.63% VDD, 1.85% VSS at 59.56 mW            |
 | Scan chains 0 to 14 balanced         | within 1 flop          | 796 to 797 flops (own scan flush passes)    |
-
