@@ -24,4 +24,4 @@ r21,2026-12-23,df36032,make eco1 on r17's database; signoff run on level pongola
 r22,2026-12-23,6c82500,make eco1 on r17's database; signoff run on level pongola_kvc_eco1,-1.3,-1.3,+6.4,n/a,0 router (3253/199/154/7/1/1/0; 33 min),58115 (synth),ECO 1 fourth layout: 26 pass; slack open (setup -1.3 ps dma_rsp_ready; port net 12.95 fF vs 10.21); clocks/electrical/goals failed only on stale pending rows (all items pass); own checks 6/6; 715 cells added; 259 removed; 0 moved; 1496 nets rerouted
 r23,2026-12-23,a76eb70,make eco1 on r17's database (keep-out beside input port nets); signoff run on level pongola_kvc_eco1 at 3a77385,+3.6,0,+6.4,n/a,0 router (3344/212/168/5/3/3/0; 30 min),58115 (synth),ECO 1 fifth layout: SIGNOFF PASS 30 pass (N/A antenna/rebuilt/levels/faults); own checks 6/6; dma_rsp_ready +4.0 ps (port net 7.76 fF); 715 added; 259 removed; 0 moved; 1523 nets rerouted; 59.56 mW; IR 1.85%
 r25,2026-12-23,e8df500,make signoff NUM_CORES=8 from a fresh clone with an empty build (release 1.0 to GDS; ECO 1 layout; signoff on both levels),+3.6,0,+5.6,0,0 router (release 18974/1587/582/9/0 and 613/55/54/2/2/0; ECO 3344/212/168/5/3/3/0),57391 (synth),SIGNOFF PASS pongola_kvc 29 pass and pongola_kvc_eco1 30 pass; own checks 9/9 and 6/6; 3 h 02 min wall clock; 36.65 GB peak; release 1.1 setup +3.6 hold +6.4; 59.56 mW; IR 1.85%; figures equal to r17 and r23; wns and hold columns are the worst of both levels
-r26,2026-12-23,a792ea3,signoff run signoff/pongola_kvc_eco1.toml --only drc --seed 1..8 -j 3 on r25's ECO database (four at a time),n/a,n/a,n/a,n/a,0 judged markers in 8 seeds,n/a,drc windows of release 1.1: 363 of 560 covered with r25's draw; 197 never drawn (150 with no logic cell over the macros; 37 with 1 to 121 cells; 10 with 122 or more); 15 to 17 min a seed
+r26,2026-12-23,a792ea3,signoff run signoff/pongola_kvc_eco1.toml --only drc --seed 1..12 on r25's ECO database (four at a time; -j 3 then -j 2),n/a,n/a,n/a,n/a,0 judged markers in 12 seeds,n/a,drc windows of release 1.1: 383 of 560 covered with r25's draw; 177 never drawn (141 with no logic cell over the macros; 29 with 1 to 121 cells; 7 with 122 or more); last seeds add 4 new windows each

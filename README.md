@@ -201,8 +201,8 @@ clone at e8df500, which ended SIGNOFF PASS on both levels with the project's own
 Open at release 1.1: the keep-out leaves out clock inputs and M2 and M3, and the `apb_clk` registers are clocked
 6.3 ps later than in release 1.0 (finding E10; no check fails). The drc check judges a drawn share of the die's
 windows; under ten seeds on release 1.0's database it drew 367 of the 560 windows (runs/r17-release-rebuild/record.rst),
-and under nine on release 1.1's 363 (run r26, runs/r26-drc-seeds-eco1/record.rst), all clean. On release 1.1, 197
-windows were never drawn, 150 of them over the macros with no logic cell, so the whole die is not checked. The patched testbench does not test READ_HOLDS at its
+and under thirteen draws on release 1.1's 383 (run r26, runs/r26-drc-seeds-eco1/record.rst), all clean. On release
+1.1, 177 windows were never drawn, 141 of them over the macros with no logic cell, so the whole die is not checked. The patched testbench does not test READ_HOLDS at its
 saturation value: a write only clears the counter, so it reaches 0xFFFFFFFF only after 2^32 held cycles, and the bench
 does not preload it (eco/tb.patch says so at the read-hold tests); the longest count tested passes 2^13.
 
