@@ -262,7 +262,7 @@ ci:
 	$(MAKE) --no-print-directory ci-layout NUM_CORES=$(CI_FLOW_CORES); \
 	wait $$function_job; \
 	echo; \
-	echo "==== RTL checks: signoff --only lock,design,bench,coverage,mutants, and ECO 1 --only lock,design,bench"; \
+	echo "==== RTL checks: signoff --only lock,design,bench,coverage,mutants, ECO 1 --only lock,design,bench, counter saturation"; \
 	cat $(CI_BUILD)/function.log; \
 	echo; \
 	echo "==== CI parts (seconds)"; \
@@ -284,6 +284,8 @@ ci-function:
 	@mkdir -p $(CI_BUILD)
 	@$(call ci_part,signoff-function,$(CI_FUNCTION))
 	@$(call ci_part,signoff-eco1,$(CI_ECO1))
+	@$(call ci_part,counter-saturation,$(MAKE) --no-print-directory counter-saturation)
+	@$(call ci_part,counter-saturation-test,$(MAKE) --no-print-directory counter-saturation-test)
 
 # The checks of the placed block run side by side, each into its own log.
 # Without a placed block none of them can run, and each is listed as failed.
@@ -438,6 +440,49 @@ dft-checks:
 	    $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
+
+# ============================================================================
+# Counter saturation
+# ============================================================================
+# The register file of release 1.1 alone, in a unit bench that holds all five
+# counter events (tests/unit/counter_saturation.cpp). The top-level bench
+# cannot reach 0xFFFFFFFF: it may not preload a counter, and a count from 0
+# takes 2^32 cycles. The preload run sets the counters below each carry and
+# below saturation; the full run counts from the reset, in about 17 minutes.
+# The test run must see the preload run fail on a register file whose
+# counters wrap (tests/cases/counter_wrap.sed).
+SATURATION := build/checks/counter_saturation
+
+.PHONY: counter-saturation counter-saturation-full counter-saturation-test
+
+# saturation_bench folder, sed script or empty, Verilator options: the patched
+# register file, changed by the script if one is given, built with the unit
+# bench. The preload needs public access to the counters, which makes a cycle
+# about four times slower, so the full run is built without it.
+define saturation_bench
+	rm -rf $(1) && mkdir -p $(1)/src && \
+	cp -r rtl $(1)/src/ && patch -s -p1 -d $(1)/src < eco/rtl.patch && \
+	$(if $(2),cp $(1)/src/rtl/kvc_register_file.sv $(1)/patched.sv && \
+	    sed -i -f $(2) $(1)/src/rtl/kvc_register_file.sv && \
+	    ! cmp -s $(1)/patched.sv $(1)/src/rtl/kvc_register_file.sv &&,) \
+	verilator --cc --exe --build -O3 $(3) --top-module kvc_register_file -Wno-fatal \
+	    -CFLAGS -O2 -Mdir $(1)/obj $(1)/src/rtl/kvc_pkg.sv $(1)/src/rtl/kvc_register_file.sv \
+	    $(CURDIR)/tests/unit/counter_saturation.cpp -o counter_saturation > $(1)/build.log 2>&1 || \
+	    { tail -20 $(1)/build.log; false; }
+endef
+
+counter-saturation:
+	@$(call saturation_bench,$(SATURATION)/preload,,--public-flat-rw)
+	$(SATURATION)/preload/obj/counter_saturation +mode=preload | tee $(SATURATION)/preload/run.log
+
+counter-saturation-full:
+	@$(call saturation_bench,$(SATURATION)/full,)
+	$(SATURATION)/full/obj/counter_saturation +mode=full | tee $(SATURATION)/full/run.log
+
+counter-saturation-test:
+	@$(call saturation_bench,$(SATURATION)/wrap,tests/cases/counter_wrap.sed,--public-flat-rw)
+	@$(EXPECT_FAILURE); \
+	expect_failure "read 0x[0-9A-F]*, expected 0xFFFFFFFF" $(SATURATION)/wrap/obj/counter_saturation +mode=preload
 
 # ============================================================================
 # Sign-off

@@ -26,3 +26,4 @@ r23,2026-12-23,a76eb70,make eco1 on r17's database (keep-out beside input port n
 r25,2026-12-23,e8df500,make signoff NUM_CORES=8 from a fresh clone with an empty build (release 1.0 to GDS; ECO 1 layout; signoff on both levels),+3.6,0,+5.6,0,0 router (release 18974/1587/582/9/0 and 613/55/54/2/2/0; ECO 3344/212/168/5/3/3/0),57391 (synth),SIGNOFF PASS pongola_kvc 29 pass and pongola_kvc_eco1 30 pass; own checks 9/9 and 6/6; 3 h 02 min wall clock; 36.65 GB peak; release 1.1 setup +3.6 hold +6.4; 59.56 mW; IR 1.85%; figures equal to r17 and r23; wns and hold columns are the worst of both levels
 r26,2026-12-23,a792ea3,signoff run signoff/pongola_kvc_eco1.toml --only drc --seed 1..12 on r25's ECO database (four at a time; -j 3 then -j 2),n/a,n/a,n/a,n/a,0 judged markers in 12 seeds,n/a,drc windows of release 1.1: 383 of 560 covered with r25's draw; 177 never drawn (141 with no logic cell over the macros; 29 with 1 to 121 cells; 7 with 122 or more); last seeds add 4 new windows each
 r27,2026-12-23,4aad539,make ci in a fresh clone with an empty build (beside four drc seeds of r26),n/a,n/a,n/a,n/a,n/a,n/a,CI 7 passed 0 failed in 901 s (signoff-function 388 s; signoff-eco1 388 s; place 813 s); under the 20-minute aim
+r28,2026-12-23,86ed530,make counter-saturation / counter-saturation-full / counter-saturation-test (unit bench of release 1.1's register file in Verilator),n/a,n/a,n/a,n/a,n/a,n/a,all five counters saturate at 0xFFFFFFFF: preload run 2464 cycles 0 errors; full count 4294969494 cycles in 1063 s 0 errors; a wrapping register file fails both (32 errors each)

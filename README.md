@@ -76,7 +76,7 @@ The flow needs the tools installed on the build machine and nothing from outside
 | `signoff`                     | the sign-off checks, an installed command that the project needs    |
 | OpenROAD-flow-scripts         | synthesis to GDS, in `$FLOW_HOME` (default /opt/orfs/flow)            |
 | OpenROAD, Yosys, KLayout      | the flow's tools and the project's layout scripts                    |
-| Verilator, Icarus Verilog     | the scan shift and reset simulations of the netlist                 |
+| Verilator, Icarus Verilog     | the scan shift and reset simulations of the netlist, and the counter saturation unit bench |
 | rumur (Debian package)        | the Murphi model checks of `make model`                              |
 | xvfb (Debian package)         | `xvfb-run` for the layout pictures of scripts/layout_picture.tcl     |
 
@@ -128,7 +128,24 @@ make ci
 It runs `signoff run signoff/pongola_kvc.toml --only lock,design,bench,coverage,mutants`, then `signoff run
 signoff/pongola_kvc_eco1.toml --only lock,design,bench` on the patched sources, beside the flow through global
 placement, then the constraint, macro and supply checks of the placed block, `signoff run --early` on it, the
-floorplan check, and the layout scripts on their bad inputs. Its last line gives the parts passed and failed.
+floorplan check, and the layout scripts on their bad inputs. Beside the sign-off runs it builds and runs the counter
+saturation unit bench and its bad input. Its last line gives the parts passed and failed.
+
+The status counters saturate at 0xFFFFFFFF, which the top-level bench cannot reach: signoff's bench may not reach
+inside the design to preload a counter, and a write only clears one, so a count from 0 takes 2^32 held cycles. A unit
+bench of release 1.1's register file (tests/unit/counter_saturation.cpp, built by Verilator from rtl/ with
+eco/rtl.patch applied) holds all five counter events and reads the counters through the register file's access port,
+comparing each read with a cycle model of the interface: the event registered once on its way, the count stopping at
+0xFFFFFFFF, any write clearing and losing the event that meets it, a read not clearing, the core reset clearing all.
+
+```
+make counter-saturation        # counters preloaded below 2^8, 2^16, 2^24, 2^31 and 2^32 - 1 (seconds; in CI)
+make counter-saturation-full   # no preload: 2^32 + 2,000 held cycles from the reset (about 17 minutes)
+make counter-saturation-test   # the preload run must fail on counters that wrap (tests/cases/counter_wrap.sed)
+```
+
+The bench runs on the RTL only: the netlist is flat, so the register file cannot be simulated alone at gate level, and
+the four counters of release 1.0 are the same generate loop with one instance fewer.
 
 The sign-off itself is the installed `signoff` command: `make signoff` runs it on the final database with the
 project's own checks. It builds release 1.0, then the ECO's layout alone (its detailed route takes up to 36 GB of this
@@ -202,9 +219,11 @@ Open at release 1.1: the keep-out leaves out clock inputs and M2 and M3, and the
 6.3 ps later than in release 1.0 (finding E10; no check fails). The drc check judges a drawn share of the die's
 windows; under ten seeds on release 1.0's database it drew 367 of the 560 windows (runs/r17-release-rebuild/record.rst),
 and under thirteen draws on release 1.1's 383 (run r26, runs/r26-drc-seeds-eco1/record.rst), all clean. On release
-1.1, 177 windows were never drawn, 141 of them over the macros with no logic cell, so the whole die is not checked. The patched testbench does not test READ_HOLDS at its
+1.1, 177 windows were never drawn, 141 of them over the macros with no logic cell, so the whole die is not checked. The patched top-level testbench does not test READ_HOLDS at its
 saturation value: a write only clears the counter, so it reaches 0xFFFFFFFF only after 2^32 held cycles, and the bench
-does not preload it (eco/tb.patch says so at the read-hold tests); the longest count tested passes 2^13.
+may not preload it (eco/tb.patch says so at the read-hold tests); its longest count passes 2^13. The unit bench of the
+register file (section 4) tests saturation of all five counters at RTL, preloaded and by a full count of 2^32 + 2,000
+held cycles (run r28, runs/r28-counter-saturation/record.rst); no gate-level run reaches saturation.
 
 | ECO 1 target                         | Limit                  | Run r25                                     |
 |--------------------------------------|------------------------|---------------------------------------------|
