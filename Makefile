@@ -605,6 +605,53 @@ views: $(VIEWS_BUILD)
 	@ls -l $(VIEWS)
 
 # ============================================================================
+# The platform's DRC deck over every window
+# ============================================================================
+# The drc check of signoff judges a draw of 112 of the die's 560 windows of
+# 10 um a run, and its draws seldom reach the windows over the macros. This
+# runs the platform's deck, as it lies, on a clip of every window
+# (scripts/drc_tiles.py): the window with a 1 um margin, whole cells, and tap
+# cells 31 um out for the latch-up rule. Markers outside their window are
+# dropped; those of rules that the sign-off runs leave unjudged (named in their
+# drc/violations.txt) are counted; any other fails. The deck runs on one
+# KLayout process a window, DRC_JOBS at a time (about 45 s each).
+DRC_DECK     := $(FLOW_HOME)/platforms/asap7/drc/asap7.lydrc
+DRC_JOBS     ?= 13
+PYTHON_EXE   ?= python3
+ifeq ($(RELEASE),1.0)
+DRC_GDS      ?= $(LAYOUT)/6_final.gds
+DRC_UNJUDGED ?= $(wildcard build/signoff/pongola_kvc/drc/violations.txt build/signoff/drc_seed*/drc/violations.txt)
+else
+DRC_GDS      ?= $(ECO1_LAYOUT)/6_final.gds
+DRC_UNJUDGED ?= $(wildcard build/signoff/pongola_kvc_eco1/drc/violations.txt build/signoff/drc_eco1_seed*/drc/violations.txt)
+endif
+DRC_TILES    ?= build/checks/drc_tiles_$(RELEASE)
+
+.PHONY: drc-tiles drc-tiles-test
+
+# drc_tiles gds, folder, clip options: clips, the deck on each, the judgement
+define drc_tiles
+	rm -rf $(2)
+	$(PYTHON_EXE) scripts/drc_tiles.py clip --gds $(1) --folder $(2) $(3)
+	cd $(2) && ls *.gds | sed 's/\.gds$$//' | \
+	    xargs -P $(DRC_JOBS) -I{} sh -c 'klayout -b -rd in_gds={}.gds -rd report_file=$$PWD/{}.lyrdb -r $(DRC_DECK) > {}.log 2>&1' \
+	    || echo "some runs of the deck failed; the judgement lists their windows"
+	$(PYTHON_EXE) scripts/drc_tiles.py judge --folder $(2) --unjudged $(DRC_UNJUDGED) --report $(2)/report.txt
+endef
+
+drc-tiles:
+	$(call drc_tiles,$(DRC_GDS),$(DRC_TILES),$(DRC_CLIP))
+
+# A copy of the GDS with a 10 nm wide M2 bar in window c05 r05, over a macro,
+# must fail on M2.W.1
+drc-tiles-test:
+	@mkdir -p $(DRC_TILES)_case
+	$(PYTHON_EXE) tests/cases/drc_narrow_m2.py $(DRC_GDS) $(DRC_TILES)_case/narrow_m2.gds
+	@$(EXPECT_FAILURE); \
+	expect_failure "judged marker c05_r05 M2.W.1" $(MAKE) --no-print-directory drc-tiles \
+	    DRC_GDS=$(DRC_TILES)_case/narrow_m2.gds DRC_TILES=$(DRC_TILES)_case/tiles DRC_CLIP="--windows c05_r05"
+
+# ============================================================================
 # Model checks
 # ============================================================================
 # The Murphi models run outside CI. They need rumur (Debian package rumur).

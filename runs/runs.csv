@@ -27,3 +27,4 @@ r25,2026-12-23,e8df500,make signoff NUM_CORES=8 from a fresh clone with an empty
 r26,2026-12-23,a792ea3,signoff run signoff/pongola_kvc_eco1.toml --only drc --seed 1..12 on r25's ECO database (four at a time; -j 3 then -j 2),n/a,n/a,n/a,n/a,0 judged markers in 12 seeds,n/a,drc windows of release 1.1: 383 of 560 covered with r25's draw; 177 never drawn (141 with no logic cell over the macros; 29 with 1 to 121 cells; 7 with 122 or more); last seeds add 4 new windows each
 r27,2026-12-23,4aad539,make ci in a fresh clone with an empty build (beside four drc seeds of r26),n/a,n/a,n/a,n/a,n/a,n/a,CI 7 passed 0 failed in 901 s (signoff-function 388 s; signoff-eco1 388 s; place 813 s); under the 20-minute aim
 r28,2026-12-23,86ed530,make counter-saturation / counter-saturation-full / counter-saturation-test (unit bench of release 1.1's register file in Verilator),n/a,n/a,n/a,n/a,n/a,n/a,all five counters saturate at 0xFFFFFFFF: preload run 2464 cycles 0 errors; full count 4294969494 cycles in 1063 s 0 errors; a wrapping register file fails both (32 errors each)
+r29,2026-12-23,2b2cee2,signoff --only drc --seed 13..15 on r25's ECO database; make drc-tiles on r25's GDS of release 1.1 and of release 1.0 (DRC_JOBS 13); make drc-tiles-test,n/a,n/a,n/a,n/a,0 judged markers (seeds) and 0 of judged rules (all 560 windows of each release),n/a,seeds 13-15 add 3/6/2 windows: 394 of 560 drawn by 16 draws; platform deck on a clip of every window: release 1.1 218464 markers and release 1.0 217289 all in the 17 rules the sign-off runs leave unjudged; 10 nm M2 bar over a macro fails on M2.W.1

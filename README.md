@@ -19,7 +19,9 @@ levels in 3 h 02 min at 8 threads (runs/r25-make-signoff/record.rst):
     SIGNOFF PASS pongola_kvc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS pongola_kvc_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
-The project's own checks passed 9 of 9 on release 1.0's database and 6 of 6 on release 1.1's. Release 1.1's setup is
+The project's own checks passed 9 of 9 on release 1.0's database and 6 of 6 on release 1.1's. The drc check judges a
+draw of a fifth of the die's windows a run; the platform's deck on every window of both releases' GDS found no marker
+of a judged rule (run r29, section 4). Release 1.1's setup is
 +3.6 ps and its hold +6.4 ps at their worst over both modes and all corners. Commit e8df500 differs from 3a77385, the
 commit that ended ECO 1's work, only in a run record and a report script, so every input of `make signoff` is that of
 3a77385. Release 1.0 (commit 897c57a, run r15) is described in section 6, release 1.1 in section 7.
@@ -114,6 +116,8 @@ below.
 | `reset-sim`         | four-state Icarus simulation, no control output unknown after reset     |
 | `scan-flush`        | shift through every scan chain of the netlist, in the stitched order    |
 | `layout-checks-test`, `insertion-delay-test`, `dft-checks-test` | each check above rejects its bad input |
+| `drc-tiles`         | the platform's DRC deck on a clip of every 10 um window of the final GDS (`RELEASE=1.0` for release 1.0) |
+| `drc-tiles-test`    | `drc-tiles` rejects a GDS with a 10 nm wide M2 bar over a macro          |
 
 `make dft-checks` runs `reset-sim`, `scan-flush` and `dft-checks-test` together.
 
@@ -151,7 +155,14 @@ The sign-off itself is the installed `signoff` command: `make signoff` runs it o
 project's own checks. It builds release 1.0, then the ECO's layout alone (its detailed route takes up to 36 GB of this
 machine's 47), then signs off both levels side by side, each in a folder of its own under build/signoff. Until it reports SIGNOFF PASS, each miss stands in signoff/pending with its figure and the run
 that gave it. The own checks cover only what `signoff` does not measure (insertion delay, SLVT share, utilization,
-scan flush, four-state reset simulation and the floorplan rules). Synthesis maps the register file's counter array
+scan flush, four-state reset simulation and the floorplan rules), with one stand-in: the drc check judges a draw of a
+fifth of the die's windows a run and seldom draws those over the macros, so `make drc-tiles` runs the platform's deck
+(platforms/asap7/drc/asap7.lydrc of the flow, where it lies) on a clip of every window of 10 um: the window with a 1 um
+margin, whole cells, and the tap cells 31 um out for the latch-up rule, flattened so that each marker has its place.
+Markers outside their window are dropped, those of the rules that the sign-off runs leave unjudged (read from their
+drc/violations.txt) are counted, and any other fails. signoff/pending holds this as a 'tool:' row under a key of the
+project's own (drc-windows). It runs by hand after `make signoff`, about 30 minutes at 13 windows at a time (run r29), and is not
+part of `make signoff`. Synthesis maps the register file's counter array
 word by word (flow/hooks/synth_canonicalize.tcl), so that its registers keep their RTL names and the rtl check pairs
 them; with the array widened to two 64-bit words, as synthesis otherwise does, the check found 65 registers differing
 and 32 without a partner (run r10).
@@ -196,7 +207,9 @@ placed cells with the macros outlined.
 
 Run r25, `make signoff` from an empty build for release 1.1 (section 7), built release 1.0 again on its way, with the
 same routing counts and the same slack tables as r17, and signed off `pongola_kvc` with SIGNOFF PASS, 29 checks, and
-the own checks 9 of 9 (runs/r25-make-signoff/record.rst, signoff_run_release.txt).
+the own checks 9 of 9 (runs/r25-make-signoff/record.rst, signoff_run_release.txt). Run r29 ran the platform's DRC
+deck on a clip of every one of the 560 windows of r25's release 1.0 GDS (`make drc-tiles RELEASE=1.0`): no marker of a
+rule that the sign-off runs judge (runs/r29-drc-tiles/record.rst).
 
 ## 7 Release 1.1 (ECO 1)
 
@@ -218,8 +231,11 @@ clone at e8df500, which ended SIGNOFF PASS on both levels with the project's own
 Open at release 1.1: the keep-out leaves out clock inputs and M2 and M3, and the `apb_clk` registers are clocked
 6.3 ps later than in release 1.0 (finding E10; no check fails). The drc check judges a drawn share of the die's
 windows; under ten seeds on release 1.0's database it drew 367 of the 560 windows (runs/r17-release-rebuild/record.rst),
-and under thirteen draws on release 1.1's 383 (run r26, runs/r26-drc-seeds-eco1/record.rst), all clean. On release
-1.1, 177 windows were never drawn, 141 of them over the macros with no logic cell, so the whole die is not checked. The patched top-level testbench does not test READ_HOLDS at its
+and under sixteen draws on release 1.1's 394 (runs r26 and r29), all clean; 166 windows of release 1.1, most of them
+over the macros, were never drawn, and the last seeds added 2 to 6 windows each. The sign-off check therefore does not
+judge the whole die, which signoff/pending records as a 'tool:' row (drc-windows). Its stand-in, the platform's deck
+on a clip of every window (`make drc-tiles`, section 4), found no marker of a judged rule in any of the 560 windows of
+either release (run r29, runs/r29-drc-tiles/record.rst); it is the project's own check, not the sign-off's. The patched top-level testbench does not test READ_HOLDS at its
 saturation value: a write only clears the counter, so it reaches 0xFFFFFFFF only after 2^32 held cycles, and the bench
 may not preload it (eco/tb.patch says so at the read-hold tests); its longest count passes 2^13. The unit bench of the
 register file (section 4) tests saturation of all five counters at RTL, preloaded and by a full count of 2^32 + 2,000
