@@ -28,3 +28,5 @@ r26,2026-12-23,a792ea3,signoff run signoff/pongola_kvc_eco1.toml --only drc --se
 r27,2026-12-23,4aad539,make ci in a fresh clone with an empty build (beside four drc seeds of r26),n/a,n/a,n/a,n/a,n/a,n/a,CI 7 passed 0 failed in 901 s (signoff-function 388 s; signoff-eco1 388 s; place 813 s); under the 20-minute aim
 r28,2026-12-23,86ed530,make counter-saturation / counter-saturation-full / counter-saturation-test (unit bench of release 1.1's register file in Verilator),n/a,n/a,n/a,n/a,n/a,n/a,all five counters saturate at 0xFFFFFFFF: preload run 2464 cycles 0 errors; full count 4294969494 cycles in 1063 s 0 errors; a wrapping register file fails both (32 errors each)
 r29,2026-12-23,2b2cee2,signoff --only drc --seed 13..15 on r25's ECO database; make drc-tiles on r25's GDS of release 1.1 and of release 1.0 (DRC_JOBS 13); make drc-tiles-test,n/a,n/a,n/a,n/a,0 judged markers (seeds) and 0 of judged rules (all 560 windows of each release),n/a,seeds 13-15 add 3/6/2 windows: 394 of 560 drawn by 16 draws; platform deck on a clip of every window: release 1.1 218464 markers and release 1.0 217289 all in the 17 rules the sign-off runs leave unjudged; 10 nm M2 bar over a macro fails on M2.W.1
+r30,2026-12-23,e8df500,signoff run signoff/pongola_kvc_eco1.toml --only placement slack routing power --record -j 4 on r25's ECO database,+3.6,n/a,+6.4,n/a,n/a,n/a,runs/signoff.csv renewed for pongola_kvc_eco1 with r25's figures (it held r21's: hold -4.9 ps and setup +3.1 ps then); 4 checks passed; the other figures unchanged
+r31,2026-12-23,981ec17,make ci in a fresh clone with an empty build (beside r30),n/a,n/a,n/a,n/a,n/a,n/a,CI 9 passed 0 failed in 886 s (signoff-function 438 s; signoff-eco1 421 s; place 710 s; counter-saturation 13 s; counter-saturation-test 13 s); under the 20-minute aim

@@ -20,16 +20,16 @@ pongola_kvc_eco1,bench_cycles,8314
 pongola_kvc_eco1,bench_read_groups_per_cycle,1
 pongola_kvc_eco1,bench_read_latency_cycles,8
 pongola_kvc_eco1,bench_write_groups_per_cycle,1
-pongola_kvc_eco1,cell_area_um2,10666.3
+pongola_kvc_eco1,cell_area_um2,10673.3
 pongola_kvc_eco1,core_area_um2,50526.8
 pongola_kvc_eco1,die_area_um2,52518.3
 pongola_kvc_eco1,excepted_endpoints,300
 pongola_kvc_eco1,exceptions,10
-pongola_kvc_eco1,hold_slack_ns,-0.004917
+pongola_kvc_eco1,hold_slack_ns,0.006436
 pongola_kvc_eco1,max_delays_ns,0.889
 pongola_kvc_eco1,period_ns,0.889
-pongola_kvc_eco1,power_mw,59.563
-pongola_kvc_eco1,setup_slack_ns,0.00312
+pongola_kvc_eco1,power_mw,59.5593
+pongola_kvc_eco1,setup_slack_ns,0.003602
 pongola_kvc_eco1,synth_cells,58115
 pongola_kvc_eco1,timed_endpoints,55074
-pongola_kvc_eco1,wire_length_um,933733
+pongola_kvc_eco1,wire_length_um,934788
