@@ -66,8 +66,8 @@ Open at present:
 - Setup after placement with ideal clocks is -105.0 ps at SS against the -45 ps aimed for at that stage (run r13);
   the tree, the repair on the global routes and the ECO close it on the routed block.
 - The ECO's detailed routing goes over the whole block: 59.6 minutes at 8 threads in r14.
-- CI took 762 s in run r16 (runs/r16-ci-time/record.rst), under the 20-minute aim, on a machine other than run r12's
-  and beside another run; a CI time is not checked by CI itself.
+- CI took 886 s in run r31 (runs/runs.csv), with its nine parts, under the 20-minute aim, in a fresh clone and beside
+  another run; a CI time is not checked by CI itself.
 
 ## 2 Tools
 
