@@ -8,14 +8,27 @@ SHELL       := /bin/bash
 
 FLOW_HOME   ?= /opt/orfs/flow
 NUM_CORES   ?= 8
-DESIGN_JSON ?= design.json
 
-WORK_HOME   := $(CURDIR)/build/flow
+# The six-bank block by default. LEVEL=pongola_kvc_nb8 builds the eight-bank
+# derivative from its patched sources under build/nb8, with its own flow
+# configuration in nb8/flow (make nb8-synth and the other nb8 targets).
+LEVEL       ?= pongola_kvc
+ifeq ($(LEVEL),pongola_kvc_nb8)
+DESIGN_JSON ?= build/nb8/design.json
+FLOW_CONFIG := nb8/flow/config.mk
+LEVEL_HOME  := build/nb8
+else
+DESIGN_JSON ?= design.json
+FLOW_CONFIG := flow/config.mk
+LEVEL_HOME  := build
+endif
+
+WORK_HOME   := $(CURDIR)/$(LEVEL_HOME)/flow
 STAMPS      := $(WORK_HOME)/stamps
-RESULTS     := $(WORK_HOME)/results/asap7/pongola_kvc/base
-REPORTS     := $(WORK_HOME)/reports/asap7/pongola_kvc/base
-LOGS        := $(WORK_HOME)/logs/asap7/pongola_kvc/base
-LAYOUT      := build/pongola_kvc
+RESULTS     := $(WORK_HOME)/results/asap7/$(LEVEL)/base
+REPORTS     := $(WORK_HOME)/reports/asap7/$(LEVEL)/base
+LOGS        := $(WORK_HOME)/logs/asap7/$(LEVEL)/base
+LAYOUT      := $(LEVEL_HOME)/$(LEVEL)
 
 # The platform assigns DONT_USE_CELLS outright, so the whole list goes on the
 # command line: the platform's own entries plus DFFHQx4, which has no scan twin
@@ -23,7 +36,7 @@ DONT_USE    := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
 ORFS        := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                FLOW_HOME=$(FLOW_HOME) \
-               DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+               DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) \
                DESIGN_JSON=$(abspath $(DESIGN_JSON)) \
                WORK_HOME=$(WORK_HOME) \
                NUM_CORES=$(NUM_CORES) \
@@ -48,6 +61,13 @@ ROUTE_INPUTS     := flow/route.mk flow/hooks/pre_global_route.tcl
 ECO_INPUTS       := flow/scripts/eco.tcl flow/scripts/eco_apply.tcl
 FINISH_INPUTS    :=
 GDS_INPUTS       :=
+
+# The derivative's own files join the inputs of the stages that read them
+ifeq ($(LEVEL),pongola_kvc_nb8)
+SYNTH_INPUTS     += nb8/flow/config.mk
+FLOORPLAN_INPUTS += nb8/flow/floorplan.mk nb8/flow/scripts/macro_place.tcl
+CTS_INPUTS       += nb8/flow/cts.mk
+endif
 
 # ============================================================================
 # Stages
@@ -229,6 +249,55 @@ eco1: eco1-layout
 	@ln -f $(ECO1)/synth/1_synth.v $(ECO1_LAYOUT)/1_synth.v
 
 # ============================================================================
+# Eight-bank derivative pongola_kvc_nb8
+# ============================================================================
+# Sources are release 1.1's (rtl/ and tb/ with the ECO 1 patches), with the
+# top level renamed and set to eight banks by nb8/rtl.patch and nb8/tb.patch.
+# nb8/design.json names the copies from the project root for signoff, and
+# build/nb8/design.json, from its own folder and without the bench, is what
+# the flow reads. Each stage runs as the six-bank one does, with LEVEL set.
+NB8         := build/nb8
+NB8_JSON    := $(NB8)/design.json
+NB8_STAGES  := synth floorplan place cts route eco finish gds
+
+.PHONY: nb8-sources $(addprefix nb8-,$(NB8_STAGES))
+
+nb8-sources:
+	@rm -rf $(NB8)/rtl $(NB8)/tb && mkdir -p $(NB8)
+	@cp -r rtl tb $(NB8)/
+	@patch -s -p1 -d $(NB8) < eco/rtl.patch
+	@patch -s -p1 -d $(NB8) < eco/tb.patch
+	@mv $(NB8)/rtl/pongola_kvc.sv $(NB8)/rtl/pongola_kvc_nb8.sv
+	@patch -s -p1 -d $(NB8) < nb8/rtl.patch
+	@patch -s -p1 -d $(NB8) < nb8/tb.patch
+	@python3 -c 'import json, os; design = json.load(open("nb8/design.json")); \
+	    relative = lambda names: [os.path.relpath(name, "$(NB8)") for name in names]; \
+	    design["files"] = relative(design["files"]); design["bench"] = None; \
+	    json.dump(design, open("$(NB8_JSON).new", "w"), indent=2)'
+	@cmp -s $(NB8_JSON).new $(NB8_JSON) && rm $(NB8_JSON).new || mv $(NB8_JSON).new $(NB8_JSON)
+	@echo "nb8-sources: $(NB8)/rtl and $(NB8)/tb patched"
+
+$(addprefix nb8-,$(NB8_STAGES)): nb8-%: nb8-sources
+	$(MAKE) --no-print-directory $* LEVEL=pongola_kvc_nb8
+
+# The project's own checks on the derivative's database, the placed one
+# unless ODB names another, in a make of the derivative's level
+NB8_CHECKS      := build/checks/nb8
+NB8_OWN_CHECKS  := floorplan-check utilization slvt-share insertion-delay reset-sim scan-flush
+
+.PHONY: nb8-checks
+
+ifeq ($(LEVEL),pongola_kvc_nb8)
+nb8-checks:
+	@mkdir -p $(NB8_CHECKS)
+	@$(call own_checks,$(NB8_OWN_CHECKS),$(ODB),$(CHAINS),$(NB8_CHECKS),nb8-)
+	@[ "$$(cat $(NB8_CHECKS)/failed.txt)" = 0 ]
+else
+nb8-checks:
+	@$(MAKE) --no-print-directory nb8-checks LEVEL=pongola_kvc_nb8
+endif
+
+# ============================================================================
 # Continuous integration
 # ============================================================================
 # The RTL checks run beside the flow, each part with its own log under
@@ -323,6 +392,27 @@ CHECKS        ?= build/checks
 LAYOUT_PYTHON := openroad -no_init -no_splash -exit -python
 OPENROAD      := openroad -no_init -no_splash -exit -threads $(NUM_CORES)
 
+# The derivative's own rules and bad inputs. Its eight banks stand as two
+# facing pairs in each of two columns, in bank order, and its signals use M2
+# to M7. The spine takes all the height beyond the bank rows and is never
+# narrower than the six-bank block's 20 um. Every page is in range at eight
+# banks, so the reset simulation's refused DMA request uses beat 132.
+ifeq ($(LEVEL),pongola_kvc_nb8)
+DESIGN_TOP         := pongola_kvc_nb8
+FLOORPLAN_RULES    := --banks 8 --bank-columns 2 --spine-minimum 20 --lowest-layer M2
+RESET_SIM_RULES    := -dma_beat 132
+LEVEL_LAYOUT_CASES  = && \
+    $(LAYOUT_PYTHON) tests/cases/bank_swap.py $(LAYOUT)/3_place.odb $(CHECKS)/cases/bank_swap.odb && \
+    expect_failure "bank column 0 holds g_bank" $(LAYOUT_PYTHON) scripts/floorplan_check.py \
+        --config $(FLOW_CONFIG) $(FLOORPLAN_RULES) --odb $(CHECKS)/cases/bank_swap.odb && \
+    expect_failure "MIN_ROUTING_LAYER = M1" $(LAYOUT_PYTHON) scripts/floorplan_check.py \
+        --config tests/cases/floorplan_nb8_m1.mk $(FLOORPLAN_RULES) --odb $(LAYOUT)/3_place.odb && \
+    expect_failure "holds pongola_kvc_nb8, but flow/config.mk builds pongola_kvc" \
+        $(LAYOUT_PYTHON) scripts/floorplan_check.py --config flow/config.mk --odb $(LAYOUT)/3_place.odb
+else
+DESIGN_TOP         := pongola_kvc
+endif
+
 .PHONY: ci-place floorplan-check utilization slvt-share insertion-delay layout-checks-test insertion-delay-test
 
 # The constraints, the macros and the supplies checked on the placed block,
@@ -358,7 +448,7 @@ ci-place:
 	exit $$status
 
 floorplan-check:
-	$(LAYOUT_PYTHON) scripts/floorplan_check.py --config flow/config.mk \
+	$(LAYOUT_PYTHON) scripts/floorplan_check.py --config $(FLOW_CONFIG) $(FLOORPLAN_RULES) \
 	    --floorplan $(FLOORPLAN_ODB) --odb $(ODB)
 
 utilization:
@@ -383,7 +473,8 @@ EXPECT_FAILURE = expect_failure() { \
 
 # Each layout script must reject its bad input from tests/cases, for the
 # stated cause. The placed database, which has no clock tree yet, is the bad
-# input of the insertion delay check.
+# input of the insertion delay check. The derivative adds those of its own
+# floorplan rules.
 layout-checks-test:
 	@mkdir -p $(CHECKS)/cases
 	@$(EXPECT_FAILURE); \
@@ -395,7 +486,7 @@ layout-checks-test:
 	    -sdc constraints/func.sdc -report $(CHECKS)/cases/insertion_delay_placed.rpt -work $(CHECKS)/cases/insertion_delay && \
 	$(LAYOUT_PYTHON) tests/cases/signal_wire_m8.py $(LAYOUT)/3_place.odb $(CHECKS)/cases/signal_wire_m8.odb && \
 	expect_failure "signal net wr_valid is routed on \['M8'\]" $(LAYOUT_PYTHON) scripts/floorplan_check.py \
-	    --config flow/config.mk --odb $(CHECKS)/cases/signal_wire_m8.odb
+	    --config $(FLOW_CONFIG) --odb $(CHECKS)/cases/signal_wire_m8.odb $(LEVEL_LAYOUT_CASES)
 
 # The database in ODB with a delay chain ahead of its tree must miss the
 # limit. This tells a bad tree apart only while the database itself meets it.
@@ -415,10 +506,10 @@ insertion-delay-test:
 .PHONY: reset-sim scan-flush dft-checks-test dft-checks
 
 reset-sim:
-	tclsh scripts/reset_sim.tcl -netlist $(ODB) -work $(CHECKS)/reset_sim
+	tclsh scripts/reset_sim.tcl -netlist $(ODB) -top $(DESIGN_TOP) $(RESET_SIM_RULES) -work $(CHECKS)/reset_sim
 
 scan-flush:
-	tclsh scripts/scan_flush.tcl -netlist $(ODB) -chains $(CHAINS) -work $(CHECKS)/scan_flush
+	tclsh scripts/scan_flush.tcl -netlist $(ODB) -top $(DESIGN_TOP) -chains $(CHAINS) -work $(CHECKS)/scan_flush
 
 # A netlist that has lost its core reset must show unknown outputs, and one
 # with two chain links swapped must fail the flush
@@ -429,10 +520,10 @@ dft-checks-test:
 	echo "source scripts/gate_models.tcl; database_netlist $(ODB) $(CHECKS)/cases" | tclsh && \
 	tclsh tests/cases/reset_drop.tcl $$netlist $(CHECKS)/cases/reset_drop.v rst_n && \
 	expect_failure "wr_ready .*UNKNOWN" tclsh scripts/reset_sim.tcl -netlist $(CHECKS)/cases/reset_drop.v \
-	    -work $(CHECKS)/cases/reset_sim && \
+	    -top $(DESIGN_TOP) $(RESET_SIM_RULES) -work $(CHECKS)/cases/reset_sim && \
 	tclsh tests/cases/scan_link_swap.tcl $$netlist $(CHAINS) $(CHECKS)/cases/scan_link_swap.v 0 && \
 	expect_failure "MISMATCH chain 0" tclsh scripts/scan_flush.tcl -netlist $(CHECKS)/cases/scan_link_swap.v \
-	    -chains $(CHAINS) -work $(CHECKS)/cases/scan_flush
+	    -top $(DESIGN_TOP) -chains $(CHAINS) -work $(CHECKS)/cases/scan_flush
 
 dft-checks:
 	@status=0; \
@@ -670,13 +761,19 @@ path-classes:
 	@echo "report: $(LOGS)/path_classes_$(REPORT_STAGE).log"
 
 # Cells by unit from a hierarchical synthesis of its own
-UNITS_HOME := $(CURDIR)/build/units
+UNITS_HOME := $(CURDIR)/$(LEVEL_HOME)/units
 
 unit-cells:
-	$(MAKE) --no-print-directory synth WORK_HOME=$(UNITS_HOME) LAYOUT=build/units/layout \
+	$(MAKE) --no-print-directory synth WORK_HOME=$(UNITS_HOME) LAYOUT=$(LEVEL_HOME)/units/layout \
 	    SYNTH_HIERARCHICAL=1 SYNTH_MINIMUM_KEEP_SIZE=0
-	python3 scripts/unit_cells.py $(UNITS_HOME)/reports/asap7/pongola_kvc/base/synth_stat.txt
+	python3 scripts/unit_cells.py $(UNITS_HOME)/reports/asap7/$(LEVEL)/base/synth_stat.txt $(LEVEL)
 
 # IR feed points from the grid of the floorplan, for signoff's [power]
+ifeq ($(LEVEL),pongola_kvc_nb8)
+POWER_SOURCES := signoff/power_sources_nb8.toml
+else
+POWER_SOURCES := signoff/power_sources.toml
+endif
+
 power-sources:
-	$(LAYOUT_PYTHON) scripts/power_sources.py $(LAYOUT)/2_floorplan.odb > signoff/power_sources.toml
+	$(LAYOUT_PYTHON) scripts/power_sources.py $(LAYOUT)/2_floorplan.odb > $(POWER_SOURCES)

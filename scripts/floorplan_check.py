@@ -69,26 +69,42 @@ def natural_key(name):
 # ----------------------------------------------------------------------------
 # Flow settings
 # ----------------------------------------------------------------------------
-def read_settings(path):
+# A configuration names its own folder by this value, and its includes by
+# that variable (FLOW_DIR, NB8_FLOW_DIR)
+OWN_FOLDER = "$(abspath $(dir $(lastword $(MAKEFILE_LIST))))"
+
+
+def read_settings(path, folders=None):
     """Assignments of a flow configuration and of the files it includes"""
     settings = {}
+    folders = {} if folders is None else folders
     folder = os.path.dirname(os.path.abspath(path))
     with open(path) as config:
         for line in config:
             included = re.match(r"\s*-?include\s+(.*?)\s*$", line)
             if included:
-                for name in included.group(1).replace("$(FLOW_DIR)", folder).split():
-                    settings.update(read_settings(name))
+                names = re.sub(r"\$\((\w+)\)", lambda variable: folders.get(variable.group(1), variable.group(0)),
+                               included.group(1))
+                for name in names.split():
+                    if not os.path.exists(name):
+                        fail(f"{path} includes {name}, which does not exist")
+                        continue
+                    settings.update(read_settings(name, folders))
                 continue
             match = re.match(r"\s*(?:export\s+)?([A-Z0-9_]+)\s*[:?]?=\s*(.*?)\s*$", line)
             if match:
                 settings[match.group(1)] = match.group(2)
+                if match.group(2) == OWN_FOLDER:
+                    folders[match.group(1)] = folder
     return settings
 
 
-def check_settings(path):
+def check_settings(path, lowest_layer):
     settings = read_settings(path)
-    for name, accept in SETTINGS.items():
+    accepted = dict(SETTINGS)
+    if lowest_layer:
+        accepted["MIN_ROUTING_LAYER"] = lambda value: value == lowest_layer
+    for name, accept in accepted.items():
         if name not in settings:
             fail(f"setting {name} missing from {path}")
         elif not accept(settings[name]):
@@ -107,6 +123,15 @@ def check_settings(path):
             fail(f"setting CORE_ASPECT_RATIO = {settings['CORE_ASPECT_RATIO']} breaks the floorplan rules")
     else:
         fail(f"{path} sets neither CORE_AREA nor CORE_UTILIZATION with CORE_ASPECT_RATIO")
+    return settings
+
+
+def check_design(block, settings, path):
+    """The database is the level that the configuration builds"""
+    if "DESIGN_NAME" not in settings:
+        fail(f"setting DESIGN_NAME missing from {path}")
+    elif block.getName() != settings["DESIGN_NAME"]:
+        fail(f"the database holds {block.getName()}, but {path} builds {settings['DESIGN_NAME']}")
 
 
 # ----------------------------------------------------------------------------
@@ -160,13 +185,60 @@ def facing_gap(boxes, name, side):
     return nearest
 
 
-def check_macros(block):
+def check_bank_columns(banks, boxes, south, columns):
+    """Each column holds two banks facing across a channel in each row, and
+    the columns take the banks in order from west to east"""
+    names = [inst.getName() for inst in banks]
+    orientations = {inst.getName(): inst.getOrient() for inst in banks}
+    pairs = []
+    for name in names:
+        if orientations[name] != "MY":
+            continue
+        other, gap = facing_gap(boxes, name, "east")
+        if (other not in names or orientations[other] != "R0"
+                or abs(gap - CHANNEL_WIDTH) > POSITION_TOLERANCE):
+            fail(f"{name} has no R0 bank facing it across a {CHANNEL_WIDTH:.0f} um channel")
+            continue
+        pairs.append((name, other))
+    paired = [name for pair in pairs for name in pair]
+    for name in names:
+        if name not in paired:
+            fail(f"{name} is in no facing pair")
+
+    found = []
+    for pair in sorted(pairs, key=lambda pair: boxes[pair[0]][0]):
+        if found and abs(boxes[found[-1][0][0]][0] - boxes[pair[0]][0]) <= POSITION_TOLERANCE:
+            found[-1].append(pair)
+        else:
+            found.append([pair])
+    notes.append(f"facing pairs by bank column: {', '.join(str(len(column)) for column in found)}")
+    if len(found) != columns:
+        fail(f"the banks form {len(found)} columns of facing pairs, expected {columns}")
+        return
+
+    per_column = len(names) // columns
+    for index, column in enumerate(found):
+        members = [name for pair in column for name in pair]
+        rows = sorted("south" if pair[0] in south else "north" for pair in column)
+        if rows != ["north", "south"]:
+            fail(f"bank column {index} holds pairs in the {' and '.join(rows)} rows, expected one in each row")
+        expected = names[index * per_column:(index + 1) * per_column]
+        extra = [name for name in names if name in members and name not in expected]
+        missing = [name for name in expected if name not in members]
+        if extra or missing:
+            fail(f"bank column {index} holds {', '.join(extra) or 'no other bank'} "
+                 f"in place of {', '.join(missing) or 'none'}")
+
+
+def check_macros(block, bank_count, columns, spine_minimum):
     core_left, core_bottom, core_right, core_top = box_um(block, block.getCoreArea())
     banks = macros_of(block, "fakeram7_256x256")
     scale_tables = macros_of(block, "fakeram_256x64")
     block_tables = macros_of(block, "fakeram7_256x32")
-    if len(banks) not in BANK_COUNTS or len(scale_tables) != 1 or len(block_tables) != 1:
-        fail(f"expected 6 to 8 banks, 1 side table and 1 block table, found "
+    bank_counts = (bank_count,) if bank_count else BANK_COUNTS
+    if len(banks) not in bank_counts or len(scale_tables) != 1 or len(block_tables) != 1:
+        expected = bank_count if bank_count else "6 to 8"
+        fail(f"expected {expected} banks, 1 side table and 1 block table, found "
              f"{len(banks)}, {len(scale_tables)}, {len(block_tables)}")
         return
     macros = {inst.getName(): inst for inst in banks + scale_tables + block_tables}
@@ -194,8 +266,8 @@ def check_macros(block):
         spine = min(boxes[name][1] for name in north_banks) - max(boxes[name][3] for name in south_banks)
         notes.append(f"{len(south_banks)} banks in the south row, {len(north_banks)} in the north row, "
                      f"spine {spine:.2f} um")
-        if spine < SPINE_MINIMUM:
-            fail(f"the spine between the bank rows is {spine:.2f} um, less than {SPINE_MINIMUM:.0f} um")
+        if spine < spine_minimum:
+            fail(f"the spine between the bank rows is {spine:.2f} um, less than {spine_minimum:.0f} um")
     else:
         fail("the banks do not form a south and a north row")
 
@@ -212,6 +284,8 @@ def check_macros(block):
         facing_back = other in [bank.getName() for bank in banks] and pin_side(macros[other]) != side
         if not facing_back or abs(gap - CHANNEL_WIDTH) > POSITION_TOLERANCE:
             fail(f"{name} has its pins {gap:.2f} um from {other}, not across a {CHANNEL_WIDTH:.0f} um channel")
+    if columns:
+        check_bank_columns(banks, boxes, south, columns)
 
     # The side table flush with the south edge, the block table north of the
     # spine, both in the center column with their backs to a bank column
@@ -481,14 +555,21 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--odb", required=True, help="placed database or DEF")
 parser.add_argument("--floorplan", help="floorplan database, for the starting utilization")
 parser.add_argument("--config", required=True, help="flow configuration (config.mk)")
+parser.add_argument("--banks", type=int, help="bank count of the level (default: any of 6 to 8)")
+parser.add_argument("--bank-columns", type=int, help="bank columns, each of a facing pair in each row")
+parser.add_argument("--spine-minimum", type=float, default=SPINE_MINIMUM, help="um")
+parser.add_argument("--lowest-layer", help="the only MIN_ROUTING_LAYER accepted (default: M1 or M2)")
 arguments = parser.parse_args()
 
-check_settings(arguments.config)
+settings = check_settings(arguments.config, arguments.lowest_layer)
 if arguments.floorplan:
-    check_utilization(layout_db.load_block(arguments.floorplan))
+    floorplan = layout_db.load_block(arguments.floorplan)
+    check_design(floorplan, settings, arguments.config)
+    check_utilization(floorplan)
 placed = layout_db.load_block(arguments.odb)
+check_design(placed, settings, arguments.config)
 check_outline(placed)
-check_macros(placed)
+check_macros(placed, arguments.banks, arguments.bank_columns, arguments.spine_minimum)
 check_keepouts(placed)
 check_pins(placed)
 check_routing_layers(placed)

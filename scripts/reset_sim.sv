@@ -5,7 +5,13 @@
 
 `timescale 1ps / 1ps
 
-module reset_sim;
+`ifndef RESET_SIM_TOP
+`define RESET_SIM_TOP pongola_kvc
+`endif
+
+module reset_sim #(
+  parameter logic [7:0] DMA_BEAT = 8'd0
+);
 
   // --------------------------------------------------------------------------
   // Timing
@@ -64,7 +70,7 @@ module reset_sim;
   logic [15:0]  scan_in       = '0;
   logic [15:0]  scan_out;
 
-  pongola_kvc dut (
+  `RESET_SIM_TOP dut (
     .clk           (clk),
     .rst_n         (rst_n),
     .wr_valid      (wr_valid),
@@ -131,13 +137,16 @@ module reset_sim;
   // --------------------------------------------------------------------------
   // One DMA request after the core reset
   // --------------------------------------------------------------------------
-  // Page 15 is out of range at every bank count, so the request makes no
-  // macro access and its response carries dma_rsp_error, which then has to
-  // be known. Ready is a register output and is sampled between edges.
+  // Page 15 is out of range below eight banks. At eight banks every page is
+  // in range, so that run sets DMA_BEAT to 132, which no bank count accepts.
+  // Either way the request makes no macro access and its response carries
+  // dma_rsp_error, which then has to be known. Ready is a register output and
+  // is sampled between edges.
   initial begin
     wait (rst_n === 1'b1);
     repeat (CORE_SETTLE) @(negedge clk);
     dma_req_page  = 4'd15;
+    dma_req_beat  = DMA_BEAT;
     dma_req_valid = 1'b1;
     while (dma_req_ready !== 1'b1)
       @(negedge clk);

@@ -5,14 +5,17 @@
 # ============================================================================
 #
 # Usage: tclsh scripts/reset_sim.tcl -netlist FILE.v|FILE.odb [-work FOLDER] [-macros FOLDER]
+#                                    [-top MODULE] [-dma_beat N]
 
 set here [file dirname [file normalize [info script]]]
 source [file join $here gate_models.tcl]
 
 set options [dict create \
-  -netlist "" \
-  -work    build/reset_sim \
-  -macros  tb/models]
+  -netlist  "" \
+  -work     build/reset_sim \
+  -macros   tb/models \
+  -top      pongola_kvc \
+  -dma_beat 0]
 foreach {name value} $argv {
   if {![dict exists $options $name]} {
     puts stderr "reset_sim: unknown option $name"
@@ -38,7 +41,10 @@ set models     [gate_models $netlist [file join $work models] [dict get $options
 set simulation [file join $work reset_sim.vvp]
 set log        [file join $work reset_sim.log]
 set compile    [file join $work compile.log]
-if {[catch {exec iverilog -g2012 -o $simulation -s reset_sim [file join $here reset_sim.sv] $netlist {*}$models >& $compile}]} {
+set top        [dict get $options -top]
+set dma_beat   [dict get $options -dma_beat]
+if {[catch {exec iverilog -g2012 -o $simulation -s reset_sim -DRESET_SIM_TOP=$top -Preset_sim.DMA_BEAT=$dma_beat \
+      [file join $here reset_sim.sv] $netlist {*}$models >& $compile}]} {
   puts "reset_sim: compilation failed, see $compile"
   exit 1
 }

@@ -6,7 +6,7 @@
 #
 # Usage: tclsh scripts/scan_flush.tcl -netlist FILE.v|FILE.odb -chains FILE
 #                                     [-work FOLDER] [-macros FOLDER] [-seed N]
-#                                     [-simulator verilator|icarus]
+#                                     [-simulator verilator|icarus] [-top MODULE]
 
 source [file join [file dirname [file normalize [info script]]] gate_models.tcl]
 

@@ -2,7 +2,7 @@
 # unit_cells.py
 # Cell count and area by unit from a hierarchical synthesis
 # ============================================================================
-# Usage: python3 scripts/unit_cells.py SYNTH_STAT > report
+# Usage: python3 scripts/unit_cells.py SYNTH_STAT [TOP] > report
 # SYNTH_STAT is the synth_stat.txt of a run with SYNTH_HIERARCHICAL = 1.
 
 import os
@@ -21,7 +21,7 @@ def unit_of(instance):
     return FOLD.sub("[*]", instance)
 
 
-def main(path):
+def main(path, top):
     text = open(path).read()
     if "=== design hierarchy ===" not in text:
         raise SystemExit(f"FAIL: {path} has no design hierarchy section")
@@ -37,12 +37,12 @@ def main(path):
             if started:
                 break
             continue
-        match = re.match(r"^\s+(\d+)\s+(\S+)\s+pongola_kvc$", line)
+        match = re.match(rf"^\s+(\d+)\s+(\S+)\s+{top}$", line)
         if match:
             total = (int(match.group(1)), float(match.group(2)))
             started = True
             continue
-        match = re.match(r"^\s+(\d+)\s+(\S+)\s+(\S+)\$pongola_kvc\.(\S+)$", line)
+        match = re.match(rf"^\s+(\d+)\s+(\S+)\s+(\S+)\${top}\.(\S+)$", line)
         if not match:
             continue
         count, area, module, instance = match.groups()
@@ -64,11 +64,11 @@ def main(path):
     listed = sum(entry[1] for entry in rows.values())
     # The total area is printed to three digits only, so the top level's own
     # area is left out
-    print(f"{'top level':28s} {'pongola_kvc':20s} {1:6d} {total[0] - listed:8d} {'':>10s}")
+    print(f"{'top level':28s} {top:20s} {1:6d} {total[0] - listed:8d} {'':>10s}")
     print(f"{'total':28s} {'':20s} {'':6s} {total[0]:8d} {total[1]:10.1f}")
 
 
 if __name__ == "__main__":
-    if len(sys.argv) != 2:
-        raise SystemExit("usage: unit_cells.py SYNTH_STAT")
-    main(sys.argv[1])
+    if len(sys.argv) not in (2, 3):
+        raise SystemExit("usage: unit_cells.py SYNTH_STAT [TOP]")
+    main(sys.argv[1], sys.argv[2] if len(sys.argv) == 3 else "pongola_kvc")
