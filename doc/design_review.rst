@@ -549,3 +549,56 @@ The layout runs of ECO 1 found five more faults, which the reading above had mis
      - Open: the keep-out should take clock inputs and M2 and M3 too; release 1.1 keeps its layout and the
        integration notes give its ``apb_clk`` arrivals.
      - run r25 (insertion-delay report with the sign-off SPEF)
+
+
+9 Review of the eight-bank derivative
+=====================================
+
+The derivative ``pongola_kvc_nb8`` has eight data banks, ten macros and 16 physical pages, with group g of every token
+in bank g (specification, section 15). Its plan was read against the requirements and the rest of the plan, and
+nothing was run for the reading itself. The address maps at eight banks, the field widths, the ID value, the planned
+utilization, aspect and region widths, the pin pitch on each edge, the DMA port's 382 ps inside the block, the merge
+loop and the power density were found sound. The findings are listed below, each with its fix and the run that covers
+it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - N1
+     - The longest clock route is half the width plus the height: about 134 + 188 = 322 um in the six-bank block and
+       153 + 204 = 357 um in the derivative. At 0.7 ps per um that is about 25 ps more, about 351 ps on top of
+       release 1.1's 325.8 ps against the 350 ps limit, and no outline of that area gets below 353 um.
+     - serious
+     - The derivative's tree must be at least 15 ps faster on its longest routes than the six-bank tree would be
+       there, tried on its first placement with the insertion delay reported before routing.
+     - Open. The tree trials of run r34 on the first placement read 309.3 ps with the six-bank settings, and none of
+       the three changes tried gained 15 ps (specification, section 15.5). The routed figure is in run r35.
+   * - N2
+     - A shared flow script changed for the derivative would change release 1.0's rebuild unseen, since CI builds the
+       six-bank block only to placement, and ECO 1's frozen table names release 1.0's cells.
+     - serious
+     - The six-bank scripts and settings stay exactly as released. Every difference of the derivative is in its own
+       files under nb8/, read through its own configuration ``nb8/flow/config.mk``, and its stages run with their own
+       inputs under build/nb8.
+     - Run r33: the six-bank stage hashes of synthesis, floorplan and placement equal those of commit fa032c2, and
+       the placed database is the same file.
+   * - N3
+     - At eight banks the page-range refusals and the top-word spill are constant, so their coverage points cannot be
+       reached and a mutant there cannot be caught.
+     - minor
+     - Coverage exclusions with that reason in ``signoff/pongola_kvc_nb8.toml``. A mutant there that survives is
+       listed in signoff/pending, never removed.
+     - sign-off checks ``coverage`` and ``mutants`` of ``pongola_kvc_nb8`` (run r35)
+   * - N4
+     - Scaled by area, the six-bank block's largest detailed route (36.65 GB at 8 threads) gives about 46 GB for the
+       derivative on a 47 GB machine.
+     - minor
+     - The first detailed route runs alone at 6 threads with its resident set recorded, and later routes pin the
+       count that it allows.
+     - run r35 (resident set of the route stage)

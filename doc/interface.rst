@@ -11,6 +11,8 @@ programmed over APB. The structure behind the ports is given in the Pongola-KVC 
 
 All ports except the APB and scan ports belong to the core clock ``clk``. ``NUM_BANKS`` (NB) is the block's parameter,
 6 to 8, and the cache holds 2 x NB physical pages of 16 tokens. The block is built with NB = 6, so it holds 12 pages.
+The eight-bank derivative ``pongola_kvc_nb8`` has the same ports and registers and is built with NB = 8, so it holds
+16 pages and every DMA page and block table page 0 to 15 is in range.
 Each token has eight groups of 32 elements. Groups 0 to 3 hold the key head vector and groups 4 to 7 the value head
 vector.
 
@@ -251,6 +253,7 @@ Address           Name              Access  Function
 ================  ================  ======  ========================================================================
 0x000 to 0x3FC    BT[0..255]        RW      block table, four entries a word (section 7.3)
 0x400             ID                RO      identity, {16'h4B56, 8'h02, 4'h0, NUM_BANKS[3:0]}, 0x4B560206 at NB = 6
+                                                and 0x4B560208 in ``pongola_kvc_nb8``
 0x404             ERROR_FLAGS       RW1C    sticky error flags (section 7.4)
 0x408             DROPPED_WRITES    RW      writes dropped for an unmapped page
 0x40C             READ_ERRORS       RW      reads answered with ``rd_rsp_error``

@@ -1182,3 +1182,144 @@ Sign-off uses the level ``pongola_kvc``, the modes ``func`` and ``shift`` and th
 project's own scripts measure the insertion delay, the SLVT share (at most 25% of cells), the utilization, the scan
 shift through all 16 chains, a four-state reset simulation and the floorplan rules of section 12. The block is flat,
 and no flat-timing script across a hierarchy applies.
+
+
+15 Eight-bank derivative
+========================
+
+15.1 Design
+-----------
+
+``pongola_kvc_nb8`` is the block built with NB = 8. It holds 16 physical pages, all 256 token slots, in eight
+256x256 banks, and group g of every token is stored in bank g at the token's slot, with no top-word spill. It has
+release 1.1's function, with the READ_HOLDS counter, and its ID reads 0x4B560208. Its ports, clocks, modes, scan
+chains and budgets are those of ``pongola_kvc`` (sections 9, 11 and 13). It is a hard macro of its own, laid out from
+its RTL at the same clock and targets, so that a cluster that needs the full 256 token slots can place it, and the
+six-bank block stays as released.
+
+The sources are release 1.1's, with two patches of the derivative's own. ``make nb8-sources`` copies rtl/ and tb/ to
+build/nb8, applies the ECO 1 patches, renames the top level to ``pongola_kvc_nb8`` and sets NUM_BANKS to 8 in it
+(nb8/rtl.patch), and points the testbench at the renamed top level with its ID (nb8/tb.patch). The testbench reads
+NUM_BANKS from the ID and uses the eight-bank map. The sign-off configuration is ``signoff/pongola_kvc_nb8.toml``.
+
+Every DMA page and block table page 0 to 15 is in range at eight banks, so the page-range refusals of sections 2 and 4
+never fire, and the top-word spill of section 2.3 is never used. That logic stays in the RTL and is constant at eight
+banks. A DMA beat of 132 or above is still refused.
+
+15.2 Memories
+-------------
+
+The derivative has the ten macros listed below, 23,397 um2 in all.
+
+=============================  ===================  ======  ================================================
+Instance                       Macro                Count   Contents
+=============================  ===================  ======  ================================================
+``g_bank[0..7].u_bank``        fakeram7_256x256     8       FP8 groups, bank g holds group g of every slot
+``u_scale_table``              fakeram_256x64       1       scale bytes, eight a word
+``u_block_table``              fakeram7_256x32      1       block table, four entries a word
+=============================  ===================  ======  ================================================
+
+15.3 Size
+---------
+
+The first synthesis of the derivative (run r32) gives 59,442 cells and 31,155.0 um2 with the macros, 7,757.7 um2 of
+cells, against 57,391 cells and 25,241.2 um2 for the six-bank RTL of release 1.0 in the same flow. The cells by unit
+come from a hierarchical synthesis of each (``make unit-cells``), which keeps every module's boundary and so counts
+about 10% more cells than the flat synthesis. They are listed below.
+
+=================================  ===============  ===============  ==============
+Unit                               Six banks        Eight banks      Change
+=================================  ===============  ===============  ==============
+read response and rescale          18,055           17,951           -104
+bank channels                      10,056 (6)       13,408 (8)       +3,352
+write quantize                     11,567           11,384           -183
+DMA port                           9,235            10,506           +1,271
+read pipeline                      3,263            4,248            +985
+write input                        3,978            3,978            0
+merge unit                         2,226            2,234            +8
+read scale                         2,170            2,150            -20
+register file                      1,083            1,185            +102
+write stage 4                      706              722              +16
+block table                        504              512              +8
+APB slave, bridge, core reset      838              822              -16
+top level                          29               29               0
+total                              63,710           69,129           +5,419 (+8.5%)
+=================================  ===============  ===============  ==============
+
+The six-bank column is the RTL of release 1.0, and the eight-bank column adds release 1.1's counter. The growth is in
+the two extra bank channels and in the read and DMA capture multiplexers, which select among eight banks. The flat
+synthesis grows by 3.6%, less than the 7.4% between six and eight banks at the first synthesis of the block
+(section 1, 54,320 and 58,328 cells), whose RTL differed in the merge unit and the counters.
+
+15.4 Floorplan
+--------------
+
+The outline is derived from the scan netlist of the first synthesis. With its taps it takes 32,693 um2, of which the
+macros take 23,397 um2, so 53% starting utilization needs a core of about 61,690 um2. At 1.5:1 that is 751 rows
+(202.77 um) by 5,634 sites (304.24 um), 61,690 um2. The die adds 2.16 um on every side, 308.56 x 207.09 um, 63,899 um2.
+The utilization script reads 53.0% on the placed database (run r33).
+
+The regions keep the six-bank order from west to east, and column B becomes a second pair of facing banks. They are
+listed below, with x and y from the lower left corner of the core.
+
+==================  ================  ================  ==========================================================
+Region              x (um)            y (um)            Contents
+==================  ================  ================  ==========================================================
+West                0 to 46.62        0 to 202.77       write skid buffer, W1 to W3, quantizer
+Bank column A       46.62 to 135.12   0 to 202.77       banks 0 to 3 as two facing pairs around channel A
+Center              135.12 to 169.12  0 to 202.77       side table (south), block table (north), W4, R2, R3, merge
+Bank column B       169.12 to 257.62  0 to 202.77       banks 4 to 7 as two facing pairs around channel B
+East                257.62 to 304.24  0 to 202.77       R1, R7, response buffer, read skid buffer
+Spine               46.62 to 257.62   84.0 to 118.75    R6, east-west buses between the bank rows
+==================  ================  ================  ==========================================================
+
+Column B holds banks 4 and 5 in the south row and banks 6 and 7 in the north row, as column A holds banks 0 to 3, the
+west bank of each pair mirrored (MY) and the east bank not (R0), so that both pin edges face the 22 um channel. The
+height beyond the two bank rows goes to the spine, which grows from 20.16 um to 34.75 um, because the spine set the
+six-bank block's routing limit and channel B now returns four banks' read data, as channel A does. The spine keeps
+its 50% density cap and both channels their 70% cap. The center column stays under the clock pin. The macro placement
+is ``nb8/flow/scripts/macro_place.tcl``, which finds the macros by master and name.
+
+The pins keep their interfaces, edges and order (section 12.1), and the edges are longer, so the pitch widens. The
+pin script finds the edges from the die, so it serves the derivative unchanged.
+
+15.5 Clock tree and insertion delay
+-----------------------------------
+
+The longest clock route runs from the north pin down the center column to the spine, along the spine to the west or
+east edge and up or down to the far corner. It is half the width plus the height, about 154 + 203 = 357 um, where the
+six-bank block has about 322 um. At about 0.7 ps per um that is about 25 ps more than the six-bank tree, whose largest
+routed latency is 325.8 ps in release 1.1, so the derivative's tree must be at least 15 ps faster on its longest routes
+to stay within 350 ps with margin.
+
+The first full pass uses the six-bank tree settings and steps unchanged (section 12.4). On the first placement, with
+placement parasitics, its register clock pins read 244.8 to 309.3 ps, mean 280.1 ps, against 222.5 to 285.0 ps, mean
+262.4 ps, for the six-bank tree at the same step (run r09). The tree builder makes 6 to 7 buffer levels down to the
+clock gates. The latest registers are gated registers in the center column, whose leaves hang on a branch buffer that
+the tree placed at the west edge of channel B, 40 to 50 um away, and the clock port's own wire from the north pin to
+the root takes about 47 ps. The trials of run r34 on the first placement are listed below.
+
+==========================================================  ==============  ==============
+Tree                                                        Max (ps)        Mean (ps)
+==========================================================  ==============  ==============
+six-bank settings                                           309.3           280.1
+clock gates clustered in eights over 30 um                  306.0           283.7
+BUFx16f and BUFx24 tree buffers, BUFx24 root                354.8           320.3
+==========================================================  ==============  ==============
+
+Larger tree buffers made the tree slower, since their own delay rose more than their wires' fell. The routed
+insertion delay of the first pass is given in section 15.7.
+
+15.6 Power
+----------
+
+Ten macros at 3.16 mW from their Liberty views draw 31.6 mW. The logic of release 1.1 draws 34.3 mW at TT in its
+sign-off run (run r25), and scaled by the flat cell count it is about 35.5 mW in the derivative, about 67 mW in all,
+1.09 W/mm2 over the core. The grid keeps the six-bank pitch, and the IR feed points lie every 50 um along each M9
+strap of the derivative's own outline (``signoff/power_sources_nb8.toml``, written by ``make power-sources
+LEVEL=pongola_kvc_nb8``). These figures are estimates. The measured power and drop are given in section 15.7.
+
+15.7 First full pass
+--------------------
+
+The first full pass of the derivative, from synthesis to GDS and its sign-off run, is recorded in run r35.
