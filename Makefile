@@ -305,8 +305,9 @@ endif
 SIGNOFF_CONFIG   := signoff/pongola_kvc.toml
 CI_BUILD         := build/ci
 CI_PARTS         := $(CI_BUILD)/parts.txt
-CI_FLOW_CORES    := 9
-CI_SIGNOFF_CORES := 6
+CI_FLOW_CORES    := 6
+CI_NB8_CORES     := 8
+CI_SIGNOFF_CORES := 4
 CI_LAYOUT_PARTS  := ci-place ci-early floorplan-check layout-checks-test
 
 # CI skips the flow's metric reports, which it never reads. They take about
@@ -314,7 +315,7 @@ CI_LAYOUT_PARTS  := ci-place ci-early floorplan-check layout-checks-test
 # block.
 CI_PLACE_ARGS    := SKIP_REPORT_METRICS=1
 
-.PHONY: ci ci-function ci-layout ci-early
+.PHONY: ci ci-function ci-layout ci-early ci-nb8
 
 # ci_part name, command: runs the command and records its result and time
 define ci_part
@@ -326,13 +327,19 @@ endef
 ci:
 	@rm -rf $(CI_BUILD) && mkdir -p $(CI_BUILD)
 	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory nb8-sources; \
 	$(MAKE) --no-print-directory ci-function > $(CI_BUILD)/function.log 2>&1 & \
 	function_job=$$!; \
+	$(MAKE) --no-print-directory ci-nb8 > $(CI_BUILD)/nb8.log 2>&1 & \
+	nb8_job=$$!; \
 	$(MAKE) --no-print-directory ci-layout NUM_CORES=$(CI_FLOW_CORES); \
-	wait $$function_job; \
+	wait $$function_job $$nb8_job; \
 	echo; \
 	echo "==== RTL checks: signoff --only lock,design,bench,coverage,mutants, ECO 1 --only lock,design,bench, counter saturation"; \
 	cat $(CI_BUILD)/function.log; \
+	echo; \
+	echo "==== The derivative: signoff --only lock,design,bench, the flow through placement, signoff --early, floorplan check"; \
+	cat $(CI_BUILD)/nb8.log; \
 	echo; \
 	echo "==== CI parts (seconds)"; \
 	while read name result seconds; do printf "%-20s %-5s %6d\n" $$name $$result $$seconds; done < $(CI_PARTS); \
@@ -348,6 +355,9 @@ CI_FUNCTION := signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,m
 CI_ECO1 := $(MAKE) --no-print-directory eco1-sources && \
            signoff run signoff/pongola_kvc_eco1.toml --only lock,design,bench \
            -j $(CI_SIGNOFF_CORES) --out $(CI_BUILD)/signoff_eco1
+
+CI_NB8 := signoff run signoff/pongola_kvc_nb8.toml --only lock,design,bench \
+          -j $(CI_SIGNOFF_CORES) --out $(CI_BUILD)/signoff_nb8
 
 ci-function:
 	@mkdir -p $(CI_BUILD)
@@ -377,6 +387,32 @@ ci-layout:
 
 ci-early:
 	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT)/3_place.odb -j $(NUM_CORES) --out $(CI_BUILD)/early
+
+# The derivative's RTL checks beside its flow through placement, from the
+# sources that ci has patched, then signoff --early on its placement and its
+# floorplan check
+NB8_LEVEL := LEVEL=pongola_kvc_nb8
+
+ci-nb8:
+	@mkdir -p $(CI_BUILD)
+	@( $(call ci_part,signoff-nb8,$(CI_NB8) > $(CI_BUILD)/signoff-nb8.log 2>&1) ) & \
+	bench_job=$$!; \
+	$(call ci_part,nb8-place,$(MAKE) --no-print-directory place $(NB8_LEVEL) NUM_CORES=$(CI_NB8_CORES) $(CI_PLACE_ARGS) \
+	    > $(CI_BUILD)/nb8-place.log 2>&1); \
+	wait $$bench_job
+	@if grep -q "^nb8-place PASS" $(CI_PARTS); then \
+	    $(call ci_part,nb8-early,signoff run signoff/pongola_kvc_nb8.toml --early $(NB8)/pongola_kvc_nb8/3_place.odb \
+	        -j $(CI_NB8_CORES) --out $(CI_BUILD)/nb8_early > $(CI_BUILD)/nb8-early.log 2>&1); \
+	    $(call ci_part,nb8-floorplan-check,$(MAKE) --no-print-directory floorplan-check $(NB8_LEVEL) \
+	        > $(CI_BUILD)/nb8-floorplan-check.log 2>&1); \
+	else \
+	    echo "nb8-early FAIL 0" >> $(CI_PARTS); \
+	    echo "nb8-floorplan-check FAIL 0" >> $(CI_PARTS); \
+	fi
+	@for part in signoff-nb8 nb8-place nb8-early nb8-floorplan-check; do \
+	    echo "==== $$part"; \
+	    tail -n 30 $(CI_BUILD)/$$part.log 2>/dev/null || echo "not run, the derivative was not placed"; \
+	done
 
 # ============================================================================
 # Checks on the layout

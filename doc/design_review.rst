@@ -592,9 +592,12 @@ it.
      - At eight banks the page-range refusals and the top-word spill are constant, so their coverage points cannot be
        reached and a mutant there cannot be caught.
      - minor
-     - Coverage exclusions with that reason in ``signoff/pongola_kvc_nb8.toml``. A mutant there that survives is
-       listed in signoff/pending, never removed.
-     - sign-off checks ``coverage`` and ``mutants`` of ``pongola_kvc_nb8`` (run r35)
+     - Coverage exclusions with that reason in ``signoff/pongola_kvc_nb8.toml`` where the check counts such a point.
+       A mutant there that survives is listed in signoff/pending, never removed.
+     - No exclusion was needed: the coverage check does not count points that constants switch off, and it read
+       921 of 921 lines and 395 of 395 branches at eight banks. The mutant draw caught 30 of 30 (20 of 20 in
+       control) and put none in the constant logic, so the surviving-mutant case was not met. Checks ``coverage``
+       and ``mutants`` of ``pongola_kvc_nb8`` (run r35).
    * - N4
      - Scaled by area, the six-bank block's largest detailed route (36.65 GB at 8 threads) gives about 46 GB for the
        derivative on a 47 GB machine.
