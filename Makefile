@@ -282,7 +282,7 @@ $(addprefix nb8-,$(NB8_STAGES)): nb8-%: nb8-sources
 
 # The project's own checks on the derivative's database, the placed one
 # unless ODB names another, in a make of the derivative's level
-NB8_CHECKS      := build/checks/nb8
+NB8_CHECKS      ?= build/checks/nb8
 NB8_OWN_CHECKS  := floorplan-check utilization slvt-share insertion-delay reset-sim scan-flush
 
 .PHONY: nb8-checks
@@ -624,7 +624,11 @@ SIGNOFF_CHECKS  := build/checks/final
 SIGNOFF_OUT     := build/signoff/pongola_kvc
 ECO1_CONFIG     := signoff/pongola_kvc_eco1.toml
 ECO1_OUT        := build/signoff/pongola_kvc_eco1
-RELEASE_CORES   := 6
+NB8_CONFIG      := signoff/pongola_kvc_nb8.toml
+NB8_OUT         := build/signoff/pongola_kvc_nb8
+NB8_FINAL       := build/checks/nb8_final
+RELEASE_CORES   := 4
+NB8_CORES       := 5
 
 # own_checks checks, database, chain list, folder, pending key prefix: each
 # check's verdict against signoff/pending; the counts go to the folder's
@@ -654,21 +658,29 @@ endef
 .PHONY: signoff
 
 # The ECO's layout runs first and alone, since its detailed route takes up
-# to 36 GB of the machine's 47; then both levels are signed off side by side,
+# to 36 GB of the machine's 47, then the derivative's stages, whose detailed
+# route also runs alone. Then the three levels are signed off side by side,
 # each in its own folder, and the ECO's run waits on nothing else.
 signoff: gds
-	@mkdir -p $(SIGNOFF_CHECKS) $(ECO1_CHECKS)
-	@rm -f $(SIGNOFF_CHECKS)/*.status $(ECO1_CHECKS)/*.status
+	@mkdir -p $(SIGNOFF_CHECKS) $(ECO1_CHECKS) $(NB8_FINAL)
+	@rm -f $(SIGNOFF_CHECKS)/*.status $(ECO1_CHECKS)/*.status $(NB8_FINAL)/*.status
 	@$(MAKE) --no-print-directory eco1 > $(ECO1_CHECKS)/eco1_build.log 2>&1; echo $$? > $(ECO1_CHECKS)/eco1_build.status
+	@$(MAKE) --no-print-directory nb8-gds > $(NB8_FINAL)/nb8_build.log 2>&1; echo $$? > $(NB8_FINAL)/nb8_build.status
 	@( signoff run $(SIGNOFF_CONFIG) -j $(RELEASE_CORES) --out $(SIGNOFF_OUT) > $(SIGNOFF_CHECKS)/signoff.log 2>&1; \
 	   echo $$? > $(SIGNOFF_CHECKS)/signoff.status ) &
+	@( if [ "$$(cat $(NB8_FINAL)/nb8_build.status)" != 0 ]; then \
+	       echo 1 > $(NB8_FINAL)/signoff.status; \
+	   else \
+	       signoff run $(NB8_CONFIG) -j $(NB8_CORES) --out $(NB8_OUT) > $(NB8_FINAL)/signoff.log 2>&1; \
+	       echo $$? > $(NB8_FINAL)/signoff.status; \
+	   fi ) &
 	@if [ "$$(cat $(ECO1_CHECKS)/eco1_build.status)" != 0 ]; then \
 	    echo 1 > $(ECO1_CHECKS)/signoff.status; \
 	else \
 	    signoff run $(ECO1_CONFIG) -j $(NUM_CORES) --out $(ECO1_OUT) > $(ECO1_CHECKS)/signoff.log 2>&1; \
 	    echo $$? > $(ECO1_CHECKS)/signoff.status; \
 	fi
-	@while [ ! -f $(SIGNOFF_CHECKS)/signoff.status ]; do sleep 20; done
+	@while [ ! -f $(SIGNOFF_CHECKS)/signoff.status ] || [ ! -f $(NB8_FINAL)/signoff.status ]; do sleep 20; done
 	@echo "==== pongola_kvc (release 1.0)"; cat $(SIGNOFF_CHECKS)/signoff.log
 	@$(call own_checks,$(OWN_CHECKS),$(LAYOUT)/6_final.odb,$(CHAINS),$(SIGNOFF_CHECKS),)
 	@echo "==== pongola_kvc_eco1 (release 1.1)"
@@ -678,8 +690,17 @@ signoff: gds
 	    cat $(ECO1_CHECKS)/signoff.log; \
 	fi
 	@$(call own_checks,$(ECO1_OWN_CHECKS),$(ECO1_LAYOUT)/6_final.odb,$(ECO1_LAYOUT)/scan_chains.txt,$(ECO1_CHECKS),eco1-)
+	@echo "==== pongola_kvc_nb8 (eight-bank derivative)"
+	@if [ "$$(cat $(NB8_FINAL)/nb8_build.status)" != 0 ]; then \
+	    tail -30 $(NB8_FINAL)/nb8_build.log; echo "the derivative's layout failed: see $(NB8_FINAL)/nb8_build.log"; \
+	    echo 1 > $(NB8_FINAL)/failed.txt; \
+	else \
+	    cat $(NB8_FINAL)/signoff.log; \
+	    $(MAKE) --no-print-directory nb8-checks ODB=$(NB8)/pongola_kvc_nb8/6_final.odb NB8_CHECKS=$(NB8_FINAL) || true; \
+	fi
 	@[ "$$(cat $(SIGNOFF_CHECKS)/signoff.status)" = 0 ] && [ "$$(cat $(SIGNOFF_CHECKS)/failed.txt)" = 0 ] && \
-	 [ "$$(cat $(ECO1_CHECKS)/signoff.status)" = 0 ] && [ "$$(cat $(ECO1_CHECKS)/failed.txt)" = 0 ]
+	 [ "$$(cat $(ECO1_CHECKS)/signoff.status)" = 0 ] && [ "$$(cat $(ECO1_CHECKS)/failed.txt)" = 0 ] && \
+	 [ "$$(cat $(NB8_FINAL)/signoff.status)" = 0 ] && [ "$$(cat $(NB8_FINAL)/failed.txt)" = 0 ]
 
 # ============================================================================
 # Hand-off views
@@ -691,12 +712,19 @@ signoff: gds
 # verdict against the limit belongs to make signoff, so here it is printed,
 # and only a report that was not written stops the target.
 # Release 1.1 (ECO 1) by default; RELEASE=1.0 writes those of release 1.0
-# into build/views_1.0.
+# into build/views_1.0, and RELEASE=nb8 those of the eight-bank derivative
+# into build/nb8/views.
 RELEASE     ?= 1.1
+VIEWS_NAME   := pongola_kvc
 ifeq ($(RELEASE),1.0)
 VIEWS        := build/views_1.0
 VIEWS_LAYOUT := $(LAYOUT)
 VIEWS_BUILD  := gds
+else ifeq ($(RELEASE),nb8)
+VIEWS        := $(NB8)/views
+VIEWS_LAYOUT := $(NB8)/pongola_kvc_nb8
+VIEWS_BUILD  := nb8-gds
+VIEWS_NAME   := pongola_kvc_nb8
 else
 VIEWS        := build/views
 VIEWS_LAYOUT := $(ECO1_LAYOUT)
@@ -710,8 +738,8 @@ VIEWS_STEPS := layout liberty:SS liberty:FF sdc:func sdc:shift
 
 views: $(VIEWS_BUILD)
 	@rm -rf $(VIEWS) && mkdir -p $(VIEWS_LOGS)
-	cp $(VIEWS_LAYOUT)/6_final.gds $(VIEWS)/pongola_kvc.gds
-	cp $(VIEWS_LAYOUT)/scan_chains.txt $(VIEWS)/pongola_kvc_scan_chains.txt
+	cp $(VIEWS_LAYOUT)/6_final.gds $(VIEWS)/$(VIEWS_NAME).gds
+	cp $(VIEWS_LAYOUT)/scan_chains.txt $(VIEWS)/$(VIEWS_NAME)_scan_chains.txt
 	@for view in $(VIEWS_STEPS); do \
 	    IFS=: read step value <<< "$$view"; \
 	    log=$(VIEWS_LOGS)/$$step$${value:+_$$value}.log; \
@@ -724,7 +752,7 @@ views: $(VIEWS_BUILD)
 	    name=$${corner,,}; \
 	    report=$(VIEWS)/insertion_delay_$$name.rpt; \
 	    tclsh scripts/insertion_delay.tcl -odb $(VIEWS_ODB) -sdc constraints/func.sdc -corner $$corner \
-	        -spef $(VIEWS)/pongola_kvc_$$name.spef -report $$report -work $(VIEWS_LOGS) \
+	        -spef $(VIEWS)/$(VIEWS_NAME)_$$name.spef -report $$report -work $(VIEWS_LOGS) \
 	        > $(VIEWS_LOGS)/insertion_delay_$$name.log 2>&1; \
 	    grep -q "^Verdict" $$report 2>/dev/null || { tail -20 $(VIEWS_LOGS)/insertion_delay_$$name.log; exit 1; }; \
 	    echo "views: insertion delay at $$corner, $$(grep "^Limit" $$report)"; \
@@ -748,6 +776,9 @@ PYTHON_EXE   ?= python3
 ifeq ($(RELEASE),1.0)
 DRC_GDS      ?= $(LAYOUT)/6_final.gds
 DRC_UNJUDGED ?= $(wildcard build/signoff/pongola_kvc/drc/violations.txt build/signoff/drc_seed*/drc/violations.txt)
+else ifeq ($(RELEASE),nb8)
+DRC_GDS      ?= $(NB8)/pongola_kvc_nb8/6_final.gds
+DRC_UNJUDGED ?= $(wildcard build/signoff/pongola_kvc_nb8/drc/violations.txt)
 else
 DRC_GDS      ?= $(ECO1_LAYOUT)/6_final.gds
 DRC_UNJUDGED ?= $(wildcard build/signoff/pongola_kvc_eco1/drc/violations.txt build/signoff/drc_eco1_seed*/drc/violations.txt)

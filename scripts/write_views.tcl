@@ -17,16 +17,16 @@
 
 set platform  [file join $::env(FLOW_HOME) platforms asap7]
 set libraries [file join $platform lib NLDM]
-set design    pongola_kvc
 set step      $::env(VIEWS_STEP)
 set folder    $::env(VIEWS_DIR)
 file mkdir $folder
 
 read_db $::env(VIEWS_ODB)
-set block [ord::get_db_block]
-set tech  [[ord::get_db] getTech]
-set dbu   [$block getDbUnitsPerMicron]
-set die   [$block getDieArea]
+set block  [ord::get_db_block]
+set design [$block getName]
+set tech   [[ord::get_db] getTech]
+set dbu    [$block getDbUnitsPerMicron]
+set die    [$block getDieArea]
 
 # ----------------------------------------------------------------------------
 # Layout views: abstract, netlist, parasitics
