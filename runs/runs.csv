@@ -30,3 +30,6 @@ r28,2026-12-23,86ed530,make counter-saturation / counter-saturation-full / count
 r29,2026-12-23,2b2cee2,signoff --only drc --seed 13..15 on r25's ECO database; make drc-tiles on r25's GDS of release 1.1 and of release 1.0 (DRC_JOBS 13); make drc-tiles-test,n/a,n/a,n/a,n/a,0 judged markers (seeds) and 0 of judged rules (all 560 windows of each release),n/a,seeds 13-15 add 3/6/2 windows: 394 of 560 drawn by 16 draws; platform deck on a clip of every window: release 1.1 218464 markers and release 1.0 217289 all in the 17 rules the sign-off runs leave unjudged; 10 nm M2 bar over a macro fails on M2.W.1
 r30,2026-12-23,e8df500,signoff run signoff/pongola_kvc_eco1.toml --only placement slack routing power --record -j 4 on r25's ECO database,+3.6,n/a,+6.4,n/a,n/a,n/a,runs/signoff.csv renewed for pongola_kvc_eco1 with r25's figures (it held r21's: hold -4.9 ps and setup +3.1 ps then); 4 checks passed; the other figures unchanged
 r31,2026-12-23,981ec17,make ci in a fresh clone with an empty build (beside r30),n/a,n/a,n/a,n/a,n/a,n/a,CI 9 passed 0 failed in 886 s (signoff-function 438 s; signoff-eco1 421 s; place 710 s; counter-saturation 13 s; counter-saturation-test 13 s); under the 20-minute aim
+r32,2026-12-23,ae6a7d2,synth (pongola_kvc_nb8; make nb8-synth and make unit-cells for both levels),n/a,n/a,n/a,n/a,n/a,59442 (synth),eight-bank derivative: 31155.0 um2 with 10 macros; +3.6% cells flat and +8.5% by unit against release 1.0 (57391); scan netlist 32693 um2 sets the outline 304.24 x 202.77 um at 53%
+r33,2026-12-23,ae6a7d2,place (pongola_kvc_nb8; 8 threads),-56.7,-6740,n/a,RUDY 333.8 (3.03% tiles),n/a,63961 (placed),own checks pass (floorplan 0 failures; 53.0%; SLVT 4.6%; scan flush 16 chains of 864; reset sim); worst groups R6 scale byte to the response head (-56.7) and dma_rsp_ready to the DMA response register (-47.2); six-bank stamps and placed database equal to fa032c2's
+r34,2026-12-23,ae6a7d2,cts (pongola_kvc_nb8) and tree trials on r33's placement,-44.0,-10481,+14.6,n/a,n/a,n/a,first tree 244.8 to 309.3 ps at placement (six-bank tree 285.0 at the same step in r09); trials: gates in eights -3.3 ps; BUFx16f/BUFx24 +45.5 ps; clock-pin buffer -5.2 ps; late leaves at 10 ps stopped; N1's 15 ps not reached
