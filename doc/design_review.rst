@@ -578,7 +578,8 @@ it.
      - The derivative's tree must be at least 15 ps faster on its longest routes than the six-bank tree would be
        there, tried on its first placement with the insertion delay reported before routing.
      - Open. The tree trials of run r34 on the first placement read 309.3 ps with the six-bank settings, and none of
-       the three changes tried gained 15 ps (specification, section 15.5). The routed figure is in run r35.
+       the changes tried gained 15 ps (specification, section 15.5). The routed first tree reads 302.3 ps at SS with
+       OpenRCX parasitics (run r35), within the limit, but the faster tree has not been built.
    * - N2
      - A shared flow script changed for the derivative would change release 1.0's rebuild unseen, since CI builds the
        six-bank block only to placement, and ECO 1's frozen table names release 1.0's cells.
@@ -587,7 +588,8 @@ it.
        files under nb8/, read through its own configuration ``nb8/flow/config.mk``, and its stages run with their own
        inputs under build/nb8.
      - Run r33: the six-bank stage hashes of synthesis, floorplan and placement equal those of commit fa032c2, and
-       the placed database is the same file.
+       the placed database is the same file; CI of run r36 placed the same file from a fresh clone. The later
+       six-bank stages were not rebuilt in this work.
    * - N3
      - At eight banks the page-range refusals and the top-word spill are constant, so their coverage points cannot be
        reached and a mutant there cannot be caught.
@@ -604,4 +606,5 @@ it.
      - minor
      - The first detailed route runs alone at 6 threads with its resident set recorded, and later routes pin the
        count that it allows.
-     - run r35 (resident set of the route stage)
+     - Run r35: the route stage at 6 threads peaked at 35.17 GB (34.3 GB in the router); later routes keep 6
+       threads.

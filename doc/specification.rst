@@ -1307,8 +1307,10 @@ clock gates clustered in eights over 30 um                  306.0           283.
 BUFx16f and BUFx24 tree buffers, BUFx24 root                354.8           320.3
 ==========================================================  ==============  ==============
 
-Larger tree buffers made the tree slower, since their own delay rose more than their wires' fell. The routed
-insertion delay of the first pass is given in section 15.7.
+Larger tree buffers made the tree slower, since their own delay rose more than their wires' fell. Routed, with
+OpenRCX parasitics, the first tree reads 231.4 to 302.3 ps (run r35), 47.7 ps inside the limit, where the six-bank
+tree's routed figure had come out about 40 ps above its placement figure. The margin rests on that one routed tree,
+and the faster tree of the review's finding N1 is still to be built.
 
 15.6 Power
 ----------
@@ -1317,9 +1319,28 @@ Ten macros at 3.16 mW from their Liberty views draw 31.6 mW. The logic of releas
 sign-off run (run r25), and scaled by the flat cell count it is about 35.5 mW in the derivative, about 67 mW in all,
 1.09 W/mm2 over the core. The grid keeps the six-bank pitch, and the IR feed points lie every 50 um along each M9
 strap of the derivative's own outline (``signoff/power_sources_nb8.toml``, written by ``make power-sources
-LEVEL=pongola_kvc_nb8``). These figures are estimates. The measured power and drop are given in section 15.7.
+LEVEL=pongola_kvc_nb8``). These figures are estimates. The measured power and drop of the first pass are given in
+run r35.
 
 15.7 First full pass
 --------------------
 
-The first full pass of the derivative, from synthesis to GDS and its sign-off run, is recorded in run r35.
+The first full pass of the derivative ran from synthesis to GDS and through its sign-off run (runs r32 to r35). Its
+figures are listed below.
+
+=======================================  ==============================================================
+Figure                                   First pass
+=======================================  ==============================================================
+Cells after synthesis                    59,442 and ten macros (run r32)
+Utilization at the floorplan             53.0%, core 304.24 x 202.77 um, aspect 1.50 (run r33)
+Global routing                           no overflow after 2 extra iterations (run r35)
+Detailed routing                         0 violations after 5 iterations, 100 min at 6 threads (run r35)
+Largest resident set of the route stage  35.17 GB (run r35)
+Insertion delay at SS, routed            231.4 to 302.3 ps, mean 261.7 ps (run r35)
+Setup at SS, func                        -25.6 ps on 57 endpoints, without the timing ECO (run r35)
+SLVT share, scan chains                  pass; 16 chains, 864 flops in each core chain (run r35)
+=======================================  ==============================================================
+
+The first pass has no timing ECO. The ECO stage's own detailed route stopped on a pin without access point
+(DRT-1231), so the router's database was filled and streamed to GDS by hand, and make does not yet rebuild that GDS.
+The sign-off run's verdicts and the open items stand in run r35 and in signoff/pending.
