@@ -33,3 +33,5 @@ r31,2026-12-23,981ec17,make ci in a fresh clone with an empty build (beside r30)
 r32,2026-12-23,ae6a7d2,synth (pongola_kvc_nb8; make nb8-synth and make unit-cells for both levels),n/a,n/a,n/a,n/a,n/a,59442 (synth),eight-bank derivative: 31155.0 um2 with 10 macros; +3.6% cells flat and +8.5% by unit against release 1.0 (57391); scan netlist 32693 um2 sets the outline 304.24 x 202.77 um at 53%
 r33,2026-12-23,ae6a7d2,place (pongola_kvc_nb8; 8 threads),-56.7,-6740,n/a,RUDY 333.8 (3.03% tiles),n/a,63961 (placed),own checks pass (floorplan 0 failures; 53.0%; SLVT 4.6%; scan flush 16 chains of 864; reset sim); worst groups R6 scale byte to the response head (-56.7) and dma_rsp_ready to the DMA response register (-47.2); six-bank stamps and placed database equal to fa032c2's
 r34,2026-12-23,ae6a7d2,cts (pongola_kvc_nb8) and tree trials on r33's placement,-44.0,-10481,+14.6,n/a,n/a,n/a,first tree 244.8 to 309.3 ps at placement (six-bank tree 285.0 at the same step in r09); trials: gates in eights -3.3 ps; BUFx16f/BUFx24 +45.5 ps; clock-pin buffer -5.2 ps; late leaves at 10 ps stopped; N1's 15 ps not reached
+r35,2026-12-24,1ecef5b,route (6 threads) + fill/final/GDS by hand without the timing ECO (its DRT stopped on DRT-1231); signoff run on pongola_kvc_nb8 (not ended at landing),-25.6,-477,pass,0 at global route (2 extra iterations),0 router (19435/1665/682/6/0; 100 min; 35.17 GB),n/a,derivative first full pass: insertion 302.3 ps routed; own checks 6/6; signoff FAIL slack (57 endpoints) and electrical (1 slew 321.2 ps); 22 checks passed incl. lvs routing gatesim rtl equiv power; drc ir mutants not ended
+r36,2026-12-24,1ecef5b,make ci in a fresh clone with the derivative's parts (beside r35),n/a,n/a,n/a,n/a,n/a,n/a,CI 13 passed 0 failed in 1911 s on a loaded machine (over the 20-minute aim); both placements equal r33's files

@@ -58,7 +58,21 @@ Sign-off run
 The verdicts of ``signoff run`` are in ``signoff_run.txt``. Its failures are listed below, each with a row in
 signoff/pending.
 
-SIGNOFF_FAILURES
+When this record was written, 57 minutes before the session's end, the run had passed lock, size, placement,
+structure, design, grid, equiv, lvs, parasitics, corners, crossings, bench, coverage, macros, exceptions, clocks,
+constrained, sdc, power, routing, gatesim and rtl, and had failed two:
+
+::
+
+    FAIL  electrical   11 of 13 items passed, 1165 s
+            fail slew/func/SS: 1 pins over; worst g_bank[2].u_channel.channel_wdata[195]$_DFF_P_/SI 0.3212 ns (at most 0.32)
+    FAIL  slack        35 of 36 items passed, 1169 s
+            fail setup/func/SS: -0.0256 ns (at least 0), u_dma_port.t3_bank[0]$_DFF_P_/QN to
+            u_dma_port.g_entry[0].data_q[97]$_DFF_P_/D; 57 of 29330 endpoints miss, by 0.4765 ns in all
+
+Hold passed at every corner. The checks drc, ir, mutants, goals and record had not ended; their verdicts are not
+known to this record, and ``signoff_run.txt`` is the log as it stood then. The run is therefore not a complete
+sign-off run of the derivative, and the next session must repeat it on a GDS that make rebuilds.
 
 ``worst_paths_setup_ss.txt`` holds the worst setup paths at SS. The worst runs from the DMA port's bank select
 ``u_dma_port.t3_bank`` through the eight-way capture multiplexer, whose AO222 stage drives 14 fF in 165 ps, to the DMA

@@ -18,30 +18,38 @@ integration notes, the design review and the release notes.
 
 The targets of the specification are listed below against release 1.1 and the derivative. Release 1.1's figures come
 from run r25 at commit e8df500 (inputs of 3a77385), as its record and runs/signoff.csv give them, and release 1.0's
-figures are in doc/release_notes.rst. Slack through the SRAMs, power and IR drop are estimates, because the SRAMs'
+figures are in doc/release_notes.rst. The derivative's come from its first full pass at the inputs of commit 1ecef5b,
+each naming its run. Slack through the SRAMs, power and IR drop are estimates, because the SRAMs'
 timing and power views are typical only.
 
-| Target                         | Limit             | Release 1.1 (r25, 3a77385)                 | `pongola_kvc_nb8` |
+| Target                         | Limit             | Release 1.1 (r25, 3a77385)                 | `pongola_kvc_nb8` (1ecef5b) |
 |--------------------------------|-------------------|--------------------------------------------|-------------------|
-| Cells after synthesis          | about 50,000      | 58,115                                     | not yet run       |
-| Outline, starting utilization  | about 1.5:1, 53%  | release 1.0's 52,518 um2 die, check passes | not yet run       |
-| Setup, worst of all            | >= 0              | +3.6 ps (func SS/TT/FF +3.6/+86.0/+121.7)  | not yet run       |
-| Hold, worst of all             | >= 0              | +6.4 ps (func SS/TT/FF +21.6/+13.9/+6.4)   | not yet run       |
-| Core insertion delay at SS     | <= 350 ps         | 325.8 ps largest                           | not yet run       |
-| Port budgets, skew, slew, load | within limits     | pass (sdc, clocks, electrical)             | not yet run       |
-| SLVT share                     | <= 25% of cells   | pass (own check)                           | not yet run       |
-| Static IR drop per rail        | <= 3%             | 1.63% VDD, 1.85% VSS at 59.56 mW (TT)      | not yet run       |
-| Routing, DRC, LVS              | clean             | pass, drc on 112 drawn windows of 560      | not yet run       |
-| Write and read throughput      | 1 group per cycle | 1 and 1 on the sustained workload          | not yet run       |
-| Read latency                   | <= 8 cycles       | 8 cycles                                   | not yet run       |
-| Scan chains                    | 16, full scan     | 16, chains 0 to 14 at 796 to 797 flops     | not yet run       |
-| Coverage and mutants           | 90%, 26/30, 14/20 | pass                                       | not yet run       |
+| Cells after synthesis          | about 50,000      | 58,115                                     | 59,442 (r32) |
+| Outline, starting utilization  | about 1.5:1, 53%  | release 1.0's 52,518 um2 die, check passes | 308.56 x 207.09 um die, 53.0% (r33) |
+| Setup, worst of all            | >= 0              | +3.6 ps (func SS/TT/FF +3.6/+86.0/+121.7)  | -25.6 ps func SS, no ECO (r35) |
+| Hold, worst of all             | >= 0              | +6.4 ps (func SS/TT/FF +21.6/+13.9/+6.4)   | pass (r35) |
+| Core insertion delay at SS     | <= 350 ps         | 325.8 ps largest                           | 302.3 ps largest (r35) |
+| Port budgets, skew, slew, load | within limits     | pass (sdc, clocks, electrical)             | slew 321.2 ps on 1 pin (r35) |
+| SLVT share                     | <= 25% of cells   | pass (own check)                           | pass (own check, r35) |
+| Static IR drop per rail        | <= 3%             | 1.63% VDD, 1.85% VSS at 59.56 mW (TT)      | not finished at landing (r35) |
+| Routing, DRC, LVS              | clean             | pass, drc on 112 drawn windows of 560      | routing, LVS pass; drc not finished (r35) |
+| Write and read throughput      | 1 group per cycle | 1 and 1 on the sustained workload          | 1 and 1 (r35) |
+| Read latency                   | <= 8 cycles       | 8 cycles                                   | 8 cycles (r35) |
+| Scan chains                    | 16, full scan     | 16, chains 0 to 14 at 796 to 797 flops     | 16, core chains at 864 (r35) |
+| Coverage and mutants           | 90%, 26/30, 14/20 | pass                                       | coverage pass; mutants 30/30 (config run) |
 
 ## 2 Closed and open
 
-Both levels are closed at SIGNOFF PASS on the inputs of commit 3a77385 (run r25). No test stands as a miss (there is
-no tb/pending), and signoff/pending holds one 'tool:' row under the project's own key drc-windows. The derivative has
-no figure yet, since its first full pass is still running.
+Both released levels are closed at SIGNOFF PASS on the inputs of commit 3a77385 (run r25). No test stands as a miss
+(there is no tb/pending), and for them signoff/pending holds one 'tool:' row under the project's own key drc-windows.
+The six-bank flow inputs did not change for the derivative: the stamps of release 1.0's stages through placement and
+its placed database are those of commit fa032c2 (runs r33 and r36), and the later stages' inputs are unchanged files.
+
+The derivative `pongola_kvc_nb8` is not signed off. Its first full pass (runs r32 to r35, inputs of commit 1ecef5b)
+reached a GDS without the timing ECO, whose own detailed route stopped on a pin without access point, so `make
+nb8-gds` does not yet rebuild that GDS. Each miss of its sign-off run stands in signoff/pending with its figure. Its
+clock tree is the six-bank tree; the faster tree that the design review's finding N1 asks for is still to be built,
+although the routed tree reads 302.3 ps against the 350 ps limit.
 
 The drc check judges a draw of a fifth of the die's windows a run (112 of 560) and seldom draws those over the macros.
 Ten seeds on release 1.0 drew 367 of the 560 windows (run r17), and sixteen draws on release 1.1 drew 394 (runs r25, r26
