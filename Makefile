@@ -67,6 +67,16 @@ ifeq ($(LEVEL),pongola_kvc_nb8)
 SYNTH_INPUTS     += nb8/flow/config.mk
 FLOORPLAN_INPUTS += nb8/flow/floorplan.mk nb8/flow/scripts/macro_place.tcl
 CTS_INPUTS       += nb8/flow/cts.mk
+ECO_INPUTS       += nb8/flow/scripts/eco.tcl nb8/flow/scripts/eco_apply.tcl nb8/flow/scripts/eco_drt.tcl \
+                    nb8/flow/scripts/eco_route.tcl
+endif
+
+# The timing ECO's script: the derivative's wraps the released one and routes
+# again after DRT-1231 (nb8/flow/scripts/eco_drt.tcl)
+ifeq ($(LEVEL),pongola_kvc_nb8)
+ECO_SCRIPT       := $(CURDIR)/nb8/flow/scripts/eco.tcl
+else
+ECO_SCRIPT       := $(CURDIR)/flow/scripts/eco.tcl
 endif
 
 # ============================================================================
@@ -128,7 +138,7 @@ route: cts
 # Timing ECO on the routed database (flow/scripts/eco.tcl): reads
 # 5_2_route_drt.odb and writes 5_2_route.odb, which the fill step reads
 eco: route
-	$(call run_stage,eco,route,$(ECO_INPUTS),run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_2_eco,eco finish,5_2_route.odb,$(ECO_LINKS))
+	$(call run_stage,eco,route,$(ECO_INPUTS),run RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=5_2_eco,eco finish,5_2_route.odb,$(ECO_LINKS))
 
 # Fill cells, then the flow's metal fill and final report
 finish: eco
@@ -359,10 +369,17 @@ CI_ECO1 := $(MAKE) --no-print-directory eco1-sources && \
 CI_NB8 := signoff run signoff/pongola_kvc_nb8.toml --only lock,design,bench \
           -j $(CI_SIGNOFF_CORES) --out $(CI_BUILD)/signoff_nb8
 
+# The release's and ECO 1's checks run side by side, each into its own log,
+# which is printed after both have ended
 ci-function:
 	@mkdir -p $(CI_BUILD)
-	@$(call ci_part,signoff-function,$(CI_FUNCTION))
-	@$(call ci_part,signoff-eco1,$(CI_ECO1))
+	@( $(call ci_part,signoff-eco1,$(CI_ECO1) > $(CI_BUILD)/signoff-eco1.log 2>&1) ) & \
+	eco1_job=$$!; \
+	$(call ci_part,signoff-function,$(CI_FUNCTION) > $(CI_BUILD)/signoff-function.log 2>&1); \
+	wait $$eco1_job; \
+	for part in signoff-function signoff-eco1; do \
+	    echo "==== $$part"; cat $(CI_BUILD)/$$part.log; \
+	done
 	@$(call ci_part,counter-saturation,$(MAKE) --no-print-directory counter-saturation)
 	@$(call ci_part,counter-saturation-test,$(MAKE) --no-print-directory counter-saturation-test)
 
