@@ -69,6 +69,7 @@ FLOORPLAN_INPUTS += nb8/flow/floorplan.mk nb8/flow/scripts/macro_place.tcl
 CTS_INPUTS       += nb8/flow/cts.mk
 ECO_INPUTS       += nb8/flow/scripts/eco.tcl nb8/flow/scripts/eco_apply.tcl nb8/flow/scripts/eco_drt.tcl \
                     nb8/flow/scripts/eco_route.tcl
+FINISH_INPUTS    += nb8/flow/scripts/eco_swap.tcl nb8/flow/eco_swaps.txt
 endif
 
 # The timing ECO's script: the derivative's wraps the released one and routes
@@ -77,6 +78,14 @@ ifeq ($(LEVEL),pongola_kvc_nb8)
 ECO_SCRIPT       := $(CURDIR)/nb8/flow/scripts/eco.tcl
 else
 ECO_SCRIPT       := $(CURDIR)/flow/scripts/eco.tcl
+endif
+
+# The derivative's listed master swaps (nb8/flow/eco_swaps.txt), applied to
+# the routed database before the fill cells
+ifeq ($(LEVEL),pongola_kvc_nb8)
+FINISH_ARGS      := PRE_FILLCELL_TCL=$(CURDIR)/nb8/flow/scripts/eco_swap.tcl
+else
+FINISH_ARGS      :=
 endif
 
 # ============================================================================
@@ -142,7 +151,7 @@ eco: route
 
 # Fill cells, then the flow's metal fill and final report
 finish: eco
-	$(call run_stage,finish,eco,$(FINISH_INPUTS),do-5_3_fillcell do-5_route do-5_route.sdc do-finish,finish,6_final.odb,$(FINISH_LINKS))
+	$(call run_stage,finish,eco,$(FINISH_INPUTS),$(FINISH_ARGS) do-5_3_fillcell do-5_route do-5_route.sdc do-finish,finish,6_final.odb,$(FINISH_LINKS))
 
 gds: finish
 	$(call run_stage,gds,finish,$(GDS_INPUTS),do-gds,,6_final.gds,$(GDS_LINKS))

@@ -10,10 +10,12 @@
 # Sourced by eco_apply.tcl and eco_route.tcl of this folder, this file
 # replaces detailed_route. A route that stops with DRT-1231 has the pins
 # named in its messages read back; their nets lose their wires, the database
-# is written to ECO_OUTPUT.retry<N>.odb, and eco_route.tcl routes it in a
-# session of its own (the guides are in the database) and writes ECO_OUTPUT.
-# Any other error, a DRT-1231 whose pin cannot be read back, or a fourth
-# stop, ends the stage with an error.
+# is written to ECO_OUTPUT's name with .retry<N>.odb, a request naming it is
+# left in NB8_ECO_RETRY, and the session ends. The stage's session
+# (eco.tcl of this folder) then runs eco_route.tcl on it, which routes it in
+# a session of its own (the guides are in the database) and writes
+# ECO_OUTPUT. Any other error, a DRT-1231 whose pin cannot be read back, or
+# a third stop, ends the stage with an error.
 
 if {![info exists ::env(NB8_ECO_ATTEMPT)]} {
     set ::env(NB8_ECO_ATTEMPT) 1
@@ -69,10 +71,11 @@ proc detailed_route {args} {
     puts "nb8 eco: detailed route attempt $attempt stopped on DRT-1231 at [llength $pin_names] pins; wires of $destroyed nets destroyed"
     set retry [file rootname $::env(ECO_OUTPUT)].retry$attempt.odb
     write_db $retry
-    set ::env(NB8_ECO_ATTEMPT) [expr {$attempt + 1}]
-    set ::env(NB8_ECO_RETRY_DB) $retry
-    set ::env(NB8_ECO_DRT_ARGS) $args
-    exec openroad -no_init -no_splash -exit [file join $::env(NB8_ECO_SCRIPTS) eco_route.tcl] >@ stdout 2>@ stderr
-    # The retry session has written ECO_OUTPUT; this one ends here
+    set channel [open $::env(NB8_ECO_RETRY) w]
+    puts $channel $retry
+    puts $channel [expr {$attempt + 1}]
+    puts $channel $args
+    close $channel
+    # This session's router holds its memory until the process ends
     exit 0
 }

@@ -2,9 +2,10 @@
 # nb8/flow/scripts/eco_route.tcl
 # The ECO's detailed route again, in a session of its own (eco_drt.tcl)
 # ============================================================================
-# Reads NB8_ECO_RETRY_DB, whose nets without access point have no wires,
-# routes it with the arguments of the stopped route, and writes ECO_OUTPUT,
-# as eco_apply.tcl's last lines do.
+# Run by eco.tcl of this folder after a route stopped on DRT-1231 and its
+# session ended. Reads NB8_ECO_RETRY_DB, whose nets without access point have
+# no wires, routes it with the arguments of the stopped route, and writes
+# ECO_OUTPUT, as eco_apply.tcl's last lines do.
 
 source [file join $::env(NB8_ECO_SCRIPTS) eco_drt.tcl]
 read_db $::env(NB8_ECO_RETRY_DB)
