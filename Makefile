@@ -304,16 +304,33 @@ $(addprefix nb8-,$(NB8_STAGES)): nb8-%: nb8-sources
 NB8_CHECKS      ?= build/checks/nb8
 NB8_OWN_CHECKS  := floorplan-check utilization slvt-share insertion-delay reset-sim scan-flush
 
-.PHONY: nb8-checks
+.PHONY: nb8-checks nb8-eco-swap-test
 
 ifeq ($(LEVEL),pongola_kvc_nb8)
 nb8-checks:
 	@mkdir -p $(NB8_CHECKS)
 	@$(call own_checks,$(NB8_OWN_CHECKS),$(ODB),$(CHAINS),$(NB8_CHECKS),nb8-)
 	@[ "$$(cat $(NB8_CHECKS)/failed.txt)" = 0 ]
+
+# eco_swap.tcl must refuse a master of another size, a pin that the instance
+# does not drive and a line that it cannot read, and apply the project's list.
+# It runs as an unchanged copy, one folder below each list, on the timing
+# ECO's routed database of the derivative.
+NB8_SWAP_CASES := $(CHECKS)/cases/eco_swap
+nb8-eco-swap-test:
+	@mkdir -p $(NB8_SWAP_CASES)/scripts
+	@cp nb8/flow/scripts/eco_swap.tcl $(NB8_SWAP_CASES)/scripts/eco_swap.tcl
+	@$(EXPECT_FAILURE); \
+	swap() { cp $$1 $(NB8_SWAP_CASES)/eco_swaps.txt && \
+	    DATABASE=$(RESULTS)/5_2_route.odb SWAP_SCRIPT=$(NB8_SWAP_CASES)/scripts/eco_swap.tcl \
+	    $(OPENROAD) tests/cases/eco_swap_session.tcl; }; \
+	expect_failure "is not the size of" swap tests/cases/eco_swaps_other_size.txt && \
+	expect_failure "the list does not fit this build" swap tests/cases/eco_swaps_other_pin.txt && \
+	expect_failure "cannot read" swap tests/cases/eco_swaps_unreadable.txt && \
+	swap nb8/flow/eco_swaps.txt | grep "^eco_swap:"
 else
-nb8-checks:
-	@$(MAKE) --no-print-directory nb8-checks LEVEL=pongola_kvc_nb8
+nb8-checks nb8-eco-swap-test:
+	@$(MAKE) --no-print-directory $@ LEVEL=pongola_kvc_nb8
 endif
 
 # ============================================================================
