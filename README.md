@@ -92,8 +92,9 @@ The test command, which CI runs through .ci/run, is
 make ci
 ```
 
-It runs `signoff run signoff/pongola_kvc.toml --only lock,design,bench,coverage,mutants`, the same with `--only
-lock,design,bench` on `pongola_kvc_eco1` and `pongola_kvc_nb8`, and the counter saturation bench with its bad input,
+It runs `signoff run signoff/pongola_kvc.toml --only lock,design,bench,coverage,mutants` and the same with `--only
+lock,design,bench` on `pongola_kvc_eco1` side by side, the latter on `pongola_kvc_nb8`, and the counter saturation
+bench with its bad input,
 beside the flow of each block through placement, the placed six-bank block's constraint, macro and supply checks,
 `signoff run --early` on both placements, the floorplan check of both and the layout scripts on their bad inputs.
 Before the derivative joined it, its nine parts took 886 s (run r31); its time with the derivative is given in run
@@ -118,6 +119,7 @@ signed off by `signoff run signoff/pongola_kvc_nb8.toml`.
 | `make nb8-sources`                  | release 1.1's sources with nb8/rtl.patch and nb8/tb.patch, in build/nb8        |
 | `make nb8-synth` ... `make nb8-gds` | the derivative's stages, with nb8/flow/config.mk, under build/nb8              |
 | `make nb8-checks`                   | the project's checks on the derivative (`ODB=...`, its placement by default)   |
+| `make nb8-eco-swap-test`            | the derivative's listed master swaps must refuse their three bad lists         |
 | `make views RELEASE=nb8`            | the derivative's views in build/nb8/views                                      |
 
 `make signoff` builds release 1.0, then the ECO's layout alone (its detailed route takes up to 36 GB of 47), then the
