@@ -578,8 +578,10 @@ it.
      - The derivative's tree must be at least 15 ps faster on its longest routes than the six-bank tree would be
        there, tried on its first placement with the insertion delay reported before routing.
      - Open. The tree trials of run r34 on the first placement read 309.3 ps with the six-bank settings, and none of
-       the changes tried gained 15 ps (specification, section 15.5). The routed first tree reads 302.3 ps at SS with
-       OpenRCX parasitics (run r35), within the limit, but the faster tree has not been built.
+       the changes tried gained 15 ps (specification, section 15.5). Of the trials of run r39, a 40 um distance
+       between tree buffers with a buffer at the clock pin gained 11.2 ps (298.1 ps), the best of seven. The routed
+       first tree reads 303.2 ps at SS with OpenRCX parasitics after the timing ECO (run r37), 46.8 ps within the
+       limit, but the faster tree has not been built.
    * - N2
      - A shared flow script changed for the derivative would change release 1.0's rebuild unseen, since CI builds the
        six-bank block only to placement, and ECO 1's frozen table names release 1.0's cells.
@@ -599,7 +601,8 @@ it.
      - No exclusion was needed: the coverage check does not count points that constants switch off, and it read
        921 of 921 lines and 395 of 395 branches at eight banks. The mutant draw caught 30 of 30 (20 of 20 in
        control) and put none in the constant logic, so the surviving-mutant case was not met. Checks ``coverage``
-       and ``mutants`` of ``pongola_kvc_nb8`` (run r35).
+       and ``mutants`` of ``pongola_kvc_nb8`` in the configuration's runs (commit 03772f9) and in the full sign-off
+       run of run r38 (30 of 30 caught, 2 proved equivalent; control 20 of 20).
    * - N4
      - Scaled by area, the six-bank block's largest detailed route (36.65 GB at 8 threads) gives about 46 GB for the
        derivative on a 47 GB machine.
@@ -607,4 +610,5 @@ it.
      - The first detailed route runs alone at 6 threads with its resident set recorded, and later routes pin the
        count that it allows.
      - Run r35: the route stage at 6 threads peaked at 35.17 GB (34.3 GB in the router); later routes keep 6
-       threads.
+       threads. Run r37: the timing ECO's incremental route at 8 threads peaked at 35.96 GB in the router and
+       37.07 GB in the stage, alone on the machine; ``make signoff`` runs it alone.

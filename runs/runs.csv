@@ -35,3 +35,7 @@ r33,2026-12-23,ae6a7d2,place (pongola_kvc_nb8; 8 threads),-56.7,-6740,n/a,RUDY 3
 r34,2026-12-23,ae6a7d2,cts (pongola_kvc_nb8) and tree trials on r33's placement,-44.0,-10481,+14.6,n/a,n/a,n/a,first tree 244.8 to 309.3 ps at placement (six-bank tree 285.0 at the same step in r09); trials: gates in eights -3.3 ps; BUFx16f/BUFx24 +45.5 ps; clock-pin buffer -5.2 ps; late leaves at 10 ps stopped; N1's 15 ps not reached
 r35,2026-12-24,1ecef5b,route (6 threads) + fill/final/GDS by hand without the timing ECO (its DRT stopped on DRT-1231); signoff run on pongola_kvc_nb8 (not ended at landing),-25.6,-477,pass,0 at global route (2 extra iterations),0 router (19435/1665/682/6/0; 100 min; 35.17 GB),n/a,derivative first full pass: insertion 302.3 ps routed; own checks 6/6; signoff FAIL slack (57 endpoints) and electrical (1 slew 321.2 ps); 22 checks passed incl. lvs routing gatesim rtl equiv power; drc ir mutants not ended
 r36,2026-12-24,1ecef5b,make ci in a fresh clone with the derivative's parts (beside r35),n/a,n/a,n/a,n/a,n/a,n/a,CI 13 passed 0 failed in 1911 s on a loaded machine (over the 20-minute aim); both placements equal r33's files
+r37,2026-12-24,0bf5165,eco + finish + gds (pongola_kvc_nb8; make nb8-gds NUM_CORES=8; the derivative's ECO wrapper) and a signoff run stopped after corners,+5.9 (flow),0,-0.4 (signoff FF),n/a,0 router (ECO retry 252/50/47/0; 57 min; 35.96 GB router; 37.07 GB stage),76540 (placed),ECO: 304 SLVT swaps 9 resizes 11 buffers 24 hold cells; DRT-1231 on u_merge_unit.writeback_data[4] SI then routed clean on retry; signoff setup pass all corners and electrical clean; hold func/shift FF -0.4 ps at dma_req_data[116] to u_skid.out_data[116]; insertion 303.2 ps; own checks 6/6
+r38,2026-12-24,0bf5165,finish + gds with the listed clock gate swap (nb8/flow/eco_swaps.txt) and the full signoff run with --record (signoff config 2f7f32d),+8.1,0,+2.0,n/a,0 (drc on 131 of 651 windows),76540 (placed),SIGNOFF PASS pongola_kvc_nb8 (28 passed); power 68.13 mW TT; IR 1.66% VDD 1.71% VSS; mutants 30/30 control 20/20; coverage 921/921 395/395; own checks 6/6; six-bank stage inputs equal fa032c2's
+r39,2026-12-24,2f7f32d,cts trials on r33's placement (N1),n/a,n/a,n/a,n/a,n/a,n/a,distance_between_buffers 40: 303.3 ps (-6.0); with BUFx12f at the clock pin: 298.1 ps (-11.2); distance 25: 359.3 ps (+50.0); N1's 15 ps not reached
+r40,2026-12-24,2f7f32d,make ci in a fresh clone with the six-bank RTL checks side by side (beside r38's signoff run),n/a,n/a,n/a,n/a,n/a,n/a,CI 13 passed 0 failed in 1800 s on a loaded machine; RTL chain 1317 s (1910 in r36); the two placements (1608 and 1610 s) set the time

@@ -4,7 +4,8 @@ Pongola-KVC is the paged FP8 key-value cache beside one attention cluster of a d
 macro on ASAP7 at 1.125 GHz. The write port quantizes one BF16 group of 32 elements per cycle to FP8 E4M3 with a shared
 E8M0 scale, the read port returns one rescaled BF16 group per cycle at a fixed latency of 8 cycles, a DMA port fills
 and spills whole pages, and an APB slave on its own clock programs the block table. The released block has six data
-banks, and an eight-bank derivative (`pongola_kvc_nb8`, ten SRAM macros, 16 physical pages) is being built.
+banks, and the eight-bank derivative (`pongola_kvc_nb8`, ten SRAM macros, 16 physical pages) has been signed off
+once (run r38) and is not yet released.
 
 ![Routed layout of release 1.1, run r25](runs/r25-make-signoff/layout_small.png)
 
@@ -18,38 +19,39 @@ integration notes, the design review and the release notes.
 
 The targets of the specification are listed below against release 1.1 and the derivative. Release 1.1's figures come
 from run r25 at commit e8df500 (inputs of 3a77385), as its record and runs/signoff.csv give them, and release 1.0's
-figures are in doc/release_notes.rst. The derivative's come from its first full pass at the inputs of commit 1ecef5b,
-each naming its run. Slack through the SRAMs, power and IR drop are estimates, because the SRAMs'
-timing and power views are typical only.
+figures are in doc/release_notes.rst. The derivative's come from its sign-off run r38 on the layout built at the
+inputs of commit 0bf5165 (sign-off configuration of commit 2f7f32d), each naming its run. Slack through the SRAMs,
+power and IR drop are estimates, because the SRAMs' timing and power views are typical only.
 
-| Target                         | Limit             | Release 1.1 (r25, 3a77385)                 | `pongola_kvc_nb8` (1ecef5b) |
+| Target                         | Limit             | Release 1.1 (r25, 3a77385)                 | `pongola_kvc_nb8` (r38, 0bf5165) |
 |--------------------------------|-------------------|--------------------------------------------|-------------------|
 | Cells after synthesis          | about 50,000      | 58,115                                     | 59,442 (r32) |
 | Outline, starting utilization  | about 1.5:1, 53%  | release 1.0's 52,518 um2 die, check passes | 308.56 x 207.09 um die, 53.0% (r33) |
-| Setup, worst of all            | >= 0              | +3.6 ps (func SS/TT/FF +3.6/+86.0/+121.7)  | -25.6 ps func SS, no ECO (r35) |
-| Hold, worst of all             | >= 0              | +6.4 ps (func SS/TT/FF +21.6/+13.9/+6.4)   | pass (r35) |
-| Core insertion delay at SS     | <= 350 ps         | 325.8 ps largest                           | 302.3 ps largest (r35) |
-| Port budgets, skew, slew, load | within limits     | pass (sdc, clocks, electrical)             | slew 321.2 ps on 1 pin (r35) |
-| SLVT share                     | <= 25% of cells   | pass (own check)                           | pass (own check, r35) |
-| Static IR drop per rail        | <= 3%             | 1.63% VDD, 1.85% VSS at 59.56 mW (TT)      | not finished at landing (r35) |
-| Routing, DRC, LVS              | clean             | pass, drc on 112 drawn windows of 560      | routing, LVS pass; drc not finished (r35) |
-| Write and read throughput      | 1 group per cycle | 1 and 1 on the sustained workload          | 1 and 1 (r35) |
-| Read latency                   | <= 8 cycles       | 8 cycles                                   | 8 cycles (r35) |
-| Scan chains                    | 16, full scan     | 16, chains 0 to 14 at 796 to 797 flops     | 16, core chains at 864 (r35) |
-| Coverage and mutants           | 90%, 26/30, 14/20 | pass                                       | coverage pass; mutants 30/30 (config run) |
+| Setup, worst of all            | >= 0              | +3.6 ps (func SS/TT/FF +3.6/+86.0/+121.7)  | +8.1 ps (func SS/TT/FF +8.1/+98.9/+142.1) (r38) |
+| Hold, worst of all             | >= 0              | +6.4 ps (func SS/TT/FF +21.6/+13.9/+6.4)   | +2.0 ps (func SS/TT/FF +28.7/+17.7/+2.0) (r38) |
+| Core insertion delay at SS     | <= 350 ps         | 325.8 ps largest                           | 303.2 ps largest (own check, r38) |
+| Port budgets, skew, slew, load | within limits     | pass (sdc, clocks, electrical)             | pass (sdc, clocks, electrical; r38) |
+| SLVT share                     | <= 25% of cells   | pass (own check)                           | 6.1% (own check, r38) |
+| Static IR drop per rail        | <= 3%             | 1.63% VDD, 1.85% VSS at 59.56 mW (TT)      | 1.66% VDD, 1.71% VSS at 68.13 mW (TT, r38) |
+| Routing, DRC, LVS              | clean             | pass, drc on 112 drawn windows of 560      | pass, drc on 131 drawn windows of 651 (r38) |
+| Write and read throughput      | 1 group per cycle | 1 and 1 on the sustained workload          | 1 and 1 (r38) |
+| Read latency                   | <= 8 cycles       | 8 cycles                                   | 8 cycles (r38) |
+| Scan chains                    | 16, full scan     | 16, chains 0 to 14 at 796 to 797 flops     | 16, core chains at 864 (own check, r38) |
+| Coverage and mutants           | 90%, 26/30, 14/20 | pass                                       | pass: 921/921, 395/395, 30/30, 20/20 (r38) |
 
 ## 2 Closed and open
 
 Both released levels are closed at SIGNOFF PASS on the inputs of commit 3a77385 (run r25). No test stands as a miss
 (there is no tb/pending), and for them signoff/pending holds one 'tool:' row under the project's own key drc-windows.
 The six-bank flow inputs did not change for the derivative: the stamps of release 1.0's stages through placement and
-its placed database are those of commit fa032c2 (runs r33 and r36), and the later stages' inputs are unchanged files.
+its placed database are those of commit fa032c2 (runs r33 and r36), and the input lists of all eight of its stages,
+their 59 files and eco/ equal those of fa032c2 at commit 2f7f32d (run r38), so every stage hash is release 1.1's.
 
-The derivative `pongola_kvc_nb8` is not signed off. Its first full pass (runs r32 to r35, inputs of commit 1ecef5b)
-reached a GDS without the timing ECO, whose own detailed route stopped on a pin without access point, so `make
-nb8-gds` does not yet rebuild that GDS. Each miss of its sign-off run stands in signoff/pending with its figure. Its
-clock tree is the six-bank tree; the faster tree that the design review's finding N1 asks for is still to be built,
-although the routed tree reads 302.3 ps against the 350 ps limit.
+The derivative `pongola_kvc_nb8` ended SIGNOFF PASS in run r38, on the GDS that `make nb8-gds` builds from the
+inputs of commit 0bf5165, and its own checks passed 6 of 6 on that database. It is not released: its views were not
+written, and its clock tree is the six-bank tree, since the faster tree that the design review's finding N1 asks for
+was tried (11.2 ps of the 15 ps gained at placement, runs r34 and r39) but not built; the routed tree reads 303.2 ps
+against the 350 ps limit. Its hold margin at FF is 2.0 ps, after one listed clock gate swap (nb8/flow/eco_swaps.txt).
 
 The drc check judges a draw of a fifth of the die's windows a run (112 of 560) and seldom draws those over the macros.
 Ten seeds on release 1.0 drew 367 of the 560 windows (run r17), and sixteen draws on release 1.1 drew 394 (runs r25, r26
@@ -97,8 +99,9 @@ lock,design,bench` on `pongola_kvc_eco1` side by side, the latter on `pongola_kv
 bench with its bad input,
 beside the flow of each block through placement, the placed six-bank block's constraint, macro and supply checks,
 `signoff run --early` on both placements, the floorplan check of both and the layout scripts on their bad inputs.
-Before the derivative joined it, its nine parts took 886 s (run r31); its time with the derivative is given in run
-r36. CI does not check its own time.
+Before the derivative joined it, its nine parts took 886 s (run r31); with the derivative its 13 parts took 1,800 s
+on a machine busy with a sign-off run, where the two placements set the time (run r40). CI does not check its own
+time.
 
 The main targets are listed below. A flow stage runs again only when the hash of its inputs changes. The derivative is
 signed off by `signoff run signoff/pongola_kvc_nb8.toml`.
