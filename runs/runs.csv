@@ -39,3 +39,4 @@ r37,2026-12-24,0bf5165,eco + finish + gds (pongola_kvc_nb8; make nb8-gds NUM_COR
 r38,2026-12-24,0bf5165,finish + gds with the listed clock gate swap (nb8/flow/eco_swaps.txt) and the full signoff run with --record (signoff config 2f7f32d),+8.1,0,+2.0,n/a,0 (drc on 131 of 651 windows),76540 (placed),SIGNOFF PASS pongola_kvc_nb8 (28 passed); power 68.13 mW TT; IR 1.66% VDD 1.71% VSS; mutants 30/30 control 20/20; coverage 921/921 395/395; own checks 6/6; six-bank stage inputs equal fa032c2's
 r39,2026-12-24,2f7f32d,cts trials on r33's placement (N1),n/a,n/a,n/a,n/a,n/a,n/a,distance_between_buffers 40: 303.3 ps (-6.0); with BUFx12f at the clock pin: 298.1 ps (-11.2); distance 25: 359.3 ps (+50.0); N1's 15 ps not reached
 r40,2026-12-24,2f7f32d,make ci in a fresh clone with the six-bank RTL checks side by side (beside r38's signoff run),n/a,n/a,n/a,n/a,n/a,n/a,CI 13 passed 0 failed in 1800 s on a loaded machine; RTL chain 1317 s (1910 in r36); the two placements (1608 and 1610 s) set the time
+r41,2026-12-24,bd99187,make views RELEASE=nb8 and make drc-tiles RELEASE=nb8 on r38's layout,n/a,n/a,n/a,n/a,0 judged markers in 651 of 651 windows,n/a,views written with every stage unchanged (9 min 44 s); insertion delay on the views' SPEF 303.2 ps SS and 212.8 ps FF; drc-tiles 69 min at 12 jobs: 254592 markers all in the 17 rules unjudged by the sign-off

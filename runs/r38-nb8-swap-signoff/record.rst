@@ -82,8 +82,7 @@ the fill hook by variables, which are the released script and nothing at the six
 Not run or not checked
 ======================
 
-- The drc check judges 131 of the 651 windows; ``make drc-tiles RELEASE=nb8`` on every window is given in its own
-  section of the README when it has ended, or listed as not run.
-- The derivative's views (``make views RELEASE=nb8``) were not written.
+- The drc check judges 131 of the 651 windows; ``make drc-tiles RELEASE=nb8`` on every window is run r41.
+- The derivative's views (``make views RELEASE=nb8``) were written after this run (run r41).
 - The hold margin at FF is 2.0 ps; a block-level margin for a top (the 4 to 6 ps that flat timing at a top has cost
   elsewhere) is not held.

@@ -48,10 +48,12 @@ its placed database are those of commit fa032c2 (runs r33 and r36), and the inpu
 their 59 files and eco/ equal those of fa032c2 at commit 2f7f32d (run r38), so every stage hash is release 1.1's.
 
 The derivative `pongola_kvc_nb8` ended SIGNOFF PASS in run r38, on the GDS that `make nb8-gds` builds from the
-inputs of commit 0bf5165, and its own checks passed 6 of 6 on that database. It is not released: its views were not
-written, and its clock tree is the six-bank tree, since the faster tree that the design review's finding N1 asks for
-was tried (11.2 ps of the 15 ps gained at placement, runs r34 and r39) but not built; the routed tree reads 303.2 ps
-against the 350 ps limit. Its hold margin at FF is 2.0 ps, after one listed clock gate swap (nb8/flow/eco_swaps.txt).
+inputs of commit 0bf5165, and its own checks passed 6 of 6 on that database. Its views were written from that
+database (run r41). It is not released: its clock tree is the six-bank tree, since the faster tree that the design
+review's finding N1 asks for was tried (11.2 ps of the 15 ps gained at placement, runs r34 and r39) but not built;
+the routed tree reads 303.2 ps against the 350 ps limit. Its hold margin at FF is 2.0 ps, after one listed clock
+gate swap (nb8/flow/eco_swaps.txt).
+`make drc-tiles RELEASE=nb8` found no marker of a judged rule in any of its 651 windows (run r41).
 
 The drc check judges a draw of a fifth of the die's windows a run (112 of 560) and seldom draws those over the macros.
 Ten seeds on release 1.0 drew 367 of the 560 windows (run r17), and sixteen draws on release 1.1 drew 394 (runs r25, r26
