@@ -127,7 +127,7 @@ diff -ru a/rtl/pongola_kvc.sv b/rtl/pongola_kvc.sv
      .read_error_event    (r6_valid & r6_error),
      .dma_error_event     (dma_error),
 -    .write_hold_event    (hold | w1_stuck | (drain & (w1_valid | w2_valid | w3_valid)))
-+    .write_hold_event    (hold | w1_stuck | (drain & (w1_valid | w2_valid | w3_valid))),
++    .write_hold_event    (hold | w1_stuck | (drain & (skid_head_valid | w1_valid | w2_valid | w3_valid))),
 +    .read_hold_event     (r1_held)
    );
  
