@@ -187,6 +187,9 @@ Port           Mode ``func``    Mode ``shift``   Relation
 Uncertainty is 27 ps for setup and 8 ps for hold on both clocks. The block has no generated, divided or forwarded
 clock, and no clock leaves it.
 
+Either clock may be stopped low while its domain is idle. No APB access to a core register is made while ``clk`` is
+stopped.
+
 The two domains meet only in the APB handshake and in the reset inputs. Each crossing inside the block is bounded by
 one core period and needs nothing from the chip beyond declaring the two clocks asynchronous.
 
@@ -307,7 +310,7 @@ error flags and counters are cleared. While the core is in reset, every APB acce
 
 The core ports go on undisturbed. The APB access in flight is abandoned, and an abandoned write may or may not take
 effect. ``apb_pready`` stays low during the reset, so an access that the master keeps up through the reset is served
-after the release. The first core access after the reset takes one cycle more than a later one.
+after the release.
 
 The block table is not reset and powers up undefined, so software writes every block table word before it enables
 traffic. The interface, section 9, gives every edge and output.

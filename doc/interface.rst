@@ -25,7 +25,7 @@ Every port of the block is listed below. Widths are in bits.
 ====================  =====  =====  =========  ==============================================================
 Port                  Dir    Width  Clock      Function
 ====================  =====  =====  =========  ==============================================================
-``clk``               in     1      none       core clock, 889 ps in mode ``func``
+``clk``               in     1      none       core clock, period 889 ps to 9 ns in mode ``func``
 ``rst_n``             in     1      none       core reset, active low, synchronized inside
 ``wr_valid``          in     1      clk        write group offered
 ``wr_ready``          out    1      clk        write group can be accepted (register output)
@@ -235,13 +235,16 @@ response is taken.
 The APB port is an APB3 slave on ``apb_clk``, with ``apb_pready`` and ``apb_pslverr`` and without strobes. Every
 access is a whole 32-bit word, and an address whose bits 1:0 are not zero is unmapped.
 
-The APB slave answers some accesses itself, without wait states and with ``apb_pready`` high in the first cycle of the
-access phase. These are a read of the identity register, a write to it, an unmapped or unaligned address, and an
-access to a core register while the slave sees the core in reset. Every other access is to a core register and waits
-for the core through a four-phase handshake, with ``apb_pready`` low until the core has answered. The core part takes
-at most 15 ``clk`` cycles (specification, section 10), and ``apb_pready`` rises in the cycle after the synchronized
-acknowledge. With ``apb_clk`` at 10 ns and ``clk`` at 889 ps a core access has about 5 wait states, and at most 8,
-also directly after another core access. Software must not depend on the count.
+The APB slave answers some accesses itself, normally without wait states and with ``apb_pready`` high in the first cycle
+of the access phase. These are a read of the identity register, a write to it, an unmapped or unaligned address, and an
+access to a core register while the slave sees the core in reset. Every other access is to a core register and waits for
+the core through a four-phase handshake, with ``apb_pready`` low until the core has answered. The core part takes at
+most 15 ``clk`` cycles (specification, section 10), and ``apb_pready`` rises in the cycle after the synchronized
+acknowledge. With ``apb_clk`` at 10 ns and ``clk`` at 889 ps a core access has about 5 wait states, and at most 8, also
+directly after another core access. Software must not depend on the count.
+
+An access that starts while the core part of an abandoned access (section 9.3) is pending waits until that part
+ends, at most 15 ``apb_clk`` cycles.
 
 7.2 Register map
 ----------------
@@ -290,8 +293,9 @@ at once. It is refused, with ``apb_pslverr`` and without any change, when any en
 or more. A refused write sets ERROR_FLAGS bit 3. An accepted write also clears both translation registers, so that
 requests accepted afterwards look up the new entries.
 
-The block table is not reset and powers up with undefined contents. Software writes every BT word before it enables
-traffic. An entry found in the macro with valid set and ppage of 2 x NB or more is treated as unmapped.
+The block table is not reset and powers up with undefined contents. Until a word is written, a read returns its
+undefined contents, reserved bits included. Software writes every BT word before it enables traffic. An entry found in
+the macro with valid set and ppage of 2 x NB or more is treated as unmapped.
 
 7.4 Error flags and counters
 ----------------------------
@@ -323,8 +327,8 @@ error response.
 =======================================================  ==========================================================
 Access                                                   Outcome
 =======================================================  ==========================================================
-read or write of an unmapped or unaligned address        ``apb_pslverr`` without wait states, no effect
-write to ID                                              ``apb_pslverr`` without wait states, no effect
+read or write of an unmapped or unaligned address        ``apb_pslverr``, no effect, wait states as in section 7.1
+write to ID                                              ``apb_pslverr``, no effect, wait states as in section 7.1
 block table write with a valid entry of ppage >= 2 x NB  ``apb_pslverr``, no change, ERROR_FLAGS bit 3 set
 access to a core register while the core is in reset     ``apb_pslverr``, the access may or may not have taken
                                                          effect if the reset began during it (section 9.2)
@@ -385,7 +389,8 @@ is free. A write, read or DMA request is said to be before another when it was a
        remapping it.
    * - Two logical pages mapped to one physical page
      - Allowed. The read-after-write rule compares logical addresses, and the order of requests through the two
-       entries is free.
+       entries is free. A read that overlaps a write of the group through the other entry may return data and scale
+       from different writes.
    * - APB block table access while reads miss their translation in every cycle
      - The access wins the block table under the 4-cycle rule and completes within the bound of section 7.1.
    * - DMA request while reads and writes use its bank in every cycle
@@ -446,7 +451,8 @@ abandoned. If it had already reached the core, the core completes it, and an aba
 effect. After an APB reset, and after any access that ended without its acknowledge, the APB slave raises no new
 request to the core until the acknowledge has been low, and the core out of reset, for 3 ``apb_clk`` cycles. The next
 access therefore never takes the acknowledge of the abandoned one. An access that the master abandons (``apb_psel`` or
-``apb_penable`` low while its core part is pending) gets no ``apb_pready``, and its core part still completes.
+``apb_penable`` low while its core part is pending) gets no ``apb_pready`` in an access phase, and its core part
+still completes.
 
 ``apb_pready`` is low while the APB port reset is asserted, so an access that the master keeps up through the reset
 is extended and is served after the release.
@@ -459,8 +465,7 @@ translation registers are empty after the reset. The first request of each port 
 latency. A read of any group that was kept by the rule of section 9.2 returns it, with its scale.
 
 An APB access whose setup phase falls within the APB reset is started in its access phase once the reset ends, with
-``apb_pready`` rising after B6 of ``apb_clk`` at the earliest. Any later access is served normally. The first core
-access after an APB reset takes one cycle more than a later one, because of the 3-cycle wait above.
+``apb_pready`` rising after B6 of ``apb_clk`` at the earliest. Any later access is served normally.
 
 9.5 Values during reset
 -----------------------
