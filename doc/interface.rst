@@ -25,7 +25,7 @@ Every port of the block is listed below. Widths are in bits.
 ====================  =====  =====  =========  ==============================================================
 Port                  Dir    Width  Clock      Function
 ====================  =====  =====  =========  ==============================================================
-``clk``               in     1      none       core clock, period 889 ps to 9 ns in mode ``func``
+``clk``               in     1      none       core clock, period 889 ps to 8 ns in mode ``func``
 ``rst_n``             in     1      none       core reset, active low, synchronized inside
 ``wr_valid``          in     1      clk        write group offered
 ``wr_ready``          out    1      clk        write group can be accepted (register output)

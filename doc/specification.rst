@@ -610,10 +610,11 @@ Clock port     Domain       Mode ``func``    Mode ``shift``   Reset port
 Both clocks carry 27 ps of setup and 8 ps of hold uncertainty in both modes. Setup is signed off at SS (0.63 V,
 100 C) and hold at SS and FF, with 5% OCV on cells and nets.
 
-In mode ``func``, ``clk`` may run slower than 889 ps, at a period of at most 9 ns. The APB slave's time-out ends an
+In mode ``func``, ``clk`` may run slower than 889 ps, at a period of at most 8 ns. The APB slave's time-out ends an
 access at the 16th ``apb_clk`` edge after its request, and its acknowledge synchronizer takes two of those edges, so
-the core part of up to 15 ``clk`` cycles (section 10) must end within 14 ``apb_clk`` cycles (140 ns), which allows a
-period of up to 9.3 ns.
+the core part of up to 15 ``clk`` cycles (section 10) must end within 14 ``apb_clk`` cycles (140 ns). The bound of
+8 ns (120 ns for 15 cycles) leaves one ``apb_clk`` cycle for the acknowledge's arrival between edges and its
+settling in the synchronizer.
 
 Either clock may be stopped low while its domain is idle. No APB access to a core register is made while ``clk`` is
 stopped.
