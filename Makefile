@@ -673,10 +673,10 @@ NB8_FINAL       := build/checks/nb8_final
 RELEASE_CORES   := 4
 NB8_CORES       := 5
 
-# The derivative's stages run at the thread counts of run r35, since a stage
-# repeats exactly only at a fixed count. Its first detailed route ran at 6
-# threads, with a largest resident set of 35.2 GB (34.3 GB in the router).
-NB8_ROUTE_CORES := 6
+# The derivative's stages run at 8 threads, the count of run r43, since a
+# stage repeats exactly only at a fixed count. Its detailed route takes about
+# 36 GB, so it runs alone.
+NB8_ROUTE_CORES := 8
 
 # own_checks checks, database, chain list, folder, pending key prefix: each
 # check's verdict against signoff/pending; the counts go to the folder's
@@ -713,7 +713,7 @@ signoff: gds
 	@mkdir -p $(SIGNOFF_CHECKS) $(ECO1_CHECKS) $(NB8_FINAL)
 	@rm -f $(SIGNOFF_CHECKS)/*.status $(ECO1_CHECKS)/*.status $(NB8_FINAL)/*.status
 	@$(MAKE) --no-print-directory eco1 > $(ECO1_CHECKS)/eco1_build.log 2>&1; echo $$? > $(ECO1_CHECKS)/eco1_build.status
-	@{ $(MAKE) --no-print-directory nb8-floorplan NUM_CORES=4 && \
+	@{ $(MAKE) --no-print-directory nb8-floorplan NUM_CORES=8 && \
 	   $(MAKE) --no-print-directory nb8-cts NUM_CORES=8 && \
 	   $(MAKE) --no-print-directory nb8-route NUM_CORES=$(NB8_ROUTE_CORES) && \
 	   $(MAKE) --no-print-directory nb8-gds NUM_CORES=8; } > $(NB8_FINAL)/nb8_build.log 2>&1; \
