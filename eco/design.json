@@ -77,7 +77,8 @@
       "+test=core_reset +seed=6",
       "+test=apb_reset +seed=8",
       "+test=numeric +seed=9",
-      "+test=read_holds +seed=10"
+      "+test=read_holds +seed=10",
+      "+test=drain_holds +seed=11"
     ]
   },
   "spec": "doc/specification.rst",
