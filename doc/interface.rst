@@ -261,13 +261,16 @@ Address           Name              Access  Function
 0x408             DROPPED_WRITES    RW      writes dropped for an unmapped page
 0x40C             READ_ERRORS       RW      reads answered with ``rd_rsp_error``
 0x410             DMA_ERRORS        RW      DMA requests answered with ``dma_rsp_error``
-0x414             WRITE_HOLDS       RW      ``clk`` cycles in which the write pipeline or a write in W1 was held
+0x414             WRITE_HOLDS       RW      ``clk`` cycles in which the write pipeline, its input buffer or a write in W1
+                                                was held
 0x418             READ_HOLDS        RW      ``clk`` cycles in which a read request in R1 was held
 ================  ================  ======  ========================================================================
 
-Every other address in 0x000 to 0xFFF is unmapped. The map is that of release 1.1. Release 1.0 has no READ_HOLDS, so
-0x418 is unmapped there, and its ID has the version byte 8'h01 (0x4B560106 at NB = 6). Software tells the releases
-apart by that byte.
+Every other address in 0x000 to 0xFFF is unmapped. The map is that of release 1.2. Release 1.0 has no READ_HOLDS, so
+0x418 is unmapped there, and its ID has the version byte 8'h01 (0x4B560106 at NB = 6). Software tells release 1.0
+from the later releases by that byte. Releases 1.1 and 1.2 share the version byte 8'h02. In release 1.1, WRITE_HOLDS
+does not count a cycle in which a drain for a DMA scale access holds a write in the input buffer while W1 to W3 are
+empty.
 
 A read request is held in a ``clk`` cycle in which R1 holds a valid request that does not advance, whatever the
 cause: a hazard against a write in flight, a missing response credit, or the block table port taken by another

@@ -174,7 +174,8 @@ fetch of its word. The model finds at most 13 held cycles in one stage there, an
 A stage that goes on while an earlier one waits takes a bubble. A write in W4 that wins its bank while the pipeline
 is held keeps its grant and does not ask again. The holds act through the enables of the stages' clock gates.
 
-The write port sustains one group per cycle when no write waits.
+The write port sustains one group per cycle when no write waits. A write waits for the side table whenever read
+fetches take it in both of its fetch cycles, so the rate under a read stream is below one (section 14.3).
 
 
 4 Read pipeline
@@ -748,7 +749,7 @@ access has about 5 wait states and at most 8.
 An APB write of a block table word writes all four entries at once, with bits 6:4 of each entry stored as zero. It is
 refused when any valid entry names a page of 2 x NB or more. An accepted write clears both translation registers at
 its grant edge, and a lookup read in flight then loads nothing, so each request that reaches R1 or W1 after the write
-sees the new entry. The register map, as of release 1.1, is given in the Pongola-KVC interface, section 7.
+sees the new entry. The register map, as of release 1.2, is given in the Pongola-KVC interface, section 7.
 
 
 11 Test
@@ -867,8 +868,9 @@ fill stage reads.
 12.6 ECO 1
 ----------
 
-Release 1.1 is release 1.0's routed database with ECO 1, which adds READ_HOLDS and the ID version 8'h02. Release 1.0
-stays buildable from ``rtl/``, ``tb/`` and the flow scripts, and the change is a patch in ``eco/`` that make applies to
+Release 1.2 is release 1.0's routed database with ECO 1, which adds READ_HOLDS and the ID version 8'h02 and counts
+in WRITE_HOLDS each cycle in which a drain for a DMA scale access holds a write in the input buffer. Release 1.1 was
+the same ECO without that count. Release 1.0 stays buildable from ``rtl/``, ``tb/`` and the flow scripts, and the change is a patch in ``eco/`` that make applies to
 copies under ``build/eco1``. The patched RTL goes through the same synthesis as the release, and the layout is
 changed in three steps.
 
@@ -1180,9 +1182,16 @@ review.
 --------------
 
 The self-checking testbench is written from this specification and the interface specification. Its sustained run
-keeps both ports at one group per cycle without bank conflicts and prints ``FIGURE write_groups_per_cycle``,
-``FIGURE read_groups_per_cycle`` and ``FIGURE read_latency_cycles``. It also gives the activity for power. The required
-values are 1.0, 1.0 and at most 8.
+offers one group per cycle on each port, beside DMA fills and spills, in three windows of 1,024 cycles: reads of other
+pages at every offset from the appends, reads of the tail page behind the appends, and reads of other pages in a
+random group order within each token. Each read is chosen only to miss the bank of the write offered two cycles
+before it, and neither stream is phased against the side table or the block table. The run prints ``FIGURE
+write_groups_per_cycle``, ``FIGURE read_groups_per_cycle`` and ``FIGURE read_latency_cycles`` over the three windows,
+and it gives the activity for power. The required values are 1.0, 1.0 and at most 8.
+
+The write port loses a cycle to a merge hold in W5 when read scale fetches take the side table in both cycles in which
+a write's word could be fetched (section 7.3), because a read fetch in R3 ranks first (section 6.1). The design
+therefore does not meet 1.0 on this run, and the README gives the measured rates.
 
 14.4 Sign-off
 -------------
@@ -1201,12 +1210,12 @@ and no flat-timing script across a hierarchy applies.
 
 ``pongola_kvc_nb8`` is the block built with NB = 8. It holds 16 physical pages, all 256 token slots, in eight
 256x256 banks, and group g of every token is stored in bank g at the token's slot, with no top-word spill. It has
-release 1.1's function, with the READ_HOLDS counter, and its ID reads 0x4B560208. Its ports, clocks, modes, scan
+release 1.2's function, with the READ_HOLDS counter, and its ID reads 0x4B560208. Its ports, clocks, modes, scan
 chains and budgets are those of ``pongola_kvc`` (sections 9, 11 and 13). It is a hard macro of its own, laid out from
 its RTL at the same clock and targets, so that a cluster that needs the full 256 token slots can place it, and the
 six-bank block stays as released.
 
-The sources are release 1.1's, with two patches of the derivative's own. ``make nb8-sources`` copies rtl/ and tb/ to
+The sources are release 1.2's, with two patches of the derivative's own. ``make nb8-sources`` copies rtl/ and tb/ to
 build/nb8, applies the ECO 1 patches, renames the top level to ``pongola_kvc_nb8`` and sets NUM_BANKS to 8 in it
 (nb8/rtl.patch), and points the testbench at the renamed top level with its ID (nb8/tb.patch). The testbench reads
 NUM_BANKS from the ID and uses the eight-bank map. The sign-off configuration is ``signoff/pongola_kvc_nb8.toml``.
