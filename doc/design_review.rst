@@ -69,6 +69,22 @@ The findings on ordinary operation are listed below.
      - serious
      - The project models each macro with a plain write and uses read data only in the cycle after the read.
      - bench run ``dma`` (spill, remap and refill of a page)
+   * - O6
+     - A drain for a waiting DMA scale access holds a write in the input buffer while W1 to W3 are empty, for
+       example after a core reset with six reads taking the side table. ``wr_ready`` stays low across an edge, and
+       WRITE_HOLDS counts nothing, because its event counted a drain only while W1 to W3 held a write.
+     - minor
+     - The event also counts a drain cycle in which the input buffer's head entry holds a write (release 1.2).
+     - bench run ``drain_holds``
+   * - O7
+     - Reads free of bank conflicts but not phased against the side table take it in both cycles in which a write's
+       new scale word could be fetched (the early fetch from W2 and the fetch from W3). A read fetch in R3 ranks
+       first, so the write's word is fetched from W4 and W5 holds for a cycle. With writes appended one per cycle and
+       reads of other pages three groups ahead, 300 writes take 302 cycles at six banks and 301 at eight.
+     - serious
+     - Open. No RTL change has been made. The sustained run measures the loss and the goals of both levels list it
+       as a miss.
+     - bench run ``workload`` (sustained windows)
 
 
 3 Limits, errors and mode changes
