@@ -6,8 +6,10 @@ Run r44 is the testbench of commit b617c88 on the sources of release 1.2 (``make
 derivative (``make nb8-sources``), through ``signoff run signoff/pongola_kvc_eco1.toml --only
 lock,design,bench,coverage`` and ``signoff run signoff/pongola_kvc_nb8.toml --only lock,design,bench`` and ``--only
 lock,design,coverage`` at 4 jobs, and through Verilator builds of the same sources with the project's models for the
-runs against the unmended RTL. Mutants and gate-level simulation were not part of this run (they are in runs r42 and
-r44's companion function run below).
+runs against the unmended RTL. Then ``signoff run signoff/pongola_kvc_nb8.toml --only
+lock,design,bench,coverage,mutants -j 4`` ran on the derivative's mended sources (``signoff_nb8_function.txt``):
+every check passed, with 30 of 30 mutants and 20 of 20 control mutants caught. The same checks of release 1.2 are in
+run r42. Gate-level simulation was not part of this run.
 
 WRITE_HOLDS during a drain
 ==========================
