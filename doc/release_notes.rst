@@ -6,19 +6,22 @@ Pongola-KVC release notes
 ==========
 
 ``pongola_kvc`` is the paged FP8 key-value cache of one attention cluster, a flat hard macro on ASAP7 at 1.125 GHz.
-Both releases hold six data banks of 256 x 256 bits, a 256 x 64 side table for the scales and a 256 x 32 block table,
-eight SRAM macros in all. Each release is signed off as a level of its own, and the releases are listed below.
+Every release holds six data banks of 256 x 256 bits, a 256 x 64 side table for the scales and a 256 x 32 block
+table, eight SRAM macros in all. Each release is signed off as a level of its own, and the releases are listed below.
+Release 1.2 replaces release 1.1 at the level ``pongola_kvc_eco1``.
 
 =======  ====================  =======  =============================  =============================================
 Release  Level                 Commit   Sign-off run                   Change
 =======  ====================  =======  =============================  =============================================
 1.0      ``pongola_kvc``       897c57a  r15, rebuilt by r17 and r25    the frozen RTL of commit 36f44a1 built to GDS
 1.1      ``pongola_kvc_eco1``  3a77385  r25, at e8df500                ECO 1, the READ_HOLDS counter and ID version 2
+1.2      ``pongola_kvc_eco1``  r42      r42                            ECO 1 with WRITE_HOLDS counting a write held
+                                                                       in the input buffer by a drain
 =======  ====================  =======  =============================  =============================================
 
 A figure in these notes names the run that made it. Each run has a record in runs/ and a line in runs/runs.csv. The
 SRAMs have typical-only timing and power views, so slack on paths through them, power and IR drop are estimates. The
-eight-bank derivative ``pongola_kvc_nb8`` is being built and is not part of either release.
+eight-bank derivative ``pongola_kvc_nb8`` is not part of any release.
 
 
 2 Release 1.0
@@ -162,8 +165,8 @@ Target                 Step
 =====================  ==========================================================================================
 
 eco/eco1_frozen.py writes signoff/pongola_kvc_eco1_frozen.toml, the frozen table of the sign-off, from the ECO's change
-list (build/eco1/flow/reports/asap7/pongola_kvc/base/eco1_changes.txt). ``make views`` builds release 1.1's views from
-the ECO's database.
+list (build/eco1/flow/reports/asap7/pongola_kvc/base/eco1_changes.txt). ``make views`` builds the views of the level's
+current release from the ECO's database.
 
 3.3 Layouts and sign-off
 ------------------------
@@ -262,3 +265,40 @@ reset clears all. The bench runs on the RTL only, because the netlist is flat an
 simulated alone at gate level. The four counters of release 1.0 are the same generate loop with one instance fewer.
 No gate-level run reaches saturation. The records are runs/r26-drc-seeds-eco1, runs/r28-counter-saturation and
 runs/r29-drc-tiles, and runs/runs.csv gives the rest.
+
+
+5 Release 1.2
+=============
+
+5.1 Change
+----------
+
+In release 1.1, WRITE_HOLDS missed the cycles in which a drain for a waiting DMA scale access holds a write in the
+input buffer while W1 to W3 are empty, because its event counted a drain only while W1 to W3 held a write (design
+review, finding O6). The bench run ``drain_holds`` fails on that event at six and eight banks (run r44). Release 1.2
+counts a drain cycle also when the input buffer's head entry holds a write. The change is one term of the event in
+eco/rtl.patch, so release 1.2 is ECO 1 made again on release 1.0's database with the mended patch, at the same level
+``pongola_kvc_eco1``. The ID version stays 2.
+
+The testbench of release 1.2 adds the run ``drain_holds``, and its sustained run no longer chooses a read phase that
+avoids the side table (specification, section 14.3). On that run the write port measures 0.9954 groups per cycle and
+the read port 0.9993, with one read at 9 cycles (run r44). Those are misses of the level's goals, listed in
+signoff/pending, and no RTL change has been made for them (design review, finding O7).
+
+5.2 Build and sign-off
+----------------------
+
+Run r42 rebuilt release 1.0 from the frozen RTL to GDS (``make gds NUM_CORES=8``) with the detailed routing counts of run r25 (18974, 1587, 582, 9 and 0, and in the timing ECO 613, 55, 54, 2, 2 and 0), then ran ``make eco1 NUM_CORES=8``. The netlist patch adds 505 logic cells and 34 registers and removes 259 cells, and the events register's write-hold input is among its 105 changed endpoints. The layout and sign-off of release 1.2 had not ended at this commit.
+
+5.3 Figures
+-----------
+
+No sign-off figure of release 1.2 had been measured at this commit.
+
+5.4 Open at release 1.2
+-----------------------
+
+The items of section 3.5 stay open at release 1.2, and the following are added:
+
+* The sustained run's write and read rates and the read latency of 9 cycles miss the level's goals (section 5.1).
+* Releases 1.1 and 1.2 share the ID version 2, so software cannot tell them apart by the ID.

@@ -2,58 +2,67 @@
 
 Pongola-KVC is the paged FP8 key-value cache beside one attention cluster of a decode accelerator, built as a flat hard
 macro on ASAP7 at 1.125 GHz. The write port quantizes one BF16 group of 32 elements per cycle to FP8 E4M3 with a shared
-E8M0 scale, the read port returns one rescaled BF16 group per cycle at a fixed latency of 8 cycles, a DMA port fills
+E8M0 scale, the read port returns rescaled BF16 groups at a latency of 8 cycles without contention, a DMA port fills
 and spills whole pages, and an APB slave on its own clock programs the block table. The released block has six data
-banks, and the eight-bank derivative (`pongola_kvc_nb8`, ten SRAM macros, 16 physical pages) has been signed off
-once (run r38) and is not yet released.
+banks. The eight-bank derivative (`pongola_kvc_nb8`, ten SRAM macros, 16 physical pages) is not released.
 
 ![Routed layout of release 1.1, run r25](runs/r25-make-signoff/layout_small.png)
 
-Release 1.1 (level `pongola_kvc_eco1`) is release 1.0 (level `pongola_kvc`) with ECO 1, which adds the READ_HOLDS
-counter at 0x418 and raises the ID version to 2. Run r25, one `make signoff` from an empty build folder in a fresh
-clone at commit e8df500 with the inputs of commit 3a77385, ended SIGNOFF PASS on both levels, and the project's checks
-passed 9 of 9 and 6 of 6 (runs/r25-make-signoff/record.rst). doc/ holds the specification, the interface, the
-integration notes, the design review and the release notes.
+Release 1.2 (level `pongola_kvc_eco1`) is release 1.0 (level `pongola_kvc`) with ECO 1, which adds the READ_HOLDS
+counter at 0x418, raises the ID version to 2 and counts in WRITE_HOLDS each cycle in which a drain for a DMA scale
+access holds a write in the input buffer. It replaces release 1.1, which had ECO 1 without that count. Run r42 rebuilt
+release 1.0 from the frozen RTL with the routing counts of run r25 and made ECO 1 on its final database. At this commit the ECO's layout of run r42 was still being routed, so release 1.2 is not yet signed off, and release 1.1's sign-off (run r25) does not cover it.
+doc/ holds the specification, the interface, the integration notes, the design review and the release notes.
 
 ## 1 Targets
 
-The targets of the specification are listed below against release 1.1 and the derivative. Release 1.1's figures come
-from run r25 at commit e8df500 (inputs of 3a77385), as its record and runs/signoff.csv give them, and release 1.0's
-figures are in doc/release_notes.rst. The derivative's come from its sign-off run r38 on the layout built at the
-inputs of commit 0bf5165 (sign-off configuration of commit 2f7f32d), each naming its run. Slack through the SRAMs,
-power and IR drop are estimates, because the SRAMs' timing and power views are typical only.
+The targets of the specification are listed below against release 1.2 and the derivative. Release 1.2's figures come
+from run r42 (layout not ended at this commit), and its testbench figures from the same sources in runs r42 and r44. The derivative's layout
+figures come from its sign-off run r38 on the layout built at the inputs of commit 0bf5165, before the WRITE_HOLDS
+mend and the present sustained run; its testbench figures come from run r44 on the mended sources. Slack through the
+SRAMs, power and IR drop are estimates, because the SRAMs' timing and power views are typical only.
 
-| Target                         | Limit             | Release 1.1 (r25, 3a77385)                 | `pongola_kvc_nb8` (r38, 0bf5165) |
+| Target                         | Limit             | Release 1.2 (r42)                          | `pongola_kvc_nb8` (r38 layout, r44 bench) |
 |--------------------------------|-------------------|--------------------------------------------|-------------------|
-| Cells after synthesis          | about 50,000      | 58,115                                     | 59,442 (r32) |
-| Outline, starting utilization  | about 1.5:1, 53%  | release 1.0's 52,518 um2 die, check passes | 308.56 x 207.09 um die, 53.0% (r33) |
-| Setup, worst of all            | >= 0              | +3.6 ps (func SS/TT/FF +3.6/+86.0/+121.7)  | +8.1 ps (func SS/TT/FF +8.1/+98.9/+142.1) (r38) |
-| Hold, worst of all             | >= 0              | +6.4 ps (func SS/TT/FF +21.6/+13.9/+6.4)   | +2.0 ps (func SS/TT/FF +28.7/+17.7/+2.0) (r38) |
-| Core insertion delay at SS     | <= 350 ps         | 325.8 ps largest                           | 303.2 ps largest (own check, r38) |
-| Port budgets, skew, slew, load | within limits     | pass (sdc, clocks, electrical)             | pass (sdc, clocks, electrical; r38) |
-| SLVT share                     | <= 25% of cells   | pass (own check)                           | 6.1% (own check, r38) |
-| Static IR drop per rail        | <= 3%             | 1.63% VDD, 1.85% VSS at 59.56 mW (TT)      | 1.66% VDD, 1.71% VSS at 68.13 mW (TT, r38) |
-| Routing, DRC, LVS              | clean             | pass, drc on 112 drawn windows of 560      | pass, drc on 131 drawn windows of 651 (r38) |
-| Write and read throughput      | 1 group per cycle | 1 and 1 on the sustained workload          | 1 and 1 (r38) |
-| Read latency                   | <= 8 cycles       | 8 cycles                                   | 8 cycles (r38) |
-| Scan chains                    | 16, full scan     | 16, chains 0 to 14 at 796 to 797 flops     | 16, core chains at 864 (own check, r38) |
-| Coverage and mutants           | 90%, 26/30, 14/20 | pass                                       | pass: 921/921, 395/395, 30/30, 20/20 (r38) |
+| Cells after synthesis          | about 50,000      | 58,478 (r42)                               | 59,442 (r32) |
+| Outline, starting utilization  | about 1.5:1, 53%  | release 1.0's 52,518 um2 die (r42)         | 308.56 x 207.09 um die, 53.0% (r33) |
+| Setup, worst of all            | >= 0              | not measured (r42 layout not ended)        | +8.1 ps (func SS/TT/FF +8.1/+98.9/+142.1) (r38) |
+| Hold, worst of all             | >= 0              | not measured (r42 layout not ended)        | +2.0 ps (func SS/TT/FF +28.7/+17.7/+2.0) (r38) |
+| Core insertion delay at SS     | <= 350 ps         | not measured (r42 layout not ended)        | 303.2 ps largest (own check, r38) |
+| Port budgets, skew, slew, load | within limits     | not measured (r42 layout not ended)        | pass (sdc, clocks, electrical; r38) |
+| SLVT share                     | <= 25% of cells   | not measured (r42 layout not ended)        | 6.1% (own check, r38) |
+| Static IR drop per rail        | <= 3%             | not measured (r42 layout not ended)        | 1.66% VDD, 1.71% VSS at 68.13 mW (TT, r38, earlier workload) |
+| Routing, DRC, LVS              | clean             | not measured (r42 layout not ended)        | pass, drc on 131 drawn windows of 651 (r38) |
+| Write and read throughput      | 1 group per cycle | miss: 0.9954 and 0.9993 (r42, r44)         | miss: 0.9967 and 1.0000 (r44) |
+| Read latency                   | <= 8 cycles       | miss: 9 cycles on the sustained run (r44)  | 8 cycles (r44) |
+| Scan chains                    | 16, full scan     | not measured (r42 layout not ended)        | 16, core chains at 864 (own check, r38) |
+| Coverage and mutants           | 90%, 26/30, 14/20 | pass: 921/921, 395/395, 30/30, 20/20 (r42) | pass: 921/921, 395/395, 30/30, 20/20 (r44) |
+
+The sustained run offers one group per cycle on each port beside DMA traffic, with every read chosen to miss the bank
+of the write it meets, in three windows of 1,024 cycles: reads of other pages at every offset from the appends, reads
+of the tail page behind the appends, and reads in a random group order within each token (specification, section
+14.3). The write port loses a cycle to a merge hold in W5 whenever read scale fetches take the side table in both
+cycles in which a write's word could be fetched. At six banks the windows measure 0.9922, 0.9941 and 1.0000 writes
+per cycle and 1.0000, 0.9980 and 1.0000 reads per cycle, and at eight banks 0.9951, 0.9951 and 1.0000 writes with
+every read window at 1.0000 (run r44). One read at six banks took 9 cycles, pushed back one cycle at the side table by
+the 4-cycle rule while DMA traffic contended for it. These are misses of the goals and stand in signoff/pending.
 
 ## 2 Closed and open
 
-Both released levels are closed at SIGNOFF PASS on the inputs of commit 3a77385 (run r25). No test stands as a miss
-(there is no tb/pending), and for them signoff/pending holds one 'tool:' row under the project's own key drc-windows.
-The six-bank flow inputs did not change for the derivative: the stamps of release 1.0's stages through placement and
-its placed database are those of commit fa032c2 (runs r33 and r36), and the input lists of all eight of its stages,
-their 59 files and eco/ equal those of fa032c2 at commit 2f7f32d (run r38), so every stage hash is release 1.1's.
+Release 1.0 stands at SIGNOFF PASS on the inputs of commit 3a77385 (run r25), and run r42 rebuilt it with r25's routing counts. Release 1.2 is not yet signed off: its function checks pass (bench, coverage and mutants in run r42), and its layout had not ended at this commit. The derivative `pongola_kvc_nb8` ended SIGNOFF PASS in run r38 on the RTL before the WRITE_HOLDS mend. Its layout on the mended RTL (run r43) reached the detailed route, and its function checks on the mended sources pass (run r44), so it is not signed off at this commit. signoff/pending lists the sustained run's misses of both levels and the 'tool:' row drc-windows, and there is no tb/pending.
 
-The derivative `pongola_kvc_nb8` ended SIGNOFF PASS in run r38, on the GDS that `make nb8-gds` builds from the
-inputs of commit 0bf5165, and its own checks passed 6 of 6 on that database. Its views were written from that
-database (run r41). It is not released: its clock tree is the six-bank tree, since the faster tree that the design
-review's finding N1 asks for was tried (11.2 ps of the 15 ps gained at placement, runs r34 and r39) but not built;
-the routed tree reads 303.2 ps against the 350 ps limit. Its hold margin at FF is 2.0 ps, after one listed clock
-gate swap (nb8/flow/eco_swaps.txt).
-`make drc-tiles RELEASE=nb8` found no marker of a judged rule in any of its 651 windows (run r41).
+Open without a failing check:
+
+- The `apb_clk` registers are clocked 6.3 ps later than in release 1.0, because the keep-out beside the input port
+  nets leaves out clock inputs and M2 and M3 (doc/design_review.rst, finding E10; run r25).
+- The top-level testbench does not reach READ_HOLDS at saturation, which takes 2^32 held cycles, since it may not
+  preload the counter. The unit bench of the register file tests all five counters at saturation at RTL (run r28).
+  No gate-level run reaches saturation.
+- Releases 1.1 and 1.2 share the ID version 2, so software cannot tell them apart by the ID.
+- The derivative's clock tree is the six-bank tree. The faster tree that the design review's finding N1 asks for was
+  tried (11.2 ps of the 15 ps gained at placement, runs r34 and r39) but not built, and r38's routed tree reads
+  303.2 ps against the 350 ps limit, with a hold margin of 2.0 ps at FF after one listed clock gate swap
+  (nb8/flow/eco_swaps.txt).
 
 The drc check judges a draw of a fifth of the die's windows a run (112 of 560) and seldom draws those over the macros.
 Ten seeds on release 1.0 drew 367 of the 560 windows (run r17), and sixteen draws on release 1.1 drew 394 (runs r25, r26
@@ -63,16 +72,9 @@ stand-in, `make drc-tiles`, runs the platform's deck (platforms/asap7/drc/asap7.
 of every 10 um window with a 1 um margin, whole cells and the tap cells 31 um out for the latch-up rule, flattened so
 that each marker has its place. Markers outside their window are dropped, those of the rules that the sign-off runs
 leave unjudged (read from their drc/violations.txt) are counted, and any other fails. It found no marker of a judged
-rule in any of the 560 windows of either release (run r29). It is the project's own check, not the sign-off's, and runs
-by hand after `make signoff`, about 30 minutes at 13 windows at a time (run r29).
-
-Release 1.1 also leaves the following open without a failing check:
-
-- The `apb_clk` registers are clocked 6.3 ps later than in release 1.0, because the keep-out beside the input port
-  nets leaves out clock inputs and M2 and M3 (doc/design_review.rst, finding E10; run r25).
-- The top-level testbench does not reach READ_HOLDS at saturation, which takes 2^32 held cycles, since it may not
-  preload the counter. The unit bench of the register file tests all five counters at saturation at RTL (run r28).
-  No gate-level run reaches saturation.
+rule in any of the 560 windows of releases 1.0 and 1.1 (run r29) or of the derivative's 651 (run r41). It is the
+project's own check, not the sign-off's, and runs by hand after `make signoff`, about 30 minutes at 13 windows at a
+time (run r29).
 
 ## 3 Tools
 
