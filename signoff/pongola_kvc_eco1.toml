@@ -30,13 +30,13 @@ sdc  = ["constraints/shift.sdc"]
 # The ECO's own targets
 # ----------------------------------------------------------------------------
 # The frozen table, generated from the ECO's change list, is included above.
-# No released cell moves. Removed are the 259 replaced cells; the 825
+# No released cell moves. Removed are the 259 replaced cells; the 815
 # fillers and decaps whose sites the new cells take are physical cells, which
-# the check does not count. Added are 513 logic cells (65 of them fanout
+# the check does not count. Added are 505 logic cells (65 of them fanout
 # buffers), 34 registers, 134 scan repeaters and 34 scan delay cells; the
 # fillers refilled in the gaps are not counted either. Routed again are the
-# 1,125 nets whose pins changed and up to 400 neighbours that the detailed
-# router's repair moves (366 in run r21).
+# 1,119 nets whose pins changed and up to about 400 neighbours that the
+# detailed router's repair moves (366 in run r21, 398 in run r25).
 [[goal]]
 figure = "cells_moved"
 max    = 0
@@ -47,7 +47,7 @@ max    = 259
 
 [[goal]]
 figure = "cells_added"
-max    = 715
+max    = 707
 
 [[goal]]
 figure = "nets_rerouted"
