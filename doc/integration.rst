@@ -373,12 +373,13 @@ chain's ports, domain, length and flop order for pattern generation.
 9.1 Power
 ---------
 
-Release 1.1 takes 59.56 mW at TT on the patched testbench's sustained workload, at 1.125 GHz with both ports moving
-one group per cycle (sign-off power check of ``pongola_kvc_eco1`` in run r25; 10.02 mW of it in the clock network,
+Release 1.1 takes 59.56 mW at TT on its testbench's workload at 1.125 GHz, whose sustained part moved one group per
+cycle on both ports at a read phase chosen to avoid the side table (sign-off power check of ``pongola_kvc_eco1`` in run r25; 10.02 mW of it in the clock network,
 25.45 mW in the SRAMs). Release 1.0 takes 60.43 mW on its own testbench's workload (run r25's sign-off of
 ``pongola_kvc``, equal to run r17's; 10.06 mW in the clock network, 25.47 mW in the SRAMs). The two workloads are not
 the same stimulus, so the difference is not a saving of the ECO. These are estimates, because the SRAMs' power comes
-from their typical-only views. The 64 copies therefore take about 3.9 W.
+from their typical-only views. The 64 copies therefore take about 3.9 W. Release 1.2's workload, whose sustained part
+is no longer phased (specification, section 14.3), has not yet been through a power check.
 
 9.2 IR drop
 -----------

@@ -49,7 +49,7 @@ the 4-cycle rule while DMA traffic contended for it. These are misses of the goa
 
 ## 2 Closed and open
 
-Release 1.0 stands at SIGNOFF PASS on the inputs of commit 3a77385 (run r25), and run r42 rebuilt it with r25's routing counts. Release 1.2 is not yet signed off: its function checks pass (bench, coverage and mutants in run r42), and its layout had not ended at this commit. The derivative `pongola_kvc_nb8` ended SIGNOFF PASS in run r38 on the RTL before the WRITE_HOLDS mend. Its layout on the mended RTL (run r43) reached the detailed route, and its function checks on the mended sources pass (run r44), so it is not signed off at this commit. signoff/pending lists the sustained run's misses of both levels and the 'tool:' row drc-windows, and there is no tb/pending.
+Release 1.0 stands at SIGNOFF PASS on the inputs of commit 3a77385 (run r25), and run r42 rebuilt it with r25's routing counts. Release 1.2 is not yet signed off: its function checks pass (bench, coverage and mutants in run r42), and its layout had not ended at this commit. The derivative `pongola_kvc_nb8` ended SIGNOFF PASS in run r38 on the RTL before the WRITE_HOLDS mend. Its layout on the mended RTL (run r43) reached the detailed route, and its function checks on the mended sources pass (run r44), so it is not signed off at this commit. signoff/pending lists the sustained run's misses of both levels, the two layouts not ended (eco1-layout and nb8-layout) and the 'tool:' row drc-windows, and there is no tb/pending.
 
 Open without a failing check:
 
@@ -113,17 +113,17 @@ signed off by `signoff run signoff/pongola_kvc_nb8.toml`.
 | Target                              | Work                                                                           |
 |-------------------------------------|--------------------------------------------------------------------------------|
 | `make synth` ... `make gds`         | release 1.0's stages in build/pongola_kvc (`NUM_CORES=8`)                      |
-| `make eco1`                         | ECO 1 on release 1.0's final database, release 1.1 in build/eco1/pongola_kvc   |
+| `make eco1`                         | ECO 1 on release 1.0's final database, release 1.2 in build/eco1/pongola_kvc   |
 | `make signoff`                      | every level to GDS, `signoff run` on each and the project's checks             |
-| `make views`                        | GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC of release 1.1           |
+| `make views`                        | GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC of release 1.2           |
 | `make views RELEASE=1.0`            | the same of release 1.0 in build/views_1.0                                     |
-| `make drc-tiles`                    | the platform's deck on every window of release 1.1 (`RELEASE=1.0` for 1.0)     |
+| `make drc-tiles`                    | the platform's deck on every window of release 1.2 (`RELEASE=1.0` for 1.0)     |
 | `make drc-tiles-test`               | `drc-tiles` must reject a GDS with a 10 nm wide M2 bar over a macro            |
 | `make counter-saturation`           | counters preloaded below 2^8, 2^16, 2^24, 2^31 and 2^32 - 1 (seconds, in CI)   |
 | `make counter-saturation-full`      | no preload, 2^32 + 2,000 held cycles from the reset (about 17 minutes)         |
 | `make counter-saturation-test`      | the preload run must fail on counters that wrap (tests/cases/counter_wrap.sed) |
 | `make model`                        | Murphi models of the port messages and the merge pipeline, outside CI          |
-| `make nb8-sources`                  | release 1.1's sources with nb8/rtl.patch and nb8/tb.patch, in build/nb8        |
+| `make nb8-sources`                  | release 1.2's sources with nb8/rtl.patch and nb8/tb.patch, in build/nb8        |
 | `make nb8-synth` ... `make nb8-gds` | the derivative's stages, with nb8/flow/config.mk, under build/nb8              |
 | `make nb8-checks`                   | the project's checks on the derivative (`ODB=...`, its placement by default)   |
 | `make nb8-eco-swap-test`            | the derivative's listed master swaps must refuse their three bad lists         |
