@@ -217,7 +217,7 @@ define eco1_stage
 	fi
 endef
 
-.PHONY: eco1-patch eco1-layout eco1 eco1-checks
+.PHONY: eco1-patch eco1-layout eco1-swap eco1 eco1-checks
 
 # Netlist patch: the released layout against the patched synthesis
 ECO1_PATCH_DIR := $(ECO1)/patch
@@ -244,9 +244,18 @@ eco1-layout: eco1-patch
 	    ECO1_PATCH=$(CURDIR)/$(ECO1_PATCH_DIR)/patch.txt \
 	    ECO1_CHAINS=$(CURDIR)/$(LAYOUT)/scan_chains.txt ECO1_CHAINS_OUT=$(CURDIR)/$(ECO1_RESULTS)/scan_chains.txt \
 	    ECO1_CHANGES=$(CURDIR)/$(ECO1_REPORTS)/eco1_changes.txt \
-	    ECO1_PLACED=$(CURDIR)/$(ECO1_RESULTS)/eco1_placed.odb ECO1_OUTPUT=$(CURDIR)/$(ECO1_RESULTS)/5_route.odb \
+	    ECO1_PLACED=$(CURDIR)/$(ECO1_RESULTS)/eco1_placed.odb ECO1_OUTPUT=$(CURDIR)/$(ECO1_RESULTS)/5_route_layout.odb \
 	    $(ECO1_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/eco1_layout.tcl RUN_LOG_NAME_STEM=eco1_layout && \
 	    cp $(ECO1_RESULTS)/eco1_released.sdc $(ECO1_RESULTS)/5_route.sdc,\
+	    $(ECO1_RESULTS)/5_route_layout.odb)
+
+# Listed master swaps of eco/eco1_swaps.txt on the routed database, each to a
+# master of the same size and pins
+eco1-swap: eco1-layout
+	$(call eco1_stage,swap,eco/eco1_swaps.txt eco/eco1_swap.tcl nb8/flow/scripts/eco_swap.tcl $(ECO1_STAMPS)/layout.sha,\
+	    SWAP_INPUT=$(ECO1_RESULTS)/5_route_layout.odb SWAP_OUTPUT=$(ECO1_RESULTS)/5_route.odb SWAP_LIST=eco/eco1_swaps.txt \
+	    $(ECO1_OPENROAD) eco/eco1_swap.tcl > $(ECO1_FLOW)/logs/asap7/pongola_kvc/base/eco1_swap.log && \
+	    grep "^eco_swap:" $(ECO1_FLOW)/logs/asap7/pongola_kvc/base/eco1_swap.log,\
 	    $(ECO1_RESULTS)/5_route.odb)
 
 # The project's own checks on the ECO's database, with the ECO's chain list
@@ -259,8 +268,8 @@ eco1-checks:
 	@[ "$$(cat $(ECO1_CHECKS)/failed.txt)" = 0 ]
 
 # The flow's final report and GDS of the ECO's database
-eco1: eco1-layout
-	$(call eco1_stage,finish,$(ECO1_STAMPS)/layout.sha,\
+eco1: eco1-swap
+	$(call eco1_stage,finish,$(ECO1_STAMPS)/swap.sha,\
 	    $(ECO1_ORFS) do-finish do-gds,\
 	    $(ECO1_RESULTS)/6_final.gds)
 	@for file in 6_final.odb 6_final.v 6_final.sdc 6_final.gds scan_chains.txt; do \

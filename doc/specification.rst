@@ -872,7 +872,7 @@ Release 1.2 is release 1.0's routed database with ECO 1, which adds READ_HOLDS a
 in WRITE_HOLDS each cycle in which a drain for a DMA scale access holds a write in the input buffer. Release 1.1 was
 the same ECO without that count. Release 1.0 stays buildable from ``rtl/``, ``tb/`` and the flow scripts, and the change is a patch in ``eco/`` that make applies to
 copies under ``build/eco1``. The patched RTL goes through the same synthesis as the release, and the layout is
-changed in three steps.
+changed in four steps.
 
 * The netlist patch (``eco1_patch.py``). Every net of both netlists is simulated with the same 16,384 random patterns,
   with registers, macro outputs and input ports as free inputs and address buses drawn near the register map half of
@@ -896,6 +896,10 @@ changed in three steps.
   of one wire's width (``eco1_keepout.tcl``): a stretch ends three pitches short of any wire, via, pin, power shape or
   macro, so no released wire meets an obstruction, and the obstructions are removed after routing. The gaps are
   filled again and the chain list is written anew.
+* The master swaps listed in ``eco/eco1_swaps.txt`` (``eco1_swap.tcl``, with the derivative's ``eco_swap.tcl``), each
+  to a master of the same size and pins and each checked against a pin that the instance must drive, so no wire
+  changes. Release 1.2 lists one, a scan flop whose rerouted output net left 0.333 ns of slew at SS on its loads
+  (run r42).
 * The flow's final report and GDS on the result, in the ECO's own work folder.
 
 12.7 Report scripts

@@ -114,6 +114,7 @@ signed off by `signoff run signoff/pongola_kvc_nb8.toml`.
 |-------------------------------------|--------------------------------------------------------------------------------|
 | `make synth` ... `make gds`         | release 1.0's stages in build/pongola_kvc (`NUM_CORES=8`)                      |
 | `make eco1`                         | ECO 1 on release 1.0's final database, release 1.2 in build/eco1/pongola_kvc   |
+| `make eco1-swap`                    | ECO 1's listed master swaps (eco/eco1_swaps.txt) on its routed database        |
 | `make signoff`                      | every level to GDS, `signoff run` on each and the project's checks             |
 | `make views`                        | GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC of release 1.2           |
 | `make views RELEASE=1.0`            | the same of release 1.0 in build/views_1.0                                     |
