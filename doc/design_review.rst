@@ -83,7 +83,8 @@ The findings on ordinary operation are listed below.
        reads of other pages three groups ahead, 300 writes take 302 cycles at six banks and 301 at eight.
      - serious
      - Open. No RTL change has been made. The sustained run measures the loss and the goals of both levels list it
-       as a miss.
+       as a miss. A trial fetch from W1 ahead of free write-backs halved the holds but did not meet the rate and
+       lowered the six-bank figure at the bench's seed (run r45), so a mend needs more storage in the merge unit.
      - bench run ``workload`` (sustained windows)
 
 
