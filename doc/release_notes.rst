@@ -15,7 +15,7 @@ Release  Level                 Commit   Sign-off run                   Change
 =======  ====================  =======  =============================  =============================================
 1.0      ``pongola_kvc``       897c57a  r15, rebuilt by r17 and r25    the frozen RTL of commit 36f44a1 built to GDS
 1.1      ``pongola_kvc_eco1``  3a77385  r25, at e8df500                ECO 1, the READ_HOLDS counter and ID version 2
-1.2      ``pongola_kvc_eco1``  r42      r42                            ECO 1 with WRITE_HOLDS counting a write held
+1.2      ``pongola_kvc_eco1``  9efb9de  r42                            ECO 1 with WRITE_HOLDS counting a write held
                                                                        in the input buffer by a drain
 =======  ====================  =======  =============================  =============================================
 
@@ -160,6 +160,7 @@ Target                 Step
 ``eco1-synth``         the patched RTL synthesized as the release was synthesized
 ``eco1-patch``         the netlist patch derived by eco/eco1_patch.py
 ``eco1-layout``        the released database changed and routed by eco/eco1_layout.tcl
+``eco1-swap``          the master swaps of eco/eco1_swaps.txt on the routed database (from release 1.2)
 ``eco1``               the flow's final report and GDS on the ECO's database
 ``eco1-checks``        the project's own checks on the ECO's database with its chain list
 =====================  ==========================================================================================
@@ -283,17 +284,50 @@ eco/rtl.patch, so release 1.2 is ECO 1 made again on release 1.0's database with
 The testbench of release 1.2 adds the run ``drain_holds``, and its sustained run no longer chooses a read phase that
 avoids the side table (specification, section 14.3). On that run the write port measures 0.9954 groups per cycle and
 the read port 0.9993, with one read at 9 cycles (run r44). Those are misses of the level's goals, listed in
-signoff/pending, and no RTL change has been made for them (design review, finding O7).
+signoff/pending, and no RTL change has been made for them (design review, finding O7). A trial fetch from W1 in the
+merge unit halved the merge holds but met the rate at neither bank count, and it is not part of the release (run
+r45).
 
 5.2 Build and sign-off
 ----------------------
 
-Run r42 rebuilt release 1.0 from the frozen RTL to GDS (``make gds NUM_CORES=8``) with the detailed routing counts of run r25 (18974, 1587, 582, 9 and 0, and in the timing ECO 613, 55, 54, 2, 2 and 0), then ran ``make eco1 NUM_CORES=8``. The netlist patch adds 505 logic cells and 34 registers and removes 259 cells, and the events register's write-hold input is among its 105 changed endpoints. The layout and sign-off of release 1.2 had not ended at this commit.
+Run r42 rebuilt release 1.0 from the frozen RTL to GDS (``make gds NUM_CORES=8``) with the detailed routing counts of
+run r25 (18974, 1587, 582, 9 and 0, and in the timing ECO 613, 55, 54, 2, 2 and 0), then ran ``make eco1
+NUM_CORES=8``. The netlist patch adds 505 logic cells and 34 registers and removes 259 cells, and the events
+register's write-hold input is among its 105 changed endpoints. The ECO's detailed route ended with 0 violations after
+8 iterations.
+
+The first sign-off run failed the electrical check on 0.333 ns of slew at SS (limit 0.32 ns) on the three loads of
+one net whose wires the ECO routed again, from a scan flop to two logic loads 46 um away. A stage of its own,
+``make eco1-swap``, now applies the master swaps listed in eco/eco1_swaps.txt to the routed database, each to a
+master of the same size and pins, and the list gives that flop its SLVT master. The second run,
+``signoff run signoff/pongola_kvc_eco1.toml --record``, ended SIGNOFF OPEN, with every check passed except the
+goals of the sustained run, and the project's own checks pass (``make eco1-checks``).
 
 5.3 Figures
 -----------
 
-No sign-off figure of release 1.2 had been measured at this commit.
+The ECO's own targets and the main sign-off figures of release 1.2 in run r42 are listed below. The README gives the
+whole table of the specification's targets for this release.
+
+=====================================  ======================  ============================================
+ECO 1 target                           Limit                   Run r42
+=====================================  ======================  ============================================
+Released cells moved                   0                       0
+Cells removed                          the replaced ones       259 (815 fillers besides, not counted)
+Cells added                            planned, 707            707 (505 logic, 34 flops, 168 scan cells)
+Cells resized                          the listed swaps        1
+Nets routed again                      planned, 1,525          1,494
+Equivalence, RTL, LVS                  pass                    pass
+DRC                                    pass                    pass, on the check's 112 drawn windows
+Setup at sign-off, worst of all        >= 0                    +3.6 ps (func SS/TT/FF +3.6/+86.5/+122.0)
+Hold at sign-off, worst of all         >= 0                    +6.2 ps (func SS/TT/FF +21.6/+13.9/+6.2)
+Clock-pin slew at TT, slew and load    within limits           pass (40.8 ps clock slew)
+Core insertion delay at SS             <= 350 ps               325.8 ps (own check)
+Static IR drop, worst rail             <= 3%                   1.86% (13.0 mV) at 60.30 mW
+Scan chains 0 to 14 balanced           within 1 flop           796 to 797 flops (own scan flush passes)
+Write and read rates, read latency     1, 1, <= 8 cycles       0.9954, 0.9993, 9 (goals open)
+=====================================  ======================  ============================================
 
 5.4 Open at release 1.2
 -----------------------
@@ -302,3 +336,5 @@ The items of section 3.5 stay open at release 1.2, and the following are added:
 
 * The sustained run's write and read rates and the read latency of 9 cycles miss the level's goals (section 5.1).
 * Releases 1.1 and 1.2 share the ID version 2, so software cannot tell them apart by the ID.
+* The sign-off drc check judged 112 of release 1.2's 560 windows, and ``make drc-tiles``, which stands in for the
+  rest, was not run on its GDS in run r42.

@@ -16,23 +16,23 @@ pongola_kvc,setup_slack_ns,0.005406
 pongola_kvc,synth_cells,57391
 pongola_kvc,timed_endpoints,54938
 pongola_kvc,wire_length_um,922910
-pongola_kvc_eco1,bench_cycles,8314
-pongola_kvc_eco1,bench_read_groups_per_cycle,1
-pongola_kvc_eco1,bench_read_latency_cycles,8
-pongola_kvc_eco1,bench_write_groups_per_cycle,1
-pongola_kvc_eco1,cell_area_um2,10673.3
+pongola_kvc_eco1,bench_cycles,10876
+pongola_kvc_eco1,bench_read_groups_per_cycle,0.9993
+pongola_kvc_eco1,bench_read_latency_cycles,9
+pongola_kvc_eco1,bench_write_groups_per_cycle,0.9954
+pongola_kvc_eco1,cell_area_um2,10672.2
 pongola_kvc_eco1,core_area_um2,50526.8
 pongola_kvc_eco1,die_area_um2,52518.3
 pongola_kvc_eco1,excepted_endpoints,300
 pongola_kvc_eco1,exceptions,10
-pongola_kvc_eco1,hold_slack_ns,0.006436
+pongola_kvc_eco1,hold_slack_ns,0.006153
 pongola_kvc_eco1,max_delays_ns,0.889
 pongola_kvc_eco1,period_ns,0.889
-pongola_kvc_eco1,power_mw,59.5593
-pongola_kvc_eco1,setup_slack_ns,0.003602
-pongola_kvc_eco1,synth_cells,58115
+pongola_kvc_eco1,power_mw,60.2971
+pongola_kvc_eco1,setup_slack_ns,0.003571
+pongola_kvc_eco1,synth_cells,58470
 pongola_kvc_eco1,timed_endpoints,55074
-pongola_kvc_eco1,wire_length_um,934788
+pongola_kvc_eco1,wire_length_um,935238
 pongola_kvc_nb8,bench_cycles,8314
 pongola_kvc_nb8,bench_read_groups_per_cycle,1
 pongola_kvc_nb8,bench_read_latency_cycles,8

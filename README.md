@@ -6,36 +6,37 @@ E8M0 scale, the read port returns rescaled BF16 groups at a latency of 8 cycles 
 and spills whole pages, and an APB slave on its own clock programs the block table. The released block has six data
 banks. The eight-bank derivative (`pongola_kvc_nb8`, ten SRAM macros, 16 physical pages) is not released.
 
-![Routed layout of release 1.1, run r25](runs/r25-make-signoff/layout_small.png)
+![Routed layout of release 1.2, run r42](runs/r42-release-1.2/layout_small.png)
 
 Release 1.2 (level `pongola_kvc_eco1`) is release 1.0 (level `pongola_kvc`) with ECO 1, which adds the READ_HOLDS
 counter at 0x418, raises the ID version to 2 and counts in WRITE_HOLDS each cycle in which a drain for a DMA scale
 access holds a write in the input buffer. It replaces release 1.1, which had ECO 1 without that count. Run r42 rebuilt
-release 1.0 from the frozen RTL with the routing counts of run r25 and made ECO 1 on its final database. At this commit the ECO's layout of run r42 was still being routed, so release 1.2 is not yet signed off, and release 1.1's sign-off (run r25) does not cover it.
+release 1.0 from the frozen RTL with the routing counts of run r25 and made ECO 1 on its final database, and its
+sign-off ended SIGNOFF OPEN, with only the sustained run's goals open (section 1).
 doc/ holds the specification, the interface, the integration notes, the design review and the release notes.
 
 ## 1 Targets
 
 The targets of the specification are listed below against release 1.2 and the derivative. Release 1.2's figures come
-from run r42 (layout not ended at this commit), and its testbench figures from the same sources in runs r42 and r44. The derivative's layout
+from its sign-off run and own checks in run r42, and its window rates from run r44. The derivative's layout
 figures come from its sign-off run r38 on the layout built at the inputs of commit 0bf5165, before the WRITE_HOLDS
 mend and the present sustained run; its testbench figures come from run r44 on the mended sources. Slack through the
 SRAMs, power and IR drop are estimates, because the SRAMs' timing and power views are typical only.
 
 | Target                         | Limit             | Release 1.2 (r42)                          | `pongola_kvc_nb8` (r38 layout, r44 bench) |
 |--------------------------------|-------------------|--------------------------------------------|-------------------|
-| Cells after synthesis          | about 50,000      | 58,478 (r42)                               | 59,442 (r32) |
-| Outline, starting utilization  | about 1.5:1, 53%  | release 1.0's 52,518 um2 die (r42)         | 308.56 x 207.09 um die, 53.0% (r33) |
-| Setup, worst of all            | >= 0              | not measured (r42 layout not ended)        | +8.1 ps (func SS/TT/FF +8.1/+98.9/+142.1) (r38) |
-| Hold, worst of all             | >= 0              | not measured (r42 layout not ended)        | +2.0 ps (func SS/TT/FF +28.7/+17.7/+2.0) (r38) |
-| Core insertion delay at SS     | <= 350 ps         | not measured (r42 layout not ended)        | 303.2 ps largest (own check, r38) |
-| Port budgets, skew, slew, load | within limits     | not measured (r42 layout not ended)        | pass (sdc, clocks, electrical; r38) |
-| SLVT share                     | <= 25% of cells   | not measured (r42 layout not ended)        | 6.1% (own check, r38) |
-| Static IR drop per rail        | <= 3%             | not measured (r42 layout not ended)        | 1.66% VDD, 1.71% VSS at 68.13 mW (TT, r38, earlier workload) |
-| Routing, DRC, LVS              | clean             | not measured (r42 layout not ended)        | pass, drc on 131 drawn windows of 651 (r38) |
+| Cells after synthesis          | about 50,000      | 58,470 (r42)                               | 59,442 (r32) |
+| Outline, starting utilization  | about 1.5:1, 53%  | release 1.0's 52,518 um2 die, 52.6% (r42)  | 308.56 x 207.09 um die, 53.0% (r33) |
+| Setup, worst of all            | >= 0              | +3.6 ps (func SS/TT/FF +3.6/+86.5/+122.0)  | +8.1 ps (func SS/TT/FF +8.1/+98.9/+142.1) (r38) |
+| Hold, worst of all             | >= 0              | +6.2 ps (func SS/TT/FF +21.6/+13.9/+6.2)   | +2.0 ps (func SS/TT/FF +28.7/+17.7/+2.0) (r38) |
+| Core insertion delay at SS     | <= 350 ps         | 325.8 ps largest (own check)               | 303.2 ps largest (own check, r38) |
+| Port budgets, skew, slew, load | within limits     | pass (sdc, clocks, electrical)             | pass (sdc, clocks, electrical; r38) |
+| SLVT share                     | <= 25% of cells   | 6.0% (own check)                           | 6.1% (own check, r38) |
+| Static IR drop per rail        | <= 3%             | 1.86% (13.0 mV) at 60.30 mW (TT)           | 1.66% VDD, 1.71% VSS at 68.13 mW (TT, r38, earlier workload) |
+| Routing, DRC, LVS              | clean             | pass, drc on 112 drawn windows of 560      | pass, drc on 131 drawn windows of 651 (r38) |
 | Write and read throughput      | 1 group per cycle | miss: 0.9954 and 0.9993 (r42, r44)         | miss: 0.9967 and 1.0000 (r44) |
-| Read latency                   | <= 8 cycles       | miss: 9 cycles on the sustained run (r44)  | 8 cycles (r44) |
-| Scan chains                    | 16, full scan     | not measured (r42 layout not ended)        | 16, core chains at 864 (own check, r38) |
+| Read latency                   | <= 8 cycles       | miss: 9 cycles on the sustained run (r42)  | 8 cycles (r44) |
+| Scan chains                    | 16, full scan     | 16, core chains at 796 to 797 (own check)  | 16, core chains at 864 (own check, r38) |
 | Coverage and mutants           | 90%, 26/30, 14/20 | pass: 921/921, 395/395, 30/30, 20/20 (r42) | pass: 921/921, 395/395, 30/30, 20/20 (r44) |
 
 The sustained run offers one group per cycle on each port beside DMA traffic, with every read chosen to miss the bank
@@ -49,7 +50,16 @@ the 4-cycle rule while DMA traffic contended for it. These are misses of the goa
 
 ## 2 Closed and open
 
-Release 1.0 stands at SIGNOFF PASS on the inputs of commit 3a77385 (run r25), and run r42 rebuilt it with r25's routing counts. Release 1.2 is not yet signed off: its function checks pass (bench, coverage and mutants in run r42), and its layout had not ended at this commit. The derivative `pongola_kvc_nb8` ended SIGNOFF PASS in run r38 on the RTL before the WRITE_HOLDS mend. Its layout on the mended RTL (run r43) reached the detailed route, and its function checks on the mended sources pass (run r44), so it is not signed off at this commit. signoff/pending lists the sustained run's misses of both levels, the two layouts not ended (eco1-layout and nb8-layout) and the 'tool:' row drc-windows, and there is no tb/pending.
+Release 1.0 stands at SIGNOFF PASS on the inputs of commit 3a77385 (run r25), and run r42 rebuilt it with r25's
+routing counts. Release 1.2 ended SIGNOFF OPEN in run r42: every check passes except its goals, whose three misses,
+the sustained run's write and read rates and its read latency, stand in signoff/pending. Its first sign-off run failed
+on 0.333 ns of slew at SS on one net that the ECO routed again, and the listed swap of eco/eco1_swaps.txt gives that
+net's driver the SLVT master of the same size. The derivative `pongola_kvc_nb8` ended SIGNOFF PASS in run r38 on the
+RTL before the WRITE_HOLDS mend. Its layout on the mended RTL (run r43) reached the detailed route, and its function
+checks on the mended sources pass (run r44), so it is not signed off at this commit. signoff/pending lists the
+sustained run's misses of both levels, the derivative's layout not ended (nb8-layout) and the 'tool:' row
+drc-windows, and there is no tb/pending. A trial mend of the merge unit's fetch halved the sustained run's merge
+holds but met the rate at neither bank count and is not adopted (run r45).
 
 Open without a failing check:
 
@@ -72,7 +82,8 @@ stand-in, `make drc-tiles`, runs the platform's deck (platforms/asap7/drc/asap7.
 of every 10 um window with a 1 um margin, whole cells and the tap cells 31 um out for the latch-up rule, flattened so
 that each marker has its place. Markers outside their window are dropped, those of the rules that the sign-off runs
 leave unjudged (read from their drc/violations.txt) are counted, and any other fails. It found no marker of a judged
-rule in any of the 560 windows of releases 1.0 and 1.1 (run r29) or of the derivative's 651 (run r41). It is the
+rule in any of the 560 windows of releases 1.0 and 1.1 (run r29) or of the derivative's 651 (run r41). It has not been
+run on release 1.2's GDS, whose sign-off drc check judged 112 of its 560 windows (run r42). It is the
 project's own check, not the sign-off's, and runs by hand after `make signoff`, about 30 minutes at 13 windows at a
 time (run r29).
 
