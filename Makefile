@@ -279,7 +279,7 @@ eco1: eco1-swap
 # ============================================================================
 # Eight-bank derivative pongola_kvc_nb8
 # ============================================================================
-# Sources are release 1.1's (rtl/ and tb/ with the ECO 1 patches), with the
+# Sources are release 1.2's (rtl/ and tb/ with the ECO 1 patches), with the
 # top level renamed and set to eight banks by nb8/rtl.patch and nb8/tb.patch.
 # nb8/design.json names the copies from the project root for signoff, and
 # build/nb8/design.json, from its own folder and without the bench, is what
@@ -623,7 +623,7 @@ dft-checks:
 # ============================================================================
 # Counter saturation
 # ============================================================================
-# The register file of release 1.1 alone, in a unit bench that holds all five
+# The register file of release 1.2 alone, in a unit bench that holds all five
 # counter events (tests/unit/counter_saturation.cpp). The top-level bench
 # cannot reach 0xFFFFFFFF: it may not preload a counter, and a count from 0
 # takes 2^32 cycles. The preload run sets the counters below each carry and
@@ -744,7 +744,7 @@ signoff: gds
 	@while [ ! -f $(SIGNOFF_CHECKS)/signoff.status ] || [ ! -f $(NB8_FINAL)/signoff.status ]; do sleep 20; done
 	@echo "==== pongola_kvc (release 1.0)"; cat $(SIGNOFF_CHECKS)/signoff.log
 	@$(call own_checks,$(OWN_CHECKS),$(LAYOUT)/6_final.odb,$(CHAINS),$(SIGNOFF_CHECKS),)
-	@echo "==== pongola_kvc_eco1 (release 1.1)"
+	@echo "==== pongola_kvc_eco1 (release 1.2)"
 	@if [ "$$(cat $(ECO1_CHECKS)/eco1_build.status)" != 0 ]; then \
 	    tail -30 $(ECO1_CHECKS)/eco1_build.log; echo "the ECO's layout failed: see $(ECO1_CHECKS)/eco1_build.log"; \
 	else \
@@ -772,10 +772,10 @@ signoff: gds
 # comes the corner of a Liberty step or the mode of an SDC step. The report's
 # verdict against the limit belongs to make signoff, so here it is printed,
 # and only a report that was not written stops the target.
-# Release 1.1 (ECO 1) by default; RELEASE=1.0 writes those of release 1.0
+# Release 1.2 (ECO 1) by default; RELEASE=1.0 writes those of release 1.0
 # into build/views_1.0, and RELEASE=nb8 those of the eight-bank derivative
 # into build/nb8/views.
-RELEASE     ?= 1.1
+RELEASE     ?= 1.2
 VIEWS_NAME   := pongola_kvc
 ifeq ($(RELEASE),1.0)
 VIEWS        := build/views_1.0
