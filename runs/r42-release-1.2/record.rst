@@ -90,5 +90,6 @@ pictures of the final database (scripts/layout_picture.tcl), drawn before the sw
 Not done
 ========
 
-Release 1.0's own sign-off was not run again, since its inputs did not change. ``make drc-tiles`` was not run on
-release 1.2, so its windows beyond the drc check's 112 are unjudged at this run.
+Release 1.0's own sign-off was not run again, since its inputs did not change. ``make drc-tiles DRC_JOBS=5`` was started on
+release 1.2 beside the derivative's detailed route and stopped after 43 of the 560 windows, at about two windows a
+minute, without a judgement. Release 1.2's windows beyond the drc check's 112 are therefore unjudged at this run.
