@@ -55,9 +55,10 @@ routing counts. Release 1.2 ended SIGNOFF OPEN in run r42: every check passes ex
 the sustained run's write and read rates and its read latency, stand in signoff/pending. Its first sign-off run failed
 on 0.333 ns of slew at SS on one net that the ECO routed again, and the listed swap of eco/eco1_swaps.txt gives that
 net's driver the SLVT master of the same size. The derivative `pongola_kvc_nb8` ended SIGNOFF PASS in run r38 on the
-RTL before the WRITE_HOLDS mend. Its layout on the mended RTL (run r43) reached the detailed route, and its function
-checks on the mended sources pass (run r44), so it is not signed off at this commit. signoff/pending lists the
-sustained run's misses of both levels, the derivative's layout not ended (nb8-layout) and the 'tool:' row
+RTL before the WRITE_HOLDS mend. Its detailed route on the mended RTL ended with 0 violations (run r43), but its timing
+ECO, finish and sign-off have not been run, and its function checks on the mended sources pass (run r44), so it is
+not signed off at this commit. signoff/pending lists the
+sustained run's misses of both levels, the derivative's layout not finished (nb8-layout) and the 'tool:' row
 drc-windows, and there is no tb/pending. A trial mend of the merge unit's fetch halved the sustained run's merge
 holds but met the rate at neither bank count and is not adopted (run r45).
 
