@@ -597,8 +597,8 @@ it.
      - Open. The tree trials of run r34 on the first placement read 309.3 ps with the six-bank settings, and none of
        the changes tried gained 15 ps (specification, section 15.5). Of the trials of run r39, a 40 um distance
        between tree buffers with a buffer at the clock pin gained 11.2 ps (298.1 ps), the best of seven. The routed
-       first tree reads 303.2 ps at SS with OpenRCX parasitics after the timing ECO (run r37), 46.8 ps within the
-       limit, but the faster tree has not been built.
+       tree of the mended RTL reads 307.1 ps at SS after the timing ECO (run r46), 42.9 ps within the limit, but the
+       faster tree has not been built.
    * - N2
      - A shared flow script changed for the derivative would change release 1.0's rebuild unseen, since CI builds the
        six-bank block only to placement, and ECO 1's frozen table names release 1.0's cells.
@@ -628,4 +628,6 @@ it.
        count that it allows.
      - Run r35: the route stage at 6 threads peaked at 35.17 GB (34.3 GB in the router); later routes keep 6
        threads. Run r37: the timing ECO's incremental route at 8 threads peaked at 35.96 GB in the router and
-       37.07 GB in the stage, alone on the machine; ``make signoff`` runs it alone.
+       37.07 GB in the stage, alone on the machine; ``make signoff`` runs it alone. On the mended RTL the route stage
+       at 8 threads peaked at 36.3 GB (run r43) and the ECO's route at 36.66 GB (run r46), each alone; a route that
+       shared the machine with a sign-off run was ended by the kernel (run r43).

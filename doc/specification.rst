@@ -1341,8 +1341,8 @@ Ten macros at 3.16 mW from their Liberty views draw 31.6 mW. The logic of releas
 sign-off run (run r25), and scaled by the flat cell count it is about 35.5 mW in the derivative, about 67 mW in all,
 1.09 W/mm2 over the core. The grid keeps the six-bank pitch, and the IR feed points lie every 50 um along each M9
 strap of the derivative's own outline (``signoff/power_sources_nb8.toml``, written by ``make power-sources
-LEVEL=pongola_kvc_nb8``). These figures are estimates. The sign-off run of run r38 gives 68.13 mW at TT on the
-workload and a static drop of 1.66% on VDD and 1.71% on VSS (section 15.8), themselves estimates, since the macros'
+LEVEL=pongola_kvc_nb8``). These figures are estimates. The sign-off run of run r46 gives 69.27 mW at TT on the
+workload and a static drop of 1.66% on VDD and 1.79% on VSS (section 15.8), themselves estimates, since the macros'
 power is only what their Liberty views state.
 
 15.7 First full pass
@@ -1377,22 +1377,26 @@ stops on a pin without access point (DRT-1231), the wires of the nets named in t
 route runs again in a new session once the stopped one has exited (``eco_drt.tcl``, ``eco_route.tcl``). A route
 that stops for another cause, or a third time, stops the stage. The finish stage then applies the master swaps listed
 in ``nb8/flow/eco_swaps.txt`` before the fill cells (``eco_swap.tcl``), each to a master of the same size and pins
-and each checked against a pin that the instance must drive. The six-bank stages' input lists and files are unchanged.
+and each checked against a pin that the instance must drive. The layout of the RTL with the WRITE_HOLDS mend needs
+none, and the list holds no swap. The six-bank stages' input lists and files are unchanged.
 
 =========================================  ==================================================================
-Figure                                     Derivative
+Figure                                     Derivative, RTL with the WRITE_HOLDS mend
 =========================================  ==================================================================
-Timing ECO                                 304 cells to SLVT, 9 resized, 11 buffers, 24 hold cells (run r37)
-ECO detailed route                         one stop on DRT-1231, then 0 violations in 57 min at 8 threads,
-                                           35.96 GB in the router, 37.07 GB in the stage (run r37)
-Listed swaps                               one clock gate to SLVT, for a 0.4 ps hold miss at FF (run r38)
-Setup and hold, worst                      +8.1 ps at SS, +2.0 ps at FF (run r38)
-Insertion delay at SS, routed              232.2 to 303.2 ps, mean 262.2 ps (run r37)
-Power, IR drop                             68.13 mW at TT; 1.66% VDD, 1.71% VSS (run r38)
-SLVT share, utilization                    6.1% of 76,540 cells; 53.0% (run r38)
-Sign-off                                   SIGNOFF PASS, 28 checks passed (run r38)
+Detailed route                             0 violations in 94 min at 8 threads, 36.3 GB (run r43)
+Timing ECO                                 1,164 cells to SLVT, 16 resized, 16 buffers, 23 hold cells
+                                           (run r46)
+ECO detailed route                         0 violations in 62.7 min at 8 threads, 36.66 GB in the router
+                                           (run r46)
+Listed swaps                               none (run r46)
+Setup and hold, worst                      +12.2 ps at SS, +7.2 ps at FF (run r46)
+Insertion delay at SS, routed              236.1 to 307.1 ps, mean 266.2 ps (run r46)
+Power, IR drop                             69.27 mW at TT; 1.66% VDD, 1.79% VSS (run r46)
+SLVT share, utilization                    9.3% of 76,166 cells; 53.1% (run r46)
+Sign-off                                   SIGNOFF OPEN, 27 checks passed, goals open (run r46)
 =========================================  ==================================================================
 
 The derivative's GDS is rebuilt by ``make nb8-gds`` from committed files, and ``signoff run
-signoff/pongola_kvc_nb8.toml`` ended SIGNOFF PASS on it (run r38). Its clock tree is still the six-bank tree: the
-faster tree of the review's finding N1 was tried but not built (runs r34 and r39).
+signoff/pongola_kvc_nb8.toml`` ended SIGNOFF OPEN on it (run r46): every check passes except the goals, whose one
+miss is the sustained run's write rate of 0.9967 groups per cycle (section 14.3). Its clock tree is still the
+six-bank tree: the faster tree of the review's finding N1 was tried but not built (runs r34 and r39).

@@ -33,20 +33,20 @@ pongola_kvc_eco1,setup_slack_ns,0.003571
 pongola_kvc_eco1,synth_cells,58470
 pongola_kvc_eco1,timed_endpoints,55074
 pongola_kvc_eco1,wire_length_um,935238
-pongola_kvc_nb8,bench_cycles,8314
+pongola_kvc_nb8,bench_cycles,11145
 pongola_kvc_nb8,bench_read_groups_per_cycle,1
 pongola_kvc_nb8,bench_read_latency_cycles,8
-pongola_kvc_nb8,bench_write_groups_per_cycle,1
-pongola_kvc_nb8,cell_area_um2,11224.7
+pongola_kvc_nb8,bench_write_groups_per_cycle,0.9967
+pongola_kvc_nb8,cell_area_um2,11190.8
 pongola_kvc_nb8,core_area_um2,61689.9
 pongola_kvc_nb8,die_area_um2,63898.9
 pongola_kvc_nb8,excepted_endpoints,300
 pongola_kvc_nb8,exceptions,10
-pongola_kvc_nb8,hold_slack_ns,0.002046
+pongola_kvc_nb8,hold_slack_ns,0.007155
 pongola_kvc_nb8,max_delays_ns,0.889
 pongola_kvc_nb8,period_ns,0.889
-pongola_kvc_nb8,power_mw,68.1277
-pongola_kvc_nb8,setup_slack_ns,0.008106
-pongola_kvc_nb8,synth_cells,59442
-pongola_kvc_nb8,timed_endpoints,60310
-pongola_kvc_nb8,wire_length_um,1.0229e+06
+pongola_kvc_nb8,power_mw,69.265
+pongola_kvc_nb8,setup_slack_ns,0.012209
+pongola_kvc_nb8,synth_cells,59882
+pongola_kvc_nb8,timed_endpoints,60354
+pongola_kvc_nb8,wire_length_um,1.02038e+06

@@ -18,26 +18,26 @@ doc/ holds the specification, the interface, the integration notes, the design r
 ## 1 Targets
 
 The targets of the specification are listed below against release 1.2 and the derivative. Release 1.2's figures come
-from its sign-off run and own checks in run r42, and its window rates from run r44. The derivative's layout
-figures come from its sign-off run r38 on the layout built at the inputs of commit 0bf5165, before the WRITE_HOLDS
-mend and the present sustained run; its testbench figures come from run r44 on the mended sources. Slack through the
-SRAMs, power and IR drop are estimates, because the SRAMs' timing and power views are typical only.
+from its sign-off run and own checks in run r42, and its window rates from run r44. The derivative's figures come
+from its sign-off run and own checks in run r46, on the mended RTL and the present sustained run, and its window rates
+from run r44. Slack through the SRAMs, power and IR drop are estimates, because the SRAMs' timing and power views are
+typical only.
 
-| Target                         | Limit             | Release 1.2 (r42)                          | `pongola_kvc_nb8` (r38 layout, r44 bench) |
+| Target                         | Limit             | Release 1.2 (r42)                          | `pongola_kvc_nb8` (r46) |
 |--------------------------------|-------------------|--------------------------------------------|-------------------|
-| Cells after synthesis          | about 50,000      | 58,470 (r42)                               | 59,442 (r32) |
-| Outline, starting utilization  | about 1.5:1, 53%  | release 1.0's 52,518 um2 die, 52.6% (r42)  | 308.56 x 207.09 um die, 53.0% (r33) |
-| Setup, worst of all            | >= 0              | +3.6 ps (func SS/TT/FF +3.6/+86.5/+122.0)  | +8.1 ps (func SS/TT/FF +8.1/+98.9/+142.1) (r38) |
-| Hold, worst of all             | >= 0              | +6.2 ps (func SS/TT/FF +21.6/+13.9/+6.2)   | +2.0 ps (func SS/TT/FF +28.7/+17.7/+2.0) (r38) |
-| Core insertion delay at SS     | <= 350 ps         | 325.8 ps largest (own check)               | 303.2 ps largest (own check, r38) |
-| Port budgets, skew, slew, load | within limits     | pass (sdc, clocks, electrical)             | pass (sdc, clocks, electrical; r38) |
-| SLVT share                     | <= 25% of cells   | 6.0% (own check)                           | 6.1% (own check, r38) |
-| Static IR drop per rail        | <= 3%             | 1.86% (13.0 mV) at 60.30 mW (TT)           | 1.66% VDD, 1.71% VSS at 68.13 mW (TT, r38, earlier workload) |
-| Routing, DRC, LVS              | clean             | pass, drc on 112 drawn windows of 560      | pass, drc on 131 drawn windows of 651 (r38) |
-| Write and read throughput      | 1 group per cycle | miss: 0.9954 and 0.9993 (r42, r44)         | miss: 0.9967 and 1.0000 (r44) |
-| Read latency                   | <= 8 cycles       | miss: 9 cycles on the sustained run (r42)  | 8 cycles (r44) |
-| Scan chains                    | 16, full scan     | 16, core chains at 796 to 797 (own check)  | 16, core chains at 864 (own check, r38) |
-| Coverage and mutants           | 90%, 26/30, 14/20 | pass: 921/921, 395/395, 30/30, 20/20 (r42) | pass: 921/921, 395/395, 30/30, 20/20 (r44) |
+| Cells after synthesis          | about 50,000      | 58,470 (r42)                               | 59,882 (r46) |
+| Outline, starting utilization  | about 1.5:1, 53%  | release 1.0's 52,518 um2 die, 52.6% (r42)  | 308.56 x 207.09 um die, 53.1% (own check) |
+| Setup, worst of all            | >= 0              | +3.6 ps (func SS/TT/FF +3.6/+86.5/+122.0)  | +12.2 ps (func SS/TT/FF +12.2/+90.0/+127.7) |
+| Hold, worst of all             | >= 0              | +6.2 ps (func SS/TT/FF +21.6/+13.9/+6.2)   | +7.2 ps (func SS/TT/FF +27.3/+16.3/+7.2) |
+| Core insertion delay at SS     | <= 350 ps         | 325.8 ps largest (own check)               | 307.1 ps largest (own check) |
+| Port budgets, skew, slew, load | within limits     | pass (sdc, clocks, electrical)             | pass (sdc, clocks, electrical) |
+| SLVT share                     | <= 25% of cells   | 6.0% (own check)                           | 9.3% (own check) |
+| Static IR drop per rail        | <= 3%             | 1.86% (13.0 mV) at 60.30 mW (TT)           | 1.66% VDD, 1.79% VSS (12.6 mV) at 69.27 mW (TT) |
+| Routing, DRC, LVS              | clean             | pass, drc on 112 drawn windows of 560      | pass, drc on 131 drawn windows of 651 |
+| Write and read throughput      | 1 group per cycle | miss: 0.9954 and 0.9993 (r42, r44)         | miss: 0.9967 and 1.0000 (r44, r46) |
+| Read latency                   | <= 8 cycles       | miss: 9 cycles on the sustained run (r42)  | 8 cycles (r44, r46) |
+| Scan chains                    | 16, full scan     | 16, core chains at 796 to 797 (own check)  | 16, core chains at 864 (own check) |
+| Coverage and mutants           | 90%, 26/30, 14/20 | pass: 921/921, 395/395, 30/30, 20/20 (r42) | pass: 921/921, 395/395, 30/30, 20/20 (r46) |
 
 The sustained run offers one group per cycle on each port beside DMA traffic, with every read chosen to miss the bank
 of the write it meets, in three windows of 1,024 cycles: reads of other pages at every offset from the appends, reads
@@ -54,12 +54,13 @@ Release 1.0 stands at SIGNOFF PASS on the inputs of commit 3a77385 (run r25), an
 routing counts. Release 1.2 ended SIGNOFF OPEN in run r42: every check passes except its goals, whose three misses,
 the sustained run's write and read rates and its read latency, stand in signoff/pending. Its first sign-off run failed
 on 0.333 ns of slew at SS on one net that the ECO routed again, and the listed swap of eco/eco1_swaps.txt gives that
-net's driver the SLVT master of the same size. The derivative `pongola_kvc_nb8` ended SIGNOFF PASS in run r38 on the
-RTL before the WRITE_HOLDS mend. Its detailed route on the mended RTL ended with 0 violations (run r43), but its timing
-ECO, finish and sign-off have not been run, and its function checks on the mended sources pass (run r44), so it is
-not signed off at this commit. signoff/pending lists the
-sustained run's misses of both levels, the derivative's layout not finished (nb8-layout) and the 'tool:' row
-drc-windows, and there is no tb/pending. A trial mend of the merge unit's fetch halved the sustained run's merge
+net's driver the SLVT master of the same size. The derivative `pongola_kvc_nb8`, laid out
+again on the RTL with the WRITE_HOLDS mend, ended SIGNOFF OPEN in run r46: every check passes except its goals, whose
+one miss, the sustained run's write rate, stands in signoff/pending. That layout needs no listed master swap
+(nb8/flow/eco_swaps.txt lists none). The swap list that finished the derivative's earlier layout, signed off in run r38
+on the RTL before the mend, fits only that layout's clock tree. It is kept as nb8/retired/eco_swaps_r38.txt, outside
+the build and CI, and runs at commit 0bf5165. signoff/pending lists the sustained run's misses of both levels and the
+'tool:' row drc-windows, and there is no tb/pending. A trial mend of the merge unit's fetch halved the sustained run's merge
 holds but met the rate at neither bank count and is not adopted (run r45).
 
 Open without a failing check:
@@ -71,9 +72,8 @@ Open without a failing check:
   No gate-level run reaches saturation.
 - Releases 1.1 and 1.2 share the ID version 2, so software cannot tell them apart by the ID.
 - The derivative's clock tree is the six-bank tree. The faster tree that the design review's finding N1 asks for was
-  tried (11.2 ps of the 15 ps gained at placement, runs r34 and r39) but not built, and r38's routed tree reads
-  303.2 ps against the 350 ps limit, with a hold margin of 2.0 ps at FF after one listed clock gate swap
-  (nb8/flow/eco_swaps.txt).
+  tried (11.2 ps of the 15 ps gained at placement, runs r34 and r39) but not built. The routed tree of run r46 reads
+  307.1 ps against the 350 ps limit, with a hold margin of 7.2 ps at FF.
 
 The drc check judges a draw of a fifth of the die's windows a run (112 of 560) and seldom draws those over the macros.
 Ten seeds on release 1.0 drew 367 of the 560 windows (run r17), and sixteen draws on release 1.1 drew 394 (runs r25, r26
