@@ -846,7 +846,7 @@ DRC_UNJUDGED ?= $(wildcard build/signoff/pongola_kvc_eco1/drc/violations.txt bui
 endif
 DRC_TILES    ?= build/checks/drc_tiles_$(RELEASE)
 
-.PHONY: drc-tiles drc-tiles-test
+.PHONY: drc-tiles drc-tiles-judge drc-tiles-test
 
 # drc_tiles gds, folder, clip options: clips, the deck on each, the judgement
 define drc_tiles
@@ -860,6 +860,11 @@ endef
 
 drc-tiles:
 	$(call drc_tiles,$(DRC_GDS),$(DRC_TILES),$(DRC_CLIP))
+
+# The judgement alone, on the deck's reports of an earlier make drc-tiles,
+# once more sign-off runs (such as drc under other seeds) have been read
+drc-tiles-judge:
+	$(PYTHON_EXE) scripts/drc_tiles.py judge --folder $(DRC_TILES) --unjudged $(DRC_UNJUDGED) --report $(DRC_TILES)/report.txt
 
 # A copy of the GDS with a 10 nm wide M2 bar in window c05 r05, over a macro,
 # must fail on M2.W.1

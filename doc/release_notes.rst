@@ -336,5 +336,8 @@ The items of section 3.5 stay open at release 1.2, and the following are added:
 
 * The sustained run's write and read rates and the read latency of 9 cycles miss the level's goals (section 5.1).
 * Releases 1.1 and 1.2 share the ID version 2, so software cannot tell them apart by the ID.
-* The sign-off drc check judged 112 of release 1.2's 560 windows, and ``make drc-tiles``, which stands in for the
-  rest, was not run on its GDS in run r42.
+* The sign-off drc check judged 112 of release 1.2's 560 windows in run r42, and 284 with the draws of seeds 2 to 4,
+  all clean (run r47). ``make drc-tiles``, which stands in for the rest, found no marker of a judged rule in any of
+  the 560 windows once those draws were read. Its first judgement, with run r42's draw alone, failed on 48
+  LIG.LISD.S.7 markers and one M1.S.4-5 marker that release 1.1 had as well. The seeds' draws reached them, and the
+  sign-off check counted them among the rules that stock blocks break (run r47).

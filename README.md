@@ -83,10 +83,12 @@ stand-in, `make drc-tiles`, runs the platform's deck (platforms/asap7/drc/asap7.
 of every 10 um window with a 1 um margin, whole cells and the tap cells 31 um out for the latch-up rule, flattened so
 that each marker has its place. Markers outside their window are dropped, those of the rules that the sign-off runs
 leave unjudged (read from their drc/violations.txt) are counted, and any other fails. It found no marker of a judged
-rule in any of the 560 windows of releases 1.0 and 1.1 (run r29) or of the derivative's 651 (run r41). It has not been
-run on release 1.2's GDS, whose sign-off drc check judged 112 of its 560 windows (run r42). It is the
-project's own check, not the sign-off's, and runs by hand after `make signoff`, about 30 minutes at 13 windows at a
-time (run r29).
+rule in any of the 560 windows of releases 1.0 and 1.1 (run r29) or of the derivative's 651 (run r41). On release 1.2's
+GDS it first failed on 49 markers of two rules (LIG.LISD.S.7 at six tie cells beside the block table macro, and
+M1.S.4-5), because run r42's draw of 112 windows had not reached them; release 1.1 had the same markers. The sign-off
+drc check under seeds 2, 3 and 4 drew those windows and passed, counting both rules among those that stock blocks
+break. With those runs read, `make drc-tiles-judge` passes on all 560 windows (run r47). It is the project's own
+check, not the sign-off's, and runs by hand after `make signoff`, about 30 minutes at 13 windows at a time (run r29).
 
 ## 3 Tools
 
@@ -131,6 +133,7 @@ signed off by `signoff run signoff/pongola_kvc_nb8.toml`.
 | `make views`                        | GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC of release 1.2           |
 | `make views RELEASE=1.0`            | the same of release 1.0 in build/views_1.0                                     |
 | `make drc-tiles`                    | the platform's deck on every window of release 1.2 (`RELEASE=1.0` for 1.0)     |
+| `make drc-tiles-judge`              | the judgement of `drc-tiles` alone, reading newer sign-off runs' markers       |
 | `make drc-tiles-test`               | `drc-tiles` must reject a GDS with a 10 nm wide M2 bar over a macro            |
 | `make counter-saturation`           | counters preloaded below 2^8, 2^16, 2^24, 2^31 and 2^32 - 1 (seconds, in CI)   |
 | `make counter-saturation-full`      | no preload, 2^32 + 2,000 held cycles from the reset (about 17 minutes)         |
