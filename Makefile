@@ -839,7 +839,7 @@ DRC_GDS      ?= $(LAYOUT)/6_final.gds
 DRC_UNJUDGED ?= $(wildcard build/signoff/pongola_kvc/drc/violations.txt build/signoff/drc_seed*/drc/violations.txt)
 else ifeq ($(RELEASE),nb8)
 DRC_GDS      ?= $(NB8)/pongola_kvc_nb8/6_final.gds
-DRC_UNJUDGED ?= $(wildcard build/signoff/pongola_kvc_nb8/drc/violations.txt)
+DRC_UNJUDGED ?= $(wildcard build/signoff/pongola_kvc_nb8/drc/violations.txt build/signoff/drc_nb8_seed*/drc/violations.txt)
 else
 DRC_GDS      ?= $(ECO1_LAYOUT)/6_final.gds
 DRC_UNJUDGED ?= $(wildcard build/signoff/pongola_kvc_eco1/drc/violations.txt build/signoff/drc_eco1_seed*/drc/violations.txt)

@@ -45,4 +45,4 @@ r42,2026-12-24,9efb9de,make gds (release 1.0 rebuilt from the frozen RTL) and ma
 r43,2026-12-25,7f2826b,nb8-cts and nb8-route (8 threads) on the mended RTL,n/a,n/a,n/a,n/a,DRT 20057/1665/712/21/6/3/3/0,n/a,through the clock tree in 50.6 min; detailed route from the saved global route in 94 min alone (an earlier try killed by the OOM killer); timing ECO and sign-off not run
 r45,2026-12-25,c36b61b,trial fetch from W1 in the merge unit (not adopted): signoff --only bench on the ECO 1 sources and the derivative before and after (2 jobs); workload seeds 1 to 12 in own Verilator builds; merge-pipeline model runs,n/a,n/a,n/a,n/a,n/a,n/a,sustained run 0.9954/0.9993/9 to 0.9795/0.9993/9 (6 banks) and 0.9967/1.0000/8 to 0.9997/1.0000/8 (8 banks); merge holds per run over 12 seeds 4.6 to 2.3 and 5.5 to 2.0; rate of 1.0 not met; trial kept as a diff in the record
 r46,2026-12-25,76d0439,nb8-eco and nb8-gds (8 threads) from r43's route on the mended RTL with an empty swap list; full signoff run with --record (-j 8); make nb8-checks,+12.2,0,+7.2,n/a,0 (drc on 131 of 651 windows),76166 (placed),SIGNOFF OPEN pongola_kvc_nb8 (27 passed; open: goals on bench_write_groups_per_cycle 0.9967 as listed); ECO 1164 cells to SLVT 16 resized 16 buffers 23 delay cells; ECO DRT 530/40/36/2/2/0 in 62.7 min at 36.66 GB; power 69.27 mW TT; IR 1.66% VDD 1.79% VSS; mutants 30/30 control 20/20; coverage 921/921 395/395; own checks 6/6 (SLVT 9.3%; insertion delay 307.1 ps)
-r47,2026-12-25,4170c6d,make drc-tiles DRC_JOBS=6 on release 1.2 (r42 GDS); signoff --only drc under seeds 2 3 4 on pongola_kvc_eco1 (-j 2; seeds 1 5 6 stopped after their clips); make drc-tiles-judge,n/a,n/a,n/a,n/a,first judgement 49 judged markers (48 LIG.LISD.S.7 and 1 M1.S.4-5 as in release 1.1); 0 in 560 of 560 windows with the seeds read; seeds 2 3 4 drc PASS,n/a,sign-off draws cover 284 of 560 windows of release 1.2; the three windows of the markers drawn by seed 3 and counted among the rules that stock blocks break
+r47,2026-12-25,4170c6d,make drc-tiles DRC_JOBS=6 on release 1.2 (r42 GDS); signoff --only drc under seeds 2 3 4 on pongola_kvc_eco1 (-j 2; seeds 1 5 6 stopped after their clips); make drc-tiles-judge; make drc-tiles RELEASE=nb8 DRC_JOBS=8 on the r46 GDS; signoff --only drc under seeds 2 3 on pongola_kvc_nb8 (-j 4; seed 1 stopped after its clips),n/a,n/a,n/a,n/a,first judgement 49 judged markers (48 LIG.LISD.S.7 and 1 M1.S.4-5 as in release 1.1); 0 in 560 of 560 windows with the seeds read; seeds 2 3 4 drc PASS; derivative first judgement 52 judged markers (48 LIG.LISD.S.7 and 4 M1.S.4-5); 0 in 651 of 651 windows with seeds 2 3 read,n/a,sign-off draws cover 284 of 560 windows of release 1.2; the three windows of the markers drawn by seed 3 and counted among the rules that stock blocks break; derivative sign-off draws cover 279 of 651 windows

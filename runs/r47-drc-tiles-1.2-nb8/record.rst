@@ -39,3 +39,26 @@ windows, 0 of judged rules. Before the seeds were read, the same target failed w
 markers. ``drc_seeds.txt`` (scripts/drc_windows.py) gives the sign-off draws' coverage of release 1.2: 284 of the
 560 windows after run r42's draw and seeds 2 to 4, all clean. The sign-off check still judges no more than a fifth
 of the windows a run, so the 'tool:' row drc-windows stands.
+
+Derivative
+==========
+
+``make drc-tiles RELEASE=nb8 DRC_JOBS=8`` ran on the derivative's GDS of run r46 from 10:56 to 12:36 UTC, beside the
+release 1.2 seeds for its first hour. The deck finished on all 651 windows. Its first judgement failed in the same
+way (``drc_tiles_nb8_first.txt``): 52 markers of judged rules, 48 LIG.LISD.S.7 in windows c16_r14 and c16_r15 and
+one M1.S.4-5 in each of c03_r05, c03_r15, c29_r07 and c29_r16, because run r46's draw of 131 windows showed neither
+rule. The LIG.LISD.S.7 markers lie at the same six TIELOx1 cells of the block table macro,
+``u_block_table.u_block_table.u_macro_20`` to ``_25`` (x 160.3 to 161.6 um, y 149.0 to 154.4 um). The derivative's
+earlier layout had the same two rules among its unjudged ones (run r41).
+
+The drc check alone ran under seeds 1 to 3 (``signoff run signoff/pongola_kvc_nb8.toml --only drc --seed N -j 4
+--out build/signoff/drc_nb8_seedN``). Seed 1 was stopped after its clips, since seeds 2 and 3 together drew five of the
+six windows and both rules: seed 2 the four M1.S.4-5 windows, and seed 3 window c16_r14, one of the two LIG.LISD.S.7
+windows. Neither drew c16_r15. The judgement takes a rule, not a window, as unjudged, so its 24 markers there rest on
+the sign-off's verdict on the same tie cells in c16_r14. The Makefile's ``RELEASE=nb8`` judgement now
+reads these folders too. Seeds 2 and 3 ended ``PASS  drc  3 of 3 items passed`` in 37.6 and 38.3 minutes; seed 2's
+notes count its four M1.S.4-5 markers, and seed 3's its 24 LIG.LISD.S.7 markers, among the rules that stock blocks
+break too.
+
+With them read, ``make drc-tiles-judge RELEASE=nb8`` passed (``drc_tiles_nb8.txt``): 253,640 markers inside their windows, 0 of judged rules. ``drc_seeds_nb8.txt``
+gives the sign-off draws' coverage of the derivative: 279 of the 651 windows after run r46's draw and seeds 2 and 3, all clean.

@@ -83,11 +83,12 @@ stand-in, `make drc-tiles`, runs the platform's deck (platforms/asap7/drc/asap7.
 of every 10 um window with a 1 um margin, whole cells and the tap cells 31 um out for the latch-up rule, flattened so
 that each marker has its place. Markers outside their window are dropped, those of the rules that the sign-off runs
 leave unjudged (read from their drc/violations.txt) are counted, and any other fails. It found no marker of a judged
-rule in any of the 560 windows of releases 1.0 and 1.1 (run r29) or of the derivative's 651 (run r41). On release 1.2's
-GDS it first failed on 49 markers of two rules (LIG.LISD.S.7 at six tie cells beside the block table macro, and
-M1.S.4-5), because run r42's draw of 112 windows had not reached them; release 1.1 had the same markers. The sign-off
-drc check under seeds 2, 3 and 4 drew those windows and passed, counting both rules among those that stock blocks
-break. With those runs read, `make drc-tiles-judge` passes on all 560 windows (run r47). It is the project's own
+rule in any of the 560 windows of releases 1.0 and 1.1 (run r29). On release 1.2's GDS (560 windows) and on the
+derivative's of run r46 (651) it passes once the sign-off drc runs under seeds 2 to 4 and 2 and 3 are read (`make
+drc-tiles-judge`, run r47). Read with each level's own sign-off draw alone, it counts as judged 48 LIG.LISD.S.7
+markers at the block table macro's six tie cells and one M1.S.4-5 marker (four in the derivative), which release 1.1
+has too: those draws show neither rule, and the seeds' draws, which reach those windows (all but the derivative's c16_r15), count both among the rules
+that stock blocks break. It is the project's own
 check, not the sign-off's, and runs by hand after `make signoff`, about 30 minutes at 13 windows at a time (run r29).
 
 ## 3 Tools
